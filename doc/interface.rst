@@ -1,0 +1,142 @@
+Rebinner interface
+==================
+
+The rebinner has two fill streams on the west edge, one output stream on the east edge, and a register port, scan, clocks and resets on the south edge. All streams are valid/ready: a transfer completes at a rising clock edge at which valid and ready are both high. A sender must hold its valid and data stable until the transfer completes. Ready may depend on valid at the output port, and never does at the fill ports.
+
+Ports
+-----
+
+=================  =====  ======  ===========  ============================================================
+Port               Dir    Bits    Clock        Function
+=================  =====  ======  ===========  ============================================================
+``core_clk``       in     1                    core clock, 868 ps
+``core_rst_n``     in     1       async        core reset, active low
+``cfg_clk``        in     1                    register clock, 5 ns
+``cfg_rst_n``      in     1       async        register reset, active low
+``dfill_valid``    in     1       core_clk     direct fill beat valid
+``dfill_ready``    out    1       core_clk     direct fill ready, registered
+``dfill_data``     in     128     core_clk     eight samples of one row octet, row ``8o + i`` in bits ``16i+15:16i``
+``dfill_addr``     in     9       core_clk     word address ``{j[4:0], o[3:0]}``
+``dfill_half``     in     1       core_clk     half that the beat belongs to
+``cfill_*``        --     --      core_clk     the same for the conjugate bank
+``out_valid``      out    1       core_clk     output beat valid
+``out_ready``      in     1       core_clk     backprojector ready
+``out_data``       out    32      core_clk     lane 1 in bits 31:16, lane 0 in bits 15:0
+``out_tag``        out    17      core_clk     ``{channel[9:0], first_row[6:0]}``
+``reg_req``        in     1       cfg_clk      register request
+``reg_write``      in     1       cfg_clk      1 for a write
+``reg_addr``       in     12      cfg_clk      byte address, bits 1:0 ignored
+``reg_wdata``      in     32      cfg_clk      write data
+``reg_rdata``      out    32      cfg_clk      read data, valid while ``reg_ack`` is high
+``reg_ack``        out    1       cfg_clk      acknowledge, one cycle
+``scan_en``        in     1                    scan shift enable, also the clock gates' test enable
+``scan_mode``      in     1                    scan test mode, bypasses the reset synchronizers
+``scan_in``        in     16                   scan chain inputs
+``scan_out``       out    16                   scan chain outputs (inverted data, see Test)
+=================  =====  ======  ===========  ============================================================
+
+In functional use ``scan_en`` and ``scan_mode`` are 0.
+
+Fill streams
+------------
+
+Each fill stream writes one bank. A half takes 512 beats, addresses 0 to 511 in ascending order. The bank fills half 0 first after reset and then the halves alternately. ``*fill_ready`` is registered and high exactly when the bank's next fill half is free or partly filled. It never depends on the beat's own ``*fill_half`` or address.
+
+Every beat presented while ready is high is accepted. Its outcome:
+
+==========================================================  ==================================================
+Beat                                                        Outcome
+==========================================================  ==================================================
+names the fill half and the next address                    written, count advances
+names the other half                                        discarded, fill error flag set
+names the fill half with any other address (duplicate,      discarded, fill error flag set, count unchanged
+skipped, or out of order)
+the 512th good word of a half                               written, half becomes full, next half becomes
+                                                            the fill half
+==========================================================  ==================================================
+
+So one bad beat costs one word and never shifts the count. A half whose words were discarded never completes until the missing address arrives. The direct and conjugate error flags are separate, sticky in the core, and read through a snapshot.
+
+``*fill_ready`` falls in the cycle after the 512th word when the other half is still full or being read, and rises in the cycle after that half is released. A half is released when the capture stage takes the chunk's last position.
+
+Output stream
+-------------
+
+One beat carries one position, in issue order (channel-major within a chunk, see the specification). ``out_valid`` rises whenever a beat is ready, whatever ``out_ready`` was, so the receiver may wait for ``out_valid`` before raising ``out_ready``. ``out_data`` and ``out_tag`` hold while ``out_valid`` is high and ``out_ready`` low. After a refused beat the whole pipeline holds from the next cycle until the beat is taken. No beat is lost or repeated at any pattern of ``out_ready``.
+
+Register port
+-------------
+
+A transfer completes in the ``cfg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until that cycle. ``reg_ack`` rises two cycles after ``reg_req`` is first seen and stays high for one cycle, whatever the core does, and ``reg_rdata`` is valid with it. The host may keep ``reg_req`` high for a new transfer, which then completes two cycles later. An address that names no register reads 0 and ignores writes.
+
+Registers
+~~~~~~~~~
+
+=======  ===============  ======  ==============================================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ==============================================================
+0x000    ``ID``           RO      32'h5242_0002 (``RB``, two lanes in bits 3:0)
+0x004    ``ORIGIN``       RW      19:0 signed Q10.10, shadow
+0x008    ``PITCH``        RW      11:0 unsigned Q2.10, shadow
+0x00C    ``SLOPE``        RW      11:0 signed, shadow
+0x010    ``COMMIT``       WO      write any value: commit the shadow set
+0x014    ``STATUS``       R/W1C   see below
+0x018    ``KSCALE``       RO      12:0 ``KSCALE`` of the holding set, 16 ``PARTIAL``
+0x01C    ``SNAPSHOT``     WO      bit 0: request a snapshot, bit 1: clear the fill error flags
+                                  with it
+0x020    ``VIEWS``        RO      15:0 views completed, from the last snapshot
+0x024    ``FILL_ERRORS``  RO      bit 0 direct, bit 1 conjugate, from the last snapshot
+=======  ===============  ======  ==============================================================
+
+``STATUS`` fields:
+
+=====  ===================  ======  ================================================================
+Bit    Name                 Access  Meaning
+=====  ===================  ======  ================================================================
+0      ``COMMIT_PENDING``   RO      a commit is computing ``KSCALE`` or waiting for a view start
+1      ``COMMIT_REFUSED``   W1C     a commit was written while one was pending or during a core reset
+2      ``PARAMS_LOST``      W1C     the core was reset and has no parameters until the next commit
+3      ``SNAPSHOT_PENDING`` RO      a snapshot request has not returned
+4      ``CORE_IN_RESET``    RO      the core reset is asserted, as seen on ``cfg_clk``
+=====  ===================  ======  ================================================================
+
+``PARAMS_LOST`` is set after power-up too, since both resets are then applied. A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
+
+Concurrent requests
+-------------------
+
+============================================================  ========================================================
+Case                                                          Outcome
+============================================================  ========================================================
+shadow write while a commit is pending                        acknowledged in fixed time, changes only the shadow
+commit while one is pending                                   refused, ``COMMIT_REFUSED`` set, pending commit kept
+commit while the core is in reset (as seen on ``cfg_clk``)    refused, ``COMMIT_REFUSED`` set
+commit whose request reaches the core before view V starts    applies from view V
+commit whose request reaches the core after view V starts     applies from view V + 1
+commit within about six ``core_clk`` cycles of a view start   order free: V or V + 1, but every view uses one whole set
+view start with no commit pending                             the view keeps the previous view's parameters
+first view after a core reset, no commit yet                  waits, fills proceed until both halves of both banks
+                                                              are full
+snapshot while one is pending                                 ignored (the pending one returns)
+snapshot request and a fill error in the same core cycle      the error is in this snapshot, and kept if cleared
+fill beat to a full half                                      not possible: ready is low
+fill beat to the wrong half, duplicate or skipped address     discarded, error flag set (see Fill streams)
+output beat refused                                           held, pipeline holds from the next cycle
+============================================================  ========================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released on its own clock through a synchronizer. No port accepts or completes a transfer in any cycle in which the logic behind it is in reset: ``dfill_ready``, ``cfill_ready`` and ``out_valid`` are low while ``core_rst_n`` is low and for two ``core_clk`` cycles after it rises, and ``reg_ack`` is low while ``cfg_rst_n`` is low and for two ``cfg_clk`` cycles after it rises. The first access after a reset ends is served normally.
+
+==========================  ==================================================================================
+Event                       Outcome
+==========================  ==================================================================================
+``core_rst_n`` alone        fills, chunks and the pipeline are dropped, parameter sets cleared, first view waits
+                            for a commit, ``PARAMS_LOST`` set, pending commit cleared, registers keep their values
+``cfg_rst_n`` alone         shadow and holding sets cleared, pending commit lost, status cleared, the core keeps
+                            running on its parameters and views go on
+both                        as after power-up
+==========================  ==================================================================================
+
+Minimum lengths: ``core_rst_n`` 24 ``core_clk`` and 4 ``cfg_clk`` cycles, ``cfg_rst_n`` 6 ``cfg_clk`` cycles, with both clocks running. The derivation is in the specification.

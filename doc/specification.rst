@@ -1,0 +1,266 @@
+Rebinner specification
+======================
+
+The rebinner is the helical z-filter of a CT reconstruction accelerator. It receives projection data that has been rebinned in-plane to parallel geometry and filters it along z. For each output position, one channel and ``LANES`` adjacent output rows, it reads the detector rows around the target z in the direct view and, for the mirrored channel, in the view half a rotation away. It weights them with the slice-sensitivity kernel, normalizes by the weight sum and sends the rounded samples to the backprojectors. The block is hardened flat on ASAP7 as the level ``rebinner`` at a core clock of 1.152 GHz (868 ps), with eight ``fakeram_256x128`` macros.
+
+Ports, handshakes, registers and the outcome of every concurrent request are given in the interface specification (``doc/interface.rst``). The reference model (``model/rebinner_model.py``) implements this document bit for bit and generates the coefficient tables.
+
+Fixed sizes
+-----------
+
+======================  ==========  =========================================
+Quantity                Value       Note
+======================  ==========  =========================================
+Channels per view       960         30 chunks of 32 channels
+Detector rows           128         16 octets of 8 rows
+Output rows             96          per channel and view
+Lanes (``LANES``)       2           1 to 3 build, only 2 is signed off
+Positions per chunk     1,536       32 channels x 96 / ``LANES``
+Cycles per view         46,080      30 x 1,536, no bubble
+Sample                  16 bits     two's complement
+Weight                  10 bits     unsigned, 0 to 1023
+======================  ==========  =========================================
+
+Only two lanes give both the 32-bit output port and 46,080 cycles a view. The RTL builds with ``LANES`` of 1 and 3 (``out_data`` is ``16 * LANES`` bits) for size studies only.
+
+Data flow
+---------
+
+============================  ================================================================
+Module                        Work
+============================  ================================================================
+``fill_port`` (2)             Accepts fill beats, checks half and address order, counts words
+``view_bank`` (2)             Four macros as two ping-pong halves, read capture, half select
+``view_sram``                 Wrapper around ``fakeram_256x128``
+``position_sequencer``        Issues positions, owns chunk and view boundaries and half release
+``conjugate_address``         Row coordinates in both views, octet addresses, fractions, masks
+``weight_unit``               Eight kernel weights per position, shared by every lane
+``window_select`` (2)         Orders a bank's two octets and selects the window's rows
+``lane`` (``LANES``)          Eight multipliers, isolation, adder tree, weight sum, normalize
+``reciprocal``                Piecewise polynomial reciprocal (one per lane, one for ``KSCALE``)
+``output_stage``              Output register, one-beat skid, registered stall
+``config_regs``               Register port, shadow and holding sets, ``KSCALE``, status
+``config_sync``               Core side of the commit and snapshot handshakes
+``clock_gate``                Wrapper around the ASAP7 integrated clock gate
+``sync_cell``                 Two-flop synchronizer
+``reset_sync``                Reset synchronizer, asserted asynchronously, released on the clock
+============================  ================================================================
+
+Beat order
+~~~~~~~~~~
+
+A view is 30 chunks. Chunk ``q`` holds channels ``32q`` to ``32q + 31``. Within a chunk the positions are issued channel-major: for local channel ``j`` from 0 to 31, and for position ``k`` from 0 to ``96 / LANES - 1``. Lane ``l`` of position ``k`` computes output row ``r = LANES * k + l`` of channel ``c = 32q + j``. One output beat carries one position: lane ``l`` in ``out_data[16l+15:16l]``, and ``out_tag = {c[9:0], r0[6:0]}`` with ``r0 = LANES * k``. Beats leave in issue order.
+
+Geometry
+--------
+
+Three parameters are programmed per view (see the register map in the interface specification):
+
+=============  ============================  ================================
+Parameter      Format                        Meaning
+=============  ============================  ================================
+``ORIGIN``     signed, 20 bits, Q10.10       row coordinate of output row 0
+``PITCH``      unsigned, 12 bits, Q2.10      helical pitch, 0 to 3.999
+``SLOPE``      signed, 12 bits               fan-angle z slope, 2^-14 rows per half channel
+=============  ============================  ================================
+
+All coordinates are integers in units of 2^-10 row, held in 22-bit two's complement, which cannot overflow for any register values. For channel ``c`` and lane-0 row ``r0``:
+
+.. code-block:: text
+
+   H   = SLOPE * (2c - 959)                          23-bit signed
+   PG  = (PITCH * H) >>> 14                           floor, coordinate units
+   u_d = ORIGIN + (r0 << 10) + PG
+   u_c = ORIGIN + (r0 << 10) - (PITCH << 6) - PG
+
+``PG`` is ``PITCH * G(c)`` with ``G(c) = SLOPE * (c - 479.5) * 2^-13`` rows, the small-angle fan-angle shift, and ``PITCH << 6`` is the z advance of half a rotation (64 rows per unit pitch). For each view ``v`` (``d`` or ``c``), ``n_v = u_v >>> 10`` and the fraction is ``f_v = u_v[9:0]``.
+
+Lane ``l`` uses the four taps ``i = 0..3`` at rows ``n_v + l - 1 + i``. The distances, in units of 2^-10 row, are the same for every lane:
+
+=====  ==============  ===============
+Tap    Row (lane l)    Distance
+=====  ==============  ===============
+0      n + l - 1       1024 + f
+1      n + l           f
+2      n + l + 1       1024 - f
+3      n + l + 2       2048 - f
+=====  ==============  ===============
+
+Taps 0 and 3 are the outer taps, 1 and 2 the inner taps.
+
+Tap masks
+~~~~~~~~~
+
+A tap of lane ``l`` is masked when its row is below 0 or above 127, or when it is an outer tap and the position's partial-load flag is set. A masked tap contributes exactly zero to both the product sum and the weight sum, whatever its operand registers hold.
+
+Kernel
+------
+
+The slice-sensitivity kernel is the raised cosine ``K(x) = (1 + cos(pi x)) / 2`` for ``0 <= x < 1`` and 0 beyond, so ``K(0) = 1``, ``K(1) = 0`` and its slope is zero at both ends. The half-width of the kernel is ``1.25 * PITCH`` rows, but never less than one row, so that at least one tap per view always carries weight.
+
+``KSCALE`` is ``0.8 / PITCH`` limited to 1, unsigned Q1.12 (13 bits, 4096 is 1.0). It is computed on the register side at commit (see Reciprocal):
+
+.. code-block:: text
+
+   if PITCH == 0:  KSCALE = 4096
+   else:           (R, e) = reciprocal(PITCH)
+                   KSCALE = min(4096, (R * 52429 + (1 << (9 + e))) >> (10 + e))
+   PARTIAL = (KSCALE == 4096)
+
+52429 is 0.8 in Q0.16. ``PARTIAL`` is the partial-load flag. When it is set the half-width is one row, the outer taps are at distance 1 or more, and their weight is zero, so masking them changes no result. It is set for every ``PITCH`` up to 0.8 (819 and below in register units).
+
+The kernel argument of a tap at distance ``d`` is ``x = (d * KSCALE) >> 12``, in units of 2^-10. A tap with ``x >= 1024`` has weight 0. Otherwise its weight is the piecewise quadratic
+
+.. code-block:: text
+
+   a  = x[9:6]     c0 and c1 address, 16 entries
+   b  = x[9:7]     c2 address, 8 entries
+   t  = x[5:0]
+   p2 = (KC2[b] * t) >>> 6
+   p1 = ((KC1[a] + p2) * t) >>> 6
+   w  = clamp((KC0[a] + p1 + 8) >>> 4, 0, 1023)
+
+The coefficients are signed, ``KC0`` 16 bits, ``KC1`` 13 bits and ``KC2`` 10 bits, scaled by 16 (four fraction bits below the weight's LSB). The c2 table is addressed by one bit fewer than the others, which is the masked-address form of piecewise polynomial evaluation in *Migrating functionality from ROMs to embedded multipliers* (Morris, Constantinides and Cheung), section 2. Every weight lies within one LSB of ``round(1023 * K(x / 1024))``. The model fits the coefficients and checks that bound over all 1,024 arguments when it generates the tables.
+
+Reciprocal
+----------
+
+``reciprocal`` takes an unsigned 13-bit ``S`` greater than 0 and returns a mantissa ``R`` (Q1.16, 17 bits) and a shift ``e`` (4 bits) so that ``1 / S`` is about ``R * 2^-(16 + e)``:
+
+.. code-block:: text
+
+   e  = index of the leading one of S              0..12
+   m  = (S << (12 - e))[11:0]                     fraction of S / 2^e
+   a  = m[11:7]    c0 and c1 address, 32 entries
+   b  = m[11:8]    c2 address, 16 entries
+   t  = m[6:0]
+   p2 = (RC2[b] * t) >>> 7
+   p1 = ((RC1[a] + p2) * t) >>> 7
+   R  = (RC0[a] + p1 + 8) >>> 4
+
+The coefficients are signed, ``RC0`` 22 bits, ``RC1`` 18 bits and ``RC2`` 12 bits, scaled by 16. ``R`` lies within one LSB of ``65536 / (1 + m / 4096)`` for all 4,096 fractions, and ``R`` is 65536 for ``m = 0``.
+
+Lane arithmetic
+---------------
+
+Each lane forms, over its eight taps (four per view):
+
+.. code-block:: text
+
+   acc = sum(mask_i * sample_i * w_i)      16 x 10 bit products, 29-bit signed sum
+   S   = sum(mask_i * w_i)                  13 bits unsigned
+   y   = 0                                  if S == 0
+   y   = sat16(rnd(acc * R, 16 + e))        otherwise, (R, e) = reciprocal(S)
+
+``rnd(p, s)`` rounds ``p / 2^s`` to nearest with ties away from zero: ``(p + 2^(s-1)) >>> s`` for ``p >= 0`` and ``-((-p + 2^(s-1)) >>> s)`` for ``p < 0``. ``sat16`` limits to -32768 and 32767. The normalize product is 29 x 17 bits. The weights and ``R`` are exact model values, so the RTL and the model agree bit for bit. The result is within two LSB of ``acc / S`` rounded.
+
+View buffer
+-----------
+
+Each of the two banks (direct, conjugate) holds four macros: ``half0_even``, ``half0_odd``, ``half1_even``, ``half1_odd``. A half holds 32 local channels by 128 rows. Row octet ``o`` of local channel ``j`` holds rows ``8o`` to ``8o + 7``, with row ``8o + i`` in bits ``16i + 15:16i``. It lives in the even macro when ``o`` is even and in the odd macro otherwise, at macro address ``{j[4:0], o[3:1]}``. The fill address is ``{j[4:0], o[3:0]}``, so bit 0 picks the macro and bits 8:1 are the macro address. In the conjugate bank, slot ``j`` of chunk ``q`` holds channel ``959 - (32q + j)`` of the view half a rotation away, so both banks are read with the same ``j``.
+
+Reads
+~~~~~
+
+A position reads at most one word from each macro of the read half in each bank. For view ``v`` the window starts at row ``s = n_v - 1`` and spans ``LANES + 3`` rows. Its octets are ``o_lo = s >>> 3`` and ``o_lo + 1``. The macro of a parity is read only if one of the window's unmasked taps lies in that parity's octet, and both are skipped when every tap of the bank is masked. This covers most partial-load positions, because the inner rows of both lanes fall in one octet for six of the eight values of ``n mod 8``.
+
+The macros return X in a cycle after one without ``ce_in``. A stalled position therefore keeps its address and ``ce_in`` on the macros: the SRAM address stage drives the macros from the values they sampled last while the stall is asserted, so the position waiting for capture is the one read again. The capture register has the ordinary stage enable.
+
+Fill and release
+~~~~~~~~~~~~~~~~
+
+Each bank fills its halves alternately from half 0 after reset and the sequencer reads them in the same order. A half is full after its 512th accepted word. A chunk starts when the read half of both banks is full. The half is released (free again for filling) when the capture register takes the chunk's last position, never at its first read, so a stalled re-read never meets a fill write. A read and a write never meet on one macro otherwise, because the read half and the fill half are different macros.
+
+Sequencing
+----------
+
+``position_sequencer`` issues one position per cycle while its read half is full in both banks and the pipeline is not stalled. After the last position of a chunk it goes on to the next chunk in the next cycle if that half is full, so consecutive chunks and views cost no bubble.
+
+A view starts at its first position (chunk 0, ``j = 0``, ``k = 0``). The per-view parameters ``ORIGIN``, ``PITCH``, ``SLOPE``, ``KSCALE`` and ``PARTIAL`` are held twice in the core, selected by a one-bit view tag that travels with each position. At the start of a view, if a commit is pending (see Clocks, resets and crossings), the committed set is copied into the slot of the new view's tag and acknowledged. The first view after a core reset waits until a committed set has been copied, so no view runs on cleared parameters. Filling goes on meanwhile. Without a pending commit a view runs with the previous view's parameters.
+
+Issue, for latency, is the edge at which a position enters the issue register (stage 0).
+
+Pipeline and latency
+--------------------
+
+The requirement is at most 22 core cycles from issue to the output beat without backpressure. Stage ``n`` is the register that a position reaches ``n`` edges after it enters the issue register, so ``out_valid`` of a position rises 16 cycles after its issue.
+
+=======  ===========================================  =========================================
+Stage    Data path                                    Weight path
+=======  ===========================================  =========================================
+0        issue register (c, j, k, view tag)
+1        ``H = SLOPE * (2c - 959)``
+2        ``PG = (PITCH * H) >>> 14``
+3        ``u_d``, ``u_c``, n, f, octets, tap masks
+4        SRAM address and ``ce_in`` register           distances
+5        the macros' own read register                 ``d * KSCALE``, kernel segment
+6        capture, with half select                     first Horner step
+7        window order and shift                        second Horner step, weights registered
+8        tap operand registers (gated per tap)         masked weight sum per lane
+9, 10    multiply, two stages                          reciprocal of the weight sum
+11, 12   adder tree                                    reciprocal held
+13, 14   normalize multiply
+15       round and saturate
+16       output register (``out_valid``)
+=======  ===========================================  =========================================
+
+Seen at the ports, the first position of a chunk that finds an idle pipeline enters the issue register at the second edge after the edge that accepts the last fill beat completing its half in the later bank. Its beat therefore appears 18 cycles after that fill beat. The testbench measures this and reports the latency from issue as 16.
+
+Stall, clock gating and isolation
+---------------------------------
+
+The stall is the registered value of ``out_valid AND NOT out_ready``, so the pipeline advances until a beat is actually refused. A receiver may therefore wait for ``out_valid`` before it raises ``out_ready``. In the cycle after a refusal every pipeline stage, every valid bit, the sequencer and every clock-gate enable hold, and the one-beat skid behind the output register takes the beat that was already in flight. The stall flop is replicated, one copy for each region of the pipeline, so that each copy drives a short local tree.
+
+Every data register bank of the pipeline sits behind a ``clock_gate`` whose enable is the incoming valid AND NOT stall, per stage, per lane, and separately for the outer taps. The valid bits are ungated flops enabled by NOT stall alone, so a stage empties when nothing new arrives. At least 90% of the flops are behind clock gates.
+
+A multiplier's operands are its own gated registers (stage 7). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. Macro reads that no unmasked tap needs are skipped. When idle every stage valid is low, the macros see no ``ce_in``, and only the sequencer, the stall logic and the register side are clocked. The clock gates' test enable is ``scan_en``.
+
+The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel, each measured on the netlist with activity from its own testbench run.
+
+Clocks, resets and crossings
+----------------------------
+
+============  ============  =====================================  ========
+Clock         Port          Functional mode                        Shift
+============  ============  =====================================  ========
+``core_clk``  ``core_clk``  0.868 ns                               10 ns
+``cfg_clk``   ``cfg_clk``   5.0 ns, asynchronous to ``core_clk``   10 ns
+============  ============  =====================================  ========
+
+Each domain has an active-low reset (``core_rst_n``, ``cfg_rst_n``), asserted asynchronously and released through a ``reset_sync`` in its own domain. Every other flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. The handshake outputs (``dfill_ready``, ``cfill_ready``, ``out_valid``, ``reg_ack``) are ANDed after their last flop with the asynchronously asserted reset of their domain, so no port completes a transfer in any cycle of its reset.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+The host writes the shadow registers on ``cfg_clk`` and then writes ``COMMIT``. The commit copies the shadow set into a holding set, computes ``KSCALE`` and ``PARTIAL`` with the register side's ``reciprocal`` over a few ``cfg_clk`` cycles, and only then toggles the request. The request toggle crosses through a ``sync_cell``. At the start of the next view the core copies the holding set, which is stable while the request is pending, and toggles the acknowledge, which crosses back. Every register access is acknowledged in a fixed number of ``cfg_clk`` cycles, whatever the core is doing. A commit written while one is pending is refused and sets the sticky ``COMMIT_REFUSED`` status bit.
+
+Status counters (views completed) and the fill error flags cross in the same way as requested snapshots.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+The reset state of each domain is synchronized into the other.
+
+A configuration reset alone blocks new commits at once. The holding set and the request toggle are cleared only three ``cfg_clk`` cycles after the reset is asserted, by which time the core is ignoring the request. So a view that starts close to the reset copies either nothing or the complete committed set. While the configuration side is in reset the core keeps its running parameters, ignores the request, and when the reset ends realigns its toggle without a copy. A pending commit is lost, and the core goes on with the parameters it has.
+
+A core reset alone empties the pipeline, the view buffer states and the sequencer, clears the core's parameter sets, and blocks the first view until a new commit has been copied. The register side sees it through its synchronizer, clears a pending commit, refuses commits while it lasts and sets the sticky ``PARAMS_LOST`` status bit. Shadow registers are kept.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====================  ==============================================================
+Reset               Minimum length         What it must clear
+==================  =====================  ==============================================================
+``core_rst_n``      24 ``core_clk`` and    two cycles of ``reset_sync``, every synchronously reset
+                    4 ``cfg_clk`` cycles   stage, and the register side's view of the core reset (two
+                                           ``cfg_clk`` synchronizer stages and one status update)
+``cfg_rst_n``       6 ``cfg_clk`` cycles   two cycles of ``reset_sync``, three cycles before the holding
+                                           set clears, and the core's view of it (two ``core_clk``)
+==================  =====================  ==============================================================
+
+Both clocks must run during a reset. The lengths hold for a reset alone and for both together, from any start state.
+
+Test
+----
+
+Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched by location after global placement, with a lockup latch wherever a chain changes clock domain. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers. No chain starts or ends on a synchronizer's first stage.
