@@ -15,7 +15,7 @@ Channels per view       960         30 chunks of 32 channels
 Detector rows           128         16 octets of 8 rows
 Output rows             96          per channel and view
 Lanes (``LANES``)       2           1 to 3 build, only 2 is signed off
-Positions per chunk     1,536       32 channels x 96 / ``LANES``
+Positions per chunk     1,536       32 channels x 96 / ``LANES`` at two lanes
 Cycles per view         46,080      30 x 1,536, no bubble
 Sample                  16 bits     two's complement
 Weight                  10 bits     unsigned, 0 to 1023
@@ -125,7 +125,7 @@ The coefficients are signed, ``KC0`` 16 bits, ``KC1`` 13 bits and ``KC2`` 10 bit
 Reciprocal
 ----------
 
-``reciprocal`` takes an unsigned 13-bit ``S`` greater than 0 and returns a mantissa ``R`` (Q1.16, 17 bits) and a shift ``e`` (4 bits) so that ``1 / S`` is about ``R * 2^-(16 + e)``:
+``reciprocal`` takes an unsigned 13-bit ``S`` and returns a mantissa ``R`` (Q1.16, 17 bits) and a shift ``e`` (4 bits) so that ``1 / S`` is about ``R * 2^-(16 + e)``:
 
 .. code-block:: text
 
@@ -138,7 +138,7 @@ Reciprocal
    p1 = ((RC1[a] + p2) * t) >>> 7
    R  = (RC0[a] + p1 + 8) >>> 4
 
-The coefficients are signed, ``RC0`` 22 bits, ``RC1`` 18 bits and ``RC2`` 12 bits, scaled by 16. ``R`` lies within one LSB of ``65536 / (1 + m / 4096)`` for all 4,096 fractions, and ``R`` is 65536 for ``m = 0``.
+The coefficients are signed, ``RC0`` 22 bits, ``RC1`` 18 bits and ``RC2`` 12 bits, scaled by 16. ``R`` lies within one LSB of ``65536 / (1 + m / 4096)`` for all 4,096 fractions, and ``R`` is 65536 for ``m = 0``. ``S = 0`` gives ``R = 65536`` and ``e = 0``. Note that ``t``, ``m`` and ``R`` are unsigned, so each product with a signed coefficient or sum must be formed as a signed product.
 
 Lane arithmetic
 ---------------
@@ -152,7 +152,7 @@ Each lane forms, over its eight taps (four per view):
    y   = 0                                  if S == 0
    y   = sat16(rnd(acc * R, 16 + e))        otherwise, (R, e) = reciprocal(S)
 
-``rnd(p, s)`` rounds ``p / 2^s`` to nearest with ties away from zero: ``(p + 2^(s-1)) >>> s`` for ``p >= 0`` and ``-((-p + 2^(s-1)) >>> s)`` for ``p < 0``. ``sat16`` limits to -32768 and 32767. The normalize product is 29 x 17 bits. The weights and ``R`` are exact model values, so the RTL and the model agree bit for bit. The result is within two LSB of ``acc / S`` rounded.
+``rnd(p, s)`` rounds ``p / 2^s`` to nearest with ties away from zero: ``(p + 2^(s-1)) >>> s`` for ``p >= 0`` and ``-((-p + 2^(s-1)) >>> s)`` for ``p < 0``. ``sat16`` limits to -32768 and 32767. The normalize product is 29 x 17 bits. The weights and ``R`` are exact model values, so the RTL and the model agree bit for bit. The result is within one LSB of ``acc / S`` rounded.
 
 View buffer
 -----------
