@@ -1,0 +1,461 @@
+module config_regs #(
+  parameter int LANES = 2
+) (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_ack,
+
+  output logic [19:0] hold_origin,
+  output logic [11:0] hold_pitch,
+  output logic [11:0] hold_slope,
+  output logic [12:0] hold_kscale,
+  output logic        hold_partial,
+  output logic        commit_toggle,
+
+  output logic        snapshot_toggle,
+  output logic        snapshot_clear,
+  input  logic        commit_ack_toggle,
+  input  logic        snapshot_ack_toggle,
+  input  logic [15:0] snapshot_views,
+  input  logic [1:0]  snapshot_errors
+);
+
+  localparam logic [9:0] WORD_ID = 10'd0;
+  localparam logic [9:0] WORD_ORIGIN = 10'd1;
+  localparam logic [9:0] WORD_PITCH = 10'd2;
+  localparam logic [9:0] WORD_SLOPE = 10'd3;
+  localparam logic [9:0] WORD_COMMIT = 10'd4;
+  localparam logic [9:0] WORD_STATUS = 10'd5;
+  localparam logic [9:0] WORD_KSCALE = 10'd6;
+  localparam logic [9:0] WORD_SNAPSHOT = 10'd7;
+  localparam logic [9:0] WORD_VIEWS = 10'd8;
+  localparam logic [9:0] WORD_FILL_ERRORS = 10'd9;
+
+  localparam logic [31:0] ID_VALUE = {16'h5242, 12'h000, 4'(LANES)};
+
+  logic        reset_n;
+  logic        rst;
+  logic [1:0]  reset_delayed;
+  logic        handshake_clear;
+  logic        core_reset_n_sync;
+  logic        core_in_reset;
+
+  logic        request_seen;
+  logic        ack_flop;
+  logic        transfer;
+  logic        write_strobe;
+  logic        read_capture;
+  logic [9:0]  word;
+  logic [31:0] read_data;
+
+  logic        origin_write;
+  logic        pitch_write;
+  logic        slope_write;
+  logic        status_write;
+  logic        commit_write;
+  logic        commit_accept;
+  logic        snapshot_write;
+  logic        snapshot_accept;
+
+  logic [19:0] shadow_origin;
+  logic [11:0] shadow_pitch;
+  logic [11:0] shadow_slope;
+
+  logic        commit_pending;
+  logic        commit_refused;
+  logic        params_lost;
+  logic        commit_start;
+  logic        scale_valid;
+  logic        scale_ready;
+  logic [16:0] reciprocal_mantissa;
+  logic [3:0]  reciprocal_shift;
+  logic [17:0] mantissa_times_3;
+  logic [21:0] mantissa_times_51;
+  logic [29:0] mantissa_times_13107;
+  logic [31:0] scaled_mantissa;
+  logic [13:0] scale_quotient;
+  logic [14:0] scale_rounded;
+  logic [12:0] kscale_next;
+  logic        partial_next;
+
+  logic        commit_ack_sync;
+  logic        commit_ack_last;
+  logic        commit_acknowledged;
+
+  logic        snapshot_pending;
+  logic        snapshot_start;
+  logic        snapshot_ack_sync;
+  logic        snapshot_ack_last;
+  logic        snapshot_acknowledged;
+  logic        snapshot_capture;
+  logic [15:0] views;
+  logic [1:0]  fill_errors;
+
+  logic        origin_clk;
+  logic        pitch_clk;
+  logic        slope_clk;
+  logic        holding_clk;
+  logic        scale_clk;
+  logic        snapshot_clk;
+  logic        read_clk;
+
+  // resets
+  reset_sync u_reset_sync (
+    .clk      (cfg_clk),
+    .rst_n_in (cfg_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(reset_n)
+  );
+
+  assign rst = !reset_n;
+
+  always_ff @(posedge cfg_clk) begin
+    reset_delayed <= {reset_delayed[0], rst};
+  end
+
+  // The holding set and request toggles stay put for two edges into a reset and clear at the third.
+  // By then the core has seen the reset and ignores the request, so a copy already under way still
+  // takes a whole set.
+  assign handshake_clear = rst && reset_delayed[1];
+
+  sync_cell u_core_reset_sync (
+    .clk     (cfg_clk),
+    .async_in(core_rst_n),
+    .sync_out(core_reset_n_sync)
+  );
+
+  assign core_in_reset = !core_reset_n_sync;
+
+  // register port
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      request_seen <= 1'b0;
+      ack_flop     <= 1'b0;
+    end else begin
+      request_seen <= reg_req && !request_seen;
+      ack_flop     <= reg_req && request_seen;
+    end
+  end
+
+  assign reg_ack = ack_flop && reset_n;
+
+  assign transfer = reg_req && reg_ack;
+
+  assign write_strobe = transfer && reg_write;
+
+  assign word = reg_addr[11:2];
+
+  assign origin_write = write_strobe && word == WORD_ORIGIN;
+  assign pitch_write = write_strobe && word == WORD_PITCH;
+  assign slope_write = write_strobe && word == WORD_SLOPE;
+  assign status_write = write_strobe && word == WORD_STATUS;
+  assign commit_write = write_strobe && word == WORD_COMMIT;
+  assign snapshot_write = write_strobe && word == WORD_SNAPSHOT && reg_wdata[0];
+
+  assign commit_accept = commit_write && !commit_pending && !core_in_reset;
+  assign snapshot_accept = snapshot_write && !snapshot_pending && !core_in_reset;
+
+  // read data
+  always_comb begin
+    read_data = '0;
+    case (word)
+      WORD_ID:          read_data = ID_VALUE;
+      WORD_ORIGIN:      read_data[19:0] = shadow_origin;
+      WORD_PITCH:       read_data[11:0] = shadow_pitch;
+      WORD_SLOPE:       read_data[11:0] = shadow_slope;
+      WORD_STATUS:      read_data[4:0] = {core_in_reset, snapshot_pending, params_lost, commit_refused, commit_pending};
+      WORD_KSCALE:      read_data[16:0] = {hold_partial, 3'b000, hold_kscale};
+      WORD_VIEWS:       read_data[15:0] = views;
+      WORD_FILL_ERRORS: read_data[1:0] = fill_errors;
+      default:          read_data = '0;
+    endcase
+  end
+
+  assign read_capture = request_seen && reg_req && !reg_write;
+
+  clock_gate u_read_gate (
+    .clk        (cfg_clk),
+    .enable     (read_capture || rst),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_data;
+    end
+  end
+
+  // shadow set
+  clock_gate u_origin_gate (
+    .clk        (cfg_clk),
+    .enable     (origin_write || rst),
+    .test_enable(scan_en),
+    .gated_clk  (origin_clk)
+  );
+
+  always_ff @(posedge origin_clk) begin
+    if (rst) begin
+      shadow_origin <= '0;
+    end else begin
+      shadow_origin <= reg_wdata[19:0];
+    end
+  end
+
+  clock_gate u_pitch_gate (
+    .clk        (cfg_clk),
+    .enable     (pitch_write || rst),
+    .test_enable(scan_en),
+    .gated_clk  (pitch_clk)
+  );
+
+  always_ff @(posedge pitch_clk) begin
+    if (rst) begin
+      shadow_pitch <= '0;
+    end else begin
+      shadow_pitch <= reg_wdata[11:0];
+    end
+  end
+
+  clock_gate u_slope_gate (
+    .clk        (cfg_clk),
+    .enable     (slope_write || rst),
+    .test_enable(scan_en),
+    .gated_clk  (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk) begin
+    if (rst) begin
+      shadow_slope <= '0;
+    end else begin
+      shadow_slope <= reg_wdata[11:0];
+    end
+  end
+
+  // holding set
+  clock_gate u_holding_gate (
+    .clk        (cfg_clk),
+    .enable     (commit_accept || handshake_clear),
+    .test_enable(scan_en),
+    .gated_clk  (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    if (handshake_clear) begin
+      hold_origin <= '0;
+      hold_pitch  <= '0;
+      hold_slope  <= '0;
+    end else begin
+      hold_origin <= shadow_origin;
+      hold_pitch  <= shadow_pitch;
+      hold_slope  <= shadow_slope;
+    end
+  end
+
+  // kernel scale
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      commit_start <= 1'b0;
+    end else begin
+      commit_start <= commit_accept;
+    end
+  end
+
+  reciprocal u_reciprocal (
+    .clk      (cfg_clk),
+    .rst      (rst),
+    .stall    (1'b0),
+    .scan_en  (scan_en),
+    .valid_in (commit_start),
+    .value    ({1'b0, hold_pitch}),
+    .mantissa (reciprocal_mantissa),
+    .shift    (reciprocal_shift),
+    .valid_out(scale_valid)
+  );
+
+  // 52429 is 4 * 3 * 17 * 257 + 1, so the product takes four adders. The mantissa is at most 65536,
+  // so the product fits 32 bits.
+  assign mantissa_times_3 = 18'(reciprocal_mantissa) + {reciprocal_mantissa, 1'b0};
+
+  assign mantissa_times_51 = 22'(mantissa_times_3) + {mantissa_times_3, 4'b0000};
+
+  assign mantissa_times_13107 = 30'(mantissa_times_51) + {mantissa_times_51, 8'h00};
+
+  assign scaled_mantissa = {mantissa_times_13107, 2'b00} + 32'(reciprocal_mantissa);
+
+  // A leading one below bit 9 (PITCH under 0.5) always gives a scale above one. PITCH has 12 bits,
+  // so the shift never exceeds 11.
+  always_comb begin
+    case (reciprocal_shift)
+      4'd9:    scale_quotient = scaled_mantissa[31:18];
+      4'd10:   scale_quotient = {1'b0, scaled_mantissa[31:19]};
+      4'd11:   scale_quotient = {2'b00, scaled_mantissa[31:20]};
+      default: scale_quotient = '1;
+    endcase
+  end
+
+  // round half up, then limit to 1.0
+  assign scale_rounded = (15'(scale_quotient) + 15'd1) >> 1;
+
+  assign partial_next = scale_rounded >= 15'd4096;
+
+  assign kscale_next = partial_next ? 13'd4096 : scale_rounded[12:0];
+
+  clock_gate u_scale_gate (
+    .clk        (cfg_clk),
+    .enable     ((scale_valid && !rst) || handshake_clear),
+    .test_enable(scan_en),
+    .gated_clk  (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    if (handshake_clear) begin
+      hold_kscale  <= '0;
+      hold_partial <= 1'b0;
+    end else begin
+      hold_kscale  <= kscale_next;
+      hold_partial <= partial_next;
+    end
+  end
+
+  // commit handshake
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      scale_ready <= 1'b0;
+    end else begin
+      scale_ready <= scale_valid;
+    end
+  end
+
+  sync_cell u_commit_ack_sync (
+    .clk     (cfg_clk),
+    .async_in(commit_ack_toggle),
+    .sync_out(commit_ack_sync)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    commit_ack_last <= commit_ack_sync;
+  end
+
+  assign commit_acknowledged = commit_ack_sync != commit_ack_last;
+
+  // the request toggles one edge after the scale is written, so the whole set is settled when it crosses
+  always_ff @(posedge cfg_clk) begin
+    if (handshake_clear) begin
+      commit_toggle <= 1'b0;
+    end else if (scale_ready && commit_pending && !core_in_reset && !rst) begin
+      commit_toggle <= !commit_toggle;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst || core_in_reset) begin
+      commit_pending <= 1'b0;
+    end else if (commit_accept) begin
+      commit_pending <= 1'b1;
+    end else if (commit_acknowledged) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  // status
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      commit_refused <= 1'b0;
+    end else if (commit_write && !commit_accept) begin
+      commit_refused <= 1'b1;
+    end else if (status_write && reg_wdata[1]) begin
+      commit_refused <= 1'b0;
+    end
+  end
+
+  // A configuration reset clears the flag in its first cycle only, so a core reset seen at any time
+  // during it leaves the flag set, as after power-up.
+  always_ff @(posedge cfg_clk) begin
+    if (rst && !reset_delayed[0]) begin
+      params_lost <= core_in_reset;
+    end else if (core_in_reset) begin
+      params_lost <= 1'b1;
+    end else if (status_write && reg_wdata[2]) begin
+      params_lost <= 1'b0;
+    end
+  end
+
+  // snapshot handshake
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      snapshot_start <= 1'b0;
+    end else begin
+      snapshot_start <= snapshot_accept;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (handshake_clear) begin
+      snapshot_clear <= 1'b0;
+    end else if (snapshot_accept) begin
+      snapshot_clear <= reg_wdata[1];
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (handshake_clear) begin
+      snapshot_toggle <= 1'b0;
+    end else if (snapshot_start && snapshot_pending && !core_in_reset && !rst) begin
+      snapshot_toggle <= !snapshot_toggle;
+    end
+  end
+
+  sync_cell u_snapshot_ack_sync (
+    .clk     (cfg_clk),
+    .async_in(snapshot_ack_toggle),
+    .sync_out(snapshot_ack_sync)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    snapshot_ack_last <= snapshot_ack_sync;
+  end
+
+  assign snapshot_acknowledged = snapshot_ack_sync != snapshot_ack_last;
+
+  assign snapshot_capture = snapshot_acknowledged && snapshot_pending && !rst;
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst || core_in_reset) begin
+      snapshot_pending <= 1'b0;
+    end else if (snapshot_accept) begin
+      snapshot_pending <= 1'b1;
+    end else if (snapshot_acknowledged) begin
+      snapshot_pending <= 1'b0;
+    end
+  end
+
+  clock_gate u_snapshot_gate (
+    .clk        (cfg_clk),
+    .enable     (snapshot_capture || rst),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (rst) begin
+      views       <= '0;
+      fill_errors <= '0;
+    end else begin
+      views       <= snapshot_views;
+      fill_errors <= snapshot_errors;
+    end
+  end
+
+endmodule
