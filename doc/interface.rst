@@ -67,7 +67,7 @@ One beat carries one position, in issue order (channel-major within a chunk, see
 Register port
 -------------
 
-A transfer completes in the ``cfg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until that cycle. ``reg_ack`` rises two cycles after ``reg_req`` is first seen and stays high for one cycle, whatever the core does, and ``reg_rdata`` is valid with it. The host may keep ``reg_req`` high for a new transfer, which then completes two cycles later. An address that names no register reads 0 and ignores writes.
+A transfer completes in the ``cfg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until that cycle. If ``reg_req`` is first high in cycle n, ``reg_ack`` is high in cycle n + 2 only, whatever the core does, and ``reg_rdata`` is valid with it. The transfer completes at the end of cycle n + 2, and a write takes effect at that edge. The host may keep ``reg_req`` high for a new transfer, which then completes two cycles later. A host that drops ``reg_req`` gets no further acknowledge. An address that names no register reads 0 and ignores writes.
 
 Registers
 ~~~~~~~~~
