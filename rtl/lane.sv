@@ -260,8 +260,8 @@ module lane (
   end
 
   // stage 14, slice sum with the rounding term
-  // Ties go away from zero, so a negative product adds one less than half an LSB
-  // and the shift in stage 15 truncates toward minus infinity in both cases.
+  // Ties go away from zero, so a negative product adds half an LSB less one and the
+  // arithmetic shift in stage 15 then rounds both signs alike.
   assign rounding = (46'sd1 <<< (15 + shift_13)) - 46'(negative_13);
 
   clock_gate u_lane_gate_14 (

@@ -118,7 +118,7 @@ module weight_unit
     logic tap_clk_5;
     logic tap_clk_6;
     logic tap_clk_7;
-    logic [24:0] scaled_distance;
+    logic [23:0] scaled_distance;
     logic [11:0] argument_5;
     logic [3:0] segment;
     logic [2:0] square_segment;
