@@ -90,15 +90,15 @@ Offset   Name             Access  Fields
 
 ``STATUS`` fields:
 
-=====  ===================  ======  ================================================================
-Bit    Name                 Access  Meaning
-=====  ===================  ======  ================================================================
-0      ``COMMIT_PENDING``   RO      a commit is computing ``KSCALE`` or waiting for a view start
-1      ``COMMIT_REFUSED``   W1C     a commit was written while one was pending or during a core reset
-2      ``PARAMS_LOST``      W1C     the core was reset and has no parameters until the next commit
-3      ``SNAPSHOT_PENDING`` RO      a snapshot request has not returned
-4      ``CORE_IN_RESET``    RO      the core reset is asserted, as seen on ``cfg_clk``
-=====  ===================  ======  ================================================================
+=====  ======================  ======  ======================================================================
+Bit    Name                    Access  Meaning
+=====  ======================  ======  ======================================================================
+0      ``COMMIT_PENDING``      RO      a commit is computing ``KSCALE`` or waiting for a view start
+1      ``COMMIT_REFUSED``      W1C     a commit was written while one was pending or during a core reset
+2      ``PARAMS_LOST``         W1C     the core was reset and has no parameters until the next commit
+3      ``SNAPSHOT_PENDING``    RO      a snapshot request has not returned
+4      ``CORE_IN_RESET``       RO      the core reset is asserted, as seen on ``cfg_clk``
+=====  ======================  ======  ======================================================================
 
 ``PARAMS_LOST`` is set after power-up too, since both resets are then applied. A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
 

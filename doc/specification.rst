@@ -185,9 +185,9 @@ Pipeline and latency
 
 The requirement is at most 22 core cycles from issue to the output beat without backpressure. Stage ``n`` is the register that a position reaches ``n`` edges after it enters the issue register, so ``out_valid`` of a position rises 16 cycles after its issue.
 
-=======  ===========================================  =========================================
+=======  ===========================================  ==============================================
 Stage    Data path                                    Weight path
-=======  ===========================================  =========================================
+=======  ===========================================  ==============================================
 0        issue register (c, j, k, view tag)
 1        ``H = SLOPE * (2c - 959)``
 2        ``PG = (PITCH * H) >>> 14``
@@ -197,12 +197,12 @@ Stage    Data path                                    Weight path
 6        capture, with half select                     first Horner step
 7        window order and shift                        second Horner step, weights registered
 8        tap operand registers (gated per tap)         masked weight sum per lane
-9, 10    multiply, two stages                          reciprocal of the weight sum
-11, 12   adder tree                                    reciprocal held
+9, 10    multiply, two stages                          reciprocal of the weight sum (stages 9 to 12)
+11, 12   adder tree
 13, 14   normalize multiply
 15       round and saturate
 16       output register (``out_valid``)
-=======  ===========================================  =========================================
+=======  ===========================================  ==============================================
 
 Seen at the ports, the first position of a chunk that finds an idle pipeline enters the issue register at the second edge after the edge that accepts the last fill beat completing its half in the later bank. Its beat therefore appears 18 cycles after that fill beat. The testbench measures this and reports the latency from issue as 16.
 
