@@ -23,12 +23,13 @@ def load_tables(path=PACKAGE_PATH):
     with open(path) as handle:
         text = handle.read()
     found = {}
-    pattern = re.compile(r"localparam\s+logic\s+signed\s+\[(\d+):0\]\s+(\w+)\s+\[(\d+)\]\s*=\s*'\{(.*?)\};", re.S)
-    for width, name, size, body in pattern.findall(text):
-        values = [int(sign + digits) for sign, digits in re.findall(r"(-?)\d+'sd(\d+)", body)]
-        if len(values) != int(size):
-            raise ValueError(f"{name} has {len(values)} entries, expected {size}")
-        found[name] = values
+    pattern = re.compile(r"function\s+automatic\s+logic\s+signed\s+\[(\d+):0\]\s+(\w+)\s*\(input\s+logic\s+\[(\d+):0\]\s+index\);(.*?)endfunction", re.S)
+    for width, name, address, body in pattern.findall(text):
+        entries = re.findall(r"(\d+)'d(\d+):\s*\w+\s*=\s*(-?)\d+'sd(\d+);", body)
+        values = [int(sign + digits) for _, _, sign, digits in entries]
+        if [int(index) for _, index, _, _ in entries] != list(range(1 << (int(address) + 1))):
+            raise ValueError(f"{name} does not list every entry in order")
+        found[name.upper()] = values
     return dict(
         kernel=dict(c0=found["KERNEL_C0"], c1=found["KERNEL_C1"], c2=found["KERNEL_C2"]),
         recip=dict(c0=found["RECIP_C0"], c1=found["RECIP_C1"], c2=found["RECIP_C2"]),

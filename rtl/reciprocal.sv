@@ -90,8 +90,8 @@ module reciprocal
     shift_1              <= leading_one;
     segment_1            <= segment;
     offset_1             <= fraction[6:0];
-    square_coefficient_1 <= RECIP_C2[square_segment];
-    linear_coefficient_1 <= RECIP_C1[segment];
+    square_coefficient_1 <= recip_c2(square_segment);
+    linear_coefficient_1 <= recip_c1(segment);
   end
 
   // quadratic and linear products
@@ -124,7 +124,7 @@ module reciprocal
   always_ff @(posedge sum_clk) begin
     shift_3     <= shift_2;
     quadratic_3 <= quadratic_2 * $signed({1'b0, offset_2});
-    base_3      <= 30'(linear_2) + (30'(RECIP_C0[segment_2]) <<< 7) + 30'sd1024;
+    base_3      <= 30'(linear_2) + (30'(recip_c0(segment_2)) <<< 7) + 30'sd1024;
   end
 
   assign polynomial = base_3 + 30'(quadratic_3);

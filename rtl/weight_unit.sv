@@ -154,19 +154,19 @@ module weight_unit
     assign square_segment = argument_5[9:7];
     assign offset = argument_5[5:0];
 
-    assign square_product = KERNEL_C2[square_segment] * $signed({1'b0, offset});
+    assign square_product = kernel_c2(square_segment) * $signed({1'b0, offset});
 
     always_ff @(posedge tap_clk_6) begin
       beyond_6  <= argument_5 >= 12'd1024;
       segment_6 <= segment;
       offset_6  <= offset;
-      horner_6  <= 14'(KERNEL_C1[segment]) + 14'($signed(square_product[15:6]));
+      horner_6  <= 14'(kernel_c1(segment)) + 14'($signed(square_product[15:6]));
     end
 
     // second Horner step, round, clamp
     assign linear_product = horner_6 * $signed({1'b0, offset_6});
 
-    assign polynomial = 17'(KERNEL_C0[segment_6]) + 17'($signed(linear_product[19:6])) + 17'sd8;
+    assign polynomial = 17'(kernel_c0(segment_6)) + 17'($signed(linear_product[19:6])) + 17'sd8;
 
     always_ff @(posedge tap_clk_7) begin
       if (beyond_6 || polynomial < 0) begin

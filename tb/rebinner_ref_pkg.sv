@@ -62,9 +62,9 @@ package rebinner_ref_pkg;
     a = int'(m >> 7);
     b = int'(m >> 8);
     t = longint'(m & 32'h7f);
-    p2 = (longint'(RECIP_C2[b]) * t) >>> 7;
-    p1 = ((longint'(RECIP_C1[a]) + p2) * t) >>> 7;
-    return (longint'(RECIP_C0[a]) + p1 + 8) >>> 4;
+    p2 = (longint'(recip_c2(b)) * t) >>> 7;
+    p1 = ((longint'(recip_c1(a)) + p2) * t) >>> 7;
+    return (longint'(recip_c0(a)) + p1 + 8) >>> 4;
   endfunction
 
   function automatic logic [12:0] kscale_of(logic [11:0] pitch);
@@ -104,9 +104,9 @@ package rebinner_ref_pkg;
     a = x >> 6;
     b = x >> 7;
     t = longint'(x & 63);
-    p2 = (longint'(KERNEL_C2[b]) * t) >>> 6;
-    p1 = ((longint'(KERNEL_C1[a]) + p2) * t) >>> 6;
-    w = (longint'(KERNEL_C0[a]) + p1 + 8) >>> 4;
+    p2 = (longint'(kernel_c2(b)) * t) >>> 6;
+    p1 = ((longint'(kernel_c1(a)) + p2) * t) >>> 6;
+    w = (longint'(kernel_c0(a)) + p1 + 8) >>> 4;
     if (w < 0) begin
       w = 0;
     end
