@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/settings.mk
+
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
+SYNTH_LIBS := $(addprefix $(BUILD)/lib/,$(notdir $(SLOW_LIBS:.gz=)))
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+export DESIGN BUILD THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_MASTER MACRO_LEF MACRO_LIB
+export SLOW_LIBS FAST_LIBS SYNTH_LIBS RTL_FILES
+export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH TIE_LOW ADDER_MAP
+export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
+export PLACE_DENSITY
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys
+
+.PHONY: model bench synth scan floorplan pdn global-place place picture early ci-flow FORCE
+
+model:
+	python3 model/gen_tables.py --check
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN)-bench
+
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/2_scan.odb
+floorplan: $(BUILD)/3_floorplan.odb
+pdn: $(BUILD)/4_pdn.odb
+global-place: $(BUILD)/5_1_global_place.odb
+place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
+
+# CI runs the flow through global placement and scan stitching, and the
+# checks on the stitched database.
+ci-flow: $(BUILD)/5_2_scan_stitch.odb
+	$(call run,check,$(OPENROAD) flow/check_placed.tcl)
+
+early: $(BUILD)/5_place.odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+# content stamps
+# A stamp holds the checksums of a stage's inputs and settings and is only
+# rewritten when they change, so a stage reruns on a change of content and
+# never on a touched file.
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2) flow/settings.mk; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Each stage logs to its own file and appends its run time.
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB) flow/synth.tcl,$(RTL_FILES) $(VT_FLAVORS) $(ABC_DELAY_PS)))
+$(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan_swap.tcl flow/load.tcl))
+$(eval $(call stamp,floorplan,$(BUILD)/2_scan.odb flow/floorplan.tcl flow/load.tcl))
+$(eval $(call stamp,pdn,$(BUILD)/3_floorplan.odb flow/pdn.tcl flow/load.tcl))
+$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
+$(eval $(call stamp,scan_stitch,$(BUILD)/5_1_global_place.odb flow/scan_stitch.tcl flow/load.tcl))
+$(eval $(call stamp,resize,$(BUILD)/5_2_scan_stitch.odb flow/resize.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
+$(eval $(call stamp,detail_place,$(BUILD)/5_3_resize.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
+$(eval $(call stamp,picture,$(BUILD)/5_place.odb flow/picture.tcl))
+
+$(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth | $(SYNTH_LIBS)
+	$(call run,synth,$(YOSYS) -c flow/synth.tcl)
+	@tail -3 $(BUILD)/synth_stat.txt
+
+$(BUILD)/2_scan.odb: $(STAMPS)/scan
+	$(call run,scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(BUILD)/3_floorplan.odb: $(STAMPS)/floorplan
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/4_pdn.odb: $(STAMPS)/pdn
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/5_1_global_place.odb: $(STAMPS)/global_place
+	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/5_2_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(BUILD)/5_3_resize.odb: $(STAMPS)/resize
+	$(call run,resize,$(OPENROAD) flow/resize.tcl)
+
+$(BUILD)/5_place.odb: $(STAMPS)/detail_place
+	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+$(BUILD)/5_place.png: $(STAMPS)/picture
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s $@

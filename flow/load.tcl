@@ -1,0 +1,92 @@
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)] {
+    read_liberty $lib
+  }
+}
+
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
+    read_lef $lef
+  }
+  read_libraries
+}
+
+# A name in the SDC that matches nothing only warns in OpenSTA, so the log of
+# read_sdc is searched for it and the stage stops.
+proc read_constraints {sdc} {
+  tee -variable log -quiet [list read_sdc $sdc]
+  puts -nonewline $log
+  foreach line [split $log "\n"] {
+    if {[regexp {not found|No (port|pin|net|cell|clock)s? matched|Warning: .* was not found} $line]} {
+      error "$sdc matches nothing: $line"
+    }
+  }
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+# Fill streams enter on the west and the output stream leaves on the east,
+# both in the logic band under the macro row. Registers, scan, clocks and
+# resets are on the south edge, the clocks at its middle.
+proc place_ports {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+      set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set bottom [expr {[$core yMin] / double($dbu)}]
+  set top [expr {$band_top / double($dbu) - $::env(MACRO_HALO_UM)}]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+  set_io_pin_constraint -pin_names [port_names {dfill_* cfill_*}] -region left:$bottom-$top
+  set_io_pin_constraint -pin_names [port_names out_*] -region right:$bottom-$top
+  set_io_pin_constraint -pin_names [port_names {core_clk cfg_clk}] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
+  set_io_pin_constraint -pin_names [port_names {reg_* core_rst_n cfg_rst_n}] -region bottom:[expr {$middle - 50}]-[expr {$middle + 50}]
+  set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
+
+proc load_design {db {sdc constraints/func.sdc}} {
+  set ::scan_enable_free 1
+  read_db [file join $::build $db]
+  read_libraries
+  read_constraints $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Cells added by a stage join the supply nets by the grid's rules.
+proc save_design {db} {
+  global_connect
+  write_db [file join $::build $db]
+}
+
+proc report_stage {name} {
+  set file [file join $::build reports $name.rpt]
+  file mkdir [file dirname $file]
+  close [open $file w]
+  foreach command {
+    report_design_area
+    {report_tns -digits 1}
+    {report_wns -digits 1}
+    {report_worst_slack -max -digits 1}
+    {puts "slew violations: [sta::max_slew_violation_count]"}
+    {puts "capacitance violations: [sta::max_capacitance_violation_count]"}
+    {report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -format full_clock_expanded -digits 1}
+  } {
+    tee -file $file -append -quiet [list uplevel #0 $command]
+  }
+}
