@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include flow/settings.mk
+include checks.mk
 
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
 SYNTH_LIBS := $(addprefix $(BUILD)/lib/,$(notdir $(SLOW_LIBS:.gz=)))
