@@ -22,18 +22,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.868, "target_ns": 0.868},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.868,
+      "target_ns": 0.868
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rebinner_tb",
-    "files": ["tb/rebinner_ref_pkg.sv", "tb/rebinner_tb.sv"],
+    "files": [
+      "tb/rebinner_ref_pkg.sv",
+      "tb/rebinner_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/position_vectors.hex"],
+    "data": [
+      "tests/cases/position_vectors.hex"
+    ],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 16,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=partial +seed=2",
@@ -41,17 +64,32 @@
       "+test=registers +seed=4",
       "+test=core_reset +seed=5",
       "+test=cfg_reset +seed=6",
-      "+test=reset_min +seed=7"
+      "+test=reset_min +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=reset_min +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rebinner_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_view_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_view_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Morris, Constantinides and Cheung, Migrating functionality from ROMs to embedded multipliers"]
+    "documents": [
+      "Morris, Constantinides and Cheung, Migrating functionality from ROMs to embedded multipliers"
+    ]
   }
 }

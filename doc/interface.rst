@@ -57,7 +57,7 @@ the 512th good word of a half                               written, half become
 
 So one bad beat costs one word and never shifts the count. A half whose words were discarded never completes until the missing address arrives. The direct and conjugate error flags are separate, sticky in the core, and read through a snapshot.
 
-``*fill_ready`` falls in the cycle after the 512th word when the other half is still full or being read, and rises in the cycle after that half is released. A half is released when the capture stage takes the chunk's last position.
+``*fill_ready`` falls in the cycle after the 512th word when the other half is still full or being read. A half is released at the edge after the one at which the capture register takes the chunk's last position, and ``*fill_ready`` rises at that release edge.
 
 Output stream
 -------------
@@ -67,7 +67,7 @@ One beat carries one position, in issue order (channel-major within a chunk, see
 Register port
 -------------
 
-A transfer completes in the ``cfg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until that cycle. If ``reg_req`` is first high in cycle n, ``reg_ack`` is high in cycle n + 2 only, whatever the core does, and ``reg_rdata`` is valid with it. The transfer completes at the end of cycle n + 2, and a write takes effect at that edge. The host may keep ``reg_req`` high for a new transfer, which then completes two cycles later. A host that drops ``reg_req`` gets no further acknowledge. An address that names no register reads 0 and ignores writes.
+A transfer completes in the ``cfg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until that cycle. If ``reg_req`` is first high in cycle n, ``reg_ack`` is high in cycle n + 2 only, whatever the core does, and ``reg_rdata`` is valid with it. The transfer completes at the end of cycle n + 2, and a write takes effect at that edge. The host may keep ``reg_req`` high for a new transfer, which then completes two cycles later. A request dropped before its acknowledge is abandoned: no write takes effect, and an acknowledge can still appear in cycle n + 2, which completes nothing because ``reg_req`` is low. An address that names no register reads 0 and ignores writes. ``COMMIT`` and ``SNAPSHOT`` read 0.
 
 Registers
 ~~~~~~~~~
@@ -100,7 +100,7 @@ Bit    Name                    Access  Meaning
 4      ``CORE_IN_RESET``       RO      the core reset is asserted, as seen on ``cfg_clk``
 =====  ======================  ======  ======================================================================
 
-``PARAMS_LOST`` is set after power-up too, since both resets are then applied. A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
+``PARAMS_LOST`` is set after power-up too, since both resets are then applied, whichever ends first. A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
 
 Concurrent requests
 -------------------
@@ -133,8 +133,10 @@ Each reset is asserted asynchronously and released on its own clock through a sy
 Event                       Outcome
 ==========================  ==================================================================================
 ``core_rst_n`` alone        fills, chunks and the pipeline are dropped, parameter sets cleared, first view waits
-                            for a commit, ``PARAMS_LOST`` set, pending commit cleared, registers keep their values
-``cfg_rst_n`` alone         shadow and holding sets cleared, pending commit lost, status cleared, the core keeps
+                            for a commit, ``PARAMS_LOST`` set, pending commit cleared, the register side keeps
+                            its shadow and holding sets, ``KSCALE``, ``VIEWS`` and ``FILL_ERRORS``
+``cfg_rst_n`` alone         shadow and holding sets cleared, pending commit lost, status, ``VIEWS`` and
+                            ``FILL_ERRORS`` cleared, the core keeps
                             running on its parameters and views go on
 both                        as after power-up
 ==========================  ==================================================================================

@@ -73,8 +73,8 @@ module rebinner_tb;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
 
   logic fill_valid [2] = '{default: '0};
   logic fill_ready [2];
@@ -712,6 +712,28 @@ module rebinner_tb;
   bit drive_presenting [2] = '{default: 0};
   int bad_beats_sent [2] = '{default: 0};
 
+  // the last word of chunk m waits until the last position of chunk m - 1 reaches a stage that steps with m
+  int hold_base [2] = '{default: -1};
+
+  function automatic bit last_word_due(int bank);
+    longint last;
+    int target;
+    if (hold_base[bank] < 0 || drive_word[bank] != WORDS_PER_HALF - 1 || drive_chunk[bank] == 0) begin
+      return 1'b1;
+    end
+    last = longint'(drive_chunk[bank]) * POSITIONS_PER_CHUNK - 1;
+    target = hold_base[bank] + drive_chunk[bank] % 8;
+    if (positions_issued <= last) begin
+      return 1'b0;
+    end
+    for (int s = 0; s < PIPELINE_DEPTH; s++) begin
+      if (stage[s].valid && longint'(stage[s].number) == last) begin
+        return s >= target;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void drive_fill_next(int bank);
     injection_t injection;
     int address;
@@ -726,7 +748,7 @@ module rebinner_tb;
     if (drive_chunk[bank] * WORDS_PER_HALF + drive_word[bank] >= fill_limit[bank]) begin
       return;
     end
-    if (core_random(100) < gap_percent[bank]) begin
+    if (core_random(100) < gap_percent[bank] || !last_word_due(bank)) begin
       return;
     end
     drive_presenting[bank] = 1'b1;
@@ -969,10 +991,12 @@ module rebinner_tb;
 
   // register port
 
+  // a job with drop_after above zero lowers reg_req after that many cycles, before any acknowledge
   typedef struct {
     bit write;
     logic [11:0] address;
     logic [31:0] data;
+    int drop_after;
   } register_job_t;
 
   register_job_t register_jobs [$];
@@ -982,12 +1006,16 @@ module rebinner_tb;
   bit register_active = 0;
   int register_wait = 0;
   int register_expected_wait = 0;
+  int register_pause = 0;
+
+  // a dropped request may still see its acknowledge in cycle n + 2, which completes nothing
+  int dropped_wait = 0;
+  int dropped_expected_wait = 0;
   int cfg_edges_core_low_watched = 0;
   bit cfg_in_reset = 0;
   longint cfg_release_edge = 0;
   int cfg_low_edges = 0;
   real cfg_reset_assert_ns = 0.0;
-  real cfg_reset_release_ns = 0.0;
 
   always @(cfg_sample) begin
     bit back_to_back;
@@ -1038,13 +1066,33 @@ module rebinner_tb;
           back_to_back = 1'b1;
         end else if (reg_ack !== 1'b0) begin
           fail("reg_ack unknown");
+        end else if (register_jobs[0].drop_after > 0 && register_wait == register_jobs[0].drop_after) begin
+          register_results[register_done] = '0;
+          register_done++;
+          register_active = 1'b0;
+          void'(register_jobs.pop_front());
+          register_pause = 4;
+          dropped_wait = register_wait;
+          dropped_expected_wait = register_expected_wait;
         end else if (register_wait > register_expected_wait) begin
           fail($sformatf("no reg_ack %0d cycles after reg_req rose", register_wait));
         end
-      end else if (reg_ack !== 1'b0) begin
-        fail("reg_ack without a request");
+      end else begin
+        if (dropped_wait > 0) begin
+          dropped_wait++;
+        end
+        if (reg_ack !== 1'b0 && !(dropped_wait == dropped_expected_wait && reg_ack === 1'b1)) begin
+          fail("reg_ack without a request");
+        end
+        if (dropped_wait >= dropped_expected_wait) begin
+          dropped_wait = 0;
+        end
       end
-      if (!register_active && register_jobs.size() > 0 && cfg_edge >= cfg_release_edge + HANDSHAKE_LOW_CYCLES) begin
+      if (register_pause > 0) begin
+        register_pause--;
+      end
+      if (!register_active && register_jobs.size() > 0 && cfg_edge >= cfg_release_edge + HANDSHAKE_LOW_CYCLES
+          && register_pause == 0) begin
         register_active = 1'b1;
         register_wait = 0;
         register_expected_wait = back_to_back ? REGISTER_ACK_CYCLES : REGISTER_ACK_CYCLES + 1;
@@ -1074,6 +1122,8 @@ module rebinner_tb;
   bit status_lost = 0;
   bit lost_uncertain = 0;
   bit snapshot_in_flight = 0;
+  logic [15:0] snapshot_views = '0;
+  logic [1:0] snapshot_errors = '0;
   bit commit_written_accept = 0;
   int commit_pending_at_write = 0;
   int commits_accepted = 0;
@@ -1091,6 +1141,8 @@ module rebinner_tb;
     status_lost = 1'b0;
     lost_uncertain = 1'b0;
     snapshot_in_flight = 1'b0;
+    snapshot_views = '0;
+    snapshot_errors = '0;
     cfg_edges_core_low_watched = 0;
     if (commit_pending && commit_cancel_ns > cfg_reset_assert_ns) begin
       commit_cancel_ns = cfg_reset_assert_ns;
@@ -1168,7 +1220,7 @@ module rebinner_tb;
     int ticket;
     ticket = register_queued;
     register_queued++;
-    register_jobs.push_back('{write: write, address: address, data: data});
+    register_jobs.push_back('{write: write, address: address, data: data, drop_after: 0});
     while (register_done <= ticket && !finished) begin
       @(posedge cfg_clk);
     end
@@ -1307,6 +1359,11 @@ module rebinner_tb;
     end
   endfunction
 
+  task automatic check_snapshot_held(string where);
+    read_expect(ADDRESS_VIEWS, {16'h0, snapshot_views}, '1, {"VIEWS without a new snapshot ", where});
+    read_expect(ADDRESS_FILL_ERRORS, {30'h0, snapshot_errors}, '1, {"FILL_ERRORS without a new snapshot ", where});
+  endtask
+
   task automatic snapshot(bit clear_errors, string where);
     logic [31:0] value;
     int low;
@@ -1345,7 +1402,9 @@ module rebinner_tb;
         end
       end
     end
+    snapshot_views = value[15:0];
     read_register(ADDRESS_FILL_ERRORS, value);
+    snapshot_errors = value[1:0];
     for (int b = 0; b < 2; b++) begin
       if (!error_maybe[b] && !error_flag_cleared_uncertain && value[b] !== error_sure[b]) begin
         fail($sformatf("FILL_ERRORS %s reads %0h, %s flag expected %0d", where, value, b ? "conjugate" : "direct",
@@ -1407,18 +1466,16 @@ module rebinner_tb;
   endtask
 
   task automatic core_reset_pulse(int extra_core_cycles);
-    real assert_ns;
     assert_core_reset();
-    assert_ns = $realtime;
     while (core_low_edges < CORE_RESET_CORE_CYCLES + extra_core_cycles || cfg_edges_core_low < CORE_RESET_CFG_CYCLES) begin
       @(posedge core_clk);
     end
     release_core_reset();
-    note_core_reset(assert_ns);
+    note_core_reset();
   endtask
 
   // the cfg side sets PARAMS_LOST once it has watched the core reset for long enough
-  function automatic void note_core_reset(real assert_ns);
+  function automatic void note_core_reset();
     if (cfg_edges_core_low_watched >= CORE_RESET_CFG_CYCLES) begin
       status_lost = 1'b1;
     end else if (cfg_edges_core_low_watched > 0 || !cfg_rst_n) begin
@@ -1437,7 +1494,6 @@ module rebinner_tb;
   task automatic release_cfg_reset();
     wait_clear_of_edges(0.1 * scenario_random(4));
     cfg_rst_n = 1'b1;
-    cfg_reset_release_ns = $realtime;
   endtask
 
   task automatic cfg_reset_pulse(int extra_cycles);
@@ -1449,9 +1505,6 @@ module rebinner_tb;
   endtask
 
   task automatic power_up();
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    core_reset_assert_ns = 0.0;
     core_low_edges = 0;
     cfg_edges_core_low = 0;
     cfg_edges_core_low_watched = 0;
@@ -1462,18 +1515,22 @@ module rebinner_tb;
       @(posedge core_clk);
     end
     release_core_reset();
-    note_core_reset(0.0);
+    note_core_reset();
     wait_cfg(6);
   endtask
 
   // traffic helpers
 
-  function automatic geometry_t random_geometry(int pitch_low, int pitch_high);
+  // centre 0 puts the direct view on the detector, 2 the conjugate view, 1 between them, -1 draws one
+  function automatic geometry_t random_geometry(int pitch_low, int pitch_high, int centre = -1);
     geometry_t geometry;
     int origin_rows;
+    if (centre < 0) begin
+      centre = scenario_random(3);
+    end
     geometry.pitch = 12'(pitch_low + scenario_random(pitch_high - pitch_low + 1));
-    geometry.slope = 12'(scenario_random(512) - 256);
-    origin_rows = scenario_random(40) - 4 + int'(geometry.pitch) * 16 / 1024;
+    geometry.slope = 12'(scenario_random(8) == 0 ? scenario_random(4096) : scenario_random(512) - 256);
+    origin_rows = scenario_random(40) - 4 + int'(geometry.pitch) * 32 * centre / 1024;
     geometry.origin = 20'(origin_rows * 1024 + scenario_random(1024));
     return geometry;
   endfunction
@@ -1649,9 +1706,9 @@ module rebinner_tb;
     power_up();
     check_status("after power-up");
     read_expect(ADDRESS_ID, ID_VALUE, '1, "ID");
-    for (int v = 0; v < 3; v++) begin
-      geometry[v] = random_geometry(820, 2400);
-    end
+    geometry[0] = random_geometry(820, 1600, 0);
+    geometry[1] = random_geometry(820, 2400, 1);
+    geometry[2] = random_geometry(1600, 2400, 2);
     commit_geometry(geometry[0]);
     wait_commit_settled();
     set_fill_chunks(3 * CHUNKS_PER_VIEW);
@@ -1683,9 +1740,9 @@ module rebinner_tb;
 
     // a partial view first: pitch 0.297, every fraction 0.5, some rows off the detector
     low = fixed_geometry((60 << 10) + 512, 304, 0);
-    later[0] = random_geometry(1229, 2048);
-    later[1] = random_geometry(410, 819);
-    later[2] = random_geometry(820, 1600);
+    later[0] = random_geometry(1229, 2048, 2);
+    later[1] = random_geometry(410, 819, 2);
+    later[2] = random_geometry(820, 1600, 0);
     view_pattern[0] = PATTERN_POSITIVE;
     nonzero_view = 0;
     pattern_percent = 20;
@@ -1706,6 +1763,7 @@ module rebinner_tb;
     drain(200);
 
     // full load then a core reset and a partial chunk on stale outer registers
+    nonzero_view = -1;
     core_reset_pulse(scenario_random(20));
     wait_ns(CORE_RESET_SEEN_NS);
     commit_geometry(random_geometry(300, 819));
@@ -1793,6 +1851,14 @@ module rebinner_tb;
 
     // back-to-back transfers keep reg_req high
     register_burst(6);
+
+    // a request dropped before its acknowledge gets none and writes nothing
+    for (int hold = 1; hold <= 2; hold++) begin
+      abandon_write(ADDRESS_PITCH, {20'h0, ~shadow_pitch}, hold);
+      abandon_write(ADDRESS_STATUS, 32'h0000_0004, hold);
+      check_shadow("after a dropped write");
+      check_status("after a dropped write");
+    end
     check_status("after a burst");
 
     // W1C: a zero leaves the bit, a one clears it
@@ -1837,36 +1903,54 @@ module rebinner_tb;
     snapshot(1'b0, "after clearing the errors");
     inject(1, 12, 77, INJECT_DUPLICATE, 0);
     wait_positions(14 * POSITIONS_PER_CHUNK);
+    check_snapshot_held("after a conjugate error");
     snapshot(1'b0, "after a conjugate error");
     snapshot(1'b1, "clearing again");
 
-    // a commit that races the start of view 1
+    // commits that race the starts of views 1 and 2, from well before and from just before
     write_geometry(geometry[1]);
-    wait_positions(view_end(0) - 24);
+    wait_positions(view_end(0) - 60);
     commit(1'b1);
     wait_positions(view_end(0) + 400);
+    check_snapshot_held("after view 0 completed");
     taken = views[1].chosen;
-    $display("commit racing view 1: %s", taken == 1 ? "applied from view 1" : "applied from view 2");
+    $display("commit 45 ns before view 1 starts: %s", taken == 1 ? "applied from view 1" : "applied from view 2");
     wait_ns(ACK_RETURN_NS);
-    check_status("after the racing commit");
-
-    // a pitch change at the next boundary, refused while the race left one pending
+    check_status("after the first racing commit");
     wait_positions(view_end(1) - POSITIONS_PER_VIEW / 2);
+    write_geometry(geometry[2]);
     if (taken == 1) begin
-      commit_geometry(geometry[2]);
+      wait_positions(view_end(1) - 24);
+      commit(1'b1);
+      wait_positions(view_end(1) + 400);
+      taken = views[2].chosen;
+      $display("commit 5 ns before view 2 starts: %s", taken == 1 ? "applied from view 2" : "applied from view 3");
     end else begin
-      write_geometry(geometry[2]);
       commit(1'b0);
+      check_status("after a commit refused behind the racing one");
+      taken = 1;
     end
-    check_status("with the second commit");
-
-    // a commit just after view 2 starts waits for view 3
-    wait_positions(view_end(1) + 200);
     wait_ns(ACK_RETURN_NS);
-    commit_geometry(geometry[3]);
+    check_status("after the second racing commit");
+
+    // a commit just after view 2 starts waits for view 3, unless one is still waiting
+    write_geometry(geometry[3]);
+    commit(taken == 1);
     drain(200);
     check_status("with a commit left for view 3");
     snapshot(1'b0, "after three views");
+  endtask
+
+  task automatic abandon_write(logic [11:0] address, logic [31:0] data, int hold);
+    int ticket;
+    ticket = register_queued;
+    register_queued++;
+    register_jobs.push_back('{write: 1'b1, address: address, data: data, drop_after: hold});
+    while (register_done <= ticket && !finished) begin
+      @(posedge cfg_clk);
+    end
+    register_results.delete(ticket);
+    wait_cfg(4);
   endtask
 
   task automatic register_burst(int count);
@@ -1874,7 +1958,7 @@ module rebinner_tb;
     int first;
     first = register_queued;
     for (int i = 0; i < count; i++) begin
-      register_jobs.push_back('{write: 1'b0, address: i % 2 ? ADDRESS_ID : ADDRESS_PITCH, data: 32'h0});
+      register_jobs.push_back('{write: 1'b0, address: i % 2 ? ADDRESS_ID : ADDRESS_PITCH, data: 32'h0, drop_after: 0});
       register_queued++;
     end
     while (register_done < first + count && !finished) begin
@@ -1887,6 +1971,25 @@ module rebinner_tb;
       register_results.delete(first + i);
     end
   endtask
+
+  // a pitch whose KSCALE lies within 3% of a rounding step, so that one LSB of reciprocal error shows
+  function automatic int pitch_near_rounding_step();
+    int pitch;
+    int shift;
+    longint sum;
+    longint step;
+    longint remainder;
+    forever begin
+      pitch = 820 + scenario_random(4096 - 820);
+      shift = leading_one(pitch);
+      sum = reciprocal_mantissa(pitch) * 52429 + (longint'(1) << (9 + shift));
+      step = longint'(1) << (10 + shift);
+      remainder = sum % step;
+      if (remainder * 100 < step * 3 || remainder * 100 > step * 97) begin
+        return pitch;
+      end
+    end
+  endfunction
 
   task automatic test_core_reset();
     int pitches [$] = '{0, 1, 2, 3, 100, 511, 512, 818, 819, 820, 821, 1023, 1024, 1025, 1638, 2047, 2048, 3000,
@@ -1944,7 +2047,7 @@ module rebinner_tb;
       @(posedge core_clk);
     end
     release_core_reset();
-    note_core_reset(core_reset_assert_ns);
+    note_core_reset();
     wait_ns(CORE_RESET_SEEN_NS);
     write_register(ADDRESS_STATUS, 32'h0000_0006);
     check_status("after clearing the sticky bits");
@@ -1952,6 +2055,9 @@ module rebinner_tb;
     // KSCALE of the holding set, one core reset per pitch to clear the pending commit
     for (int i = 0; i < 6; i++) begin
       pitches.push_back(scenario_random(4096));
+    end
+    for (int i = 0; i < 16; i++) begin
+      pitches.push_back(pitch_near_rounding_step());
     end
     foreach (pitches[i]) begin
       geometry = random_geometry(0, 4095);
@@ -1983,6 +2089,7 @@ module rebinner_tb;
     join
     check_shadow({"after a cfg reset ", where});
     read_expect(ADDRESS_KSCALE, 32'h0, '1, {"KSCALE after a cfg reset ", where});
+    check_snapshot_held({"after a cfg reset ", where});
   endtask
 
   task automatic test_cfg_reset();
@@ -2005,6 +2112,10 @@ module rebinner_tb;
       cfg_reset_with_access(k % 3 == 0 ? 0 : scenario_random(5), $sformatf("%0d cycles after a commit", k));
     end
     check_status("after the cfg resets");
+
+    // fills that complete around the release of the other half
+    hold_base[0] = 1;
+    hold_base[1] = 2;
 
     // a cfg reset while the acknowledge of view 2 returns
     wait_positions(view_end(0) + POSITIONS_PER_VIEW / 2);
@@ -2195,10 +2306,16 @@ module rebinner_tb;
     commit_consumed_ns = -1.0e18;
     core_reset_release_ns = -1.0e18;
     core_reset_assert_ns = -1.0e18;
-    cfg_reset_release_ns = 0.0;
     views_before_reset = 0;
     epoch = 0;
-    #1;
+
+    // a falling edge, so that the asynchronous resets act before the first sample from any start state
+    #0.1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_assert_ns = $realtime;
+    cfg_reset_assert_ns = $realtime;
+    #0.9;
     run_test();
     $display("summary: %0d beats checked in %0d views, %0d stall cycles (%0d at an octet change, %0d at a half release, %0d at a view start), %0d discarded fill beats, %0d commits taken and %0d refused, %0d core and %0d cfg resets",
              beats_checked, views_started, stalls, stalls_octet_change, stalls_half_release, stalls_view_boundary,
