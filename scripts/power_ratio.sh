@@ -1,0 +1,138 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+usage="usage: scripts/power_ratio.sh NETLIST.v [PARASITICS.spef]"
+netlist=${1:?$usage}
+spef=${2:-}
+fail() {
+  echo "power_ratio: $*" >&2
+  exit 2
+}
+[ -s "$netlist" ] || fail "$netlist is missing or empty"
+[ -z "$spef" ] || [ -s "$spef" ] || fail "$spef is missing or empty"
+netlist_source=$(realpath "$netlist")
+spef_path=${spef:+$(realpath "$spef")}
+cd "$(dirname "$0")/.."
+
+build=build/power
+platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
+export TMPDIR=/tmp
+for file in design.json constraints/func.sdc tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+  tests/power/activity.cpp tests/power/activity.vlt; do
+  [ -s "$file" ] || fail "$file is missing or empty"
+done
+mkdir -p "$build"
+declare -A process
+trap 'kill $(jobs -p) 2>/dev/null || true' EXIT
+
+# Simulation and analysis read one copy, since the flow may rewrite its netlist meanwhile.
+netlist_path=$build/netlist.v
+cp "$netlist_source" "$netlist_path"
+
+# Loaded windows span eight chunks (12,288 cycles), so that they hold the same share of fill bursts.
+# full: second view of the workload, pitch 0.8 or more
+# partial: third view of the partial run, pitch 0.4 to 0.8
+# idle: both halves full and no commit yet, before the first view of the core reset run
+# load, run as signoff names it, window in ns, kind of window, highest share of full load
+runs="
+full test=workload,seed=1 50000 60665.984 loaded -
+partial test=partial,seed=2 95000 105665.984 loaded 0.65
+idle test=core_reset,seed=5 1200 3200 idle 0.15
+"
+
+# bench and packages from design.json
+bench_files=$(jq -er '.bench.files[]' design.json) || fail "design.json lists no bench files"
+packages=$(jq -er '.files[]' design.json | xargs grep -l -E '^\s*package\b' || true)
+timescale=$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
+period_ns=$(jq -er '.clocks[0].period_ns' design.json) || fail "design.json gives no clock period"
+
+# cell models from the typical Liberty, which leaves out the clock gates
+libraries=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT,RVT}_TT_nldm_2*.lib*)
+read_libraries=$(printf 'read_liberty -ignore_miss_func %s; ' $libraries)
+yosys -q -l "$build/cells.log" -p "$read_libraries write_verilog -noattr $build/cells.v" >/dev/null ||
+  fail "yosys could not turn the Liberty into cell models, see $build/cells.log"
+
+# Every other ICG size and flavor in the netlist gets the x2 LVT model, since they differ only in drive.
+: > "$build/clock_gates.sv"
+for master in $(grep -o -E '\bICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\b' "$netlist_path" | sort -u); do
+  if [ "$master" != ICGx2_ASAP7_75t_L ]; then
+    sed "s/\bICGx2_ASAP7_75t_L\b/$master/" tb/models/ICGx2_ASAP7_75t_L.sv >> "$build/clock_gates.sv"
+  fi
+done
+
+# gate-level model of the bench
+echo "power_ratio: building the gate-level bench on $netlist"
+verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 4 \
+  --x-assign fast --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+  --timescale "$timescale" --top-module "$(jq -r '.bench.top' design.json)" \
+  -Mdir "$build/model" -o activity \
+  tests/power/activity.vlt "$build/cells.v" "$build/clock_gates.sv" \
+  tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+  "$netlist_path" $packages $bench_files tests/power/activity.cpp \
+  > "$build/model.log" 2>&1 || fail "the gate-level build failed, see $build/model.log"
+
+# one run of the bench for each load, three at a time
+while read -r load name from to kind limit; do
+  [ -n "$load" ] || continue
+  plusargs=$(jq -er --arg name "$name" \
+    '.bench.plusargs[] | select((ltrimstr("+") | gsub(" +\\+"; ",")) == $name)' design.json) ||
+    fail "design.json has no bench run named $name"
+  "$build/model/activity" $plusargs +period_ns="$period_ns" \
+    +activity_from_ns="$from" +activity_to_ns="$to" +activity_saif="$build/$load.saif" \
+    > "$build/$load.log" 2>&1 &
+  process[$load]=$!
+done <<< "$runs"
+while read -r load name from to kind limit; do
+  [ -n "$load" ] || continue
+  wait "${process[$load]}" || fail "run $name failed before its window ended, see $build/$load.log"
+  read -r _ _ _ _ _ _ cycles _ beats _ fills _ < <(grep '^ACTIVITY window' "$build/$load.log") ||
+    fail "run $name printed no window summary, see $build/$load.log"
+  if [ "$kind" = loaded ] && [ $((100 * beats)) -lt $((99 * cycles)) ]; then
+    fail "the $load window of $name is not at full rate: $beats beats in $cycles cycles"
+  fi
+  if [ "$kind" = idle ] && [ $((beats + fills)) -ne 0 ]; then
+    fail "the $load window of $name is not idle: $beats beats and $fills fill words in $cycles cycles"
+  fi
+  echo "$cycles $beats $fills" > "$build/$load.window"
+done <<< "$runs"
+
+# standard-cell power of each run at the typical corner
+export PLATFORM_DIR=$platform DESIGN=$(jq -r '.top' design.json) POWER_NETLIST=$netlist_path
+export POWER_SDC=constraints/func.sdc POWER_SPEF=$spef_path POWER_SCOPE=TOP/$(jq -r '.bench.top' design.json)/dut
+while read -r load name from to kind limit; do
+  [ -n "$load" ] || continue
+  POWER_SAIF=$build/$load.saif sta -no_init -no_splash -threads 1 -exit scripts/power_ratio.tcl \
+    > "$build/$load.power.log" 2>&1 &
+  process[$load]=$!
+done <<< "$runs"
+while read -r load name from to kind limit; do
+  [ -n "$load" ] || continue
+  wait "${process[$load]}" || fail "power analysis of $load failed, see $build/$load.power.log"
+  grep -q '^POWER std_cell_mw' "$build/$load.power.log" || fail "no power figure in $build/$load.power.log"
+done <<< "$runs"
+
+# table
+echo "power_ratio: netlist $netlist, parasitics ${spef:-none (pin loads only)}, TT 0.7 V 25 C, constraints/func.sdc"
+full_mw=$(awk '/^POWER/ {print $3}' "$build/full.power.log")
+awk -v full="$full_mw" 'BEGIN { exit !(full + 0 > 0) }' || fail "full-load power is $full_mw mW"
+printf '%-8s %-22s %-20s %6s %6s %6s %-22s %11s %6s  %s\n' \
+  load run window_ns cycles beats fills activity std_cell_mw ratio target
+status=0
+while read -r load name from to kind limit; do
+  [ -n "$load" ] || continue
+  read -r cycles beats fills < "$build/$load.window"
+  mw=$(awk '/^POWER/ {print $3}' "$build/$load.power.log")
+  ratio=$(awk -v p="$mw" -v f="$full_mw" 'BEGIN { printf "%.3f", p / f }')
+  verdict=
+  if [ "$limit" != - ]; then
+    if awk -v r="$ratio" -v l="$limit" 'BEGIN { exit !(r <= l) }'; then
+      verdict="at most $limit, pass"
+    else
+      verdict="at most $limit, FAIL"
+      status=1
+    fi
+  fi
+  printf '%-8s %-22s %-20s %6d %6d %6d %-22s %11.3f %6s  %s\n' \
+    "$load" "$name" "$from-$to" "$cycles" "$beats" "$fills" "$build/$load.saif" "$mw" "$ratio" "$verdict"
+done <<< "$runs"
+exit $status
