@@ -14,13 +14,13 @@ export SLOW_LIBS FAST_LIBS SYNTH_LIBS RTL_FILES
 export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH TIE_LOW ADDER_MAP
 export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
-export PLACE_DENSITY
+export PLACE_DENSITY CTS_BUFFER HOLD_MARGIN_PS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: model bench synth scan floorplan pdn global-place place picture early ci-flow FORCE
+.PHONY: model bench synth scan floorplan pdn global-place place cts early ci-flow FORCE
 
 model:
 	python3 model/gen_tables.py --check
@@ -34,6 +34,7 @@ floorplan: $(BUILD)/3_floorplan.odb
 pdn: $(BUILD)/4_pdn.odb
 global-place: $(BUILD)/5_1_global_place.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
+cts: $(BUILD)/6_cts.odb
 
 # CI runs the flow through global placement and scan stitching, and the
 # checks on the stitched database.
@@ -44,13 +45,13 @@ early: $(BUILD)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # content stamps
-# A stamp holds the checksums of a stage's inputs and settings and is only
-# rewritten when they change, so a stage reruns on a change of content and
-# never on a touched file.
+# A stamp holds the checksums of a stage's input files and the values of its
+# settings, and is only rewritten when they change, so a stage reruns on a
+# change of content and never on a touched file.
 define stamp
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) flow/settings.mk; echo '$(3)'; } > $$@.new
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -63,14 +64,15 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB) flow/synth.tcl,$(RTL_FILES) $(VT_FLAVORS) $(ABC_DELAY_PS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB) $(ADDER_MAP) flow/synth.tcl,$(RTL_FILES) $(VT_FLAVORS) $(ABC_DELAY_PS) $(DONT_USE) $(DRIVER_CELL) $(PORT_LOAD_FF) $(TIE_HIGH) $(TIE_LOW)))
 $(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan_swap.tcl flow/load.tcl))
-$(eval $(call stamp,floorplan,$(BUILD)/2_scan.odb flow/floorplan.tcl flow/load.tcl))
-$(eval $(call stamp,pdn,$(BUILD)/3_floorplan.odb flow/pdn.tcl flow/load.tcl))
-$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
-$(eval $(call stamp,scan_stitch,$(BUILD)/5_1_global_place.odb flow/scan_stitch.tcl flow/load.tcl))
-$(eval $(call stamp,resize,$(BUILD)/5_2_scan_stitch.odb flow/resize.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
+$(eval $(call stamp,floorplan,$(BUILD)/2_scan.odb flow/floorplan.tcl flow/load.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(SITE) $(TAP_CELL) $(TAP_DISTANCE_UM) $(MACRO_HALO_UM) $(M7_RESERVED_PERIOD)))
+$(eval $(call stamp,pdn,$(BUILD)/3_floorplan.odb flow/pdn.tcl flow/load.tcl,$(M7_RESERVED_PERIOD)))
+$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PLACE_DENSITY) $(DONT_USE)))
+$(eval $(call stamp,scan_stitch,$(BUILD)/5_1_global_place.odb flow/scan_stitch.tcl flow/load.tcl,$(SCAN_CHAINS) $(LOCKUP_CELL) $(SYNC_FIRST_STAGE)))
+$(eval $(call stamp,resize,$(BUILD)/5_2_scan_stitch.odb flow/resize.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(DONT_USE) $(TIE_HIGH) $(TIE_LOW)))
 $(eval $(call stamp,detail_place,$(BUILD)/5_3_resize.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
+$(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(FAST_LIBS),$(CTS_BUFFER) $(HOLD_MARGIN_PS) $(DONT_USE)))
 $(eval $(call stamp,picture,$(BUILD)/5_place.odb flow/picture.tcl))
 
 $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
@@ -105,6 +107,9 @@ $(BUILD)/5_3_resize.odb: $(STAMPS)/resize
 
 $(BUILD)/5_place.odb: $(STAMPS)/detail_place
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/5_place.png: $(STAMPS)/picture
 	@mkdir -p $(LOGS)

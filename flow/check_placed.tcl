@@ -60,8 +60,11 @@ foreach inst [$block getInsts] {
 if {$open} {
   lappend failures "$open supply pins not on VDD or VSS"
 }
+# Cells from global placement are off the rows, so only the grid itself is
+# checked before detailed placement.
+set grid_only [expr {[string match {5_[12]_*} $stage] ? "-floorplanning" : ""}]
 foreach net_name {VDD VSS} {
-  if {[catch {check_power_grid -net $net_name} message]} {
+  if {[catch {check_power_grid -net $net_name {*}$grid_only} message]} {
     lappend failures "$net_name: $message"
   }
 }

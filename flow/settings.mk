@@ -53,3 +53,7 @@ M7_RESERVED_PERIOD := 3
 
 # placement
 PLACE_DENSITY := 0.62
+
+# clock tree
+CTS_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_VT)
+HOLD_MARGIN_PS := 5
