@@ -66,6 +66,8 @@ proc load_design {db {sdc constraints/func.sdc}} {
   read_libraries
   read_constraints $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # M8 and M9 carry only the grid
+  set_routing_layers -signal M2-M7 -clock M2-M7
 }
 
 # Cells added by a stage join the supply nets by the grid's rules.
