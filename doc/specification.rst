@@ -183,28 +183,36 @@ Issue, for latency, is the edge at which a position enters the issue register (s
 Pipeline and latency
 --------------------
 
-The requirement is at most 22 core cycles from issue to the output beat without backpressure. Stage ``n`` is the register that a position reaches ``n`` edges after it enters the issue register, so ``out_valid`` of a position rises 16 cycles after its issue.
+The requirement is at most 22 core cycles from issue to the output beat without backpressure. Stage ``n`` is the register that a position reaches ``n`` edges after it enters the issue register, so ``out_valid`` of a position rises 18 cycles after its issue.
 
-=======  ===========================================  ==============================================
-Stage    Data path                                    Weight path
-=======  ===========================================  ==============================================
+Most products are registered as a sum and carry pair (carry-save form), and the next stage completes the sum together with whatever is added next. Each stage then holds at most one carry-propagate adder or one compressor tree, so that every stage keeps about 100 ps of setup slack at the SS corner before placement, with LVT cells only, as room for wiring.
+
+=======  ====================================================  ====================================================
+Stage    Data path                                             Weight path
+=======  ====================================================  ====================================================
 0        issue register (c, j, k, view tag)
-1        ``H = SLOPE * (2c - 959)``
-2        ``PG = (PITCH * H) >>> 14``
-3        ``u_d``, ``u_c``, n, f, octets, tap masks
-4        SRAM address and ``ce_in`` register           distances
-5        the macros' own read register                 ``d * KSCALE``, kernel segment
-6        capture, with half select                     first Horner step
-7        window order and shift                        second Horner step, weights registered
-8        tap operand registers (gated per tap)         masked weight sum per lane
-9, 10    multiply, two stages                          reciprocal of the weight sum (stages 9 to 12)
-11, 12   adder tree
-13, 14   normalize multiply
-15       round and saturate
-16       output register (``out_valid``)
-=======  ===========================================  ==============================================
+1        ``H``, held for the positions of a channel
+2        ``PITCH * H`` as a pair, base of each view
+3        ``u_d``, ``u_c``, n, f                                ``KSCALE`` of the view
+4        SRAM address and ``ce_in``, octets, tap masks         ``f * KSCALE`` per view as a pair
+5        the macros' own read register                         ``x`` per tap, kernel segment
+6        capture, with half select                             ``c1 + p2`` as a pair
+7        window order and shift                                ``64 * (c0 + 8) + (c1 + p2) * t`` as a pair
+8        tap operand registers (gated per tap)                 weights completed and clamped into the operands
+9        product per tap as a pair                             masked weight sum per lane as a pair
+10       adder tree over the unmasked taps as a pair           weight sum ``S``
+11       accumulator                                           reciprocal of ``S`` (stages 11 to 13, ``R`` as a pair)
+12       accumulator shifted left by ``12 - e``
+13, 14   shifted accumulator held                              ``R`` completed in stage 14
+15       normalize product with the rounding term as a pair
+16       quotient, bits 45:28 of the product
+17       saturate
+18       output register (``out_valid``)
+=======  ====================================================  ====================================================
 
-Seen at the ports, the first position of a chunk that finds an idle pipeline enters the issue register at the second edge after the edge that accepts the last fill beat completing its half in the later bank. Its beat therefore appears 18 cycles after that fill beat. The testbench measures this and reports the latency from issue as 16.
+``H`` is not multiplied out per position. Positions arrive channel by channel from channel 0 of a view, so stage 1 loads ``-959 * SLOPE`` for channel 0, adds ``2 * SLOPE`` at the first row of every further channel and holds it in between. The shift by ``12 - e`` in stage 12 moves the rounding point of ``acc * R`` to bit 28 for every ``e``. The shifted accumulator stays below 2^28 in magnitude, because ``acc`` is at most 32,768 times ``S``, and the result is the same as rounding at bit ``16 + e``.
+
+Seen at the ports, the first position of a chunk that finds an idle pipeline enters the issue register at the second edge after the edge that accepts the last fill beat completing its half in the later bank. Its beat therefore appears 20 cycles after that fill beat. The testbench measures this and reports the latency from issue as 18.
 
 Stall, clock gating and isolation
 ---------------------------------

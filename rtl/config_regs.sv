@@ -40,6 +40,8 @@ module config_regs #(
   localparam logic [9:0] WORD_VIEWS = 10'd8;
   localparam logic [9:0] WORD_FILL_ERRORS = 10'd9;
 
+  localparam int SCALE_SHIFTS [9] = '{0, 2, 3, 6, 7, 10, 11, 14, 15};
+
   localparam logic [31:0] ID_VALUE = {16'h5242, 12'h000, 4'(LANES)};
 
   logic        reset_n;
@@ -73,16 +75,22 @@ module config_regs #(
   logic        commit_pending;
   logic        commit_refused;
   logic        params_lost;
-  logic        commit_start;
   logic        scale_valid;
   logic        scale_ready;
-  logic [16:0] reciprocal_mantissa;
+  logic [31:0] reciprocal_sum;
+  logic [31:0] reciprocal_carry;
   logic [3:0]  reciprocal_shift;
-  logic [17:0] mantissa_times_3;
-  logic [21:0] mantissa_times_51;
-  logic [29:0] mantissa_times_13107;
+  logic        reciprocal_round;
+  logic [20:0][31:0] scale_rows;
+  logic [31:0] scale_sum;
+  logic [31:0] scale_carry;
+  logic        product_valid;
+  logic [31:0] product_sum;
+  logic [31:0] product_carry;
+  logic [3:0]  product_shift;
+  logic        scaled_valid;
   logic [31:0] scaled_mantissa;
-  logic [13:0] scale_quotient;
+  logic [3:0]  scaled_shift;
   logic [14:0] scale_rounded;
   logic [12:0] kscale_next;
   logic        partial_next;
@@ -104,6 +112,8 @@ module config_regs #(
   logic        pitch_clk;
   logic        slope_clk;
   logic        holding_clk;
+  logic        product_clk;
+  logic        scaled_clk;
   logic        scale_clk;
   logic        snapshot_clk;
   logic        read_clk;
@@ -264,49 +274,94 @@ module config_regs #(
   end
 
   // kernel scale
+  // The reciprocal starts from the shadow pitch in the cycle of the commit, which is the value
+  // that the holding set takes at the same edge.
+  reciprocal #(
+    .LATENCY(3)
+  ) u_reciprocal (
+    .clk             (cfg_clk),
+    .rst             (rst),
+    .stall           (1'b0),
+    .scan_en         (scan_en),
+    .valid_in        (commit_accept),
+    .value           ({1'b0, shadow_pitch}),
+    .polynomial_sum  (reciprocal_sum),
+    .polynomial_carry(reciprocal_carry),
+    .shift           (reciprocal_shift),
+    .valid_out       (scale_valid)
+  );
+
+  // R * 52429 + 2^(9 + e) as a sum and carry pair
+  // The scale takes three edges after the reciprocal although cfg_clk is slow, because synthesis
+  // maps the whole block to one delay target. R is the upper part of the reciprocal's pair, plus
+  // the carry of its lower eleven bits, less 2^20. 52429 is 0xCCCD, nine rows for each part, and
+  // the result fits 32 bits.
+  assign reciprocal_round = 12'(reciprocal_sum[10:0]) + 12'(reciprocal_carry[10:0]) >= 12'd2048;
+
+  always_comb begin
+    for (int r = 0; r < 9; r++) begin
+      scale_rows[r]     = 32'(reciprocal_sum[31:11]) << SCALE_SHIFTS[r];
+      scale_rows[9 + r] = 32'(reciprocal_carry[31:11]) << SCALE_SHIFTS[r];
+    end
+    scale_rows[18] = reciprocal_round ? 32'd52429 : 32'd0;
+    scale_rows[19] = -(32'd52429 << 20);
+    scale_rows[20] = 32'd1 << (5'd9 + 5'(reciprocal_shift));
+  end
+
+  carry_save_adder #(
+    .ROWS (21),
+    .WIDTH(32)
+  ) u_scale_product (
+    .rows (scale_rows),
+    .sum  (scale_sum),
+    .carry(scale_carry)
+  );
+
+  clock_gate u_product_gate (
+    .clk        (cfg_clk),
+    .enable     (scale_valid),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_sum   <= scale_sum;
+    product_carry <= scale_carry;
+    product_shift <= reciprocal_shift;
+  end
+
+  clock_gate u_scaled_gate (
+    .clk        (cfg_clk),
+    .enable     (product_valid),
+    .test_enable(scan_en),
+    .gated_clk  (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    scaled_mantissa <= product_sum + product_carry;
+    scaled_shift    <= product_shift;
+  end
+
   always_ff @(posedge cfg_clk) begin
     if (rst) begin
-      commit_start <= 1'b0;
+      product_valid <= 1'b0;
+      scaled_valid  <= 1'b0;
     end else begin
-      commit_start <= commit_accept;
+      product_valid <= scale_valid;
+      scaled_valid  <= product_valid;
     end
   end
 
-  reciprocal u_reciprocal (
-    .clk      (cfg_clk),
-    .rst      (rst),
-    .stall    (1'b0),
-    .scan_en  (scan_en),
-    .valid_in (commit_start),
-    .value    ({1'b0, hold_pitch}),
-    .mantissa (reciprocal_mantissa),
-    .shift    (reciprocal_shift),
-    .valid_out(scale_valid)
-  );
-
-  // 52429 is 4 * 3 * 17 * 257 + 1, so the product takes four adders. The mantissa is at most 65536,
-  // so the product fits 32 bits.
-  assign mantissa_times_3 = 18'(reciprocal_mantissa) + {reciprocal_mantissa, 1'b0};
-
-  assign mantissa_times_51 = 22'(mantissa_times_3) + {mantissa_times_3, 4'b0000};
-
-  assign mantissa_times_13107 = 30'(mantissa_times_51) + {mantissa_times_51, 8'h00};
-
-  assign scaled_mantissa = {mantissa_times_13107, 2'b00} + 32'(reciprocal_mantissa);
-
   // A leading one below bit 9 (PITCH under 0.5) always gives a scale above one. PITCH has 12 bits,
-  // so the shift never exceeds 11.
+  // so the shift never exceeds 11. The rounding is already in the product.
   always_comb begin
-    case (reciprocal_shift)
-      4'd9:    scale_quotient = scaled_mantissa[31:18];
-      4'd10:   scale_quotient = {1'b0, scaled_mantissa[31:19]};
-      4'd11:   scale_quotient = {2'b00, scaled_mantissa[31:20]};
-      default: scale_quotient = '1;
+    case (scaled_shift)
+      4'd9:    scale_rounded = {2'b00, scaled_mantissa[31:19]};
+      4'd10:   scale_rounded = {3'b000, scaled_mantissa[31:20]};
+      4'd11:   scale_rounded = {4'b0000, scaled_mantissa[31:21]};
+      default: scale_rounded = '1;
     endcase
   end
-
-  // round half up, then limit to 1.0
-  assign scale_rounded = (15'(scale_quotient) + 15'd1) >> 1;
 
   assign partial_next = scale_rounded >= 15'd4096;
 
@@ -314,7 +369,7 @@ module config_regs #(
 
   clock_gate u_scale_gate (
     .clk        (cfg_clk),
-    .enable     ((scale_valid && !rst) || handshake_clear),
+    .enable     ((scaled_valid && !rst) || handshake_clear),
     .test_enable(scan_en),
     .gated_clk  (scale_clk)
   );
@@ -334,7 +389,7 @@ module config_regs #(
     if (rst) begin
       scale_ready <= 1'b0;
     end else begin
-      scale_ready <= scale_valid;
+      scale_ready <= scaled_valid;
     end
   end
 

@@ -89,9 +89,9 @@ module rebinner #(
   logic                       view_done;
 
   // position pipeline, index is the stage
-  logic [15:0]                valid;
-  logic [15:0][9:0]           channel;
-  logic [15:0][6:0]           first_row;
+  logic [17:0]                valid;
+  logic [17:0][9:0]           channel;
+  logic [17:0][6:0]           first_row;
   logic                       view_tag;
   logic [5:0]                 read_half;
   logic [5:0]                 chunk_last;
@@ -279,14 +279,14 @@ module rebinner #(
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      valid[15:8] <= '0;
+      valid[17:8] <= '0;
     end else if (!stall[STALL_OUTPUT]) begin
-      valid[15:8] <= valid[14:7];
+      valid[17:8] <= valid[16:7];
     end
   end
 
   // stage registers
-  for (genvar n = 1; n <= 15; n++) begin : g_stage
+  for (genvar n = 1; n <= 17; n++) begin : g_stage
     localparam int REGION = n <= 7 ? STALL_ADDRESS : STALL_OUTPUT;
 
     logic       gated_clk;
@@ -470,13 +470,13 @@ module rebinner #(
     .rows        (rows_conjugate)
   );
 
-  // stages 5 to 7 weights
+  // stages 4 to 7 weights
   weight_unit u_weight_unit (
     .clk             (core_clk),
     .rst             (rst),
     .stall           (stall[STALL_WEIGHT]),
     .scan_en         (scan_en),
-    .valid_in        (valid[4]),
+    .valid_in        (valid[3]),
     .frac_direct     (frac_direct),
     .frac_conjugate  (frac_conjugate),
     .kscale          (kscale),
@@ -486,7 +486,7 @@ module rebinner #(
     .valid_out       ()
   );
 
-  // stages 8 to 15, lane l takes window rows l to l+3
+  // stages 8 to 17, lane l takes window rows l to l+3
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lane u_lane (
       .clk             (core_clk),
@@ -505,7 +505,7 @@ module rebinner #(
     );
   end
 
-  // stage 16
+  // stage 18
   output_stage #(
     .LANES       (LANES),
     .STALL_COPIES(STALL_COPIES)
@@ -514,9 +514,9 @@ module rebinner #(
     .rst          (rst),
     .reset_n_async(core_reset_n),
     .scan_en      (scan_en),
-    .valid_in     (valid[15]),
+    .valid_in     (valid[17]),
     .data_in      (result),
-    .tag_in       ({channel[15], first_row[15]}),
+    .tag_in       ({channel[17], first_row[17]}),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),

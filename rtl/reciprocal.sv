@@ -1,7 +1,7 @@
 module reciprocal
   import rebinner_tables_pkg::*;
 #(
-  parameter int LATENCY = 4
+  parameter int LATENCY = 3
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -9,18 +9,21 @@ module reciprocal
   input  logic        scan_en,
   input  logic        valid_in,
   input  logic [12:0] value,
-  output logic [16:0] mantissa,
+  output logic [31:0] polynomial_sum,
+  output logic [31:0] polynomial_carry,
   output logic [3:0]  shift,
   output logic        valid_out
 );
 
-  if (LATENCY != 4) begin : g_latency_check
-    $error("reciprocal is built with LATENCY 4 only");
+  if (LATENCY != 3) begin : g_latency_check
+    $error("reciprocal is built with LATENCY 3 only");
   end
+
+  localparam int SQUARE = 26;
+  localparam int TOTAL = 32;
 
   logic valid_1;
   logic valid_2;
-  logic valid_3;
 
   logic [3:0] leading_one;
   logic [11:0] fraction;
@@ -29,39 +32,37 @@ module reciprocal
 
   logic lookup_clk;
   logic [3:0] shift_1;
-  logic [4:0] segment_1;
   logic [6:0] offset_1;
   logic signed [11:0] square_coefficient_1;
   logic signed [17:0] linear_coefficient_1;
+  logic signed [21:0] constant_1;
 
   logic square_clk;
-  logic signed [18:0] square_product;
+  logic [8:0][SQUARE-1:0] inner_rows;
+  logic [SQUARE-1:0] inner_sum;
+  logic [SQUARE-1:0] inner_carry;
   logic [3:0] shift_2;
-  logic [4:0] segment_2;
   logic [6:0] offset_2;
-  logic signed [11:0] quadratic_2;
-  logic signed [24:0] linear_2;
+  logic [SQUARE-1:0] inner_sum_2;
+  logic [SQUARE-1:0] inner_carry_2;
+  logic signed [21:0] constant_2;
 
   logic sum_clk;
-  logic [3:0] shift_3;
-  logic signed [18:0] quadratic_3;
-  logic signed [29:0] base_3;
-
-  logic result_clk;
-  logic signed [29:0] polynomial;
+  logic inner_round;
+  logic [17:0][TOTAL-1:0] total_rows;
+  logic [TOTAL-1:0] total_sum;
+  logic [TOTAL-1:0] total_carry;
 
   // valid chain
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_1   <= 1'b0;
       valid_2   <= 1'b0;
-      valid_3   <= 1'b0;
       valid_out <= 1'b0;
     end else if (!stall) begin
       valid_1   <= valid_in;
       valid_2   <= valid_1;
-      valid_3   <= valid_2;
-      valid_out <= valid_3;
+      valid_out <= valid_2;
     end
   end
 
@@ -88,14 +89,32 @@ module reciprocal
 
   always_ff @(posedge lookup_clk) begin
     shift_1              <= leading_one;
-    segment_1            <= segment;
     offset_1             <= fraction[6:0];
     square_coefficient_1 <= recip_c2(square_segment);
     linear_coefficient_1 <= recip_c1(segment);
+    constant_1           <= recip_c0(segment);
   end
 
-  // quadratic and linear products
-  assign square_product = square_coefficient_1 * $signed({1'b0, offset_1});
+  // c1 + p2 with p2 = floor(c2 * t / 128), as a sum and carry pair
+  // Each c2 row carries 2048 and the c1 row 2^17 to keep every row positive, and a constant row
+  // makes the offset up to 128 * 2^18. The pair is then c2 * t + 128 * (c1 + 2^18), and its
+  // upper part plus the carry of the lower seven bits is exactly c1 + p2 + 2^18.
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      inner_rows[k] = SQUARE'(offset_1[k] ? {~square_coefficient_1[11], square_coefficient_1[10:0]} : 12'h800) << k;
+    end
+    inner_rows[7] = SQUARE'({~linear_coefficient_1[17], linear_coefficient_1[16:0]}) << 7;
+    inner_rows[8] = SQUARE'(128 * (262144 - 131072 - 2032));
+  end
+
+  carry_save_adder #(
+    .ROWS (9),
+    .WIDTH(SQUARE)
+  ) u_inner (
+    .rows (inner_rows),
+    .sum  (inner_sum),
+    .carry(inner_carry)
+  );
 
   clock_gate u_square_gate (
     .clk        (clk),
@@ -105,15 +124,39 @@ module reciprocal
   );
 
   always_ff @(posedge square_clk) begin
-    shift_2     <= shift_1;
-    segment_2   <= segment_1;
-    offset_2    <= offset_1;
-    quadratic_2 <= square_product[18:7];
-    linear_2    <= linear_coefficient_1 * $signed({1'b0, offset_1});
+    shift_2       <= shift_1;
+    offset_2      <= offset_1;
+    inner_sum_2   <= inner_sum;
+    inner_carry_2 <= inner_carry;
+    constant_2    <= constant_1;
   end
 
   // The second Horner step and the final rounding share one sum, because
-  // (c0 + (((c1 + p2) * t) >>> 7) + 8) >>> 4 equals (p2 * t + c1 * t + 128 * c0 + 1024) >>> 11.
+  // (c0 + (((c1 + p2) * t) >>> 7) + 8) >>> 4 equals ((c1 + p2) * t + 128 * c0 + 1024) >>> 11.
+  // The -2^18 * t row is written as 2^31 - 1 - 2^18 * t, so every row is positive (c0 is) and
+  // the pair is exactly that sum plus 2^31. R is bits 27:11 of the pair's sum.
+  assign inner_round = 8'(inner_sum_2[6:0]) + 8'(inner_carry_2[6:0]) >= 8'd128;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      total_rows[k]     = offset_2[k] ? TOTAL'(inner_sum_2[SQUARE-1:7]) << k : '0;
+      total_rows[7 + k] = offset_2[k] ? TOTAL'(inner_carry_2[SQUARE-1:7]) << k : '0;
+    end
+    total_rows[14] = inner_round ? TOTAL'(offset_2) : '0;
+    total_rows[15] = {1'b0, ~(31'(offset_2) << 18)};
+    total_rows[16] = TOTAL'(constant_2) << 7;
+    total_rows[17] = TOTAL'(1024 + 1);
+  end
+
+  carry_save_adder #(
+    .ROWS (18),
+    .WIDTH(TOTAL)
+  ) u_total (
+    .rows (total_rows),
+    .sum  (total_sum),
+    .carry(total_carry)
+  );
+
   clock_gate u_sum_gate (
     .clk        (clk),
     .enable     (valid_2 && !stall),
@@ -122,23 +165,9 @@ module reciprocal
   );
 
   always_ff @(posedge sum_clk) begin
-    shift_3     <= shift_2;
-    quadratic_3 <= quadratic_2 * $signed({1'b0, offset_2});
-    base_3      <= 30'(linear_2) + (30'(recip_c0(segment_2)) <<< 7) + 30'sd1024;
-  end
-
-  assign polynomial = base_3 + 30'(quadratic_3);
-
-  clock_gate u_result_gate (
-    .clk        (clk),
-    .enable     (valid_3 && !stall),
-    .test_enable(scan_en),
-    .gated_clk  (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    shift    <= shift_3;
-    mantissa <= polynomial[27:11];
+    shift            <= shift_2;
+    polynomial_sum   <= total_sum;
+    polynomial_carry <= total_carry;
   end
 
 endmodule

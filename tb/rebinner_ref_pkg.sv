@@ -12,7 +12,7 @@ package rebinner_ref_pkg;
   localparam int POSITIONS_PER_VIEW = CHUNKS_PER_VIEW * POSITIONS_PER_CHUNK;
   localparam int WORDS_PER_HALF = 512;
   localparam int WINDOW_ROWS = LANES + 3;
-  localparam int PIPELINE_DEPTH = 16;
+  localparam int PIPELINE_DEPTH = 18;
 
   typedef struct packed {
     logic signed [19:0] origin;

@@ -309,7 +309,7 @@ module rebinner_tb;
   // figures and scenario settings
   longint figure_latency = 0;
   longint view_first_beat_edge [int];
-  int boundary_offsets [5] = '{16, 12, 7, 3, 0};
+  int boundary_offsets [5] = '{PIPELINE_DEPTH, 12, 7, 3, 0};
   int nonzero_view = -1;
 
   function automatic real now_ns();
@@ -507,7 +507,7 @@ module rebinner_tb;
     return entry;
   endfunction
 
-  // a view whose first position entered the issue register 17 edges before this one
+  // a view that started freely, dated back from its first beat by the pipeline depth and one edge
   function automatic void free_start_resync(longint edge_number);
     longint issue_edge;
     issue_edge = edge_number - (PIPELINE_DEPTH + 1);
@@ -1017,6 +1017,10 @@ module rebinner_tb;
   int cfg_low_edges = 0;
   real cfg_reset_assert_ns = 0.0;
 
+  // The cycle in which cfg_rst_n rises and the next one are still reset. A request raised in the
+  // second of them is taken in the first cycle after it, so its acknowledge comes one cycle later.
+  bit request_in_reset_tail = 0;
+
   always @(cfg_sample) begin
     bit back_to_back;
     cfg_edge++;
@@ -1056,7 +1060,8 @@ module rebinner_tb;
         if (reg_ack === 1'b1) begin
           if (register_wait != register_expected_wait) begin
             fail($sformatf("reg_ack %0d cycles after %s, expected %0d", register_wait,
-                           register_expected_wait == REGISTER_ACK_CYCLES ? "the previous transfer" : "reg_req rose",
+                           register_expected_wait == REGISTER_ACK_CYCLES ? string'("the previous transfer")
+                                                                         : string'("reg_req rose"),
                            register_expected_wait));
           end
           register_results[register_done] = reg_rdata;
@@ -1091,11 +1096,15 @@ module rebinner_tb;
       if (register_pause > 0) begin
         register_pause--;
       end
-      if (!register_active && register_jobs.size() > 0 && cfg_edge >= cfg_release_edge + HANDSHAKE_LOW_CYCLES
-          && register_pause == 0) begin
+      if (!register_active && register_jobs.size() > 0 && register_pause == 0
+          && cfg_edge + request_in_reset_tail >= cfg_release_edge + HANDSHAKE_LOW_CYCLES - 1) begin
         register_active = 1'b1;
         register_wait = 0;
         register_expected_wait = back_to_back ? REGISTER_ACK_CYCLES : REGISTER_ACK_CYCLES + 1;
+        if (cfg_edge < cfg_release_edge + HANDSHAKE_LOW_CYCLES - 1) begin
+          register_expected_wait++;
+        end
+        request_in_reset_tail = 1'b0;
         next_reg_req = 1'b1;
         next_reg_write = register_jobs[0].write;
         next_reg_addr = register_jobs[0].address;
@@ -1972,30 +1981,31 @@ module rebinner_tb;
     end
   endtask
 
-  // a pitch whose KSCALE lies within 3% of a rounding step, so that one LSB of reciprocal error shows
-  function automatic int pitch_near_rounding_step();
-    int pitch;
+  // a pitch whose KSCALE moves when the reciprocal mantissa is one LSB off
+  function automatic bit kscale_sensitive(int pitch);
     int shift;
-    longint sum;
-    longint step;
-    longint remainder;
-    forever begin
-      pitch = 820 + scenario_random(4096 - 820);
-      shift = leading_one(pitch);
-      sum = reciprocal_mantissa(pitch) * 52429 + (longint'(1) << (9 + shift));
-      step = longint'(1) << (10 + shift);
-      remainder = sum % step;
-      if (remainder * 100 < step * 3 || remainder * 100 > step * 97) begin
-        return pitch;
+    longint mantissa;
+    longint scaled;
+    shift = leading_one(pitch);
+    mantissa = reciprocal_mantissa(pitch);
+    for (int delta = -1; delta <= 1; delta += 2) begin
+      scaled = ((mantissa + delta) * 52429 + (longint'(1) << (9 + shift))) >> (10 + shift);
+      if (scaled > 4096) begin
+        scaled = 4096;
+      end
+      if (13'(scaled) != kscale_of(12'(pitch))) begin
+        return 1'b1;
       end
     end
+    return 1'b0;
   endfunction
 
   task automatic test_core_reset();
     int pitches [$] = '{0, 1, 2, 3, 100, 511, 512, 818, 819, 820, 821, 1023, 1024, 1025, 1638, 2047, 2048, 3000,
                         4094, 4095};
     geometry_t geometry;
-    watchdog_ns = 60000.0;
+    int sensitive_pitches;
+    watchdog_ns = 120000.0;
     power_up();
     pattern_percent = 30;
 
@@ -2056,9 +2066,6 @@ module rebinner_tb;
     for (int i = 0; i < 6; i++) begin
       pitches.push_back(scenario_random(4096));
     end
-    for (int i = 0; i < 16; i++) begin
-      pitches.push_back(pitch_near_rounding_step());
-    end
     foreach (pitches[i]) begin
       geometry = random_geometry(0, 4095);
       geometry.pitch = 12'(pitches[i]);
@@ -2070,6 +2077,22 @@ module rebinner_tb;
       wait_ns(CORE_RESET_SEEN_NS);
     end
 
+    // every pitch at which one LSB of the register-side reciprocal shows in KSCALE, so each table entry is seen
+    sensitive_pitches = 0;
+    for (int pitch = 1; pitch < 4096; pitch++) begin
+      if (!kscale_sensitive(pitch)) begin
+        continue;
+      end
+      sensitive_pitches++;
+      write_register(ADDRESS_PITCH, pitch);
+      commit(1'b1);
+      wait_ns(KSCALE_SETTLE_NS);
+      check_kscale($sformatf("for pitch %0d", pitch));
+      core_reset_pulse(0);
+      wait_ns(CORE_RESET_SEEN_NS);
+    end
+    $display("KSCALE checked at %0d pitches next to a rounding step", sensitive_pitches);
+
     // the last commit runs a chunk
     commit_geometry(random_geometry(300, 3000));
     set_fill_chunks(1);
@@ -2077,14 +2100,15 @@ module rebinner_tb;
     check_status("at the end");
   endtask
 
-  task automatic cfg_reset_with_access(int extra_cycles, string where);
+  task automatic cfg_reset_with_access(int extra_cycles, bit in_tail, string where);
     fork
       cfg_reset_pulse(extra_cycles);
       begin
         if (cfg_rst_n) begin
           @(negedge cfg_rst_n);
         end
-        check_status({"in the first cycle after a cfg reset ", where});
+        request_in_reset_tail = in_tail;
+        check_status({in_tail ? "raised in the last reset cycle " : "in the first cycle after a cfg reset ", where});
       end
     join
     check_shadow({"after a cfg reset ", where});
@@ -2109,7 +2133,7 @@ module rebinner_tb;
     for (int k = 0; k < 12; k++) begin
       commit_geometry(random_geometry(0, 4095));
       wait_cfg(k);
-      cfg_reset_with_access(k % 3 == 0 ? 0 : scenario_random(5), $sformatf("%0d cycles after a commit", k));
+      cfg_reset_with_access(k % 3 == 0 ? 0 : scenario_random(5), k % 2 == 1, $sformatf("%0d cycles after a commit", k));
     end
     check_status("after the cfg resets");
 
@@ -2123,13 +2147,13 @@ module rebinner_tb;
     second.origin = first.origin + 20'(3 << 10);
     commit_geometry(second);
     wait_positions(view_end(1) + 3);
-    cfg_reset_with_access(0, "while the acknowledge returns");
+    cfg_reset_with_access(0, 1'b1, "while the acknowledge returns");
 
     // a cfg reset just before view 3 starts loses that commit
     wait_positions(view_end(1) + POSITIONS_PER_VIEW / 2);
     commit_geometry(random_geometry(0, 4095));
     wait_positions(view_end(2) - 40);
-    cfg_reset_with_access(0, "just before a view start");
+    cfg_reset_with_access(0, 1'b0, "just before a view start");
     drain(200);
     check_status("at the end");
   endtask
@@ -2203,7 +2227,7 @@ module rebinner_tb;
     for (int k = 0; k < 10; k++) begin
       commit_if_free();
       wait_ns(cfg_period_ns * k / 2.0);
-      cfg_reset_with_access(0, $sformatf("of minimum length, step %0d", k));
+      cfg_reset_with_access(0, k % 2 == 0, $sformatf("of minimum length, step %0d", k));
       wait_core(100 + scenario_random(400));
     end
     set_fill_chunks(CHUNKS_PER_VIEW + 1);
