@@ -6,6 +6,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/view_sram.sv",
+    "rtl/carry_save_adder.sv",
     "rtl/reciprocal.sv",
     "rtl/weight_unit.sv",
     "rtl/lane.sv",
