@@ -23,6 +23,11 @@ Weight                  10 bits     unsigned, 0 to 1023
 
 Only two lanes give both the 32-bit output port and 46,080 cycles a view. The RTL builds with ``LANES`` of 1 and 3 (``out_data`` is ``16 * LANES`` bits) for size studies only.
 
+Size
+~~~~
+
+The first synthesis of the full RTL (LVT cells, before scan) gave 46,139 cells at one lane, 62,617 at two and 79,700 at three. The block is built at two lanes, so its planned size is about 63,000 synthesized cells and 68,000 placed cells with scan, taps and repair buffers, above the first estimate of 50,000. The multipliers, adder trees and normalize of the two lanes and the weight unit hold most of them.
+
 Data flow
 ---------
 
@@ -201,7 +206,7 @@ Stage    Data path                                             Weight path
 8        tap operand registers (gated per tap)                 weights completed and clamped into the operands
 9        product per tap as a pair                             masked weight sum per lane as a pair
 10       adder tree over the unmasked taps as a pair           weight sum ``S``
-11       accumulator                                           reciprocal of ``S`` (stages 11 to 13, ``R`` as a pair)
+11       accumulator                                           ``R`` of ``S`` as a pair (stages 11 to 13)
 12       accumulator shifted left by ``12 - e``
 13, 14   shifted accumulator held                              ``R`` completed in stage 14
 15       normalize product with the rounding term as a pair
