@@ -40,7 +40,7 @@ module config_regs #(
   localparam logic [9:0] WORD_VIEWS = 10'd8;
   localparam logic [9:0] WORD_FILL_ERRORS = 10'd9;
 
-  localparam int SCALE_SHIFTS [9] = '{0, 2, 3, 6, 7, 10, 11, 14, 15};
+  localparam logic [15:0] SCALE_FACTOR = 16'd52429;
 
   localparam logic [31:0] ID_VALUE = {16'h5242, 12'h000, 4'(LANES)};
 
@@ -294,17 +294,23 @@ module config_regs #(
   // R * 52429 + 2^(9 + e) as a sum and carry pair
   // The scale takes three edges after the reciprocal although cfg_clk is slow, because synthesis
   // maps the whole block to one delay target. R is the upper part of the reciprocal's pair, plus
-  // the carry of its lower eleven bits, less 2^20. 52429 is 0xCCCD, nine rows for each part, and
-  // the result fits 32 bits.
+  // the carry of its lower eleven bits, less 2^20. SCALE_FACTOR has nine ones, so each part
+  // takes nine rows, and the result fits 32 bits.
   assign reciprocal_round = 12'(reciprocal_sum[10:0]) + 12'(reciprocal_carry[10:0]) >= 12'd2048;
 
   always_comb begin
-    for (int r = 0; r < 9; r++) begin
-      scale_rows[r]     = 32'(reciprocal_sum[31:11]) << SCALE_SHIFTS[r];
-      scale_rows[9 + r] = 32'(reciprocal_carry[31:11]) << SCALE_SHIFTS[r];
+    int row;
+
+    row = 0;
+    for (int b = 0; b < 16; b++) begin
+      if (SCALE_FACTOR[b]) begin
+        scale_rows[row]     = 32'(reciprocal_sum[31:11]) << b;
+        scale_rows[row + 1] = 32'(reciprocal_carry[31:11]) << b;
+        row = row + 2;
+      end
     end
-    scale_rows[18] = reciprocal_round ? 32'd52429 : 32'd0;
-    scale_rows[19] = -(32'd52429 << 20);
+    scale_rows[18] = reciprocal_round ? 32'(SCALE_FACTOR) : 32'd0;
+    scale_rows[19] = -(32'(SCALE_FACTOR) << 20);
     scale_rows[20] = 32'd1 << (5'd9 + 5'(reciprocal_shift));
   end
 

@@ -67,16 +67,19 @@ module reciprocal
   end
 
   // leading one, normalize, coefficient lookup
+  // The leading one is found as a one-hot word, which selects the shift amount and the
+  // normalized fraction directly instead of through a priority chain and a shifter.
   always_comb begin
     leading_one = 4'd0;
+    fraction = 12'd0;
     for (int i = 0; i < 13; i++) begin
-      if (value[i]) begin
-        leading_one = 4'(i);
+      if (value[i] && (value >> (i + 1)) == 13'd0) begin
+        leading_one = leading_one | 4'(i);
+        fraction = fraction | 12'(value << (12 - i));
       end
     end
   end
 
-  assign fraction = 12'(value << (4'd12 - leading_one));
   assign segment = fraction[11:7];
   assign square_segment = fraction[11:8];
 

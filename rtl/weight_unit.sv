@@ -237,8 +237,11 @@ module weight_unit
     // Each c2 row carries 512 and the c1 row 4096 to keep every row positive, and a constant row
     // makes the offset up to 64 * 8192. The pair is then c2 * t + 64 * (c1 + 8192), and its upper
     // part plus the carry of the lower six bits is exactly c1 + p2 + 8192.
-    assign segment            = argument_5[9:6];
-    assign square_segment     = argument_5[9:7];
+    // The table index goes through the beyond mask, which keeps synthesis from moving the
+    // stage 5 register past the tables and into the stage of the adder. A tap beyond the kernel
+    // weighs 0 whatever its coefficients are.
+    assign segment            = beyond_5 ? 4'd0 : argument_5[9:6];
+    assign square_segment     = segment[3:1];
     assign offset             = argument_5[5:0];
     assign square_coefficient = kernel_c2(square_segment);
     assign linear_coefficient = kernel_c1(segment);
