@@ -39,6 +39,7 @@ Module                        Work
 ``view_sram``                 Wrapper around ``fakeram_256x128``
 ``position_sequencer``        Issues positions, owns chunk and view boundaries and half release
 ``conjugate_address``         Row coordinates in both views, octet addresses, fractions, masks
+``window_plan`` (2)             Window start, octets, tap masks and skipped reads of one bank
 ``weight_unit``               Eight kernel weights per position, shared by every lane
 ``window_select`` (2)         Orders a bank's two octets and selects the window's rows
 ``lane`` (``LANES``)          Eight multipliers, isolation, adder tree, weight sum, normalize
@@ -49,6 +50,7 @@ Module                        Work
 ``clock_gate``                Wrapper around the ASAP7 integrated clock gate
 ``sync_cell``                 Two-flop synchronizer
 ``reset_sync``                Reset synchronizer, asserted asynchronously, released on the clock
+``carry_save_adder``          Reduces rows of addends to a sum and carry pair
 ============================  ================================================================
 
 Beat order
@@ -226,7 +228,7 @@ The stall is the registered value of ``out_valid AND NOT out_ready``, so the pip
 
 Every data register bank of the pipeline sits behind a ``clock_gate`` whose enable is the incoming valid AND NOT stall, per stage, per lane, and separately for the outer taps. The valid bits are ungated flops enabled by NOT stall alone, so a stage empties when nothing new arrives. At least 90% of the flops are behind clock gates.
 
-A multiplier's operands are its own gated registers (stage 7). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. Macro reads that no unmasked tap needs are skipped. When idle every stage valid is low, the macros see no ``ce_in``, and only the sequencer, the stall logic and the register side are clocked. The clock gates' test enable is ``scan_en``.
+A multiplier's operands are its own gated registers (stage 8). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. Macro reads that no unmasked tap needs are skipped. When idle every stage valid is low, the macros see no ``ce_in``, and only the sequencer, the stall logic and the register side are clocked. The clock gates' test enable is ``scan_en``.
 
 The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel, each measured on the netlist with activity from its own testbench run.
 
