@@ -2,32 +2,32 @@
 
 The rebinner is the helical z-filter of a CT reconstruction accelerator. It takes projection data that has been rebinned in-plane to parallel geometry, reads the detector rows around each output position in the direct view and in the conjugate view half a rotation away, weights them with a slice-sensitivity kernel scaled by the helical pitch, and sends two normalized 16-bit samples a cycle to the backprojectors. It is hardened flat on ASAP7 at 1.152 GHz (868 ps) with eight `fakeram_256x128` view-buffer macros, fine-grained clock gating and operand isolation.
 
-![placed layout](runs/5_place_run1.png)
+![placed layout](runs/5_place.png)
 
-The picture shows the placed design of run 1: the macros (grey) in face-to-face pairs along the north edge, registers (dark blue), clock gates (orange) and logic (light blue).
+The picture shows the placed design of run 2: the macros (grey) in face-to-face pairs along the north edge, registers (dark blue), clock gates (orange) and logic (light blue).
 
-**The block is not signed off.** No whole sign-off run has been made yet, placed timing misses its target and the partial-load power target is missed (see `signoff/pending`).
+**The block is not signed off.** No whole sign-off run has been made yet (no clock tree, routing or GDS of the current RTL), and the partial-load power target is missed (see `signoff/pending`).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Throughput | 46,080 cycles a view | 46,080 | bench `test=workload`, `bench_view_cycles` |
-| Latency | at most 22 cycles | 16 | bench `test=workload`, `bench_latency_cycles` |
+| Latency | at most 22 cycles | 18 | bench `test=workload`, `bench_latency_cycles` |
 | Bench, lock, design | pass | pass | `signoff run --only lock,design,bench` |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | `signoff run --only coverage` |
-| Cells | about 50,000 placed | 58,176 synthesized, 67,492 placed | run 1 |
-| Setup at SS, placed | WNS within 5% of the period (-43 ps) | -335.2 ps | run 1 (`runs/run1_first_placement.rst`) |
-| Utilization at floorplan | 52% | 52.00% | `scripts/check_floorplan.tcl`, run 1 |
-| Outline | 1.5:1, wide side east-west | 237.1 x 157.7 um (1.503:1) | run 1 |
-| M7 use | at most two-thirds of tracks | 2.4% placed, one track in three reserved | `scripts/m7_tracks.tcl`, run 1 |
-| Flops behind clock gates | at least 90% | 97.7% | `scripts/gated_share.sh`, synthesized netlist |
-| SLVT share | at most 25% | 0% | `scripts/vt_mix.sh`, run 1 |
-| Idle power | at most 15% of full load | 2.5% | `scripts/power_ratio.sh`, synthesized netlist |
-| Partial-load power | at most 65% of full load | 78.5% (missed) | `scripts/power_ratio.sh`, synthesized netlist |
+| Mutants | 85% of 30, 70% of 20 control | pass, 4 survivors | `signoff run --only mutants` in CI |
+| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches (before re-pipelining) | `signoff run --only coverage` |
+| Cells | about 50,000 placed | 64,231 synthesized | run 2 |
+| Setup at SS, placed | WNS within 5% of the period (-43 ps) | -35.9 ps | run 2 (`runs/run2_retimed_placement.rst`) |
+| Utilization at floorplan | 52% | 52.00% | `scripts/check_floorplan.tcl`, run 2 |
+| Outline | 1.5:1, wide side east-west | 237.1 x 157.7 um core (1.503:1) | run 2 |
+| M7 use | at most two-thirds of tracks | 2.4% placed, one track in three reserved | `scripts/m7_tracks.tcl`, CI on run 2's RTL |
+| Flops behind clock gates | at least 90% | 97.7% (97.6% after re-pipelining) | `scripts/gated_share.sh`, synthesized netlist |
+| SLVT share | at most 25% | 0% | `scripts/vt_mix.sh`, run 1 (LVT only since) |
+| Idle power | at most 15% of full load | 2.5% | `scripts/power_ratio.sh`, run 1's synthesized netlist |
+| Partial-load power | at most 65% of full load | 78.5% (missed) | `scripts/power_ratio.sh`, run 1's synthesized netlist |
 | Four-state reset | no unknown control output | pass | `scripts/fourstate.sh` |
-| Hold, IR drop, DRC, LVS, scan shift | sign-off | not run yet | |
+| Hold, IR drop, DRC, LVS, scan shift, routing | sign-off | not run yet | |
 
 ## Use
 
@@ -57,3 +57,5 @@ The project needs the installed `signoff` command, which is its sign-off, and Yo
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records and pictures |
 | `tests/` | test inputs written by the project (`cases/`) and harnesses |
+
+Runs and their figures are listed in `runs/runs.rst`. The power figures were measured before the re-pipelining and have not been repeated on the current netlist.
