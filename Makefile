@@ -14,13 +14,14 @@ export SLOW_LIBS FAST_LIBS SYNTH_LIBS RTL_FILES
 export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH TIE_LOW ADDER_MAP
 export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
-export PLACE_DENSITY CTS_BUFFER HOLD_MARGIN_PS
+export PLACE_DENSITY CTS_BUFFER HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
+export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: model bench synth scan floorplan pdn global-place place cts early ci-flow FORCE
+.PHONY: model bench synth scan floorplan pdn global-place place cts global-route route final views gds early ci-flow FORCE
 
 model:
 	python3 model/gen_tables.py --check
@@ -35,6 +36,11 @@ pdn: $(BUILD)/4_pdn.odb
 global-place: $(BUILD)/5_1_global_place.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
 cts: $(BUILD)/6_cts.odb
+global-route: $(BUILD)/7_global_route.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/final.odb
+views: $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
+gds: $(BUILD)/final.gds
 
 # CI runs the flow through global placement and scan stitching, and the
 # checks on the stitched database.
@@ -72,7 +78,13 @@ $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/l
 $(eval $(call stamp,scan_stitch,$(BUILD)/5_1_global_place.odb flow/scan_stitch.tcl flow/load.tcl,$(SCAN_CHAINS) $(LOCKUP_CELL) $(SYNC_FIRST_STAGE)))
 $(eval $(call stamp,resize,$(BUILD)/5_2_scan_stitch.odb flow/resize.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(DONT_USE) $(TIE_HIGH) $(TIE_LOW)))
 $(eval $(call stamp,detail_place,$(BUILD)/5_3_resize.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
-$(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(FAST_LIBS),$(CTS_BUFFER) $(HOLD_MARGIN_PS) $(DONT_USE)))
+$(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(FAST_LIBS),$(CTS_BUFFER) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(DONT_USE) $(CLOCK_LAYERS) $(MACRO_CLOCK_LEAD_PS)))
+$(eval $(call stamp,global_route,$(BUILD)/6_cts.odb flow/global_route.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(CLOCK_LAYERS)))
+$(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/load.tcl))
+$(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS)))
+$(eval $(call stamp,final,$(BUILD)/9_fill.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
+$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc constraints/common.tcl))
+$(eval $(call stamp,gds,$(BUILD)/final.def $(CELL_GDS)))
 $(eval $(call stamp,picture,$(BUILD)/5_place.odb flow/picture.tcl))
 
 $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
@@ -111,7 +123,38 @@ $(BUILD)/5_place.odb: $(STAMPS)/detail_place
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
+$(BUILD)/7_global_route.odb: $(STAMPS)/global_route
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/8_route.odb: $(STAMPS)/detail_route
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD)/9_fill.odb: $(STAMPS)/fill
+	$(call run,fill,$(OPENROAD) flow/fill.tcl)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef &: $(STAMPS)/final
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+# timing views, one corner a session
+$(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib &: $(STAMPS)/views
+	$(call run,view_slow,env VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl)
+	$(call run,view_fast,env VIEW_CORNER=fast $(OPENROAD) flow/timing_model.tcl)
+
+# The layout is streamed with the kit's cells as instances. The fakeram
+# macros have no layout in the kit, so they stay empty cells.
+$(BUILD)/final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(BUILD)
+	$(call run,gds,env GDS_ALLOW_EMPTY='$(MACRO_MASTER)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
 $(BUILD)/5_place.png: $(STAMPS)/picture
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@test -s $@
+
+# One stage alone, on whatever database the build folder holds, for work on
+# that stage (make stage-cts BUILD=build/trial).
+stage-%: FORCE
+	$(call run,$*,$(OPENROAD) flow/$*.tcl)

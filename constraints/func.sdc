@@ -12,6 +12,9 @@ if {[info exists ::scan_enable_free]} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   # hold stays at the launch edge
   set_multicycle_path -hold 10 -from [get_ports scan_en]
+  # The same eleven periods hold where scan_en reaches cfg_clk flops, which
+  # the crossing bound below would otherwise hold to one core period.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk] [expr {11 * $core_period}]
 } else {
   # Scan shift is off in functional use.
   set_case_analysis 0 [get_ports scan_en]

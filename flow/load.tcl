@@ -60,6 +60,30 @@ proc place_ports {} {
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
 
+# Clock tree and later stages time setup at the slow corner and hold at both.
+proc read_corner_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIB)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_corners {db {sdc constraints/func.sdc}} {
+  set ::scan_enable_free 1
+  set ::clock_tree_built 1
+  read_db [file join $::build $db]
+  read_corner_libraries
+  read_constraints $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
+  set_dont_use $::env(DONT_USE)
+}
+
 proc load_design {db {sdc constraints/func.sdc}} {
   set ::scan_enable_free 1
   read_db [file join $::build $db]

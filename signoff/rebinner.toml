@@ -1,5 +1,6 @@
 include = "signoff/rebinner.limits.toml"
 design = "design.json"
+patience = 6
 
 [files]
 synth = "build/rebinner/1_synth.v"
@@ -23,3 +24,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"

@@ -1,0 +1,37 @@
+source flow/load.tcl
+
+load_corners 9_fill.odb
+
+# The router's patches are lost by extraction, so the database and DEF are
+# written first.
+save_design final.odb
+write_def [file join $build final.def]
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) [file join $build final.v]
+write_abstract_lef -bloat_occupied_layers [file join $build final.lef]
+
+# The kit has one set of extraction rules, which both corners read.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $build final.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build final.spef]
+}
+
+set file [file join $build reports final.rpt]
+file mkdir [file dirname $file]
+close [open $file w]
+foreach command {
+  report_design_area
+  {report_tns -digits 1}
+  {report_wns -digits 1}
+  {report_worst_slack -max -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_tns -min -digits 1}
+  {report_clock_skew -digits 1}
+  {puts "slew violations: [sta::max_slew_violation_count]"}
+  {puts "capacitance violations: [sta::max_capacitance_violation_count]"}
+  {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
+  {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1}
+} {
+  tee -file $file -append -quiet [list uplevel #0 $command]
+}

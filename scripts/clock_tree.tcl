@@ -1,0 +1,94 @@
+set corner $::env(CLOCK_TREE_CORNER)
+set platform $::env(PLATFORM_DIR)
+set macro_master fakeram_256x128
+set period 868.0
+
+# The tree's design targets: registers within 10% of the period of each
+# other, and the SRAM clock pins 60 ps ahead of the registers' mean, within
+# 20 ps either way.
+set skew_limit [expr {0.1 * $period}]
+set lead_target 60.0
+set lead_window 20.0
+
+read_db $::env(CLOCK_TREE_DATABASE)
+source $platform/liberty_suppressions.tcl
+set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_*.lib* \
+  $platform/lib/NLDM/asap7sc7p5t_*_SLVT_${corner}_nldm_*.lib*]
+if {[llength $libraries] < 5} {
+  puts "clock_tree: the $corner Liberty files are missing"
+  exit 2
+}
+foreach lib [concat $libraries $platform/lib/NLDM/$macro_master.lib] {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_spef $::env(CLOCK_TREE_SPEF)
+
+proc arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path $vertex max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc summary {values} {
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+  return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+set failures 0
+foreach clock {core_clk cfg_clk} {
+  set registers {}
+  set macros {}
+  set untimed 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [arrival $pin]
+    if {$time eq ""} {
+      incr untimed
+      continue
+    }
+    if {[[[$pin instance] cell] name] ne $macro_master} {
+      lappend registers $time
+    }
+  }
+  if {$clock eq "core_clk"} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == clk"] {
+      set time [arrival $pin]
+      if {$time eq ""} {
+        incr untimed
+      } else {
+        lappend macros $time
+      }
+    }
+  }
+  if {$untimed || [llength $registers] == 0} {
+    puts "$clock $corner: $untimed clock pins without an arrival, [llength $registers] registers: FAIL"
+    incr failures
+    continue
+  }
+  lassign [summary $registers] first mean last
+  set skew [expr {$last - $first}]
+  set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+  puts [format "%s %s registers: %d sinks, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps (limit %.1f): %s" \
+    $clock $corner [llength $registers] $first $last $mean $skew $skew_limit $verdict]
+  if {$verdict ne "pass"} {
+    incr failures
+  }
+  if {[llength $macros]} {
+    lassign [summary $macros] macro_first macro_mean macro_last
+    set lead [expr {$mean - $macro_mean}]
+    set verdict [expr {abs($lead - $lead_target) <= $lead_window ? "pass" : "FAIL"}]
+    puts [format "%s %s macros: %d sinks, insertion %.1f to %.1f ps, lead %.1f ps (target %.0f +- %.0f): %s" \
+      $clock $corner [llength $macros] $macro_first $macro_last $lead $lead_target $lead_window $verdict]
+    if {$verdict ne "pass"} {
+      incr failures
+    }
+  } elseif {$clock eq "core_clk"} {
+    puts "$clock $corner: no SRAM clock pin is timed: FAIL"
+    incr failures
+  }
+}
+exit [expr {$failures ? 1 : 0}]
