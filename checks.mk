@@ -41,3 +41,58 @@ check-scripts-fail: $(BUILD)/4_pdn.odb
 	! scripts/fourstate.sh design.json +unknown_request > build/checks/unknown_request.log 2>&1
 	grep -q 'control output unknown' build/checks/unknown_request.log
 	@echo "own checks failed on every damaged input, as they must"
+
+# sign-off
+# The command's own run, then the project's scripts on the final layout,
+# every one of them even when an earlier one fails.
+.PHONY: signoff signoff-scripts final-floorplan final-m7 final-gated final-vt final-power final-clock-tree
+FINAL_DB := $(BUILD)/final.odb
+FINAL_SPEF := $(BUILD)/final.spef
+FINAL_NETLIST := $(BUILD)/final.v
+
+signoff: $(BUILD)/final.gds $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail
+
+final-floorplan: $(FINAL_DB)
+	DATABASE=$(FINAL_DB) $(OR_CHECK) scripts/check_floorplan.tcl
+
+final-m7: $(FINAL_DB)
+	DATABASE=$(FINAL_DB) $(OR_CHECK) scripts/m7_tracks.tcl
+
+final-gated: $(FINAL_DB)
+	scripts/gated_share.sh $(FINAL_DB)
+
+final-vt: $(FINAL_DB)
+	scripts/vt_mix.sh $(FINAL_DB)
+
+final-power: $(FINAL_NETLIST) $(FINAL_SPEF)
+	scripts/power_ratio.sh $(FINAL_NETLIST) $(FINAL_SPEF)
+
+final-clock-tree: $(FINAL_DB) $(FINAL_SPEF)
+	scripts/clock_tree.sh $(FINAL_DB) $(FINAL_SPEF)
+
+# netlist checks
+# Each takes NETLIST (Verilog) or DATABASE (written out first), and the final database without either.
+.PHONY: scan-shift fourstate-netlist netlist-checks-fail
+netlist_input = $(or $(NETLIST),$(DATABASE),$(BUILD)/final.odb)
+
+scan-shift:
+	scripts/scan_shift.sh $(netlist_input)
+
+fourstate-netlist:
+	scripts/fourstate.sh $(netlist_input)
+
+# a flop taken off chain 11, and an unknown register request at gate level
+netlist-checks-fail: $(BUILD)/5_2_scan_stitch.odb
+	@mkdir -p build/checks
+	SOURCE=$< TARGET=build/checks/scan_flop_bypassed.odb $(OR_CHECK) tests/cases/scan_flop_bypassed.tcl > build/checks/scan_damage.log
+	! scripts/scan_shift.sh build/checks/scan_flop_bypassed.odb > build/checks/scan_flop_bypassed.log 2>&1
+	grep -q 'SCAN FAIL: chains hold' build/checks/scan_flop_bypassed.log
+	! scripts/fourstate.sh $< +unknown_request > build/checks/unknown_request_netlist.log 2>&1
+	grep -q 'control output unknown' build/checks/unknown_request_netlist.log
+	@echo "netlist checks failed on every damaged input, as they must"

@@ -134,7 +134,7 @@ foreach flops $chain_flops {
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain\_$chain_lockups]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_$chain\_$chain_lockups]
+      set net [odb::dbNet_create $block scan_lockup_$chain\_$chain_lockups\_q]
       [$latch findITerm Q] connect $net
       lassign [centre $previous] x y
       $latch setLocation $x $y

@@ -50,6 +50,7 @@ module fourstate_tb;
   int           register_reads = 0;
   logic [31:0]  id_read = 'x;
   logic         registers_done = 1'b0;
+  logic         stitched = 1'b0;
 
   rebinner dut (.*);
 
@@ -100,10 +101,16 @@ module fourstate_tb;
   end
 
   // control outputs known after release
+  // A stitched netlist drives scan_out from the last flop of each chain,
+  // which need not have a reset, so +stitched leaves it out.
+  initial begin
+    stitched = $test$plusargs("stitched");
+  end
+
   task automatic sample(string clock);
     // Icarus 13 misreports $isunknown on a concatenation of nets, so each output is tested alone.
     if ($isunknown(dfill_ready) || $isunknown(cfill_ready) || $isunknown(out_valid) ||
-        $isunknown(reg_ack) || $isunknown(scan_out)) begin
+        $isunknown(reg_ack) || (!stitched && $isunknown(scan_out))) begin
       unknown_count++;
       if (unknown_count <= 10) begin
         $display("unknown at %0t ps (%s): dfill_ready=%b cfill_ready=%b out_valid=%b reg_ack=%b scan_out=%b",
