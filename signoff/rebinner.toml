@@ -2,10 +2,13 @@ include = "signoff/rebinner.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+build = "build/rebinner"
+
 [files]
-synth = "build/rebinner/1_synth.v"
-odb = "build/rebinner/final.odb"
-gds = "build/rebinner/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
