@@ -171,7 +171,7 @@ Reads
 
 A position reads at most one word from each macro of the read half in each bank. For view ``v`` the window starts at row ``s = n_v - 1`` and spans ``LANES + 3`` rows. Its octets are ``o_lo = s >>> 3`` and ``o_lo + 1``. The macro of a parity is read only if one of the window's unmasked taps lies in that parity's octet, and both are skipped when every tap of the bank is masked. This covers most partial-load positions, because the inner rows of both lanes fall in one octet for six of the eight values of ``n mod 8``.
 
-The macros return X in a cycle after one without ``ce_in``. A stalled position therefore keeps its address and ``ce_in`` on the macros: the SRAM address stage drives the macros from the values they sampled last while the stall is asserted, so the position waiting for capture is the one read again. The capture register has the ordinary stage enable.
+The macros return X in a cycle after one without ``ce_in``. A stalled position therefore keeps its address and ``ce_in`` on the macros: the SRAM address stage drives the macros from the values they sampled last while the stall is asserted, so the position waiting for capture is the one read again. The capture register has the ordinary stage enable, and behind it every 16-bit row of the captured word has a clock gate of its own. The row enables are decoded from the stage 4 window controls and tap masks, registered at stage 5 beside the sampled address, and set only for the rows that an unmasked tap reads, so the other rows hold.
 
 Fill and release
 ~~~~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ Stage    Data path                                             Weight path
 3        ``u_d``, ``u_c``, n, f                                ``KSCALE`` of the view
 4        SRAM address and ``ce_in``, octets, tap masks         ``f * KSCALE`` per view as a pair
 5        the macros' own read register                         ``x`` per tap, kernel segment
-6        capture, with half select                             ``c1 + p2`` as a pair
+6        capture, with half select, gated per row              ``c1 + p2`` as a pair
 7        window order and shift                                ``64 * (c0 + 8) + (c1 + p2) * t`` as a pair
 8        tap operand registers (gated per tap)                 weights completed and clamped into the operands
 9        product per tap as a pair                             masked weight sum per lane as a pair
@@ -228,7 +228,7 @@ The stall is the registered value of ``out_valid AND NOT out_ready``, so the pip
 
 Every data register bank of the pipeline sits behind a ``clock_gate`` whose enable is the incoming valid AND NOT stall, per stage, per lane, and separately for the outer taps. The valid bits are ungated flops enabled by NOT stall alone, so a stage empties when nothing new arrives. At least 90% of the flops are behind clock gates.
 
-A multiplier's operands are its own gated registers (stage 8). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. Macro reads that no unmasked tap needs are skipped. When idle every stage valid is low, the macros see no ``ce_in``, and only the sequencer, the stall logic and the register side are clocked. The clock gates' test enable is ``scan_en``.
+A multiplier's operands are its own gated registers (stage 8). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. The adder tree of stage 10 is built as an inner tree (taps 1, 2, 5 and 6 and the offset row) and an outer tree (taps 0, 3, 4 and 7), joined by a four-row compressor in the same stage, so the outer tree stands still while its taps are masked. Macro reads that no unmasked tap needs are skipped, and capture rows that no unmasked tap needs are not clocked. When idle every stage valid is low, the macros see no ``ce_in``, and only the sequencer, the stall logic and the register side are clocked. The clock gates' test enable is ``scan_en``.
 
 The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel, each measured on the netlist with activity from its own testbench run.
 

@@ -19,6 +19,9 @@ module lane (
   localparam int WEIGHT_SUM = 13;
   localparam int TAP_PRODUCT = 26;
   localparam int PRODUCT = 46;
+  // tap numbers, three bits each, first tap in the low bits
+  localparam logic [11:0] INNER_TAP = {3'd6, 3'd5, 3'd2, 3'd1};
+  localparam logic [11:0] OUTER_TAP = {3'd7, 3'd4, 3'd3, 3'd0};
 
   logic valid_8;
   logic valid_9;
@@ -50,7 +53,13 @@ module lane (
   logic [WEIGHT_SUM-1:0] weight_carry_9;
 
   logic [3:0] used_taps;
-  logic [2*TAPS:0][SUM-1:0] tree_rows;
+  logic [TAPS:0][SUM-1:0] inner_rows;
+  logic [SUM-1:0] inner_sum;
+  logic [SUM-1:0] inner_carry;
+  logic [TAPS-1:0][SUM-1:0] outer_rows;
+  logic [SUM-1:0] outer_sum;
+  logic [SUM-1:0] outer_carry;
+  logic [3:0][SUM-1:0] tree_rows;
   logic [SUM-1:0] tree_sum;
   logic [SUM-1:0] tree_carry;
 
@@ -226,19 +235,45 @@ module lane (
   end
 
   // stage 10, adder tree over the products that pass their use bit, weight sum
-  // The last row takes off the offset of the products that pass.
+  // Inner and outer taps get separate trees, joined by a last compressor, so that the outer
+  // tree stands still in partial load. The depth is that of one tree over all 17 rows.
+  // The offset row takes off the offset of the products that pass.
   always_comb begin
     used_taps = '0;
     for (int i = 0; i < TAPS; i++) begin
-      tree_rows[2*i]     = SUM'(product_sum_9[i] & {TAP_PRODUCT{use_9[i]}});
-      tree_rows[2*i + 1] = SUM'(product_carry_9[i] & {TAP_PRODUCT{use_9[i]}});
       used_taps = used_taps + 4'(use_9[i]);
     end
-    tree_rows[2*TAPS] = SUM'(-(32'(used_taps) * (32'd1023 << 15)));
+    for (int k = 0; k < TAPS / 2; k++) begin
+      inner_rows[2*k]     = SUM'(product_sum_9[INNER_TAP[3*k +: 3]] & {TAP_PRODUCT{use_9[INNER_TAP[3*k +: 3]]}});
+      inner_rows[2*k + 1] = SUM'(product_carry_9[INNER_TAP[3*k +: 3]] & {TAP_PRODUCT{use_9[INNER_TAP[3*k +: 3]]}});
+      outer_rows[2*k]     = SUM'(product_sum_9[OUTER_TAP[3*k +: 3]] & {TAP_PRODUCT{use_9[OUTER_TAP[3*k +: 3]]}});
+      outer_rows[2*k + 1] = SUM'(product_carry_9[OUTER_TAP[3*k +: 3]] & {TAP_PRODUCT{use_9[OUTER_TAP[3*k +: 3]]}});
+    end
+    inner_rows[TAPS] = SUM'(-(32'(used_taps) * (32'd1023 << 15)));
   end
 
   carry_save_adder #(
-    .ROWS (2 * TAPS + 1),
+    .ROWS (TAPS + 1),
+    .WIDTH(SUM)
+  ) u_inner_tree (
+    .rows (inner_rows),
+    .sum  (inner_sum),
+    .carry(inner_carry)
+  );
+
+  carry_save_adder #(
+    .ROWS (TAPS),
+    .WIDTH(SUM)
+  ) u_outer_tree (
+    .rows (outer_rows),
+    .sum  (outer_sum),
+    .carry(outer_carry)
+  );
+
+  assign tree_rows = {outer_carry, outer_sum, inner_carry, inner_sum};
+
+  carry_save_adder #(
+    .ROWS (4),
     .WIDTH(SUM)
   ) u_tree (
     .rows (tree_rows),

@@ -103,6 +103,8 @@ module rebinner #(
   logic [6:4]                 low_is_odd_conjugate;
   logic [6:4][2:0]            offset_conjugate;
   logic [6:4]                 partial;
+  logic [ROWS-1:0]            rows_used_direct;
+  logic [ROWS-1:0]            rows_used_conjugate;
 
   // reads and weights
   logic                       read_even_direct;
@@ -400,8 +402,29 @@ module rebinner #(
     .offset_conjugate      (offset_conjugate[4])
   );
 
+  // window rows that an unmasked tap of some lane reads
+  for (genvar m = 0; m < ROWS; m++) begin : g_row_used
+    logic [LANES-1:0] direct_reads;
+    logic [LANES-1:0] conjugate_reads;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      if (m - l >= 0 && m - l < 4) begin : g_tap
+        assign direct_reads[l]    = use_direct[4][l][m-l];
+        assign conjugate_reads[l] = use_conjugate[4][l][m-l];
+      end else begin : g_none
+        assign direct_reads[l]    = 1'b0;
+        assign conjugate_reads[l] = 1'b0;
+      end
+    end
+
+    assign rows_used_direct[m]    = |direct_reads;
+    assign rows_used_conjugate[m] = |conjugate_reads;
+  end
+
   // stages 4 to 6
-  view_bank u_direct_bank (
+  view_bank #(
+    .ROWS(ROWS)
+  ) u_direct_bank (
     .clk         (core_clk),
     .rst         (rst),
     .stall       (stall[STALL_DIRECT]),
@@ -416,11 +439,16 @@ module rebinner #(
     .even_address(even_address_direct),
     .read_odd    (read_odd_direct),
     .odd_address (odd_address_direct),
+    .low_is_odd  (low_is_odd_direct[4]),
+    .offset      (offset_direct[4]),
+    .row_used    (rows_used_direct),
     .capture_even(capture_even_direct),
     .capture_odd (capture_odd_direct)
   );
 
-  view_bank u_conjugate_bank (
+  view_bank #(
+    .ROWS(ROWS)
+  ) u_conjugate_bank (
     .clk         (core_clk),
     .rst         (rst),
     .stall       (stall[STALL_CONJUGATE]),
@@ -435,6 +463,9 @@ module rebinner #(
     .even_address(even_address_conjugate),
     .read_odd    (read_odd_conjugate),
     .odd_address (odd_address_conjugate),
+    .low_is_odd  (low_is_odd_conjugate[4]),
+    .offset      (offset_conjugate[4]),
+    .row_used    (rows_used_conjugate),
     .capture_even(capture_even_conjugate),
     .capture_odd (capture_odd_conjugate)
   );

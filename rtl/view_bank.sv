@@ -1,4 +1,6 @@
-module view_bank (
+module view_bank #(
+  parameter int ROWS = 5
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         stall,
@@ -15,6 +17,9 @@ module view_bank (
   input  logic [7:0]   even_address,
   input  logic         read_odd,
   input  logic [7:0]   odd_address,
+  input  logic         low_is_odd,
+  input  logic [2:0]   offset,
+  input  logic [ROWS-1:0] row_used,
 
   output logic [127:0] capture_even,
   output logic [127:0] capture_odd
@@ -33,6 +38,12 @@ module view_bank (
   logic         sampled_half;
   logic [7:0]   sampled_even;
   logic [7:0]   sampled_odd;
+  logic [7:0]   low_rows;
+  logic [7:0]   high_rows;
+  logic [7:0]   even_rows;
+  logic [7:0]   odd_rows;
+  logic [7:0]   sampled_even_rows;
+  logic [7:0]   sampled_odd_rows;
 
   logic         macro_read_half;
   logic         macro_read_even;
@@ -73,6 +84,22 @@ module view_bank (
     address_odd  <= odd_address;
   end
 
+  // rows of each macro word that an unmasked tap reads, from the stage 4 window controls
+  always_comb begin
+    low_rows  = '0;
+    high_rows = '0;
+    for (int m = 0; m < ROWS; m++) begin
+      if (int'(offset) + m < 8) begin
+        low_rows[int'(offset) + m] = row_used[m];
+      end else begin
+        high_rows[int'(offset) + m - 8] = row_used[m];
+      end
+    end
+  end
+
+  assign even_rows = low_is_odd ? high_rows : low_rows;
+  assign odd_rows  = low_is_odd ? low_rows : high_rows;
+
   // stage 5 copy of what the macros sampled
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,9 +119,11 @@ module view_bank (
   );
 
   always_ff @(posedge sampled_clk) begin
-    sampled_half <= address_half;
-    sampled_even <= address_even;
-    sampled_odd  <= address_odd;
+    sampled_half      <= address_half;
+    sampled_even      <= address_even;
+    sampled_odd       <= address_odd;
+    sampled_even_rows <= even_rows;
+    sampled_odd_rows  <= odd_rows;
   end
 
   // While stalled, the macros read the position waiting for capture again instead of the
@@ -175,12 +204,38 @@ module view_bank (
     .gated_clk  (capture_odd_clk)
   );
 
-  always_ff @(posedge capture_even_clk) begin
-    capture_even <= sampled_half ? read_data[2] : read_data[0];
-  end
+  // Every capture row has a second gate behind its macro's gate, so that rows that no
+  // unmasked tap reads hold their old value. A held row is never selected by a used tap.
+  for (genvar r = 0; r < 8; r++) begin : g_capture_row
+    logic        even_row_clk;
+    logic        odd_row_clk;
+    logic [15:0] even_row;
+    logic [15:0] odd_row;
 
-  always_ff @(posedge capture_odd_clk) begin
-    capture_odd <= sampled_half ? read_data[3] : read_data[1];
+    clock_gate u_even_row_gate (
+      .clk        (capture_even_clk),
+      .enable     (sampled_even_rows[r]),
+      .test_enable(scan_en),
+      .gated_clk  (even_row_clk)
+    );
+
+    clock_gate u_odd_row_gate (
+      .clk        (capture_odd_clk),
+      .enable     (sampled_odd_rows[r]),
+      .test_enable(scan_en),
+      .gated_clk  (odd_row_clk)
+    );
+
+    always_ff @(posedge even_row_clk) begin
+      even_row <= sampled_half ? read_data[2][16*r +: 16] : read_data[0][16*r +: 16];
+    end
+
+    always_ff @(posedge odd_row_clk) begin
+      odd_row <= sampled_half ? read_data[3][16*r +: 16] : read_data[1][16*r +: 16];
+    end
+
+    assign capture_even[16*r +: 16] = even_row;
+    assign capture_odd[16*r +: 16]  = odd_row;
   end
 
 `ifndef SYNTHESIS

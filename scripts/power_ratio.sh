@@ -14,7 +14,7 @@ netlist_source=$(realpath "$netlist")
 spef_path=${spef:+$(realpath "$spef")}
 cd "$(dirname "$0")/.."
 
-build=build/power
+build=${POWER_BUILD:-build/power}
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 export TMPDIR=/tmp
 for file in design.json constraints/func.sdc tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
@@ -30,12 +30,12 @@ netlist_path=$build/netlist.v
 cp "$netlist_source" "$netlist_path"
 
 # Loaded windows span eight chunks (12,288 cycles), so that they hold the same share of fill bursts.
-# full: second view of the workload, pitch 0.8 or more
+# full: first view of the register run, pitch 0.8 or more, every direct tap and most conjugate taps in use
 # partial: third view of the partial run, pitch 0.4 to 0.8
 # idle: both halves full and no commit yet, before the first view of the core reset run
 # load, run as signoff names it, window in ns, kind of window, highest share of full load
 runs="
-full test=workload,seed=1 50000 60665.984 loaded -
+full test=registers,seed=4 10000 20665.984 loaded -
 partial test=partial,seed=2 95000 105665.984 loaded 0.65
 idle test=core_reset,seed=5 1200 3200 idle 0.15
 "
