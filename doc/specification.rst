@@ -279,3 +279,35 @@ Test
 ----
 
 Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched by location after global placement, with a lockup latch wherever a chain changes clock domain. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers. No chain starts or ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is sized from the scan netlist so that cells, taps and macros fill 52% of the core, in a rectangle 1.5 times as wide as it is high with the long side east to west. The core height is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), so the macros that sit flush with its top edge keep their pins on track, and the width is a whole number of sites. A 2.16 um margin lies between core and die. The figures at RTL freeze are these.
+
+=============================  ==================  =========================================
+Quantity                       Value               Source
+=============================  ==================  =========================================
+Standard cells with scan       7,874.6 um2         synthesized netlist after the scan swap
+Macros (8 x 16.72 x 84 um)     11,235.8 um2        ``fakeram_256x128`` abstract
+Tap cells                      125.0 um2           placed every 25 um
+Core area at 52%               36,991 um2          (7,874.6 + 11,235.8 + 125.0) / 0.52
+Core                           234.58 x 157.68 um  height 73 x 2.16 um, width from the area
+Die                            238.90 x 162.00 um  core and a 2.16 um margin on each side
+=============================  ==================  =========================================
+
+The eight macros form one row along the north edge, in four pairs from west to east: direct even, direct odd, conjugate even and conjugate odd. Half 0 of each pair is mirrored, so that both macros of a pair face their pins (all on one edge, on M4) into a shared channel of about 25 um, and neighbouring pairs abut back to back. The logic band below the row runs west to east with the data. Fill ports are on the west edge and the output stream on the east edge, both within the band's height. Clocks, resets, the register port and scan are on the south edge, the clocks at its middle.
+
+Every third M7 track is kept free for the top level's feeds across the block. The reserved tracks are obstructed before the power grid and the router run. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 supply pairs on the two tracks between reserved ones, and M8 and M9 straps at 16.2 um, with the block's supply pins on M9. The macros' M4 supply rails are reached by M5 straps over them.
+
+Clock tree
+----------
+
+Both clocks enter at the south edge. The register tree of each is built of ``BUFx12`` cells and is balanced over the flops and clock gates, with its wires on M4 and M5, which is the resistance that the flow assumes for clock wires.
+
+The macros are not sinks of the register tree. Their clock pins are tapped from it about 60 ps ahead of the mean register arrival, which covers their 50 ps input hold and returns the same time to the read path, the longest path of the block. Each facing pair of macros gets one buffer in its channel next to the clock pins, and the four buffers hang on one root buffer at the middle of the row's lower edge. The root is fed from the tree net whose arrival, with the delay of these two stages, comes nearest the wanted lead. ``scripts/clock_tree.sh`` reports the lead, the insertion delay and the skew of the registers at both corners on the final layout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f0b116d``. After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message. The outline above is the one at freeze.
