@@ -10,7 +10,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN)-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)-function
 
 checks: check-floorplan check-m7 fourstate
 

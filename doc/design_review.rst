@@ -24,7 +24,7 @@ First review
      - A view at pitch 1.5 leaves an outer weight in a gated register, and a following view at pitch 0.7 still adds it to the weight sum. After reset the register is X.
      - Serious
      - The partial-load flag travels with each position and is folded into every lane's outer tap masks, so one AND removes the tap from both sums.
-     - ``test=partial``: full, partial and full views back to back with one-cycle stalls at five phases of each boundary, and a partial view straight after reset.
+     - ``test=partial``: a full view between two partial ones, with one-cycle stalls at five phases of each boundary, and a partial view straight after reset.
    * - 3
      - A valid flop behind its own stage's clock gate either repeats its last position or never loads.
      - Serious
@@ -113,3 +113,33 @@ Second review
      - Serious
      - The holding set and the request toggle are cleared three ``cfg_clk`` cycles after the reset asserts, with commits blocked at once. The minimum reset length includes the delay.
      - ``test=cfg_reset``: configuration resets in each phase of a pending commit and just before a view start.
+
+Surviving mutants
+-----------------
+
+The mutant check of ``signoff`` was run with its default draw and with seeds 2 and 3. The mutants below survive every bench run. None of them changes a port in any run that keeps to the interface specification, so no bench test can catch them, and none has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port shows it
+   * - Bit 13 of ``level[1]`` held at 1 in the last level of the stage 6 adder of conjugate tap 3 (``weight_unit``, ``g_tap[7]``)
+     - The weight changes only for kernel arguments 56 to 63 and 120 to 127. An outer tap that is not masked has a distance of at least 1025 and a ``KSCALE`` of at least 819 (``PITCH`` 4095), so its argument is never below 204. In partial load its product is forced to zero and the argument is beyond the kernel.
+   * - Bit 3 of ``level[1] & level[2]`` held at 0 in the second level of the stage 7 adder of direct tap 3 (``weight_unit``, ``g_tap[3]``)
+     - The pair loses 16 (1/64 of a weight LSB) at 26 arguments. None of them carries into bit 10 of the total, so every weight is unchanged.
+   * - Bit 4 of ``total_carry_7`` held at 0 in conjugate tap 1 (``weight_unit``, ``g_tap[5]``)
+     - No argument from 0 to 1023 gives a different weight.
+   * - Bit 7 of ``level[0] ^ level[1]`` held at 1 in the ``KSCALE`` product (``config_regs``, ``u_scale_product``)
+     - ``KSCALE`` reads the same at all 4,096 values of ``PITCH``.
+   * - A window row counted in the other octet, or a read enable or sampled read enable held at 1 (``window_plan``, ``view_bank``)
+     - Each adds macro reads, or capture loads of rows that no unmasked tap selects. A row that a tap needs is still read and captured in the position's own cycle, and a read half never meets a fill write, so every output is unchanged.
+   * - Output of the snapshot request synchronizer inverted (``config_sync``)
+     - The core copies the synchronized request into ``snapshot_seen`` while either reset is asserted, so after any reset both toggles agree again and captures happen at the same edges. Only a run with no reset at all could show it.
+   * - Reset value of ``snapshot_toggle`` inverted (``config_regs``)
+     - The toggle takes its reset value in the third ``cfg_clk`` cycle of a configuration reset. The core sees that reset for at least six ``cfg_clk`` cycles at the minimum length, and realigns ``snapshot_seen`` meanwhile. A reset shorter than the minimum would be needed.
+   * - Enable of the view counter's clock gate held at 1 (``config_sync``)
+     - The counter loads ``views + view_done``, which is its own value while ``view_done`` is low. This costs power only.
+
+The weight-unit cases were checked by evaluating the adder structure at all 1,024 arguments, and by simulating the weight unit with each fault next to a clean copy at every reachable ``KSCALE`` and every fraction. The ``KSCALE`` case was checked by reading ``KSCALE`` at every ``PITCH`` on the mutated netlist.

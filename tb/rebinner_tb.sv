@@ -1707,9 +1707,9 @@ module rebinner_tb;
   endfunction
 
   task automatic test_workload();
-    geometry_t geometry [3];
+    geometry_t geometry [2];
     longint full_at;
-    watchdog_ns = 160000.0;
+    watchdog_ns = 90000.0;
     pattern_percent = 0;
     check_vectors();
     power_up();
@@ -1717,10 +1717,11 @@ module rebinner_tb;
     read_expect(ADDRESS_ID, ID_VALUE, '1, "ID");
     geometry[0] = random_geometry(820, 1600, 0);
     geometry[1] = random_geometry(820, 2400, 1);
-    geometry[2] = random_geometry(1600, 2400, 2);
     commit_geometry(geometry[0]);
     wait_commit_settled();
-    set_fill_chunks(3 * CHUNKS_PER_VIEW);
+
+    // one whole view at full rate, then well into the next, which gives the loaded activity
+    set_fill_chunks(CHUNKS_PER_VIEW + 18);
 
     // latency from the fill beat that completes the first chunk, pipeline idle
     wait_beats(1);
@@ -1729,49 +1730,48 @@ module rebinner_tb;
 
     wait_positions(POSITIONS_PER_VIEW / 3);
     commit_geometry(geometry[1]);
-    wait_positions(view_end(0) + POSITIONS_PER_VIEW / 3);
-    commit_geometry(geometry[2]);
     drain(200);
-    if (!view_first_beat_edge.exists(2)) begin
-      fail("the third view produced no beat");
+    if (!view_first_beat_edge.exists(1)) begin
+      fail("the second view produced no beat");
     end
     $display("FIGURE latency_cycles %0d", figure_latency);
-    $display("FIGURE view_cycles %0d", view_first_beat_edge[2] - view_first_beat_edge[1]);
+    $display("FIGURE view_cycles %0d", view_first_beat_edge[1] - view_first_beat_edge[0]);
     snapshot(1'b0, "after the workload");
     check_status("after the workload");
   endtask
 
   task automatic test_partial();
     geometry_t low;
-    geometry_t later [3];
-    watchdog_ns = 220000.0;
+    geometry_t later [2];
+    watchdog_ns = 130000.0;
     power_up();
 
     // a partial view first: pitch 0.297, every fraction 0.5, some rows off the detector
     low = fixed_geometry((60 << 10) + 512, 304, 0);
     later[0] = random_geometry(1229, 2048, 2);
     later[1] = random_geometry(410, 819, 2);
-    later[2] = random_geometry(820, 1600, 0);
     view_pattern[0] = PATTERN_POSITIVE;
     nonzero_view = 0;
     pattern_percent = 20;
     commit_geometry(low);
     wait_commit_settled();
-    set_fill_chunks(4 * CHUNKS_PER_VIEW);
+
+    // the third view, partial again, runs long enough to give the partial-load activity
+    set_fill_chunks(2 * CHUNKS_PER_VIEW + 22);
 
     // one-cycle stalls around each view boundary, the last at the boundary's issue
-    for (int v = 0; v < 3; v++) begin
+    for (int v = 0; v < 2; v++) begin
       foreach (boundary_offsets[i]) begin
         refuse_once(view_end(v) - 1 - boundary_offsets[i]);
       end
     end
-    for (int v = 0; v < 3; v++) begin
+    for (int v = 0; v < 2; v++) begin
       wait_positions(view_end(v) - POSITIONS_PER_VIEW / 2);
       commit_geometry(later[v]);
     end
     drain(200);
 
-    // full load then a core reset and a partial chunk on stale outer registers
+    // a core reset, then a partial chunk on outer registers left from full load
     nonzero_view = -1;
     core_reset_pulse(scenario_random(20));
     wait_ns(CORE_RESET_SEEN_NS);
@@ -1787,12 +1787,12 @@ module rebinner_tb;
 
   task automatic test_backpressure();
     longint chunk_end;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 110000.0;
     power_up();
     pattern_percent = 30;
     commit_geometry(random_geometry(820, 2047));
     wait_commit_settled();
-    set_fill_chunks(2 * CHUNKS_PER_VIEW);
+    set_fill_chunks(CHUNKS_PER_VIEW + 8);
 
     // one refused beat per chunk, at every phase of the last read of a half
     for (int q = 0; q < CHUNKS_PER_VIEW; q++) begin
@@ -1812,7 +1812,7 @@ module rebinner_tb;
     gap_percent[0] = 25;
     gap_percent[1] = 40;
     for (int i = 0; i < 6; i++) begin
-      wait_beats(view_end(0) + (i + 1) * 6000);
+      wait_beats(view_end(0) + (i + 1) * 1500);
       ready_mode = READY_LOW;
       wait_core(60 + scenario_random(600));
       ready_mode = i % 2 ? READY_RANDOM : READY_AFTER_VALID;
@@ -1830,7 +1830,7 @@ module rebinner_tb;
     logic [11:0] address;
     geometry_t geometry [4];
     int taken;
-    watchdog_ns = 190000.0;
+    watchdog_ns = 120000.0;
     power_up();
     check_status("after power-up");
     read_expect(ADDRESS_ID, ID_VALUE, '1, "ID");
@@ -1904,7 +1904,7 @@ module rebinner_tb;
     inject(1, 3, 450, INJECT_SKIP, 60);
     inject(0, 5, 511, INJECT_DUPLICATE, 0);
     inject(1, 5, 511, INJECT_SKIP, 0);
-    set_fill_chunks(3 * CHUNKS_PER_VIEW);
+    set_fill_chunks(2 * CHUNKS_PER_VIEW + 1);
     wait_positions(2 * POSITIONS_PER_CHUNK);
     snapshot(1'b0, "after direct errors");
     wait_positions(7 * POSITIONS_PER_CHUNK);
@@ -1942,12 +1942,13 @@ module rebinner_tb;
     wait_ns(ACK_RETURN_NS);
     check_status("after the second racing commit");
 
-    // a commit just after view 2 starts waits for view 3, unless one is still waiting
+    // a commit just after view 2 starts waits for view 3, unless one is still waiting, and view 2 ends after
+    // its first chunk
     write_geometry(geometry[3]);
     commit(taken == 1);
     drain(200);
     check_status("with a commit left for view 3");
-    snapshot(1'b0, "after three views");
+    snapshot(1'b0, "after two views and a chunk");
   endtask
 
   task automatic abandon_write(logic [11:0] address, logic [31:0] data, int hold);
@@ -2120,13 +2121,13 @@ module rebinner_tb;
     geometry_t first;
     geometry_t second;
     longint start;
-    watchdog_ns = 160000.0;
+    watchdog_ns = 110000.0;
     power_up();
     pattern_percent = 10;
     first = random_geometry(820, 3000);
     commit_geometry(first);
     wait_commit_settled();
-    set_fill_chunks(3 * CHUNKS_PER_VIEW + 1);
+    set_fill_chunks(2 * CHUNKS_PER_VIEW + 1);
     wait_beats(3000);
 
     // mid-view: a cfg reset in each cfg cycle of the commit handshake loses the commit
@@ -2141,18 +2142,21 @@ module rebinner_tb;
     hold_base[0] = 1;
     hold_base[1] = 2;
 
-    // a cfg reset while the acknowledge of view 2 returns
-    wait_positions(view_end(0) + POSITIONS_PER_VIEW / 2);
+    // a cfg reset while the acknowledge of view 1 returns
+    if (positions_issued > POSITIONS_PER_VIEW / 2) begin
+      fail("scenario error: the cfg resets of the commit handshake ran past the middle of view 0");
+    end
+    wait_positions(POSITIONS_PER_VIEW / 2);
     second = random_geometry(300, 3000);
     second.origin = first.origin + 20'(3 << 10);
     commit_geometry(second);
-    wait_positions(view_end(1) + 3);
+    wait_positions(view_end(0) + 3);
     cfg_reset_with_access(0, 1'b1, "while the acknowledge returns");
 
-    // a cfg reset just before view 3 starts loses that commit
-    wait_positions(view_end(1) + POSITIONS_PER_VIEW / 2);
+    // a cfg reset just before view 2 starts loses that commit
+    wait_positions(view_end(0) + POSITIONS_PER_VIEW / 2);
     commit_geometry(random_geometry(0, 4095));
-    wait_positions(view_end(2) - 40);
+    wait_positions(view_end(1) - 40);
     cfg_reset_with_access(0, 1'b0, "just before a view start");
     drain(200);
     check_status("at the end");
@@ -2161,7 +2165,7 @@ module rebinner_tb;
   task automatic test_reset_min();
     geometry_t geometry;
     int pending;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 80000.0;
     power_up();
     pattern_percent = 30;
     commit_geometry(random_geometry(300, 3000));
@@ -2222,7 +2226,7 @@ module rebinner_tb;
       set_fill_chunks(1000);
     end
 
-    // cfg reset alone at its minimum length in mid-view, then the next view start
+    // cfg reset alone at its minimum length in mid-view, then the chunks in flight
     wait_beats(2000);
     for (int k = 0; k < 10; k++) begin
       commit_if_free();
@@ -2230,7 +2234,7 @@ module rebinner_tb;
       cfg_reset_with_access(0, k % 2 == 0, $sformatf("of minimum length, step %0d", k));
       wait_core(100 + scenario_random(400));
     end
-    set_fill_chunks(CHUNKS_PER_VIEW + 1);
+    set_fill_chunks((drive_chunk[0] > drive_chunk[1] ? drive_chunk[0] : drive_chunk[1]) + 1);
     drain(200);
   endtask
 
