@@ -1,10 +1,13 @@
 OR_CHECK := openroad -no_init -no_splash -exit -threads $(THREADS)
 PYTHON ?= /usr/bin/python3
 
-.PHONY: ci function model-test checks check-floorplan check-m7 fourstate check-scripts-fail early-placed
+.PHONY: ci ci-parts function model-test checks check-floorplan check-m7 fourstate check-scripts-fail early-placed
 
-# landing checks, about 20 minutes on 4 threads
-ci: model model-test function ci-flow checks early-placed check-scripts-fail
+# landing checks; the function checks and the flow run side by side
+ci:
+	$(MAKE) -j3 ci-parts
+
+ci-parts: model model-test function ci-flow checks early-placed check-scripts-fail
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -28,7 +31,7 @@ early-placed: $(BUILD)/5_2_scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN)-early
 
 # each own check is seen to fail on a damaged input
-check-scripts-fail: $(BUILD)/4_pdn.odb
+check-scripts-fail: $(BUILD)/4_pdn.odb | fourstate
 	@mkdir -p build/checks
 	SOURCE=$(BUILD)/4_pdn.odb TARGET=build/checks/unmirrored_macro.odb $(OR_CHECK) tests/cases/unmirrored_macro.tcl > build/checks/damage.log
 	! DATABASE=build/checks/unmirrored_macro.odb STAGE=floorplan $(OR_CHECK) scripts/check_floorplan.tcl > build/checks/unmirrored_macro.log
