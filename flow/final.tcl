@@ -2,6 +2,17 @@ source flow/load.tcl
 
 load_corners 9_fill.odb
 
+# A net that shares its name with an instance is illegal in the written
+# netlist, so such nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "net $name renamed ${name}_net"
+  }
+}
+
 # The router's patches are lost by extraction, so the database and DEF are
 # written first.
 save_design final.odb
