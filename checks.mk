@@ -59,7 +59,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail
+signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail final-scripts-fail
 
 final-floorplan: $(FINAL_DB)
 	DATABASE=$(FINAL_DB) $(OR_CHECK) scripts/check_floorplan.tcl
@@ -99,3 +99,15 @@ netlist-checks-fail: $(BUILD)/5_2_scan_stitch.odb
 	! scripts/fourstate.sh $< +unknown_request > build/checks/unknown_request_netlist.log 2>&1
 	grep -q 'control output unknown' build/checks/unknown_request_netlist.log
 	@echo "netlist checks failed on every damaged input, as they must"
+
+# the final-layout scripts fail on damaged inputs too
+.PHONY: final-scripts-fail
+final-scripts-fail: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_NETLIST)
+	@mkdir -p build/checks
+	SOURCE=$(FINAL_DB) TARGET=build/checks/macro_clock_cut.odb $(OR_CHECK) tests/cases/macro_clock_cut.tcl > build/checks/clock_damage.log
+	! scripts/clock_tree.sh build/checks/macro_clock_cut.odb $(FINAL_SPEF) > build/checks/macro_clock_cut.log 2>&1
+	grep -q 'without an arrival' build/checks/macro_clock_cut.log
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(FINAL_NETLIST) > build/checks/all_slvt.v
+	! scripts/vt_mix.sh build/checks/all_slvt.v > build/checks/all_slvt.log 2>&1
+	grep -q 'FAIL, above the target' build/checks/all_slvt.log
+	@echo "final-layout scripts failed on every damaged input, as they must"
