@@ -158,3 +158,7 @@ $(BUILD)/5_place.png: $(STAMPS)/picture
 # that stage (make stage-cts BUILD=build/trial).
 stage-%: FORCE
 	$(call run,$*,$(OPENROAD) flow/$*.tcl)
+
+# picture of the routed layout for the README
+routed-picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/routed_picture.py $(BUILD)/final.gds runs/final.png

@@ -127,7 +127,7 @@ output beat refused                                           held, pipeline hol
 Resets
 ------
 
-Each reset is asserted asynchronously and released on its own clock through a synchronizer. No port accepts or completes a transfer in any cycle in which the logic behind it is in reset: ``dfill_ready``, ``cfill_ready`` and ``out_valid`` are low while ``core_rst_n`` is low and for two ``core_clk`` cycles after it rises, and ``reg_ack`` is low while ``cfg_rst_n`` is low and for two ``cfg_clk`` cycles after it rises. The first access after a reset ends is served normally.
+Each reset is asserted asynchronously and released on its own clock through a synchronizer. No port accepts or completes a transfer in any cycle in which the logic behind it is in reset: ``dfill_ready``, ``cfill_ready`` and ``out_valid`` are low while ``core_rst_n`` is low and for two ``core_clk`` cycles after it rises, and ``reg_ack`` is low while ``cfg_rst_n`` is low and for two ``cfg_clk`` cycles after it rises. The first access after a reset ends is served normally. A register request that is already high in the last cycle of a configuration reset counts as first high in the cycle after it, so its ``reg_ack`` comes three cycles after that last reset cycle.
 
 ==========================  ==================================================================================
 Event                       Outcome
