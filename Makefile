@@ -15,7 +15,7 @@ export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH T
 export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
 export PLACE_DENSITY CTS_BUFFER HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
-export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES
+export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS CLOCK_LEAF_REACH_UM
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -81,8 +81,9 @@ $(eval $(call stamp,detail_place,$(BUILD)/5_3_resize.odb flow/detail_place.tcl f
 $(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(FAST_LIBS),$(CTS_BUFFER) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(DONT_USE) $(CLOCK_LAYERS) $(MACRO_CLOCK_LEAD_PS)))
 $(eval $(call stamp,global_route,$(BUILD)/6_cts.odb flow/global_route.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(CLOCK_LAYERS)))
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/load.tcl))
-$(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS)))
-$(eval $(call stamp,final,$(BUILD)/9_fill.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
+$(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS) $(RCX_RULES)))
+$(eval $(call stamp,eco,$(BUILD)/9_fill.odb flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ECO_HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(CLOCK_LEAF_REACH_UM) $(CTS_BUFFER)))
+$(eval $(call stamp,final,$(BUILD)/10_eco.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc constraints/common.tcl))
 $(eval $(call stamp,gds,$(BUILD)/final.def $(CELL_GDS)))
 $(eval $(call stamp,picture,$(BUILD)/5_place.odb flow/picture.tcl))
@@ -131,6 +132,9 @@ $(BUILD)/8_route.odb: $(STAMPS)/detail_route
 
 $(BUILD)/9_fill.odb: $(STAMPS)/fill
 	$(call run,fill,$(OPENROAD) flow/fill.tcl)
+
+$(BUILD)/10_eco.odb: $(STAMPS)/eco
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef &: $(STAMPS)/final
 	$(call run,final,$(OPENROAD) flow/final.tcl)

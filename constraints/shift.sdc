@@ -33,7 +33,16 @@ set_output_delay {*}$cfg -min 0 $cfg_outputs
 # resets
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-# The tester holds the resets still through shift and they are asynchronous, so they are bounded to the input budget and not checked for hold.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] 3000
+# The tester holds the resets still through shift and they are asynchronous, so they are bounded to one shift period and not checked for hold.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] $shift_period
 # asynchronous reset inputs
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# clock crossings
+# In shift every flop takes its scan input, so the functional crossings carry
+# nothing, and the scan path between the clocks passes a lockup latch that
+# holds its bit for half a period. Paths between the clocks keep their setup
+# check at the shift period and are not checked for hold.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# the same, from the register side to the core
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

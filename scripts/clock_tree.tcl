@@ -27,7 +27,7 @@ read_spef $::env(CLOCK_TREE_SPEF)
 
 proc arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex max]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} {
     return ""
   }
@@ -38,6 +38,9 @@ proc summary {values} {
   set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
   return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
+
+# arrivals are searched with the slacks
+sta::worst_slack_cmd max
 
 set failures 0
 foreach clock {core_clk cfg_clk} {
