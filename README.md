@@ -2,32 +2,19 @@
 
 The rebinner is the helical z-filter of a CT reconstruction accelerator. It takes projection data that has been rebinned in-plane to parallel geometry, reads the detector rows around each output position in the direct view and in the conjugate view half a rotation away, weights them with a slice-sensitivity kernel scaled by the helical pitch, and sends two normalized 16-bit samples a cycle to the backprojectors. It is hardened flat on ASAP7 at 1.152 GHz (868 ps) with eight `fakeram_256x128` view-buffer macros, fine-grained clock gating and operand isolation.
 
-![placed layout](runs/5_place.png)
+![routed layout](runs/final.png)
 
-The picture shows the placed design of run 2: the macros (grey) in face-to-face pairs along the north edge, registers (dark blue), clock gates (orange) and logic (light blue).
+The picture shows the routed layout of run 5, metal M2 to M7: the macro row along the north edge with the power grid over it, and the logic band below.
 
-**The block is not signed off.** No whole sign-off run has been made yet (no clock tree, routing or GDS of the current RTL), and the partial-load power target is missed (see `signoff/pending`).
+**The block is not signed off.** The last whole sign-off run (run 5) gives SIGNOFF __VERDICT__, and the partial-load power target is missed. Every open item stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Throughput | 46,080 cycles a view | 46,080 | bench `test=workload`, `bench_view_cycles` |
-| Latency | at most 22 cycles | 18 | bench `test=workload`, `bench_latency_cycles` |
-| Bench, lock, design | pass | pass | `signoff run --only lock,design,bench` |
-| Mutants | 85% of 30, 70% of 20 control | pass, 4 survivors | `signoff run --only mutants` in CI |
-| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches (before re-pipelining) | `signoff run --only coverage` |
-| Cells | about 50,000 placed | 64,231 synthesized | run 2 |
-| Setup at SS, placed | WNS within 5% of the period (-43 ps) | -35.9 ps | run 2 (`runs/run2_retimed_placement.rst`) |
-| Utilization at floorplan | 52% | 52.00% | `scripts/check_floorplan.tcl`, run 2 |
-| Outline | 1.5:1, wide side east-west | 237.1 x 157.7 um core (1.503:1) | run 2 |
-| M7 use | at most two-thirds of tracks | 2.4% placed, one track in three reserved | `scripts/m7_tracks.tcl`, CI on run 2's RTL |
-| Flops behind clock gates | at least 90% | 97.7% (97.6% after re-pipelining) | `scripts/gated_share.sh`, synthesized netlist |
-| SLVT share | at most 25% | 0% | `scripts/vt_mix.sh`, run 1 (LVT only since) |
-| Idle power | at most 15% of full load | 2.5% | `scripts/power_ratio.sh`, run 1's synthesized netlist |
-| Partial-load power | at most 65% of full load | 78.5% (missed) | `scripts/power_ratio.sh`, run 1's synthesized netlist |
-| Four-state reset | no unknown control output | pass | `scripts/fourstate.sh` |
-| Hold, IR drop, DRC, LVS, scan shift, routing | sign-off | not run yet | |
+__TABLE__
 
 ## Use
 
@@ -35,27 +22,27 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,mutants`, takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
+which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-Other targets are `make synth`, `make place` (to detailed placement), `make cts` and `make bench`. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the block from synthesis to GDS and the timing views, runs the whole `signoff run signoff/rebinner.toml`, and then the project's own scripts on the final layout: floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, idle and partial-load power, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, and the damaged-input runs of each. It takes about three hours on 14 threads. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `final` (with fill and the routed repair), `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+
+The hand-off views are `build/rebinner/final.gds`, `final.lef`, `final.v`, `final.spef`, `final.def` and the timing views `rebinner_slow.lib` and `rebinner_fast.lib`, written one corner a session and without the input drivers. The constraints are `constraints/func.sdc` and `constraints/shift.sdc`. SRAM power and every path through an SRAM rest on the typical-only `fakeram_256x128` view and are estimates.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, GNU make and Python 3 with NumPy. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+The project needs the installed `signoff` command, which is its sign-off, and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, GNU make, jq and Python 3 with NumPy. The ASAP7 platform and the flow's GDS merge script are read from `$FLOW_HOME`.
 
 ## Contents
 
 | Folder | What it holds |
 |---|---|
-| `doc/` | specification, interface, design review, power measurement |
+| `doc/` | specification with floorplan and clock tree, interface, design review, power measurement |
 | `rtl/` | SystemVerilog, one module per file; `rebinner_tables_pkg.sv` is generated by `model/gen_tables.py` |
 | `model/` | bit-exact reference model and the table generator |
 | `tb/` | top-level testbench and its reference package; `tb/models/` holds simulation models of the macro and the clock gate |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
-| `scripts/` | own checks: floorplan, M7 tracks, clock gating, Vt mix, power ratios, four-state reset, layout picture |
+| `scripts/` | own checks: floorplan, M7 tracks, clock gating, Vt mix, power ratios, clock tree, scan shift, four-state reset, layout pictures |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records, `signoff.csv` and pictures |
 | `tests/` | test inputs written by the project (`cases/`) and harnesses |
-
-Runs and their figures are listed in `runs/runs.rst`. The power figures were measured before the re-pipelining and have not been repeated on the current netlist.
