@@ -4,9 +4,9 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 ![routed layout](runs/final.png)
 
-The picture shows the routed layout of run 5, metal M2 to M7: the macro row along the north edge with the power grid over it, and the logic band below.
+The picture shows the routed layout of run 4, metal M2 to M7: the macro row along the north edge with the power grid over it, and the logic band below.
 
-**The block is not signed off.** The last whole sign-off run (run 5) gives SIGNOFF __VERDICT__, and the partial-load power target is missed. Every open item stands in `signoff/pending` with its figure.
+**The block is not signed off.** The last whole sign-off run (run 4) gave SIGNOFF FAIL on hold at FF, the shift-mode constraints and one clock leaf, and the partial-load power target is missed. Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message.
 
@@ -14,7 +14,29 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-__TABLE__
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | +21.8 ps | sign-off, run 4 (`f0b116d`) |
+| Hold at SS and FF | slack at least 0 | +8.5 ps at SS, -4.2 ps at FF (missed, 8 endpoints) | sign-off, run 4 |
+| Shift mode at 100 MHz | setup and hold met | reset-to-output and cross-clock hold missed (constraints corrected since) | sign-off, run 4 |
+| Clock slew at TT | at most 60 ps | 77.6 ps on 4 pins (missed) | sign-off, run 4 |
+| DRC, LVS, routing | no marker, no open or short | 0, pass, 0 | sign-off, run 4 |
+| Static IR drop | at most 2% per rail | 1.27% | sign-off, run 4 |
+| Equivalence, gate simulation | pass | pass | sign-off, run 4 |
+| Throughput | 46,080 cycles a view | 46,080 | bench `test=workload`, sign-off run 4 |
+| Latency | at most 22 cycles | 18 | bench `test=workload`, sign-off run 4 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches | sign-off, run 4 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off, run 4 |
+| Cells | about 50,000 placed | 63,172 placed, 61,395 synthesized | sign-off, run 4 |
+| Outline | 1.5:1 at 52% | core 234.58 x 157.68 um (1.488:1), die 238.90 x 162.00 um | floorplan, run 4 |
+| Utilization | 52% at the floorplan | 52.0% at the floorplan, 53.0% routed | `scripts/check_floorplan.tcl`, run 4 |
+| M7 use | at most two-thirds of tracks | 3.1% with shapes, one track in three reserved | `scripts/m7_tracks.tcl`, run 4 |
+| Flops behind clock gates | at least 90% | 97.6% | `scripts/gated_share.sh`, run 4 |
+| SLVT share | at most 25% | 0% | `scripts/vt_mix.sh`, run 4 |
+| Idle power | at most 15% of full load | 9.1% | `scripts/power_ratio.sh`, run 4 netlist and SPEF |
+| Partial-load power | at most 65% of full load | 73.0% (missed) | `scripts/power_ratio.sh`, run 4 netlist and SPEF |
+| Macro clock lead | about 60 ps | 64.5 ps at SS, 18.0 ps at FF (missed) | `scripts/clock_tree.sh`, run 4 |
+| Register skew | at most 10% of the period | 79.4 ps at SS, 46.2 ps at FF | `scripts/clock_tree.sh`, run 4 |
+| Scan shift, 16 chains | every chain shifts, lengths within one flop | 351 to 352 flops a chain (stitched netlist) | `scripts/scan_shift.sh` |
+| Four-state reset | no unknown control output | pass on RTL and netlist | `scripts/fourstate.sh` |
 
 ## Use
 
