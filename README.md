@@ -35,8 +35,8 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After
 | Partial-load power | at most 65% of full load | 73.0% (missed) | `scripts/power_ratio.sh`, run 4 netlist and SPEF |
 | Macro clock lead | about 60 ps | 64.5 ps at SS, 18.0 ps at FF (missed) | `scripts/clock_tree.sh`, run 4 |
 | Register skew | at most 10% of the period | 79.4 ps at SS, 46.2 ps at FF | `scripts/clock_tree.sh`, run 4 |
-| Scan shift, 16 chains | every chain shifts, lengths within one flop | 351 to 352 flops a chain (stitched netlist) | `scripts/scan_shift.sh` |
-| Four-state reset | no unknown control output | pass on RTL and netlist | `scripts/fourstate.sh` |
+| Scan shift, 16 chains | every chain shifts, lengths within one flop | pass, 351 to 352 flops a chain, 5,625 in all | `scripts/scan_shift.sh`, run 4 final netlist |
+| Four-state reset | no unknown control output | pass on RTL and on the final netlist | `scripts/fourstate.sh`, run 4 |
 
 ## Use
 
