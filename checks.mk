@@ -110,4 +110,7 @@ final-scripts-fail: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_NETLIST)
 	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(FINAL_NETLIST) > build/checks/all_slvt.v
 	! scripts/vt_mix.sh build/checks/all_slvt.v > build/checks/all_slvt.log 2>&1
 	grep -q 'FAIL, above the target' build/checks/all_slvt.log
+	SOURCE=$(FINAL_DB) TARGET=build/checks/clock_gates_bypassed.odb $(OR_CHECK) tests/cases/clock_gates_bypassed.tcl >> build/checks/clock_damage.log
+	! scripts/gated_share.sh build/checks/clock_gates_bypassed.odb > build/checks/clock_gates_bypassed.log 2>&1
+	grep -q 'gated_share: FAIL' build/checks/clock_gates_bypassed.log
 	@echo "final-layout scripts failed on every damaged input, as they must"
