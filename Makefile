@@ -15,13 +15,13 @@ export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH T
 export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
 export PLACE_DENSITY CTS_BUFFER HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
-export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS CLOCK_LEAF_REACH_UM
+export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS CLOCK_LEAF_REACH_UM ECO_ROUTE_ATTEMPTS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: model bench synth scan floorplan pdn global-place place cts global-route route final views gds early ci-flow FORCE
+.PHONY: model bench synth scan floorplan pdn global-place place cts global-route route eco final views gds early ci-flow FORCE
 
 model:
 	python3 model/gen_tables.py --check
@@ -37,6 +37,7 @@ global-place: $(BUILD)/5_1_global_place.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
 cts: $(BUILD)/6_cts.odb
 global-route: $(BUILD)/7_global_route.odb
+eco: $(BUILD)/10_eco.odb
 route: $(BUILD)/8_route.odb
 final: $(BUILD)/final.odb
 views: $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
@@ -83,7 +84,7 @@ $(eval $(call stamp,global_route,$(BUILD)/6_cts.odb flow/global_route.tcl flow/l
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/load.tcl))
 $(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS) $(RCX_RULES)))
 $(eval $(call stamp,eco,$(BUILD)/9_fill.odb flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ECO_HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(CLOCK_LEAF_REACH_UM) $(CTS_BUFFER)))
-$(eval $(call stamp,final,$(BUILD)/10_eco.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
+$(eval $(call stamp,final,$(BUILD)/9_fill.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc constraints/common.tcl))
 $(eval $(call stamp,gds,$(BUILD)/final.def $(CELL_GDS)))
 $(eval $(call stamp,picture,$(BUILD)/5_place.odb flow/picture.tcl))

@@ -83,7 +83,27 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc [file join $build reports 10_eco_drc.rpt] -verbose 1
+
+# The router can stop on a pin of an untouched net that lost its access
+# point beside a moved cell (DRT-1231). That net's wire is taken up too and
+# the routing is started again.
+for {set attempt 0} {$attempt < $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+  set route_log [file join $build logs eco_route_$attempt.log]
+  if {![catch {tee -file $route_log {detailed_route -output_drc [file join $build reports 10_eco_drc.rpt] -verbose 1}} message]} {
+    break
+  }
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  regsub -all {\\} $pin {} pin
+  set slash [string last / $pin]
+  set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  puts "eco: $pin has no access point, net [$net getName] is routed again"
+  odb::dbWire_destroy [$net getWire]
+}
 if {![design_is_routed]} {
   error "nets are left unrouted after the repair"
 }

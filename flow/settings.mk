@@ -76,3 +76,4 @@ CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 # routed repair
 ECO_HOLD_MARGIN_PS := 4
 CLOCK_LEAF_REACH_UM := 50
+ECO_ROUTE_ATTEMPTS := 3
