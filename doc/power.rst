@@ -66,3 +66,15 @@ The partial-load target is missed. Against the second view of the workload (14.3
 Most of the partial-load power is in logic that every beat uses whatever the kernel width: the lanes' shared back end (adder tree, weight sum, reciprocal, normalize and saturate), the window multiplexers, the issue and tag pipeline and the clock gates. The four multipliers per lane that partial load leaves idle are already held by their operand gates.
 
 On the same netlist 5,496 of 5,629 flip-flops (97.6%) are clocked through an ICG, and no cell is SLVT.
+
+The final netlist of run 4, with the clock tree, repair buffers and the SPEF of the routed layout, gives the figures below. The clock tree's power, which every load pays alike, raises the partial-load share.
+
+=======  ==============================  ============  ===============  ================  ==============
+Load     Run and window                  Cycles        Std-cell (mW)    Of full load      Target
+=======  ==============================  ============  ===============  ================  ==============
+Full     ``registers``, first view       12,288        24.19            1.000
+Partial  ``partial``, third view         12,288        17.67            0.730             at most 0.65
+Idle     ``core_reset``, before commit   2,305         2.20             0.091             at most 0.15
+=======  ==============================  ============  ===============  ================  ==============
+
+On the final layout 5,496 of 5,629 flip-flops (97.6%) are clocked through an ICG, and no cell of 63,172 is SLVT.

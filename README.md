@@ -6,7 +6,7 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The picture shows the routed layout of run 4, metal M2 to M7: the macro row along the north edge with the power grid over it, and the logic band below.
 
-**The block is not signed off.** The last whole sign-off run (run 4) gave SIGNOFF FAIL on hold at FF, the shift-mode constraints and one clock leaf, and the partial-load power target is missed. Every open item stands in `signoff/pending` with its figure.
+**The block is not signed off.** The first whole sign-off run on run 4's layout gave SIGNOFF FAIL on hold at FF, the shift-mode constraints and one clock leaf. The shift-mode constraints have been corrected since. The routed repair of the other two stopped in detailed routing (run 5), and the partial-load power target and the macro clock lead at FF are missed. Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message.
 
@@ -16,7 +16,7 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | +21.8 ps | sign-off, run 4 (`f0b116d`) |
 | Hold at SS and FF | slack at least 0 | +8.5 ps at SS, -4.2 ps at FF (missed, 8 endpoints) | sign-off, run 4 |
-| Shift mode at 100 MHz | setup and hold met | reset-to-output and cross-clock hold missed (constraints corrected since) | sign-off, run 4 |
+| Shift mode at 100 MHz | setup and hold met | met, but for the same 8 scan-in pins as in the functional mode at FF | `signoff run --only slack`, run 4 layout, corrected shift constraints |
 | Clock slew at TT | at most 60 ps | 77.6 ps on 4 pins (missed) | sign-off, run 4 |
 | DRC, LVS, routing | no marker, no open or short | 0, pass, 0 | sign-off, run 4 |
 | Static IR drop | at most 2% per rail | 1.27% | sign-off, run 4 |
@@ -46,7 +46,7 @@ The test command is
 
 which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-`make signoff` rebuilds the block from synthesis to GDS and the timing views, runs the whole `signoff run signoff/rebinner.toml`, and then the project's own scripts on the final layout: floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, idle and partial-load power, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, and the damaged-input runs of each. It takes about three hours on 14 threads. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `final` (with fill and the routed repair), `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the block from synthesis to GDS and the timing views, runs the whole `signoff run signoff/rebinner.toml`, and then the project's own scripts on the final layout: floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, idle and partial-load power, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, and the damaged-input runs of each. It takes about three hours on 14 threads. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `final` (with fill), `gds` and `views`, and `make eco` runs the routed repair on the filled layout (run 5, not yet in the default chain), and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
 
 The hand-off views are `build/rebinner/final.gds`, `final.lef`, `final.v`, `final.spef`, `final.def` and the timing views `rebinner_slow.lib` and `rebinner_fast.lib`, written one corner a session and without the input drivers. The constraints are `constraints/func.sdc` and `constraints/shift.sdc`. SRAM power and every path through an SRAM rest on the typical-only `fakeram_256x128` view and are estimates.
 
