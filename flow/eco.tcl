@@ -89,7 +89,8 @@ global_route -end_incremental
 # the routing is started again.
 for {set attempt 0} {$attempt < $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   set route_log [file join $build logs eco_route_$attempt.log]
-  if {![catch {tee -file $route_log {detailed_route -output_drc [file join $build reports 10_eco_drc.rpt] -verbose 1}} message]} {
+  set route [list detailed_route -output_drc [file join $build reports 10_eco_drc.rpt] -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} {
     break
   }
   set file [open $route_log]
