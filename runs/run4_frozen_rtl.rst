@@ -70,3 +70,9 @@ DRC / router markers    0 / 0 (25,658 stock markers not judged)
 ======================  ===============================
 
 The project's own scripts on the same layout gave: SLVT 0 of 63,172 cells, 97.6% of flops behind clock gates, 3.1% of M7 tracks used, utilization 51.3% (53.0% with repair buffers), and a macro clock lead of 64.5 ps at SS but 18.0 ps at FF, below the 40 ps that ``scripts/clock_tree.sh`` allows. The macro branch is 205 ps of mostly wire delay, which hardly shrinks at FF, while the register tree is mostly cell delay. Power from the final netlist with its SPEF gave 24.19 mW full load, 17.67 mW partial load (73.0%, missed) and 2.20 mW idle (9.1%).
+
+With the shift constraints corrected and the two remaining misses listed in ``signoff/pending``, a second whole run on the same layout (``signoff run signoff/rebinner.toml -j 12 --record``, 26 minutes) gave the verdict below and wrote ``runs/signoff.csv``. Shift mode now has +4,637 ps of setup slack at SS and meets hold but for the eight scan-in pins that also miss in the functional mode at FF.
+
+.. code-block:: text
+
+   SIGNOFF OPEN rebinner (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record

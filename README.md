@@ -6,7 +6,7 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The picture shows the routed layout of run 4, metal M2 to M7: the macro row along the north edge with the power grid over it, and the logic band below.
 
-**The block is not signed off.** The first whole sign-off run on run 4's layout gave SIGNOFF FAIL on hold at FF, the shift-mode constraints and one clock leaf. The shift-mode constraints have been corrected since. The routed repair of the other two stopped in detailed routing (run 5), and the partial-load power target and the macro clock lead at FF are missed. Every open item stands in `signoff/pending` with its figure.
+**The block is not signed off.** The whole sign-off run on run 4's layout, with the corrected shift-mode constraints, gives SIGNOFF OPEN: 26 checks pass, and hold at FF (8 endpoints, -4.2 ps) and the clock slew of one leaf (4 pins, 77.6 ps) are open. Their routed repair stopped in detailed routing (run 5). The partial-load power target and the macro clock lead at FF are missed too. Every open item stands in `signoff/pending` with its figure, and the run's figures are in `runs/signoff.csv`.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message.
 
@@ -16,7 +16,7 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). After
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | +21.8 ps | sign-off, run 4 (`f0b116d`) |
 | Hold at SS and FF | slack at least 0 | +8.5 ps at SS, -4.2 ps at FF (missed, 8 endpoints) | sign-off, run 4 |
-| Shift mode at 100 MHz | setup and hold met | met, but for the same 8 scan-in pins as in the functional mode at FF | `signoff run --only slack`, run 4 layout, corrected shift constraints |
+| Shift mode at 100 MHz | setup and hold met | setup +4,637 ps, hold met but for the same 8 scan-in pins as in the functional mode at FF | sign-off, run 4, corrected shift constraints |
 | Clock slew at TT | at most 60 ps | 77.6 ps on 4 pins (missed) | sign-off, run 4 |
 | DRC, LVS, routing | no marker, no open or short | 0, pass, 0 | sign-off, run 4 |
 | Static IR drop | at most 2% per rail | 1.27% | sign-off, run 4 |
