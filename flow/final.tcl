@@ -28,21 +28,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file join $build final.spef]
 }
 
+report_stage final
 set file [file join $build reports final.rpt]
-file mkdir [file dirname $file]
-close [open $file w]
-foreach command {
-  report_design_area
-  {report_tns -digits 1}
-  {report_wns -digits 1}
-  {report_worst_slack -max -digits 1}
-  {report_worst_slack -min -digits 1}
-  {report_tns -min -digits 1}
-  {report_clock_skew -digits 1}
-  {puts "slew violations: [sta::max_slew_violation_count]"}
-  {puts "capacitance violations: [sta::max_capacitance_violation_count]"}
-  {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
-  {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1}
-} {
-  tee -file $file -append -quiet [list uplevel #0 $command]
-}
+tee -file $file -append -quiet {report_worst_slack -min -digits 1}
+tee -file $file -append -quiet {report_tns -min -digits 1}
+tee -file $file -append -quiet {report_clock_skew -digits 1}
+tee -file $file -append -quiet {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1}
