@@ -46,7 +46,7 @@ The test command is
 
 which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-`make signoff` rebuilds the block from synthesis to GDS and the timing views, runs the whole `signoff run signoff/rebinner.toml`, and then the project's own scripts on the final layout: floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, idle and partial-load power, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, and the damaged-input runs of each. It takes about three hours on 14 threads. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `final` (with fill), `gds` and `views`, and `make eco` runs the routed repair on the filled layout (run 5, not yet in the default chain), and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the block from synthesis to GDS and the timing views, runs the whole `signoff run signoff/rebinner.toml`, and then the project's own scripts on the final layout: floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, idle and partial-load power, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, and the damaged-input runs of each. It takes about two and a half hours on 14 threads. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `final` (with fill), `gds` and `views`, and `make eco` runs the routed repair on the filled layout (run 5, not yet in the default chain), and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
 
 The hand-off views are `build/rebinner/final.gds`, `final.lef`, `final.v`, `final.spef`, `final.def` and the timing views `rebinner_slow.lib` and `rebinner_fast.lib`, written one corner a session and without the input drivers. The constraints are `constraints/func.sdc` and `constraints/shift.sdc`. SRAM power and every path through an SRAM rest on the typical-only `fakeram_256x128` view and are estimates.
 
