@@ -1,0 +1,231 @@
+Rebinner integration
+====================
+
+The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
+
+Every figure here comes from run 4 (RTL ``f0b116d``), the layout of record. The block is not signed off: the whole sign-off run on that layout gives SIGNOFF OPEN, and its open items are listed under Open items. The figures will be replaced from a later run, so each table names its run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final layout into ``build/rebinner/handoff``, with ``contents.txt``, which names the run, the commit of the checkout (with its state, clean or dirty) and the last RTL commit, and lists each file with its size and MD5 sum.
+
+==============================  ==========================================================================
+File                            Content
+==============================  ==========================================================================
+``rebinner.gds``                layout, with the kit's cells as instances and the SRAMs as empty cells
+``rebinner.lef``                abstract, with the reserved M7 tracks and the M9 supply columns open
+``rebinner_slow.lib``           timing view at SS, 0.63 V, 100 C, functional mode
+``rebinner_fast.lib``           timing view at FF, 0.77 V, 0 C, functional mode
+``rebinner.v``                  netlist, without fill, decap and tap cells
+``rebinner.spef``               parasitics of the final layout
+``func.sdc``, ``shift.sdc``     constraints of the functional and the scan shift mode
+``common.tcl``                  drivers, loads, uncertainty and derates, read by both SDC files
+``rebinner_scan_chains.txt``    the 16 scan chains with their lengths, lockup latches, first and last flops
+==============================  ==========================================================================
+
+Both SDC files also read the port budget procedures of the sign-off installation (``/opt/signoff/sdc.tcl``), which place each budget at the mean clock arrival of the block's registers. That file is not part of the hand-off, and ``contents.txt`` gives its MD5 sum.
+
+Abstract
+--------
+
+The block's origin is the lower left corner of its die, and the abstract (class ``BLOCK``) has no offset. The macro row lies along the north edge and the logic band below it. The core is inset by 2.16 um on every side. Only the placement R0 has been checked against the abstract.
+
+==================  ==============================  =======================================
+Quantity            Run 4                           Note
+==================  ==============================  =======================================
+Die                 238.896 x 162.000 um            from the origin (0, 0)
+Core                2.160 to 236.736 um (x),        core utilization 53.0% routed
+                    2.160 to 159.840 um (y)
+Logic band          2.160 to 73.680 um (y)          below the macro row and its halo
+Macro row           75.840 to 159.840 um (y)        eight macros of 16.72 x 84 um
+Macro halo          2.16 um                         no standard cell inside it
+==================  ==============================  =======================================
+
+Pins
+~~~~
+
+Signal pins are 0.024 x 0.084 um rectangles on M4 at the west and east edges and on M5 at the south edge, at least two tracks apart. Their spans, measured from the block origin along the edge, are these.
+
+=====================  ===============================================  ======  =====  ==================
+Interface              Ports                                            Edge    Layer  Span (run 4)
+=====================  ===============================================  ======  =====  ==================
+Direct fill stream     ``dfill_valid``, ``_ready``, ``_data``,          west    M4     y 46.800 to 70.416
+                       ``_addr``, ``_half``
+Conjugate fill stream  ``cfill_*``, the same                            west    M4     y 54.480 to 73.584
+Output stream          ``out_valid``, ``out_ready``, ``out_data``,      east    M4     y 21.360 to 73.584
+                       ``out_tag``
+Register port          ``reg_*``                                        south   M5     x 69.552 to 85.680
+Resets                 ``core_rst_n``, ``cfg_rst_n``                    south   M5     x 69.456, 70.704
+Clocks                 ``core_clk``, ``cfg_clk``                        south   M5     x 115.536, 115.440
+Scan                   ``scan_in``                                      south   M5     x 0.720 to 2.160
+                       ``scan_en``, ``scan_mode``                       south   M5     x 19.920, 65.520
+                       ``scan_out``                                     south   M5     x 29.424 to 30.864
+=====================  ===============================================  ======  =====  ==================
+
+The two fill streams share the west edge, with their bits interleaved, and both lie within the logic band, as does the output stream. The north edge has no pin.
+
+Macros
+~~~~~~
+
+============================================  =========  ===========
+Instance                                      x (run 4)  Orientation
+============================================  =========  ===========
+``u_direct_bank.u_half0_even.u_macro``        2.160      MY
+``u_direct_bank.u_half1_even.u_macro``        44.084     R0
+``u_direct_bank.u_half0_odd.u_macro``         60.804     MY
+``u_direct_bank.u_half1_odd.u_macro``         102.728    R0
+``u_conjugate_bank.u_half0_even.u_macro``     119.448    MY
+``u_conjugate_bank.u_half1_even.u_macro``     161.372    R0
+``u_conjugate_bank.u_half0_odd.u_macro``      178.092    MY
+``u_conjugate_bank.u_half1_odd.u_macro``      220.016    R0
+============================================  =========  ===========
+
+Every macro sits at y 75.840 um, flush with the top of the core. Each facing pair has a channel of 25.204 um between its macros, which holds their pins and clock buffers.
+
+Layers and obstructions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block routes signals on M2 to M7 and its clock trees on M4 and M5. M8 and M9 carry only the power grid. The abstract obstructs the layers as follows.
+
+===========  ==========================================  ===============================================
+Layer        Block use (run 4)                           Abstract
+===========  ==========================================  ===============================================
+M1 to M6     rails, signals, clock trees, M5 and M6      obstructed over the whole block
+             supply straps, pins on M4 and M5
+M7           3.4 um of signal wire, supply pairs on      obstructed except the reserved tracks
+             the two tracks between reserved ones
+M8           supply straps at 16.2 um                    obstructed over the whole block
+M9           supply pins                                 obstructed except the supply pin columns
+===========  ==========================================  ===============================================
+
+Free M7 tracks
+~~~~~~~~~~~~~~
+
+M7 is vertical. One track in three is kept free of every shape of the block, so that the chip level can route across the block on it from the south edge to the north edge. The obstruction leaves each reserved track open over the whole block height (0 to 162.000 um), with the M7 spacing clear on both sides of a wire of the minimum width.
+
+=========================  ======================================
+Quantity                   Run 4
+=========================  ======================================
+Reserved track centres     x = 0.016 + 0.192 k um, k = 0 to 1244
+Reserved tracks            1,245 of 3,733
+Track pitch of M7          0.064 um
+Wire width, spacing        0.032 um, 0.032 um
+Open column                x = 0.016 + 0.192 k ± 0.048 um
+Obstructed between them    x = 0.064 + 0.192 k to 0.160 + 0.192 k um
+=========================  ======================================
+
+The positions are from the block origin. They meet the chip's M7 track grid when the block's origin lies on a multiple of the 0.064 um track pitch, since the kit's grid starts at 0.016 um in both. ``flow/abstract.tcl`` writes the abstract and then reads it back: it shows that every reserved track is free of M7 obstruction over the whole block height, and that every M7 wire, supply shape and via shape of the final layout lies under an M7 obstruction, and does the same for the M9 supply columns. It keeps the abstract only when both hold. On run 4 it found 1,245 open columns, none obstructed, and 3,686 M7 shapes, none outside an obstruction. ``make handoff-check-fail`` shows the check failing on two damaged copies, one with the whole block obstructed on M7 and one without M7 obstructions.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9.
+
+=======  =====================================  ========================================
+Pin      Stripes (run 4)                        Position from the block origin
+=======  =====================================  ========================================
+``VSS``  15, 1.6 um wide, y 2.151 to 159.849    x from 3.360 + 16.128 k um, k = 0 to 14
+``VDD``  15, 1.6 um wide, y 2.151 to 159.849    x from 6.560 + 16.128 k um, k = 0 to 14
+=======  =====================================  ========================================
+
+The chip's M9 straps connect to the block by running over these stripes, with the same pitch, offset and width. The abstract leaves a column over each stripe, widened by the M9 spacing, free of obstruction over the whole block height, so the straps can cross the die edge from the north or south. The block's own M8 straps join its M9 stripes inside the block. M8 is obstructed over the whole block, so the chip's M8 straps must end at the block outline and feed the M9 straps outside it. No chip M9 strap of a different net may cross a stripe.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (80.17 mW, of which the SRAMs take 57.94 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
+
+====  ==================  ===================  =======================================
+Net   Drop in the block   Limit per rail       Left for the chip above the M9 pins
+====  ==================  ===================  =======================================
+VDD   1.23% (8.61 mV)     2% (14.0 mV)         0.77% (5.39 mV)
+VSS   1.27% (8.88 mV)     2% (14.0 mV)         0.73% (5.12 mV)
+====  ==================  ===================  =======================================
+
+The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 4).
+
+Clocks and resets
+-----------------
+
+The block has two clocks, which are asynchronous to each other. Every crossing between them goes through a synchronizer in the block, so the chip needs no phase relation and no timing between them. In scan shift both run at 100 MHz in phase from the tester.
+
+============  ===========  ======  ============================  ============================
+Clock         Functional   Shift   Insertion at SS, min to max   Insertion at FF, min to max
+============  ===========  ======  ============================  ============================
+``core_clk``  868 ps       10 ns   200.3 to 316.5 ps             140.4 to 191.0 ps
+``cfg_clk``   5.0 ns       10 ns   144.3 to 173.9 ps             90.1 to 109.1 ps
+============  ===========  ======  ============================  ============================
+
+The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 4, from the clock pin to the block's clocked pins, written under the functional constraints. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
+
+Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run while either reset is low. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
+
+================  ==========================================  =================================================
+Reset             Minimum length                              Asserted alone
+================  ==========================================  =================================================
+``core_rst_n``    24 ``core_clk`` and 4 ``cfg_clk`` cycles    fills, chunks and the pipeline are dropped, the core's
+                                                              parameters are cleared and the first view waits for
+                                                              a new commit, ``PARAMS_LOST`` is set and a pending
+                                                              commit is cleared, the register side keeps its sets
+``cfg_rst_n``     6 ``cfg_clk`` cycles                        the register side is cleared and a pending commit
+                                                              lost, the core runs on with its parameters
+================  ==========================================  =================================================
+
+No port accepts or completes a transfer while the logic behind it is in reset, nor for two cycles of its clock after the reset ends.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, at the port, measured from the clock edge as it arrives at the block's registers (their mean arrival), which is how the SDC files place it. An input budget is the latest arrival after that edge, and an output budget is the time that the output must be valid before the next edge. The minimum delays are 0, so an input may change at the clock edge and an output from the edge on. The chip's clock tree must therefore balance its own registers with the block's, whose insertion delays are given above.
+
+===============  ===============================  ==========  =====================  =================
+Interface        Ports                            Clock       Functional, in / out   Shift, in / out
+===============  ===============================  ==========  =====================  =================
+Fill streams     ``dfill_*``, ``cfill_*``         core_clk    390 / 390 ps           3,000 / 3,000 ps
+Output stream    ``out_*``                        core_clk    350 / 350 ps           3,000 / 3,000 ps
+Register port    ``reg_*``                        cfg_clk     2,500 / 2,500 ps       3,000 / 3,000 ps
+Scan             ``scan_in``, ``scan_out``        core_clk    260.4 / 260.4 ps       3,000 / 3,000 ps
+Resets           ``core_rst_n``, ``cfg_rst_n``    own clock   at most 868 ps         at most 10 ns
+===============  ===============================  ==========  =====================  =================
+
+The resets are bounded from the port to every flop that they reach and are not checked for hold, because assertion is asynchronous and release passes a synchronizer. In the functional mode ``scan_en`` and ``scan_mode`` are held at 0, and in shift at 1.
+
+The block's timing assumed a ``BUFx2_ASAP7_75t_L`` driving every input and a load of 5 fF on every output. The Liberty views are written without these drivers, so that the chip's own drivers and loads apply to the views' pin capacitances and output tables. The input setup and hold values of the views are single numbers, which do not follow the slew of the chip's driver. A chip driver much weaker than ``BUFx2`` or a load much above 5 fF takes from the budgets above.
+
+Test
+----
+
+Scan is full on 16 chains, stitched by placement. Every flop except the four reset synchronizer flops is on a chain. The chains' lengths in run 4 are these.
+
+=============================  =======  ====================  ==============
+Chains                         Flops    ``scan_out``          Lockup latches
+=============================  =======  ====================  ==============
+0, 2, 4, 6, 9, 11, 13          351      inverted              0
+1, 3, 5, 7, 8, 10, 12, 15      352      true                  0
+14                             352      true                  1
+=============================  =======  ====================  ==============
+
+The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation of the final netlist passes with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late.
+
+``scan_en`` selects the scan input of every flop and is the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` bypasses the reset synchronizers, so that ``core_rst_n`` and ``cfg_rst_n`` drive the flops behind them directly. It must stay at 1 through the whole test, and the tester holds both resets still through shift. Both clocks shift at 100 MHz, in phase, with the budgets of the shift column above.
+
+Open items
+----------
+
+The following rest on estimates or were not checked, as of run 4.
+
+====================================  ======================================================================
+Item                                  State
+====================================  ======================================================================
+SRAM views                            ``fakeram_256x128`` has a typical-only timing view and no layout. Every
+                                      path through an SRAM, the SRAM power, the IR drop and the SRAMs in the
+                                      GDS (empty cells) are estimates or unchecked.
+Hold at FF                            8 endpoints miss by up to 4.2 ps (scan-in and data pins in lane 1).
+Clock slew at TT                      4 register clock pins reach 77.6 ps against 60 ps.
+Partial-load power                    73.0% of full load against at most 65%.
+Macro clock lead at FF                18.0 ps against about 60 ps (64.5 ps at SS).
+Routed repair                         the stage that mends the two timing misses above has not completed.
+Shift-mode timing view                none, only the functional mode has Liberty views.
+Abstract placement                    checked in R0 only.
+====================================  ======================================================================
