@@ -80,3 +80,8 @@ max = 46080
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# Outline from the specification at RTL freeze: a 1.5:1 core, long side east-west, at 52% starting utilization, die 238.90 x 162.00 um.
+[[goal]]
+figure = "die_area_um2"
+max = 38702
