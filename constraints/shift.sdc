@@ -39,11 +39,6 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] $sh
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # clock crossings
-# In shift every flop takes its scan input, so the functional crossings carry
-# nothing, and the scan path between the clocks passes a lockup latch that
-# holds its bit for half a period. Paths between registers of the two clocks
-# keep their setup check at the shift period and are not checked for hold.
-# Ports keep both checks.
-set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock cfg_clk]
-# the same, from the register side to the core
-set_false_path -hold -from [all_registers -clock cfg_clk] -to [all_registers -clock core_clk]
+# None is cut. The clocks run in phase from the tester, the scan path between
+# the domains passes a lockup latch, and the synchronizer first stages, which
+# no chain reaches, take the other domain's toggles through their data pins.
