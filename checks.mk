@@ -53,13 +53,13 @@ FINAL_DB := $(BUILD)/final.odb
 FINAL_SPEF := $(BUILD)/final.spef
 FINAL_NETLIST := $(BUILD)/final.v
 
-signoff: $(BUILD)/final.gds $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
+signoff: $(BUILD)/final.gds $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail final-scripts-fail
+signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail final-scripts-fail handoff-check-fail
 
 final-floorplan: $(FINAL_DB)
 	DATABASE=$(FINAL_DB) $(OR_CHECK) scripts/check_floorplan.tcl

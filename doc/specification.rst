@@ -230,7 +230,22 @@ Every data register bank of the pipeline sits behind a ``clock_gate`` whose enab
 
 A multiplier's operands are its own gated registers (stage 8). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. The adder tree of stage 10 is built as an inner tree (taps 1, 2, 5 and 6 and the offset row) and an outer tree (taps 0, 3, 4 and 7), joined by a four-row compressor in the same stage, so the outer tree stands still while its taps are masked. Macro reads that no unmasked tap needs are skipped, and capture rows that no unmasked tap needs are not clocked. When idle every stage valid is low, the macros see no ``ce_in``, and only the sequencer, the stall logic and the register side are clocked. The clock gates' test enable is ``scan_en``.
 
-The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel, each measured on the netlist with activity from its own testbench run.
+The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel. Each load is measured on the netlist with the activity of one testbench window of 12,288 core cycles (eight chunks). The testbench marks the window by content, raising its ``activity_window`` bit at one core cycle and lowering it 12,288 cycles later.
+
+=========  ==================  =================================================================  ==========================================
+Load       Run                 Window                                                             Geometry
+=========  ==================  =================================================================  ==========================================
+Full       ``test=workload``   from the taken beat of position 0 of chunk 12 of the first view    ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
+                               to that of chunk 20
+Partial    ``test=partial``    from the taken beat of position 0 of chunk 4 of the third view     ``PITCH`` 448, ``ORIGIN`` 30,208, ``SLOPE`` 16
+                               to that of chunk 12
+Idle       ``test=idle``       from 100 cycles after the last beat of the run's only chunk,       ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
+                               for 12,288 cycles
+=========  ==================  =================================================================  ==========================================
+
+The loaded windows run at one beat per cycle on random samples, with each bank filling its next half alongside the reads (512 words in every chunk of 1,536 cycles). ``PITCH`` 820 is the lowest pitch above the partial-load threshold, so every multiplier of both lanes is enabled. The direct and conjugate windows of a position are then 51.25 rows apart, so with 96 output rows they cannot both lie on the 128 detector rows for every position. At the full-load geometry 90% of the taps lie on the detector and 76% of the positions use all sixteen multipliers, and no geometry at this pitch puts more than 90.1% of the taps on the detector. At the partial-load geometry every inner tap lies on the detector.
+
+Idle is a configured rebinner without work: a committed parameter set, both clocks running, both fill streams quiet with their data held, every half of both banks free, no position in flight and ``out_ready`` high.
 
 Clocks, resets and crossings
 ----------------------------
@@ -303,9 +318,25 @@ Every third M7 track is kept free for the top level's feeds across the block. Th
 Clock tree
 ----------
 
-Both clocks enter at the south edge. The register tree of each is built of ``BUFx12`` cells and is balanced over the flops and clock gates, with its wires on M4 and M5, which is the resistance that the flow assumes for clock wires.
+Both clocks enter at the south edge. The register tree of each is built of ``BUFx12`` cells and is balanced over the flops and clock gates, with its wires on M4 and M5, which is the resistance that the flow assumes for clock wires. A leaf drives at most 16 flops within 40 um, and a branch above the clock gates gathers at most four gates within 60 um. The ungated flops are few and spread over the whole logic band, and leaves that were sized by load alone reached flops 100 um apart, whose clock slew at TT was above the 60 ps limit.
 
-The macros are not sinks of the register tree. Their clock pins are tapped from it about 60 ps ahead of the mean register arrival, which covers their 50 ps input hold and returns the same time to the read path, the longest path of the block. Each facing pair of macros gets one buffer in its channel next to the clock pins, and the four buffers hang on one root buffer at the middle of the row's lower edge. The root is fed from the tree net whose arrival, with the delay of these two stages, comes nearest the wanted lead. ``scripts/clock_tree.sh`` reports the lead, the insertion delay and the skew of the registers at both corners on the final layout.
+The macros are not sinks of the register tree. The lead ``L`` of their clock is the mean register arrival less the arrival at the SRAM clock pins. Its bounds follow from the ``fakeram_256x128`` view (clock to output 218 ps, setup and hold 50 ps, the same at every corner), the clock uncertainties (26 ps for setup, 8 ps for hold) and the paths around the macros.
+
+==============================  ======  =========================================================================  ================
+Path                            Corner  Condition                                                                  Bound on ``L``
+==============================  ======  =========================================================================  ================
+Read data to the capture flops  SS      SRAM clock to output, two gates of the capture multiplexer and the flop     at least -437 ps
+                                        setup fit in the period less the uncertainty, with 437 ps to spare at
+                                        ``L`` = 64.5 ps
+Address, enable and write data  SS      the longest address decode, launched 29 ps after the mean, reaches the     at most 110 ps
+to the SRAM                             macro 50 ps before the later edge less the uncertainty
+Address, enable and write data  FF      a flop that drives a macro pin directly (clock to output 30 ps) holds its   at least 28 ps
+to the SRAM                             value for the 50 ps hold and the 8 ps uncertainty after the SRAM edge
+==============================  ======  =========================================================================  ================
+
+The read path needs no lead, and the address decode into the macros is the path that limits it from above. The lower bound at FF keeps hold buffers off the write data and enable pins, which are driven straight from flops. The tree is built for 60 ps at SS on placement parasitics, and since the lead scales with the corner as the register tree does, that leaves about 35 to 45 ps at FF.
+
+The branch to the macros is built of the same buffers as the register tree, so that its delay is mostly cell delay and follows the register tree across corners. A root buffer at the middle of the macro row's lower edge drives one buffer for each bank, and each bank buffer drives the two channels of its bank between facing macros, through one buffer halfway up each channel and one next to the clock pins at its top. No stage drives more than about 70 um of wire. The root is fed from the tree net, or the clock port itself, whose arrival with the branch delay comes nearest the wanted lead. A branch of two stages with 120 um wires, which the first full layout used, was mostly wire delay, and its lead fell from 64.5 ps at SS to 18.0 ps at FF. ``scripts/clock_tree.sh`` reports the lead, the insertion delay, the skew and the worst clock slew of the registers at SS, FF and TT on the final layout, and fails on a lead outside the bounds above.
 
 RTL freeze
 ----------

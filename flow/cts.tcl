@@ -31,8 +31,13 @@ foreach inst [$block getInsts] {
 }
 
 # register tree
+# Leaves are bounded in reach, since the ungated flops are few and scattered
+# and a leaf sized by load alone spans most of the logic band. Clock gates
+# are bounded the same way on the tree above them.
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-  -sink_clustering_enable -balance_levels -dont_use_dummy_load
+  -sink_clustering_enable -dont_use_dummy_load \
+  -sink_clustering_size $::env(CLOCK_LEAF_SINKS) -sink_clustering_max_diameter $::env(CLOCK_LEAF_DIAMETER_UM) \
+  -macro_clustering_size 4 -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM)
 set_propagated_clock [all_clocks]
 save_design 6_1_tree.odb
 estimate_parasitics -placement
@@ -64,82 +69,90 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# macro taps
-# Each facing pair of SRAMs has its clock pins in the channel between them,
-# near the top of the core, and gets one buffer there. The four buffers hang on one
-# root buffer, which is fed from the register tree net whose arrival leaves
-# the macros about MACRO_CLOCK_LEAD_PS ahead of the mean register arrival.
-# The lead covers the SRAMs' 50 ps input hold and gives the same time to
-# the read path.
+# macro branch
+# The SRAM clock pins sit in pairs at the top of the four channels between
+# facing macros. The branch to them is a chain of tree buffers: a root at the
+# middle of the macro row's lower edge, one buffer for each bank, and in each
+# channel one halfway up and one next to the pins. No stage drives much more
+# than 70 um of wire, so the branch is mostly cell delay and follows the
+# register tree across corners. It is fed from the
+# register tree net whose arrival leaves the macros about MACRO_CLOCK_LEAD_PS
+# ahead of the mean register arrival.
 sta::worst_slack_cmd max
 set register_mean [mean_register_arrival core_clk]
 set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD_PS)}]
 set buffer_master [$db findMaster $::env(CTS_BUFFER)]
 
+proc add_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if {$input ne ""} {
+    [$buffer findITerm A] connect $input
+  }
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set row_left {}
+set row_right {}
+set row_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+    lappend row_left [[$inst getBBox] xMin]
+    lappend row_right [[$inst getBBox] xMax]
+    lappend row_bottom [[$inst getBBox] yMin]
+  }
+}
+set foot_y [expr {[tcl::mathfunc::min {*}$row_bottom] - round(($::env(MACRO_HALO_UM) + 2.16) * $dbu)}]
+set root_net [add_clock_buffer macro_clock_root \
+  [expr {([tcl::mathfunc::min {*}$row_left] + [tcl::mathfunc::max {*}$row_right]) / 2.0}] $foot_y ""]
+set root [$block findInst macro_clock_root]
+
 # the two halves of a bank and parity face each other across a channel
 set channels {}
 foreach iterm $macro_pins {
-  set x [lindex [$iterm getAvgXY] 1]
-  dict lappend channels [regsub {half[01]} [[$iterm getInst] getName] {}] [list $x $iterm]
+  set name [[$iterm getInst] getName]
+  dict lappend channels [regsub {half[01]} $name {}] $iterm
 }
-set ordered {}
-dict for {pair members} $channels {
-  set x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2}]
-  set iterms {}
-  foreach member $members {
-    lappend iterms [lindex $member 1]
-  }
-  lappend ordered [list $x $iterms]
-}
-set channels {}
-foreach entry [lsort -integer -index 0 $ordered] {
-  dict set channels [dict size $channels] [lindex $entry 1]
-}
-set channel_nets {}
-set index 0
-set root_net [odb::dbNet_create $block macro_clock_root]
-$root_net setSigType CLOCK
-foreach key [lsort -integer [dict keys $channels]] {
-  set iterms [dict get $channels $key]
+set banks {}
+dict for {key iterms} $channels {
   set xs {}
   set ys {}
   foreach iterm $iterms {
     lappend xs [lindex [$iterm getAvgXY] 1]
     lappend ys [lindex [$iterm getAvgXY] 2]
   }
-  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-  set y [expr {round([tcl::mathfunc::min {*}$ys] - 2.16 * $dbu)}]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_channel_$index]
-  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block macro_clock_channel_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  lappend channel_nets $net
-  incr index
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set top_y [expr {[tcl::mathfunc::min {*}$ys] - 2.16 * $dbu}]
+  dict lappend banks [lindex [split [[[lindex $iterms 0] getInst] getName] .] 0] [list $x $top_y $iterms]
 }
 
-# The root buffer sits in the middle of the macro row's lower edge.
-set xs {}
-set ys {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
-    lappend xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
-    lappend ys [[$inst getBBox] yMin]
+set index 0
+dict for {bank members} $banks {
+  set xs {}
+  foreach member $members {
+    lappend xs [lindex $member 0]
+  }
+  set bank_net [add_clock_buffer macro_clock_bank_$index \
+    [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] $foot_y $root_net]
+  foreach member [lsort -real -index 0 $members] {
+    lassign $member x top_y iterms
+    set net [add_clock_buffer macro_clock_rise_$index $x [expr {($foot_y + $top_y) / 2.0}] $bank_net]
+    set net [add_clock_buffer macro_clock_channel_$index $x $top_y $net]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    incr index
   }
 }
-set root [odb::dbInst_create $block $buffer_master macro_clock_root]
-$root setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
-  [expr {[tcl::mathfunc::min {*}$ys] - round(($::env(MACRO_HALO_UM) + 2.16) * $dbu)}]
-$root setPlacementStatus PLACED
-[$root findITerm Y] connect $root_net
 
 # Candidate taps are the outputs of the tree's buffers, tried from the one
-# whose own arrival is nearest the target less the two new stages.
+# whose own arrival is nearest the target less the branch delay.
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -153,6 +166,8 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm Y] getNet]
   lappend candidates [list [arrival $name/Y] $net]
 }
+set port_net [[$block findBTerm core_clk] getNet]
+lappend candidates [list [arrival clkbuf_0_core_clk/A] $port_net]
 proc macro_arrival {iterms} {
   set worst {}
   foreach iterm $iterms {
@@ -169,8 +184,8 @@ proc rank {candidates stages target} {
   return [lsort -real -index 0 $ranked]
 }
 
-# The delay of the two new stages is measured from the root of the tree
-# first, and the nearest taps are then tried.
+# The delay of the branch is measured from the root of the tree first, and
+# the nearest taps are then tried.
 set trunk [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]
 [$root findITerm A] connect $trunk
 estimate_parasitics -placement
@@ -224,3 +239,4 @@ set file [file join $build reports 6_cts.rpt]
 tee -file $file -append -quiet {report_clock_skew -digits 1}
 tee -file $file -append -quiet {report_worst_slack -min -digits 1}
 tee -file $file -append -quiet {report_tns -min -digits 1}
+tee -file $file -append -quiet report_hold_buffers

@@ -18,7 +18,6 @@ foreach net [$block getNets] {
 save_design final.odb
 write_def [file join $build final.def]
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) [file join $build final.v]
-write_abstract_lef -bloat_occupied_layers [file join $build final.lef]
 
 # The kit has one set of extraction rules, which both corners read.
 define_process_corner -ext_model_index 0 X

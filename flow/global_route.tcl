@@ -25,4 +25,5 @@ report_stage 7_global_route
 set file [file join $build reports 7_global_route.rpt]
 tee -file $file -append -quiet {report_worst_slack -min -digits 1}
 tee -file $file -append -quiet {report_tns -min -digits 1}
+tee -file $file -append -quiet report_hold_buffers
 tee -file $file -append -quiet {report_clock_skew -digits 1}

@@ -116,3 +116,49 @@ proc report_stage {name} {
     tee -file $file -append -quiet [list uplevel #0 $command]
   }
 }
+
+# Hold buffers of the repair, by the kind of pin at the end of their chain.
+proc report_hold_buffers {} {
+  set block [ord::get_db_block]
+  set kinds [dict create]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    incr total
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match hold* [$load getName]]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[[$load getMaster] getName] eq $::env(MACRO_MASTER)} {
+        set kind "SRAM [regsub {\[.*} $pin {}]"
+      } elseif {[[$load getMaster] isBlock] || [string match DFF* [[$load getMaster] getName]] || [string match SDF* [[$load getMaster] getName]]} {
+        set kind "flop $pin"
+      } else {
+        set kind "logic"
+      }
+      dict incr kinds $kind
+    }
+  }
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$port getIoType] eq "OUTPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+          dict incr kinds "output port"
+        }
+      }
+    }
+  }
+  puts "hold buffers: $total"
+  dict for {kind count} $kinds {
+    puts "  last in a chain to $kind: $count"
+  }
+}

@@ -4,11 +4,11 @@ set macro_master fakeram_256x128
 set period 868.0
 
 # The tree's design targets: registers within 10% of the period of each
-# other, and the SRAM clock pins 60 ps ahead of the registers' mean, within
-# 20 ps either way.
+# other, and the SRAM clock pins ahead of the registers' mean by no more than
+# the address path's setup allows at SS and by no less than the SRAM input
+# hold needs at FF (specification, Clock tree). TT has no lead limit.
 set skew_limit [expr {0.1 * $period}]
-set lead_target 60.0
-set lead_window 20.0
+set lead_limits {SS {-1e9 110.0} FF {28.0 1e9} TT {}}
 
 read_db $::env(CLOCK_TREE_DATABASE)
 source $platform/liberty_suppressions.tcl
@@ -75,21 +75,27 @@ foreach clock {core_clk cfg_clk} {
   lassign [summary $registers] first mean last
   set skew [expr {$last - $first}]
   set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
-  puts [format "%s %s registers: %d sinks, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps (limit %.1f): %s" \
-    $clock $corner [llength $registers] $first $last $mean $skew $skew_limit $verdict]
+  set slew 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set slew [expr {max($slew, 1e12 * [[lindex [$pin vertices] 0] slew rise max])}]
+  }
+  puts [format "%s %s registers: %d sinks, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps (limit %.1f): %s, worst clock slew %.1f ps" \
+    $clock $corner [llength $registers] $first $last $mean $skew $skew_limit $verdict $slew]
   if {$verdict ne "pass"} {
     incr failures
   }
-  if {[llength $macros]} {
+  if {[llength $macros] && [dict get $lead_limits $corner] ne ""} {
     lassign [summary $macros] macro_first macro_mean macro_last
+    lassign [dict get $lead_limits $corner] lead_low lead_high
     set lead [expr {$mean - $macro_mean}]
-    set verdict [expr {abs($lead - $lead_target) <= $lead_window ? "pass" : "FAIL"}]
-    puts [format "%s %s macros: %d sinks, insertion %.1f to %.1f ps, lead %.1f ps (target %.0f +- %.0f): %s" \
-      $clock $corner [llength $macros] $macro_first $macro_last $lead $lead_target $lead_window $verdict]
+    set verdict [expr {$lead >= $lead_low && $lead <= $lead_high ? "pass" : "FAIL"}]
+    set bound [expr {$lead_low > -1e9 ? [format "at least %.0f" $lead_low] : [format "at most %.0f" $lead_high]}]
+    puts [format "%s %s macros: %d sinks, insertion %.1f to %.1f ps, lead %.1f ps (%s): %s" \
+      $clock $corner [llength $macros] $macro_first $macro_last $lead $bound $verdict]
     if {$verdict ne "pass"} {
       incr failures
     }
-  } elseif {$clock eq "core_clk"} {
+  } elseif {$clock eq "core_clk" && ![llength $macros]} {
     puts "$clock $corner: no SRAM clock pin is timed: FAIL"
     incr failures
   }
