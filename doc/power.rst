@@ -1,15 +1,18 @@
 Power, clock gating and Vt measurement
 ======================================
 
-Three scripts of the project measure the targets that the sign-off command does not judge. Each reads a netlist (the first two also a database), prints its figure with the input that it read, and exits with 1 when the target is missed and with 2 when an input is missing or a tool fails.
+Three scripts of the project measure the targets that the sign-off command does not judge, and a fourth breaks the power down. Each reads a netlist (the first two also a database), prints its figure with the input that it read, and exits with 1 when the target is missed and with 2 when an input is missing or a tool fails.
 
-===================================================  =========================================  ==============================
-Command                                              Figure                                     Target
-===================================================  =========================================  ==============================
-``scripts/gated_share.sh build/rebinner/1_synth.v``  flip-flops clocked through an ICG          at least 90%
-``scripts/vt_mix.sh build/rebinner/5_place.odb``     SLVT cells among the standard cells        at most 25%
-``scripts/power_ratio.sh build/rebinner/1_synth.v``  idle and partial-load standard-cell power  15% and 65% of full load
-===================================================  =========================================  ==============================
+====================================================================  =========================================  ========================
+Command                                                               Figure                                     Target
+====================================================================  =========================================  ========================
+``scripts/gated_share.sh build/rebinner/1_synth.v``                   flip-flops clocked through an ICG          at least 90%
+``scripts/vt_mix.sh build/rebinner/5_place.odb``                      SLVT cells among the standard cells        at most 25%
+``scripts/power_ratio.sh build/rebinner/1_synth.v``                   idle and partial-load standard-cell power  15% and 65% of full load
+``scripts/power_breakdown.sh build/power build/rebinner/final.spef``  power by unit and class, SRAM estimate     none
+====================================================================  =========================================  ========================
+
+The breakdown reads the folder that the power ratio script wrote (its netlist copy, SAIF files, window summaries and power logs) and exits with 2 when an input is missing, a figure cannot be parsed or its sums differ from the power ratio figure by more than 0.5%. ``make power-figures`` runs both scripts on the final netlist with its SPEF (see Power figures for hand-off).
 
 Clock gating
 ------------
@@ -78,3 +81,147 @@ Idle     ``core_reset``, before commit   2,305         2.20             0.091   
 =======  ==============================  ============  ===============  ================  ==============
 
 On the final layout 5,496 of 5,629 flip-flops (97.6%) are clocked through an ICG, and no cell of 63,172 is SLVT.
+
+Power breakdown
+---------------
+
+The breakdown repeats the analysis of the power ratios on the same netlist copy, SAIF files, libraries, constraints and SPEF, and takes the internal, switching and leakage power of every cell from OpenSTA. The switching power of a net is counted at the cell that drives it. Every load runs in its own OpenSTA process.
+
+Units
+~~~~~
+
+The netlist is flat, and most logic cells carry the numbered names that synthesis gives them, so a cell's unit is found from the connections:
+
+* A flip-flop belongs to the unit of the clock gate that clocks it, found back through the buffers and inverters of the clock tree. An ungated flip-flop belongs to the unit of its own name. Flip-flops are named after the wire that they drive, so the window registers carry the lane port name (``sample_direct``) and are placed by their gate in the window unit.
+* Clock gates, macros and named cells belong to the unit of their name prefix.
+* A logic cell belongs to the unit of the nearest flip-flop, clock gate or macro input in its fanout, counted in cells, and at equal distance to the first one found. Logic that drives an output port belongs to the port's unit, and logic that feeds none of these belongs to the unit of its driver.
+* Cells that the flow inserted are units of their own, and the buffers among them pass a unit on to the logic behind them. Hold buffers are split by whether they lead, through further buffers, to a scan input (``SI``).
+
+==========================  ==============================================================================
+Unit                        Name prefixes
+==========================  ==============================================================================
+lane 0, lane 1              ``g_lane[0]``, ``g_lane[1]``
+weight unit                 ``u_weight_unit``
+direct, conjugate window    ``u_direct_window``, ``u_conjugate_window``
+direct, conjugate bank      ``u_direct_bank``, ``capture_*_direct`` and the conjugate counterparts
+direct, conjugate fill      ``u_direct_fill``, ``direct_write_*``, ``direct_half_full``, ``dfill_*`` ports
+address                     ``u_address``, ``frac_*``, ``kscale``, ``offset_*``
+sequencer                   ``u_sequencer``, ``release_half``
+stage tags                  ``g_stage``, ``channel``, ``first_row``, ``valid``, ``g_row_used``
+output stage                ``u_output``, ``out_*``
+register side               ``u_config_regs``, ``u_config_sync``, ``u_core_reset``, ``hold_*``, ``commit_*``,
+                            ``snapshot_*``, ``reg_*``
+clock tree                  ``clkbuf_*``, ``clkload*``, ``delaybuf_*``, ``macro_clock_*``, and any other
+                            cell of the clock network that is not a clock gate
+hold buffers                ``hold*``
+repair buffers              ``place*``, ``load_slew*``, ``wire*``, ``rebuffer*``, ``split*``
+port buffers                ``input*``, ``output*``
+scan lockups                ``scan_lockup*``
+==========================  ==============================================================================
+
+Classes
+~~~~~~~
+
+=============  ================================================================================================
+Class          Contents
+=============  ================================================================================================
+clock network  dynamic power of the cells whose outputs are all in a clock network (clock tree buffers and
+               clock gates, the ``Clock`` group of ``report_power``), and the internal power of the clock
+               pins of the flip-flops and the lockup latch
+sequential     the rest of the dynamic power of the flip-flops and the lockup latch
+combinational  dynamic power of every other cell
+leakage        leakage of every standard cell
+=============  ================================================================================================
+
+OpenSTA gives a flip-flop's internal power as one figure. The clock-pin share is taken as the drop in that figure when the clock pin alone is given no toggles, which removes the energy that the Liberty charges to the clock pin and keeps the output arcs, since they follow the output's own toggles. The share is therefore the Liberty's clock-pin energy at the annotated clock toggles, not a scaled estimate.
+
+The script fails unless the cells, the classes and the units each add up to OpenSTA's total for the standard cells, the clock-network cells match the ``Clock`` group of ``report_power``, and that total lies within 0.5% of the power ratio figure in the same folder. It also fails on a missing input file and on any summary line that it cannot parse. ``make power-breakdown-fail`` gives the script a copy of the activity folder in which the full-load power ratio figure is lowered by 2%, and requires the script to stop with the message that the design total and the power ratio figure differ by more than 0.5%.
+
+Breakdown of run 4
+~~~~~~~~~~~~~~~~~~
+
+The figures below come from run 4 (RTL ``f0b116d``), from the final netlist and SPEF of its layout build and from the SAIF files of the power ratio run on that netlist, whose windows are given under Power ratios. Power is at the typical corner (TT, 0.7 V, 25 C). The totals are those of the power ratio results for the final netlist.
+
+===============  ==========  =====  ============  =====  =========  =====
+Class            Full (mW)   Share  Partial (mW)  Share  Idle (mW)  Share
+===============  ==========  =====  ============  =====  =========  =====
+clock network    13.563      56.1%  10.801        61.1%  1.255      57.0%
+sequential       1.332       5.5%   0.993         5.6%   0.207      9.4%
+combinational    9.223       38.1%  5.789         32.8%  0.638      29.0%
+leakage          0.074       0.3%   0.084         0.5%   0.104      4.7%
+total            24.192      100%   17.666        100%   2.204      100%
+===============  ==========  =====  ============  =====  =========  =====
+
+=============================  ==========  ============  =========
+Clock network part             Full (mW)   Partial (mW)  Idle (mW)
+=============================  ==========  ============  =========
+clock tree buffers (841)       6.737       5.521         1.164
+clock gates (152)              0.255       0.218         0.048
+register clock pins (5,630)    6.570       5.063         0.043
+=============================  ==========  ============  =========
+
+The unit figures hold every power of a unit's cells, clock pins and clock gates included. Only the clock tree's buffers form a unit of their own.
+
+==========================  ======  ==========  =====  ============  =====
+Unit                        Cells   Full (mW)   Share  Partial (mW)  Share
+==========================  ======  ==========  =====  ============  =====
+clock tree                  841     6.741       27.9%  5.525         31.3%
+lane 0                      15,443  5.346       22.1%  3.322         18.8%
+lane 1                      14,505  5.330       22.0%  3.292         18.6%
+weight unit                 13,062  1.334       5.5%   0.763         4.3%
+repair buffers              1,980   1.269       5.2%   1.024         5.8%
+stage tags                  762     0.654       2.7%   0.652         3.7%
+direct window               1,331   0.542       2.2%   0.430         2.4%
+conjugate window            1,319   0.540       2.2%   0.455         2.6%
+address                     2,971   0.505       2.1%   0.495         2.8%
+direct bank                 1,204   0.459       1.9%   0.327         1.8%
+conjugate fill              514     0.312       1.3%   0.291         1.6%
+hold buffers, data paths    1,342   0.278       1.1%   0.196         1.1%
+conjugate bank              1,211   0.278       1.1%   0.358         2.0%
+output stage                306     0.157       0.6%   0.147         0.8%
+direct fill                 217     0.153       0.6%   0.144         0.8%
+hold buffers, scan paths    817     0.102       0.4%   0.067         0.4%
+port buffers                421     0.099       0.4%   0.086         0.5%
+register side               4,814   0.047       0.2%   0.047         0.3%
+sequencer                   102     0.044       0.2%   0.044         0.2%
+scan lockups                1       0.002       0.0%   0.002         0.0%
+unattributed                9       0.000       0.0%   0.000         0.0%
+total                       63,172  24.192      100%   17.666        100%
+==========================  ======  ==========  =====  ============  =====
+
+The nine unattributed cells are tie cells (``TIELOx1``) that no rule places, with leakage only. The clock tree is built of ``BUFx12`` cells only, and 4.09 mW of its 6.74 mW at full load is the buffers' internal power. In partial load the outer taps' operand and product registers with their multipliers take 0.09 mW of the lanes' 6.61 mW, and the weight unit's outer evaluations 0.01 mW, so the masked taps hold as designed. The idle figure carries the bench's toggles on the fill data inputs, which reach the hold and port buffers in front of the fill ports (0.45 mW and 0.18 mW) although no fill word is accepted.
+
+SRAM power estimate
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM figures come from the ``fakeram_256x128`` Liberty view, which exists at the typical corner only and is an abstract model, so they are estimates. The view charges 1.345 pJ to every rising and every falling edge on ``clk``, whether ``ce_in`` is set or not, and 0.129 mW leakage per macro. The macro clocks are tapped from the ungated tree, so the estimate hardly changes with the load. The static IR-drop analysis assumes 4 mW per SRAM.
+
+=======  ===============  ================  =====================
+Load     SRAM, 8 (mW)     Per macro (mW)    IR-drop assumption
+=======  ===============  ================  =====================
+Full     25.876           3.234             4 mW per SRAM, 32 mW
+Partial  25.877           3.235             4 mW per SRAM, 32 mW
+Idle     25.824           3.228             4 mW per SRAM, 32 mW
+=======  ===============  ================  =====================
+
+Power figures for hand-off
+--------------------------
+
+``make power-figures`` runs ``scripts/power_ratio.sh`` and then ``scripts/power_breakdown.sh`` on ``$(BUILD)/final.v`` with ``$(BUILD)/final.spef`` (``BUILD`` as in the Makefile, ``build/rebinner`` by default) and writes into ``$(BUILD)/power``, or into the folder that ``POWER_FIGURES`` names. A missed ratio target still gives the figures, while a failed run stops the target. ``figures.txt`` in that folder holds one line per load:
+
+===================  =========================================================================
+Column               Content
+===================  =========================================================================
+``load``             full, partial or idle
+``run``              bench run and seed, as ``signoff`` names them (``test=partial,seed=2``)
+``window_ns``        window of the run, as the harness reports it
+``cycles``           core cycles in the window
+``beats``            output beats in the window
+``fills``            fill words in the window
+``std_cell_mw``      standard-cell power
+``of_full``          standard-cell power as a share of full load
+``sram_est_mw``      SRAM power of the eight macros from the typical-only view, an estimate
+``sram_assumed_mw``  SRAM power that the IR-drop analysis assumes, 4 mW per SRAM
+===================  =========================================================================
+
+The folder also holds ``breakdown.txt`` with the class, unit and SRAM tables, and ``{full,partial,idle}.instances.tsv`` with every cell's unit, clock gate, class and power.
