@@ -230,7 +230,7 @@ module rebinner_tb;
     logic [16:0] tag;
     logic [31:0] data [2];
     logic [LANES-1:0] rows_exist;
-    logic [1:0][1:0] parities;
+    logic [1:0][1:0][1:0] parities;
   } beat_t;
 
   typedef struct {
@@ -449,14 +449,14 @@ module rebinner_tb;
         beat.data[c][16*lane +: 16] = lane_result(views[beat.view].candidate[c], view_coordinates, window, lane);
         if (c == 0) begin
           beat.rows_exist[lane] = 1'b0;
-          for (int v = 0; v < 2; v++) begin
-            for (int tap = 0; tap < 4; tap++) begin
-              if (tap_used(views[beat.view].candidate[0], view_coordinates[v].n, lane, tap)) begin
-                row = view_coordinates[v].n + lane - 1 + tap;
-                beat.parities[v][(row >> 3) & 1] = 1'b1;
-                if (tap == 1 || tap == 2) begin
-                  beat.rows_exist[lane] = 1'b1;
-                end
+        end
+        for (int v = 0; v < 2; v++) begin
+          for (int tap = 0; tap < 4; tap++) begin
+            if (tap_used(views[beat.view].candidate[c], view_coordinates[v].n, lane, tap)) begin
+              row = view_coordinates[v].n + lane - 1 + tap;
+              beat.parities[c][v][(row >> 3) & 1] = 1'b1;
+              if (c == 0 && (tap == 1 || tap == 2)) begin
+                beat.rows_exist[lane] = 1'b1;
               end
             end
           end
@@ -591,6 +591,8 @@ module rebinner_tb;
     commit_pending = 1'b0;
     commit_in_question = 1'b0;
     free_start = 1'b0;
+    view_end_next = 1'b0;
+    internal_check = 1'b0;
     epoch++;
     error_flag_cleared_uncertain = 1'b1;
   endfunction
@@ -623,7 +625,7 @@ module rebinner_tb;
       a = expected_index(stage[5].number);
       b = expected_index(stage[4].number);
       for (int v = 0; v < 2; v++) begin
-        if (expected[a].parities[v] == 2'b11 && (expected[b].parities[v] == 2'b01 || expected[b].parities[v] == 2'b10)) begin
+        if (expected[a].parities[0][v] == 2'b11 && (expected[b].parities[0][v] == 2'b01 || expected[b].parities[0][v] == 2'b10)) begin
           stalls_octet_change++;
           break;
         end
@@ -639,6 +641,42 @@ module rebinner_tb;
         stalls_view_boundary++;
       end
     end
+  endfunction
+
+  // Expected macro reads and view counter clock enable of the current cycle. Only RTL runs compare
+  // them, because the netlist keeps neither name. Reads are indexed {half, parity} per bank, with one
+  // option per parameter set that the position may use.
+  bit internal_check = 0;
+  logic [1:0][1:0][3:0] reads_expected = '0;
+  bit view_gate_expected = 0;
+  bit view_end_next = 0;
+
+  function automatic void note_internal_expectations();
+    stage_t reading;
+    stage_t capture;
+    beat_t beat;
+    int option;
+    internal_check = !free_start && core_edge > core_release_edge + HANDSHAKE_LOW_CYCLES;
+    view_gate_expected = view_end_next;
+
+    // a stalled position keeps the macros on the one waiting for capture
+    reading = model_stall ? stage[CAPTURE_STAGE-1] : stage[CAPTURE_STAGE-2];
+    reads_expected = '0;
+    if (reading.valid) begin
+      beat = expected[expected_index(reading.number)];
+      for (int c = 0; c < 2; c++) begin
+        option = views[beat.view].chosen >= 0 ? views[beat.view].chosen : (c < views[beat.view].candidates ? c : 0);
+        for (int v = 0; v < 2; v++) begin
+          for (int p = 0; p < 2; p++) begin
+            reads_expected[c][v][2 * (reading.chunk % 2) + p] = beat.parities[option][v][p];
+          end
+        end
+      end
+    end
+
+    // the counter is clocked once, in the cycle after the capture register takes a view's last position
+    capture = stage[CAPTURE_STAGE-1];
+    view_end_next = capture.valid && !model_stall && capture.number % POSITIONS_PER_VIEW == POSITIONS_PER_VIEW - 1;
   endfunction
 
   function automatic void take_beat(longint edge_number);
@@ -892,6 +930,8 @@ module rebinner_tb;
         core_in_reset = 1'b0;
         core_release_edge = core_edge;
       end
+
+      note_internal_expectations();
 
       // checks
       if (free_start && out_valid === 1'b1 && !model_out_valid) begin
