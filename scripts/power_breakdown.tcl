@@ -47,14 +47,13 @@ proc name_unit {name} {
     {^u_conjugate_window\.} { return "conjugate window" }
     {^(u_direct_bank\.|capture_(even|odd)_direct\[)} { return "direct bank" }
     {^(u_conjugate_bank\.|capture_(even|odd)_conjugate\[)} { return "conjugate bank" }
-    {^(u_direct_fill\.|direct_write_|direct_half_full)} { return "direct fill" }
-    {^(u_conjugate_fill\.|conjugate_write_|conjugate_half_full)} { return "conjugate fill" }
+    {^(u_direct_fill\.|direct_write_|direct_half_full|dfill_)} { return "direct fill" }
+    {^(u_conjugate_fill\.|conjugate_write_|conjugate_half_full|cfill_)} { return "conjugate fill" }
     {^(u_address\.|frac_|kscale\[|offset_)} { return "address" }
     {^(u_sequencer\.|release_half)} { return "sequencer" }
     {^(g_stage\[|channel\[|first_row\[|valid\[|g_row_used\[)} { return "stage tags" }
     {^(u_output\.|out_)} { return "output stage" }
     {^(u_config_regs\.|u_config_sync\.|u_core_reset\.|hold_|commit_|snapshot_|reg_)} { return "register side" }
-    {^(dfill_|cfill_)} { return "[expr {[string index $name 0] eq "d" ? "direct" : "conjugate"}] fill" }
   }
   return ""
 }
