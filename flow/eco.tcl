@@ -1,77 +1,160 @@
 source flow/load.tcl
 
-# The last hold misses are mended on the routed layout, timed with its own
-# extracted parasitics, and only the nets that the repair touches are routed
-# again.
+# The last hold and setup misses are mended on the routed layout, timed with
+# its own extracted parasitics. Every cell of record keeps its place and only
+# the nets whose pins change are routed again.
+set start [clock seconds]
 load_corners 9_fill.odb
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build 9_fill.spef]
-}
 set block [ord::get_db_block]
 
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# A net named like an instance loses its parasitics in read_spef, which takes
+# its nodes for pins of the instance (the macro clock nets, 57 ps of false
+# setup miss at SS). Such nets take a suffix, as in the final stage, in the
+# database and in a copy of the SPEF name map.
+set file [open [file join $build 9_fill.spef]]
+set spef [read $file]
+close $file
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  $net rename ${name}_net
+  set pattern [regsub -all {[][\\.*+?(){}^$|]} $name {\\&}]
+  foreach {entry index} [regexp -all -inline -line "^\\*(\\d+) $pattern\$" $spef] {
+    if {[regexp -line "^\\*D_NET \\*$index " $spef]} {
+      regsub -line "^\\*$index $pattern\$" $spef "*$index ${name}_net" spef
+      puts "eco: net $name renamed ${name}_net"
+    }
+  }
+}
+set file [open [file join $build 9_fill_named.spef] w]
+puts -nonewline $file $spef
+close $file
+unset spef
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build 9_fill_named.spef]
 }
 
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      puts [format "eco: %s %s %s worst slack %.1f tns %.1f" $label $corner $check \
+        [sta::worst_slack -corner $corner -$check] [sta::total_negative_slack -corner $corner -$check]]
+    }
+  }
+}
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+report_slack before
+
+# placement and connections of record
 remove_fillers
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins {}
+foreach net [$block getNets] {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins [$net getName] [lsort $names]
+}
+
+# Cells of record are locked, so that detailed placement puts the new cells
+# in free sites and moves nothing that is already routed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 global_route -start_incremental
 
-# long clock leaves
-# A leaf net whose registers lie far from its buffer gives them clock slews
-# above the limit at the typical corner, so those registers get a buffer of
-# their own beside them.
-set buffer_master $::env(CTS_BUFFER)
-set index 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  lassign [$output getAvgXY] found driver_x driver_y
-  set far {}
-  set xs {}
-  set ys {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {CLK clk} || [string match clkbuf_* [[$iterm getInst] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_LEAF_REACH_UM) * 1000} {
-      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $far] == 0} {
-    continue
-  }
-  set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
-  set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-  insert_buffer -buffer_cell $buffer_master -net [[$output getNet] getName] -load_pins $far \
-    -location [list $x $y] -buffer_name clock_leaf_$index -net_name clock_leaf_$index
-  puts "eco: clock_leaf_$index drives [llength $far] registers of [[$output getNet] getName]"
-  incr index
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+    -skip_buffer_removal -skip_pin_swap
 }
-
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
-detailed_placement
 
-# wires of every net on a cell that is new, moved or resized
-set touched {}
+# new and resized cells
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $places $name]} {
+    dict set changed $name added
+  } elseif {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} {
+    dict set changed $name resized
+  } else {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  $inst setPlacementStatus PLACED
+}
+set added [llength [lsearch -all [dict values $changed] added]]
+set removed [expr {[dict size $places] + $added - [llength [$block getInsts]]}]
+foreach {name change} $changed {
+  puts "eco: $change $name ([[[$block findInst $name] getMaster] getName])"
+}
+puts "eco: [dict size $changed] cells added or resized, $removed removed ([elapsed])"
+
+if {[dict size $changed] == 0 && $removed == 0} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  save_design 10_eco.odb
+  file copy -force [file join $build 9_fill_named.spef] [file join $build 10_eco.spef]
+  puts "eco: no misses, the layout is unchanged and is saved without routing ([elapsed])"
+  exit
+}
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every cell of record must stand where it stood.
+set moved 0
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict exists $changed $name]} {
+    continue
+  }
+  if {[lindex [dict get $places $name] 0] ne [$inst getLocation]} {
+    puts "eco: $name moved from [lindex [dict get $places $name] 0] to [$inst getLocation]"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "$moved cells of record moved in detailed placement"
+}
+
+# wires of the nets whose pins changed
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set names {}
+  set reroute 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    lappend names $name/[[$iterm getMTerm] getName]
+    if {[dict exists $changed $name]} {
+      set reroute 1
     }
+  }
+  set name [$net getName]
+  if {$reroute || ![dict exists $pins $name] || [dict get $pins $name] ne [lsort $names]} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
@@ -80,16 +163,20 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 
 global_route -end_incremental
+puts "eco: global route done ([elapsed])"
 
 # The router can stop on a pin of an untouched net that lost its access
-# point beside a moved cell (DRT-1231). That net's wire is taken up too and
+# point beside a new cell (DRT-1231). That net's wire is taken up too and
 # the routing is started again.
+set drc_report [file join $build reports 10_eco_drc.rpt]
+file mkdir [file dirname $drc_report]
 for {set attempt 0} {$attempt < $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   set route_log [file join $build logs eco_route_$attempt.log]
-  set route [list detailed_route -output_drc [file join $build reports 10_eco_drc.rpt] -verbose 1]
+  file delete $drc_report
+  set route [list detailed_route -output_drc $drc_report -verbose 1]
   if {![catch {tee -file $route_log $route} message]} {
     break
   }
@@ -105,10 +192,33 @@ for {set attempt 0} {$attempt < $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   puts "eco: $pin has no access point, net [$net getName] is routed again"
   odb::dbWire_destroy [$net getWire]
 }
+if {$attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
+  error "detailed routing failed $attempt times"
+}
 if {![design_is_routed]} {
   error "nets are left unrouted after the repair"
 }
+
+# The router writes its report only at the end, so a missing one is a failure.
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "eco: $violations routing violations ([elapsed])"
+if {$violations > 0} {
+  error "$violations routing violations after the repair, see $drc_report"
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-
 save_design 10_eco.odb
+
+# Extraction drops the router's patches, so it comes after the database is
+# written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $build 10_eco.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build 10_eco.spef]
+}
+report_slack after
+puts "eco: done ([elapsed])"
