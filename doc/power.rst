@@ -135,7 +135,7 @@ leakage        leakage of every standard cell
 
 OpenSTA gives a flip-flop's internal power as one figure. The clock-pin share is taken as the drop in that figure when the clock pin alone is given no toggles, which removes the energy that the Liberty charges to the clock pin and keeps the output arcs, since they follow the output's own toggles. The share is therefore the Liberty's clock-pin energy at the annotated clock toggles, not a scaled estimate.
 
-The script fails unless the cells, the classes and the units each add up to OpenSTA's total for the standard cells, the clock-network cells match the ``Clock`` group of ``report_power``, and that total lies within 0.5% of the power ratio figure in the same folder. It also fails on a missing input file and on any summary line that it cannot parse. ``make power-breakdown-fail`` gives the script a copy of the activity folder in which the full-load power ratio figure is lowered by 2%, and requires the script to stop with the message that the design total and the power ratio figure differ by more than 0.5%.
+The script fails unless the cells, the classes and the units each add up to OpenSTA's total for the standard cells, the clock-network cells match the ``Clock`` group of ``report_power``, and that total lies within 0.5% of the power ratio figure in the same folder. It also fails on a missing input file and on any summary line that it cannot parse. ``make power-breakdown-fail`` gives the script a copy of the activity folder in which the full-load power ratio figure is lowered by 2%, and requires the script to stop with the message that the design total and the power ratio figure differ by more than 0.5%. On the activity of run 4 it stops with ``the design total (24.1917 mW) and the power ratio figure (23.7174 mW) differ by more than 0.5%``.
 
 Breakdown of run 4
 ~~~~~~~~~~~~~~~~~~
@@ -225,3 +225,13 @@ Column               Content
 ===================  =========================================================================
 
 The folder also holds ``breakdown.txt`` with the class, unit and SRAM tables, and ``{full,partial,idle}.instances.tsv`` with every cell's unit, clock gate, class and power.
+
+On the final netlist and SPEF of run 4 the target gives the figures below, the same as the power ratio results above.
+
+=======  ==========================  ======================  ======  ======  =====  =============  =======  ===============  ================
+Load     Run                         Window (ns)             Cycles  Beats   Fills  Std-cell (mW)  Of full  SRAM, est. (mW)  SRAM, IR assumed
+=======  ==========================  ======================  ======  ======  =====  =============  =======  ===============  ================
+Full     ``test=registers,seed=4``   10,000 to 20,665.984    12,288  12,288  8,193  24.192         1.000    25.876           32 mW
+Partial  ``test=partial,seed=2``     95,000 to 105,665.984   12,288  12,288  8,192  17.666         0.730    25.877           32 mW
+Idle     ``test=core_reset,seed=5``  1,200 to 3,200          2,305   0       0      2.204          0.091    25.824           32 mW
+=======  ==========================  ======================  ======  ======  =====  =============  =======  ===============  ================

@@ -132,7 +132,7 @@ done
 [ -s "$ratio_table" ] || fail "$ratio_table is missing or empty"
 {
   echo "Standard-cell and SRAM power at TT 0.7 V 25 C, netlist $activity/netlist.v, parasitics ${spef:-none}"
-  echo "SRAM figures are estimates from the typical-only fakeram_256x128 view; the IR-drop analysis assumes $sram_assumed_mw mW per SRAM."
+  echo "SRAM figures are estimates from the typical-only fakeram_256x128 view. The IR-drop analysis assumes $sram_assumed_mw mW per SRAM."
   echo
   printf '%-8s %-24s %-22s %7s %7s %7s %12s %9s %14s %14s\n' \
     load run window_ns cycles beats fills std_cell_mw of_full sram_est_mw sram_assumed_mw
