@@ -67,7 +67,8 @@
       "+test=cfg_reset +seed=6",
       "+test=reset_min +seed=7",
       "+test=backpressure +seed=8",
-      "+test=reset_min +seed=9"
+      "+test=reset_min +seed=9",
+      "+test=idle +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -239,8 +239,8 @@ Full       ``test=workload``   from the taken beat of position 0 of chunk 12 of 
                                to that of chunk 20
 Partial    ``test=partial``    from the taken beat of position 0 of chunk 4 of the third view     ``PITCH`` 448, ``ORIGIN`` 30,208, ``SLOPE`` 16
                                to that of chunk 12
-Idle       ``test=idle``       from 100 cycles after the last beat of the run's only chunk,       ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
-                               for 12,288 cycles
+Idle       ``test=idle``       from about 100 cycles after the last beat of the run's only        ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
+                               chunk, for 12,288 cycles
 =========  ==================  =================================================================  ==========================================
 
 The loaded windows run at one beat per cycle on random samples, with each bank filling its next half alongside the reads (512 words in every chunk of 1,536 cycles). ``PITCH`` 820 is the lowest pitch above the partial-load threshold, so every multiplier of both lanes is enabled. The direct and conjugate windows of a position are then 51.25 rows apart, so with 96 output rows they cannot both lie on the 128 detector rows for every position. At the full-load geometry 90% of the taps lie on the detector and 76% of the positions use all sixteen multipliers, and no geometry at this pitch puts more than 90.1% of the taps on the detector. At the partial-load geometry every inner tap lies on the detector.

@@ -29,15 +29,15 @@ trap 'kill $(jobs -p) 2>/dev/null || true' EXIT
 netlist_path=$build/netlist.v
 cp "$netlist_source" "$netlist_path"
 
-# Loaded windows span eight chunks (12,288 cycles), so that they hold the same share of fill bursts.
-# full: first view of the register run, pitch 0.8 or more, every direct tap and most conjugate taps in use
-# partial: third view of the partial run, pitch 0.4 to 0.8
-# idle: both halves full and no commit yet, before the first view of the core reset run
-# load, run as signoff names it, window in ns, kind of window, highest share of full load
+# The bench marks each window by content (activity_window), 12,288 cycles in every run.
+# full: beats of chunks 12 to 19 of the workload's first view, pitch 0.8
+# partial: beats of chunks 4 to 11 of the partial run's third view, pitch 0.4375
+# idle: after the idle run's only chunk, both halves free and the fill streams quiet
+# load, run as signoff names it, kind of window, highest share of full load
 runs="
-full test=registers,seed=4 10000 20665.984 loaded -
-partial test=partial,seed=2 95000 105665.984 loaded 0.65
-idle test=core_reset,seed=5 1200 3200 idle 0.15
+full test=workload,seed=1 loaded -
+partial test=partial,seed=2 loaded 0.65
+idle test=idle,seed=10 idle 0.15
 "
 
 # bench and packages from design.json
@@ -62,7 +62,7 @@ done
 
 # gate-level model of the bench
 echo "power_ratio: building the gate-level bench on $netlist"
-verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 4 \
+verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 3 \
   --x-assign fast --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
   --timescale "$timescale" --top-module "$(jq -r '.bench.top' design.json)" \
   -Mdir "$build/model" -o activity \
@@ -72,40 +72,44 @@ verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 4 \
   > "$build/model.log" 2>&1 || fail "the gate-level build failed, see $build/model.log"
 
 # one run of the bench for each load, three at a time
-while read -r load name from to kind limit; do
+while read -r load name kind limit; do
   [ -n "$load" ] || continue
   plusargs=$(jq -er --arg name "$name" \
     '.bench.plusargs[] | select((ltrimstr("+") | gsub(" +\\+"; ",")) == $name)' design.json) ||
     fail "design.json has no bench run named $name"
-  "$build/model/activity" $plusargs +period_ns="$period_ns" \
-    +activity_from_ns="$from" +activity_to_ns="$to" +activity_saif="$build/$load.saif" \
+  "$build/model/activity" $plusargs +period_ns="$period_ns" +activity_saif="$build/$load.saif" \
     > "$build/$load.log" 2>&1 &
   process[$load]=$!
 done <<< "$runs"
-while read -r load name from to kind limit; do
+window_cycles=
+while read -r load name kind limit; do
   [ -n "$load" ] || continue
-  wait "${process[$load]}" || fail "run $name failed before its window ended, see $build/$load.log"
-  read -r _ _ _ _ _ _ cycles _ beats _ fills _ < <(grep '^ACTIVITY window' "$build/$load.log") ||
+  wait "${process[$load]}" || fail "run $name failed, or its window never opened or closed, see $build/$load.log"
+  read -r _ _ from to _ _ cycles _ beats _ fills _ < <(grep '^ACTIVITY window' "$build/$load.log") ||
     fail "run $name printed no window summary, see $build/$load.log"
+  window_cycles=${window_cycles:-$cycles}
+  if [ "$cycles" -ne "$window_cycles" ]; then
+    fail "the $load window of $name is $cycles cycles long, the first one $window_cycles"
+  fi
   if [ "$kind" = loaded ] && [ $((100 * beats)) -lt $((99 * cycles)) ]; then
     fail "the $load window of $name is not at full rate: $beats beats in $cycles cycles"
   fi
   if [ "$kind" = idle ] && [ $((beats + fills)) -ne 0 ]; then
     fail "the $load window of $name is not idle: $beats beats and $fills fill words in $cycles cycles"
   fi
-  echo "$cycles $beats $fills" > "$build/$load.window"
+  echo "$from-$to $cycles $beats $fills" > "$build/$load.window"
 done <<< "$runs"
 
 # standard-cell power of each run at the typical corner
 export PLATFORM_DIR=$platform DESIGN=$(jq -r '.top' design.json) POWER_NETLIST=$netlist_path
 export POWER_SDC=constraints/func.sdc POWER_SPEF=$spef_path POWER_SCOPE=TOP/$(jq -r '.bench.top' design.json)/dut
-while read -r load name from to kind limit; do
+while read -r load name kind limit; do
   [ -n "$load" ] || continue
   POWER_SAIF=$build/$load.saif sta -no_init -no_splash -threads 1 -exit scripts/power_ratio.tcl \
     > "$build/$load.power.log" 2>&1 &
   process[$load]=$!
 done <<< "$runs"
-while read -r load name from to kind limit; do
+while read -r load name kind limit; do
   [ -n "$load" ] || continue
   wait "${process[$load]}" || fail "power analysis of $load failed, see $build/$load.power.log"
   grep -q '^POWER std_cell_mw' "$build/$load.power.log" || fail "no power figure in $build/$load.power.log"
@@ -118,9 +122,9 @@ awk -v full="$full_mw" 'BEGIN { exit !(full + 0 > 0) }' || fail "full-load power
 printf '%-8s %-22s %-20s %6s %6s %6s %-22s %11s %6s  %s\n' \
   load run window_ns cycles beats fills activity std_cell_mw ratio target
 status=0
-while read -r load name from to kind limit; do
+while read -r load name kind limit; do
   [ -n "$load" ] || continue
-  read -r cycles beats fills < "$build/$load.window"
+  read -r window cycles beats fills < "$build/$load.window"
   mw=$(awk '/^POWER/ {print $3}' "$build/$load.power.log")
   ratio=$(awk -v p="$mw" -v f="$full_mw" 'BEGIN { printf "%.3f", p / f }')
   verdict=
@@ -133,6 +137,6 @@ while read -r load name from to kind limit; do
     fi
   fi
   printf '%-8s %-22s %-20s %6d %6d %6d %-22s %11.3f %6s  %s\n' \
-    "$load" "$name" "$from-$to" "$cycles" "$beats" "$fills" "$build/$load.saif" "$mw" "$ratio" "$verdict"
+    "$load" "$name" "$window" "$cycles" "$beats" "$fills" "$build/$load.saif" "$mw" "$ratio" "$verdict"
 done <<< "$runs"
 exit $status

@@ -33,6 +33,14 @@ module rebinner_tb;
   localparam int CORE_RESET_CFG_CYCLES = 4;
   localparam int CFG_RESET_CYCLES = 6;
 
+  // geometries of the loaded power windows, the full load with every multiplier enabled
+  localparam int FULL_LOAD_ORIGIN = 37376;
+  localparam int FULL_LOAD_PITCH = 820;
+  localparam int FULL_LOAD_SLOPE = 16;
+  localparam int PARTIAL_LOAD_ORIGIN = 30208;
+  localparam int PARTIAL_LOAD_PITCH = 448;
+  localparam int PARTIAL_LOAD_SLOPE = 16;
+
   // crossing windows, wider than the synchronizers they cover
   localparam real COMMIT_ARRIVAL_NS = 100.0;
   localparam real COMMIT_CANCEL_NS = 12.0;
@@ -593,6 +601,9 @@ module rebinner_tb;
     free_start = 1'b0;
     view_end_next = 1'b0;
     internal_check = 1'b0;
+    if (activity_window) begin
+      fail("core reset inside the power window");
+    end
     epoch++;
     error_flag_cleared_uncertain = 1'b1;
   endfunction
@@ -679,6 +690,47 @@ module rebinner_tb;
     view_end_next = capture.valid && !model_stall && capture.number % POSITIONS_PER_VIEW == POSITIONS_PER_VIEW - 1;
   endfunction
 
+  // Power window, raised and lowered at core samples so that it spans whole cycles. A loaded window
+  // runs from the taken beat of one position to that of a later one, an idle window for a count of cycles.
+  localparam int WINDOW_CYCLES = 8 * POSITIONS_PER_CHUNK;
+  bit activity_window = 0;
+  longint window_from_beat = -1;
+  longint window_to_beat = -1;
+  bit window_idle_request = 0;
+  longint window_open_edge = 0;
+  real window_open_ns = 0.0;
+  int windows_closed = 0;
+
+  function automatic void open_window();
+    activity_window = 1'b1;
+    window_open_edge = core_edge;
+    window_open_ns = $realtime;
+  endfunction
+
+  function automatic void close_window();
+    activity_window = 1'b0;
+    windows_closed++;
+    if (core_edge - window_open_edge != WINDOW_CYCLES) begin
+      fail($sformatf("power window of %0d cycles, expected %0d", core_edge - window_open_edge, WINDOW_CYCLES));
+    end
+    $display("FIGURE activity_from_ns %0.3f", window_open_ns);
+    $display("FIGURE activity_to_ns %0.3f", $realtime);
+  endfunction
+
+  function automatic void step_window(bit consumed, longint beat_number);
+    if (window_idle_request) begin
+      window_idle_request = 1'b0;
+      open_window();
+    end else if (activity_window && window_to_beat < 0 && core_edge - window_open_edge == WINDOW_CYCLES) begin
+      close_window();
+    end
+    if (consumed && beat_number == window_from_beat) begin
+      open_window();
+    end else if (consumed && beat_number == window_to_beat) begin
+      close_window();
+    end
+  endfunction
+
   function automatic void take_beat(longint edge_number);
     beat_t beat;
     beat = expected.pop_front();
@@ -748,6 +800,7 @@ module rebinner_tb;
   int drive_word [2] = '{default: 0};
   bit drive_bad [2] = '{default: 0};
   bit drive_presenting [2] = '{default: 0};
+  bit fill_buses_held = 0;
   int bad_beats_sent [2] = '{default: 0};
 
   // the last word of chunk m waits until the last position of chunk m - 1 reaches a stage that steps with m
@@ -779,6 +832,9 @@ module rebinner_tb;
       return;
     end
     next_fill_valid[bank] = 1'b0;
+    if (fill_buses_held) begin
+      return;
+    end
     next_fill_data[bank] = {mix(core_random_state ^ 1), mix(core_random_state ^ 2), mix(core_random_state ^ 3),
                             next_random(core_random_state)};
     next_fill_address[bank] = 9'(core_random(512));
@@ -974,6 +1030,7 @@ module rebinner_tb;
       // output and pipeline
       valid_now = model_out_valid;
       consumed = model_out_valid && out_ready === 1'b1;
+      step_window(consumed, consumed ? longint'(expected[0].number) : -1);
       if (consumed) begin
         take_beat(core_edge);
       end
@@ -1755,13 +1812,15 @@ module rebinner_tb;
     power_up();
     check_status("after power-up");
     read_expect(ADDRESS_ID, ID_VALUE, '1, "ID");
-    geometry[0] = random_geometry(820, 1600, 0);
+    geometry[0] = fixed_geometry(FULL_LOAD_ORIGIN, FULL_LOAD_PITCH, FULL_LOAD_SLOPE);
     geometry[1] = random_geometry(820, 2400, 1);
     commit_geometry(geometry[0]);
     wait_commit_settled();
 
-    // one whole view at full rate, then well into the next, which gives the loaded activity
-    set_fill_chunks(CHUNKS_PER_VIEW + 18);
+    // one whole view at full rate and the first chunks of the next, full-load window in chunks 12 to 19
+    set_fill_chunks(CHUNKS_PER_VIEW + 2);
+    window_from_beat = 12 * POSITIONS_PER_CHUNK;
+    window_to_beat = 20 * POSITIONS_PER_CHUNK;
 
     // latency from the fill beat that completes the first chunk, pipeline idle
     wait_beats(1);
@@ -1773,6 +1832,9 @@ module rebinner_tb;
     drain(200);
     if (!view_first_beat_edge.exists(1)) begin
       fail("the second view produced no beat");
+    end
+    if (windows_closed != 1) begin
+      fail("the full-load window did not close");
     end
     $display("FIGURE latency_cycles %0d", figure_latency);
     $display("FIGURE view_cycles %0d", view_first_beat_edge[1] - view_first_beat_edge[0]);
@@ -1789,15 +1851,18 @@ module rebinner_tb;
     // a partial view first: pitch 0.297, every fraction 0.5, some rows off the detector
     low = fixed_geometry((60 << 10) + 512, 304, 0);
     later[0] = random_geometry(1229, 2048, 2);
-    later[1] = random_geometry(410, 819, 2);
+    later[1] = fixed_geometry(PARTIAL_LOAD_ORIGIN, PARTIAL_LOAD_PITCH, PARTIAL_LOAD_SLOPE);
     view_pattern[0] = PATTERN_POSITIVE;
+    view_pattern[2] = PATTERN_RANDOM;
     nonzero_view = 0;
     pattern_percent = 20;
     commit_geometry(low);
     wait_commit_settled();
 
-    // the third view, partial again, runs long enough to give the partial-load activity
-    set_fill_chunks(2 * CHUNKS_PER_VIEW + 22);
+    // the third view, partial again, gives the partial-load window in its chunks 4 to 11
+    set_fill_chunks(2 * CHUNKS_PER_VIEW + 13);
+    window_from_beat = 2 * POSITIONS_PER_VIEW + 4 * POSITIONS_PER_CHUNK;
+    window_to_beat = 2 * POSITIONS_PER_VIEW + 12 * POSITIONS_PER_CHUNK;
 
     // one-cycle stalls around each view boundary, the last at the boundary's issue
     for (int v = 0; v < 2; v++) begin
@@ -1810,6 +1875,9 @@ module rebinner_tb;
       commit_geometry(later[v]);
     end
     drain(200);
+    if (windows_closed != 1) begin
+      fail("the partial-load window did not close");
+    end
 
     // a core reset, then a partial chunk on outer registers left from full load
     nonzero_view = -1;
@@ -1823,6 +1891,28 @@ module rebinner_tb;
     if (stalls_view_boundary == 0) begin
       fail("no stall met a view boundary");
     end
+  endtask
+
+  // configured, one chunk done, both halves free, fill streams quiet and the receiver ready
+  task automatic test_idle();
+    watchdog_ns = 20000.0;
+    power_up();
+    commit_geometry(fixed_geometry(FULL_LOAD_ORIGIN, FULL_LOAD_PITCH, FULL_LOAD_SLOPE));
+    wait_commit_settled();
+    set_fill_chunks(1);
+    drain(0);
+    fill_buses_held = 1'b1;
+    wait_core(100);
+    @(core_sample);
+    if (!model_ready[0] || !model_ready[1] || next_fill_valid[0] || next_fill_valid[1] || !next_out_ready) begin
+      fail("scenario error: the idle window opens with a fill half in use, a fill beat or the receiver not ready");
+    end
+    window_idle_request = 1'b1;
+    expect_no_beats(WINDOW_CYCLES + 20, "in the idle window");
+    if (windows_closed != 1) begin
+      fail("the idle window did not close");
+    end
+    check_status("after the idle window");
   endtask
 
   task automatic test_backpressure();
@@ -2291,6 +2381,7 @@ module rebinner_tb;
     case (test_name)
       "workload": test_workload();
       "partial": test_partial();
+      "idle": test_idle();
       "backpressure": test_backpressure();
       "registers": test_registers();
       "core_reset": test_core_reset();

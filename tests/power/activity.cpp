@@ -24,14 +24,6 @@ static std::string plusarg(VerilatedContext* context, const char* name) {
     return match.substr(prefix.size());
 }
 
-static uint64_t plusarg_ps(VerilatedContext* context, const char* name) {
-    const std::string text = plusarg(context, name);
-    char* end = nullptr;
-    const double ns = std::strtod(text.c_str(), &end);
-    if (*end != '\0' || !(ns >= 0.0)) stop(("+" + std::string{name} + " is not a time in ns: " + text).c_str());
-    return static_cast<uint64_t>(ns * 1000.0 + 0.5);
-}
-
 // Verilator counts a toggle for every bit that is high when the file opens, so the counts of a
 // zero-length file opened at the same instant are taken off the window's.
 static void remove_opening_toggles(const std::string& opening, const std::string& window,
@@ -70,12 +62,7 @@ int main(int argc, char** argv) {
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
     context->traceEverOn(true);
-
-    // window
-    const uint64_t from = plusarg_ps(context.get(), "activity_from_ns");
-    const uint64_t to = plusarg_ps(context.get(), "activity_to_ns");
     const std::string saif = plusarg(context.get(), "activity_saif");
-    if (to <= from) stop("the window ends before it starts");
 
     auto top = std::make_unique<Vrebinner_tb>(context.get());
     if (context->timeprecision() != -12) stop("the model's time precision is not 1 ps");
@@ -85,7 +72,10 @@ int main(int argc, char** argv) {
     top->trace(trace.get(), 99);
     Vrebinner_tb___024root* root = top->rootp;
 
-    // saif times are relative to the window, so its duration is the window's
+    // The bench raises activity_window at a core sample and lowers it at a later one. Saif times are
+    // relative to the rise, so the file's duration is the window's.
+    uint64_t from = 0;
+    uint64_t to = 0;
     uint64_t cycles = 0;
     uint64_t beats = 0;
     uint64_t fills = 0;
@@ -95,10 +85,15 @@ int main(int argc, char** argv) {
     bool open = false;
     top->eval();
     while (true) {
-        if (context->gotFinish()) stop("the run finished before the window ended");
-        if (!top->eventsPending()) stop("the run has no more events before the window ended");
-        const uint64_t next = top->nextTimeSlot();
-        if (!open && next >= from) {
+        if (context->gotFinish() || !top->eventsPending()) {
+            stop(open ? "the run ended before its activity window closed"
+                      : "the run ended before its activity window opened");
+        }
+        context->time(top->nextTimeSlot());
+        top->eval();
+        const bool window = root->rebinner_tb__DOT__activity_window;
+        if (!open && window) {
+            from = context->time();
             opening->open((saif + ".opening").c_str());
             trace->open((saif + ".window").c_str());
             if (!opening->isOpen() || !trace->isOpen()) stop(("cannot write " + saif).c_str());
@@ -106,11 +101,13 @@ int main(int argc, char** argv) {
             opening->close();
             trace->dump(0);
             open = true;
+        } else if (open) {
+            trace->dump(context->time() - from);
+            if (!window) {
+                to = context->time();
+                break;
+            }
         }
-        if (next > to) break;
-        context->time(next);
-        top->eval();
-        if (open) trace->dump(context->time() - from);
 
         // cycles, output beats and fill words accepted at rising core_clk edges in the window
         const bool clock_now = root->rebinner_tb__DOT__core_clk;
@@ -124,7 +121,6 @@ int main(int argc, char** argv) {
         fill_words = (root->rebinner_tb__DOT__fill_valid[0] && root->rebinner_tb__DOT__fill_ready[0])
                      + (root->rebinner_tb__DOT__fill_valid[1] && root->rebinner_tb__DOT__fill_ready[1]);
     }
-    trace->dump(to - from);
     trace->close();
     remove_opening_toggles(saif + ".opening", saif + ".window", saif);
     std::remove((saif + ".opening").c_str());
