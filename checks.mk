@@ -59,7 +59,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail final-scripts-fail handoff-check-fail
+signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail final-scripts-fail handoff-check-fail power-breakdown-fail
 
 final-floorplan: $(FINAL_DB)
 	DATABASE=$(FINAL_DB) $(OR_CHECK) scripts/check_floorplan.tcl
@@ -73,8 +73,9 @@ final-gated: $(FINAL_DB)
 final-vt: $(FINAL_DB)
 	scripts/vt_mix.sh $(FINAL_DB)
 
-final-power: $(FINAL_NETLIST) $(FINAL_SPEF)
-	scripts/power_ratio.sh $(FINAL_NETLIST) $(FINAL_SPEF)
+# the power figures for hand-off, judged against the ratio targets
+final-power: power-figures
+	! grep -q 'FAIL' $(POWER_FIGURES)/ratio.txt
 
 final-clock-tree: $(FINAL_DB) $(FINAL_SPEF)
 	scripts/clock_tree.sh $(FINAL_DB) $(FINAL_SPEF)

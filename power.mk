@@ -13,7 +13,7 @@ power-figures: $(BUILD)/final.v $(BUILD)/final.spef
 	  scripts/power_breakdown.sh $(POWER_FIGURES) $(BUILD)/final.spef
 
 # the breakdown fails when its cells add up to 2% more than the power ratio figure
-power-breakdown-fail: $(BUILD)/final.spef
+power-breakdown-fail: $(BUILD)/final.spef power-figures
 	@mkdir -p $(POWER_DAMAGED)
 	for file in netlist.v {full,partial,idle}.saif {full,partial,idle}.log {partial,idle}.power.log; do \
 	  ln -sf $(abspath $(POWER_FIGURES))/$$file $(POWER_DAMAGED)/$$file; done

@@ -38,6 +38,32 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -dont_use_dummy_load \
   -sink_clustering_size $::env(CLOCK_LEAF_SINKS) -sink_clustering_max_diameter $::env(CLOCK_LEAF_DIAMETER_UM) \
   -macro_clustering_size 4 -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM)
+
+# leaf buffers
+# A leaf drives at most 16 flops or four clock gates within a short reach,
+# which a BUFx4 does with a third of a BUFx12's internal power. Leaves are
+# three quarters of the tree's buffers, and every leaf changes alike, so the
+# balance holds.
+set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(clkbuf|delaybuf)_} [[$iterm getInst] getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} {
+    $inst swapMaster $leaf_master
+    incr leaves
+  }
+}
+puts "clock tree: $leaves leaf buffers are $::env(CLOCK_LEAF_BUFFER)"
+
 set_propagated_clock [all_clocks]
 save_design 6_1_tree.odb
 estimate_parasitics -placement
@@ -89,7 +115,7 @@ proc add_clock_buffer {name x y input} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   if {$input ne ""} {
     [$buffer findITerm A] connect $input

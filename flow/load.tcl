@@ -123,7 +123,7 @@ proc report_hold_buffers {} {
   set kinds [dict create]
   set total 0
   foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
       continue
     }
     incr total
@@ -133,7 +133,7 @@ proc report_hold_buffers {} {
         continue
       }
       set load [$iterm getInst]
-      if {[string match hold* [$load getName]]} {
+      if {[regexp {^hold[0-9]+$} [$load getName]]} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
@@ -151,7 +151,7 @@ proc report_hold_buffers {} {
     set net [$port getNet]
     if {$net ne "NULL" && [$port getIoType] eq "OUTPUT"} {
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^hold[0-9]+$} [[$iterm getInst] getName]]} {
           dict incr kinds "output port"
         }
       }
