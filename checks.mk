@@ -1,16 +1,20 @@
 OR_CHECK := openroad -no_init -no_splash -exit -threads $(THREADS)
 PYTHON ?= /usr/bin/python3
 
-.PHONY: ci ci-parts function model-test checks check-floorplan check-m7 fourstate check-scripts-fail early-placed
+.PHONY: ci ci-parts function bench-internal model-test checks check-floorplan check-m7 fourstate check-scripts-fail early-placed
 
 # landing checks; the function checks and the flow run side by side
 ci:
 	$(MAKE) -j3 ci-parts
 
-ci-parts: model model-test function ci-flow checks early-placed check-scripts-fail
+ci-parts: model model-test function bench-internal ci-flow checks early-placed check-scripts-fail
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# checks inside the design that the sign-off bench may not make, on RTL
+bench-internal:
+	scripts/bench_internal.sh
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)-function

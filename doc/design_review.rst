@@ -117,7 +117,7 @@ Second review
 Surviving mutants
 -----------------
 
-The mutant check of ``signoff`` was run with its default draw and with seeds 2 and 3. The mutants below survive every bench run. None of them changes a port in any run that keeps to the interface specification, so no bench test can catch them, and none has one.
+The mutant check of ``signoff`` was run with its default draw and with seeds 2 and 3. The mutants below survive every bench run. None of them changes a port in any run that keeps to the interface specification, so no bench test at the ports can catch them. The sign-off bench may not reach inside the design, so the two whose behaviour the specification states (the skipped macro reads and the view counter's gate enable) are caught by an RTL-only checker that is bound into the bench, and the rest have no test.
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +134,12 @@ The mutant check of ``signoff`` was run with its default draw and with seeds 2 a
    * - Bit 7 of ``level[0] ^ level[1]`` held at 1 in the ``KSCALE`` product (``config_regs``, ``u_scale_product``)
      - ``KSCALE`` reads the same at all 4,096 values of ``PITCH``.
    * - A window row counted in the other octet, or a read enable or sampled read enable held at 1 (``window_plan``, ``view_bank``)
-     - Each adds macro reads, or capture loads of rows that no unmasked tap selects. A row that a tap needs is still read and captured in the position's own cycle, and a read half never meets a fill write, so every output is unchanged.
+     - Each adds macro reads, or capture loads of rows that no unmasked tap selects. A row that a tap needs is still read and captured in the position's own cycle, and a read half never meets a fill write, so every output is unchanged. ``scripts/bench_internal.sh`` binds a checker into the bench on RTL, which compares every macro's ``ce_in`` with the rows that the position's unmasked taps need, and fails on the octet mutant and on a dropped read.
    * - Output of the snapshot request synchronizer inverted (``config_sync``)
      - The core copies the synchronized request into ``snapshot_seen`` while either reset is asserted, so after any reset both toggles agree again and captures happen at the same edges. Only a run with no reset at all could show it.
    * - Reset value of ``snapshot_toggle`` inverted (``config_regs``)
      - The toggle takes its reset value in the third ``cfg_clk`` cycle of a configuration reset. The core sees that reset for at least six ``cfg_clk`` cycles at the minimum length, and realigns ``snapshot_seen`` meanwhile. A reset shorter than the minimum would be needed.
    * - Enable of the view counter's clock gate held at 1 (``config_sync``)
-     - The counter loads ``views + view_done``, which is its own value while ``view_done`` is low. This costs power only.
+     - The counter loads ``views + view_done``, which is its own value while ``view_done`` is low. This costs power only. The RTL checker of ``scripts/bench_internal.sh`` requires the gate's enable to be low except at a view end, and fails on this mutant.
 
 The weight-unit cases were checked by evaluating the adder structure at all 1,024 arguments, and by simulating the weight unit with each fault next to a clean copy at every reachable ``KSCALE`` and every fraction. The ``KSCALE`` case was checked by reading ``KSCALE`` at every ``PITCH`` on the mutated netlist.
