@@ -100,7 +100,18 @@ foreach inst [$block getInsts] {
 set added [llength [lsearch -all [dict values $changed] added]]
 set removed [expr {[dict size $places] + $added - [llength [$block getInsts]]}]
 foreach {name change} $changed {
-  puts "eco: $change $name ([[[$block findInst $name] getMaster] getName])"
+  set inst [$block findInst $name]
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
+      }
+    }
+  }
+  puts "eco: $change $name ([[$inst getMaster] getName]) driving $loads"
 }
 puts "eco: [dict size $changed] cells added or resized, $removed removed ([elapsed])"
 
