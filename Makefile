@@ -17,7 +17,7 @@ export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH T
 export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
 export PLACE_DENSITY CTS_BUFFER CLOCK_LEAF_BUFFER CLOCK_LEAF_SINKS CLOCK_LEAF_DIAMETER_UM CLOCK_GATE_DIAMETER_UM HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
-export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS CLOCK_LEAF_REACH_UM ECO_ROUTE_ATTEMPTS
+export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -85,8 +85,8 @@ $(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constrai
 $(eval $(call stamp,global_route,$(BUILD)/6_cts.odb flow/global_route.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(CLOCK_LAYERS)))
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/load.tcl))
 $(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS) $(RCX_RULES)))
-$(eval $(call stamp,eco,$(BUILD)/9_fill.odb flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ECO_HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(CLOCK_LEAF_REACH_UM) $(CTS_BUFFER)))
-$(eval $(call stamp,final,$(BUILD)/9_fill.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
+$(eval $(call stamp,eco,$(BUILD)/9_fill.odb $(BUILD)/9_fill.spef flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ECO_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(RCX_RULES) $(ECO_ROUTE_ATTEMPTS)))
+$(eval $(call stamp,final,$(BUILD)/10_eco.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc constraints/common.tcl))
 $(eval $(call stamp,gds,$(BUILD)/final.def $(CELL_GDS)))
 $(eval $(call stamp,picture,$(BUILD)/5_place.odb flow/picture.tcl))
@@ -133,10 +133,10 @@ $(BUILD)/7_global_route.odb: $(STAMPS)/global_route
 $(BUILD)/8_route.odb: $(STAMPS)/detail_route
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/9_fill.odb: $(STAMPS)/fill
+$(BUILD)/9_fill.odb $(BUILD)/9_fill.spef &: $(STAMPS)/fill
 	$(call run,fill,$(OPENROAD) flow/fill.tcl)
 
-$(BUILD)/10_eco.odb: $(STAMPS)/eco
+$(BUILD)/10_eco.odb $(BUILD)/10_eco.spef &: $(STAMPS)/eco
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/final

@@ -7,33 +7,8 @@ set start [clock seconds]
 load_corners 9_fill.odb
 set block [ord::get_db_block]
 
-# A net named like an instance loses its parasitics in read_spef, which takes
-# its nodes for pins of the instance (the macro clock nets, 57 ps of false
-# setup miss at SS). Such nets take a suffix, as in the final stage, in the
-# database and in a copy of the SPEF name map.
-set file [open [file join $build 9_fill.spef]]
-set spef [read $file]
-close $file
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  $net rename ${name}_net
-  set pattern [regsub -all {[][\\.*+?(){}^$|]} $name {\\&}]
-  foreach {entry index} [regexp -all -inline -line "^\\*(\\d+) $pattern\$" $spef] {
-    if {[regexp -line "^\\*D_NET \\*$index " $spef]} {
-      regsub -line "^\\*$index $pattern\$" $spef "*$index ${name}_net" spef
-      puts "eco: net $name renamed ${name}_net"
-    }
-  }
-}
-set file [open [file join $build 9_fill_named.spef] w]
-puts -nonewline $file $spef
-close $file
-unset spef
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build 9_fill_named.spef]
+  read_spef -corner $corner [file join $build 9_fill.spef]
 }
 
 proc report_slack {label} {
@@ -122,7 +97,7 @@ if {[dict size $changed] == 0 && $removed == 0} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   save_design 10_eco.odb
-  file copy -force [file join $build 9_fill_named.spef] [file join $build 10_eco.spef]
+  file copy -force [file join $build 9_fill.spef] [file join $build 10_eco.spef]
   puts "eco: no misses, the layout is unchanged and is saved without routing ([elapsed])"
   exit
 }
@@ -168,6 +143,41 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# Wires of other nets may pass over the sites that the new cells took, and
+# the router then meets them as spacing faults next to the new pins. Nets
+# with a pin near a new cell are routed again too.
+set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set boxes {}
+foreach name [dict keys $changed] {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set nearby 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set hit 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      dict set touched [$net getName] $net
+      incr nearby
+      break
+    }
+  }
+}
+puts "eco: $nearby nets beside the new cells routed again"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-load_corners 9_fill.odb
+load_corners 10_eco.odb
 
 # A net that shares its name with an instance is illegal in the written
 # netlist, so such nets take a suffix.

@@ -78,6 +78,5 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # routed repair
-ECO_HOLD_MARGIN_PS := 4
-CLOCK_LEAF_REACH_UM := 50
+ECO_HOLD_MARGIN_PS := 1
 ECO_ROUTE_ATTEMPTS := 3
