@@ -145,8 +145,9 @@ foreach net [$block getNets] {
 }
 
 # Wires of other nets may pass over the sites that the new cells took, and
-# the router then meets them as spacing faults next to the new pins. Nets
-# with a pin near a new cell are routed again too.
+# the router then meets them as spacing faults next to the new pins. Signal
+# nets with a pin near a new cell are routed again too. Clock nets keep their
+# wires, so that the tree's delays stand.
 set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set boxes {}
 foreach name [dict keys $changed] {
@@ -156,7 +157,7 @@ foreach name [dict keys $changed] {
 }
 set nearby 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -184,7 +185,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
 puts "eco: global route done ([elapsed])"
