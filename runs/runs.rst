@@ -1,18 +1,18 @@
 Runs
 ====
 
-=====  ========  ==========================  ==========  ==========  ========  ========  =====  ==========
-Run    Commit    Stage reached               WNS (ps)    TNS (ps)    Hold      Overflow  DRC    Area (um2)
-=====  ========  ==========================  ==========  ==========  ========  ========  =====  ==========
-1      e89227d   detailed placement          -335.2      -65,427     not run   not run   no     19,831
-2      de49fff   detailed placement          -35.9       -589        not run   not run   no     19,426
-3      de49fff   global route                +1.4        0           +2.9      0         no     19,743
-4      f0b116d   global route                +0.5        0           +1.3      0         no     19,600
-4      f0b116d   routed, sign-off            +21.8       0           -4.2      0         0      19,600
-5      f0b116d   routed repair, stopped      not timed   not timed   not timed 0         862    not written
-6      f0b116d   routed repair, stopped      +25.9       0           -4.2      0         890    not written
-7      f0b116d   global route (trial 6)      -2.6        -3.5        +11.7     0         no     19,739
-7      f0b116d   global route (trial 7)      -5.0        -6.4        +14.5     0         no     19,682
-=====  ========  ==========================  ==========  ==========  ========  ========  =====  ==========
+=====  ========  ==========================  ==========  ==========  ==========  ========  =====  ==========
+Run    Commit    Stage reached               WNS (ps)    TNS (ps)    Hold        Overflow  DRC    Area (um2)
+=====  ========  ==========================  ==========  ==========  ==========  ========  =====  ==========
+1      e89227d   detailed placement          -335.2      -65,427     not run     not run   no     19,831
+2      de49fff   detailed placement          -35.9       -589        not run     not run   no     19,426
+3      de49fff   global route                +1.4        0           +2.9        0         no     19,743
+4      f0b116d   global route                +0.5        0           +1.3        0         no     19,600
+4      f0b116d   routed, sign-off            +21.8       0           -4.2        0         0      19,600
+5      f0b116d   routed repair, stopped      not timed   not timed   not timed   0         862    not written
+6      f0b116d   routed repair, stopped      +25.9       0           -4.2        0         890    not written
+7      f0b116d   global route (trial 6)      -2.6        -3.5        +11.7       0         no     19,739
+7      f0b116d   global route (trial 7)      -5.0        -6.4        +14.5       0         no     19,682
+=====  ========  ==========================  ==========  ==========  ==========  ========  =====  ==========
 
 Setup is at SS (0.63 V, 100 C) with 5% derates and 26 ps uncertainty, with ideal clocks up to placement and the built tree after it, on the flow's estimated parasitics. Hold is the worst of SS and FF. Area is the placed cells and macros. Records: ``run1_first_placement.rst``, ``run2_retimed_placement.rst``, ``run3_first_clock_tree.rst``, ``run4_frozen_rtl.rst``, ``run5_routed_repair.rst``, ``run6_routed_repair.rst`` and ``run7_clock_tree_rework.rst``. The DRC column of run 4 counts sign-off's markers, and those of runs 5 and 6 the router's own when it was stopped. Run 6's slacks are those of run 4's extracted layout before its repair. A clock-tree stage was tried on the RTL between runs 1 and 2 and gave WNS -242 ps with 2,011 hold buffers; it has no database of the current RTL.
