@@ -318,7 +318,7 @@ Every third M7 track is kept free for the top level's feeds across the block. Th
 Clock tree
 ----------
 
-Both clocks enter at the south edge. The register tree of each is built of ``BUFx12`` cells and is balanced over the flops and clock gates, with its wires on M4 and M5, which is the resistance that the flow assumes for clock wires. A leaf drives at most 16 flops within 40 um, and a branch above the clock gates gathers at most four gates within 60 um. The ungated flops are few and spread over the whole logic band, and leaves that were sized by load alone reached flops 100 um apart, whose clock slew at TT was above the 60 ps limit.
+Both clocks enter at the south edge. The register tree of each is built of ``BUFx12`` cells and is balanced over the flops and clock gates, with its wires on M4 and M5, which is the resistance that the flow assumes for clock wires. A leaf drives at most 16 flops within 40 um, and a branch above the clock gates gathers at most four gates within 60 um. Once the tree is built its leaf buffers, three quarters of the tree, are swapped to ``BUFx4``, which drives such a leaf with a third of the internal power of a ``BUFx12``. Every leaf changes alike, so the balance holds. The ungated flops are few and spread over the whole logic band, and leaves that were sized by load alone reached flops 100 um apart, whose clock slew at TT was above the 60 ps limit.
 
 The macros are not sinks of the register tree. The lead ``L`` of their clock is the mean register arrival less the arrival at the SRAM clock pins. Its bounds follow from the ``fakeram_256x128`` view (clock to output 218 ps, setup and hold 50 ps, the same at every corner), the clock uncertainties (26 ps for setup, 8 ps for hold) and the paths around the macros.
 
