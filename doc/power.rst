@@ -29,25 +29,22 @@ Power ratios
 
 The activity comes from a gate-level simulation of the netlist that is measured. The testbench runs unchanged under Verilator, with cell models that Yosys makes from the typical ASAP7 Liberty, the clock-gate model ``tb/models/ICGx2_ASAP7_75t_L.sv`` (which also stands for the other ICG sizes) and the SRAM model ``tb/models/fakeram_256x128.sv``. A harness around the testbench (``tests/power/activity.cpp``) writes a SAIF file of every cell pin over one window of a run, and counts the core cycles, output beats and fill words in that window. OpenSTA then reads the netlist, ``constraints/func.sdc`` and the SAIF file, and reports power at the typical corner (TT, 0.7 V, 25 C). Standard-cell power is the total less the macros. Without parasitics the loads are pin capacitances. A SPEF file can be given as the second argument. The script works in ``build/power``, or in the folder that the environment variable ``POWER_BUILD`` names, so that two measurements can run side by side.
 
-=======  ============================  ======================  ================================
-Load     Run                           Window (ns)             Content
-=======  ============================  ======================  ================================
-Full     ``+test=registers +seed=4``   10,000 to 20,665.984    first view, pitch 0.8 or more
-Partial  ``+test=partial +seed=2``     95,000 to 105,665.984   third view, pitch 0.4 to 0.8
-Idle     ``+test=core_reset +seed=5``  1,200 to 3,200          both halves full, no commit yet
-=======  ============================  ======================  ================================
+Each window is found by content. The testbench raises ``activity_window`` at a chunk boundary that it sees at the output port and lowers it 12,288 cycles (eight chunks) later, and the harness opens the SAIF file on the rise and closes it on the fall. The windows therefore cannot drift with the bench's timing, and every load is averaged over the same length. The geometries and the definition of idle are given in the specification (Stall, clock gating and isolation).
 
-The loaded windows span eight chunks (12,288 cycles), so that both hold the same share of fill bursts. A loaded window is only as heavy as the taps that its positions use. The conjugate window lies about ``64 * PITCH`` rows from the direct one, so at a pitch of 0.8 or more at most about three quarters of the positions of a view can use all sixteen taps, and the share falls as the pitch rises. The full-load window is placed where the bench runs use the most taps on random data at full rate. The table gives the taps in use at stage 8, counted in an RTL simulation of the same runs.
+=======  =============================  ===============================================================  ===============================
+Load     Run                            Window                                                           Geometry
+=======  =============================  ===============================================================  ===============================
+Full     ``+test=workload +seed=1``     taken beat of position 0 of chunk 12 of the first view to that   ``PITCH`` 820, ``ORIGIN``
+                                        of chunk 20                                                      37,376, ``SLOPE`` 16
+Partial  ``+test=partial +seed=2``      taken beat of position 0 of chunk 4 of the third view to that    ``PITCH`` 448, ``ORIGIN``
+                                        of chunk 12                                                      30,208, ``SLOPE`` 16
+Idle     ``+test=idle +seed=10``        about 100 cycles after the last beat of the run's only chunk,    as full load
+                                        for 12,288 cycles
+=======  =============================  ===============================================================  ===============================
 
-=============================================  ================  =====================  ======================
-Window                                         Taps in use       Positions, all 16      Positions, none
-=============================================  ================  =====================  ======================
-Full, ``registers`` 10,000 to 20,665.984       12.43 of 16       6,451 of 12,288        0
-Partial, ``partial`` 95,000 to 105,665.984     6.92 of 8         (at most 8 in use)     0
-``workload`` 50,000 to 60,665.984              7.34 of 16        0 of 12,288            677
-=============================================  ================  =====================  ======================
+Full load is the sustained workload run, which also measures the throughput. At ``PITCH`` 820, the lowest pitch above the partial-load threshold, every multiplier is enabled, and at this geometry 90% of the taps lie on the detector and 76% of the positions use all sixteen multipliers. No geometry at this pitch puts more than 90.1% of the taps on the detector, since the direct and conjugate windows are 51.25 rows apart. In the partial-load window every inner tap lies on the detector. Both loaded windows carry random samples at one beat per cycle, with each bank filling its next half alongside the reads. The script fails when a window never opens or never closes, when the windows differ in length, unless a loaded window carries a beat in at least 99% of its cycles and an idle window no beat and no fill word, and unless the SAIF file annotates at least 95% of the netlist's pins. A gated clock pin takes its toggles from the run and an ungated one those of its clock.
 
-The last row is the second view of the workload run. Its direct and conjugate windows are both partly off the detector, so it keeps hardly more multipliers busy than the partial-load window and is not used as the full-load reference. The testbench has no idle run of its own, so the idle window is the wait for the first commit in the core reset run. The script fails unless a loaded window carries a beat in at least 99% of its cycles, an idle window carries no beat and no fill word, and the SAIF file annotates at least 95% of the netlist's pins. A gated clock pin takes its toggles from the run and an ungated one those of its clock.
+Up to run 4 the windows were fixed times in other runs (the first view of ``test=registers`` for full load, 12.43 of 16 taps in use, and the wait for the first commit in ``test=core_reset`` for idle). On run 4's final netlist and SPEF the content windows give full 23.715 mW, partial 19.752 mW (0.833) and idle 1.487 mW (0.063), where the fixed windows gave 24.19, 17.67 (0.730) and 2.20 mW (0.091). The partial window now keeps every inner tap busy on random data, and the full window is held to the 90% of taps that the detector allows.
 
 Verilator counts a toggle for each bit that is high when a SAIF file opens. The harness therefore writes a zero-length file at the same instant and subtracts its counts. OpenSTA carries no activity through the SRAMs' clock-to-output arcs, so the cell inputs fed by SRAM read data get no input-pin internal power. Their cells' output power is counted, and the input-pin part is below 0.1% of a cell's energy in the ASAP7 Liberty.
 
