@@ -228,9 +228,9 @@ The stall is the registered value of ``out_valid AND NOT out_ready``, so the pip
 
 Every data register bank of the pipeline sits behind a ``clock_gate`` whose enable is the incoming valid AND NOT stall, per stage, per lane, and separately for the outer taps. The valid bits are ungated flops enabled by NOT stall alone, so a stage empties when nothing new arrives. At least 90% of the flops are behind clock gates.
 
-A multiplier's operands are its own gated registers (stage 8). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. The adder tree of stage 10 is built as an inner tree (taps 1, 2, 5 and 6 and the offset row) and an outer tree (taps 0, 3, 4 and 7), joined by a four-row compressor in the same stage, so the outer tree stands still while its taps are masked. Macro reads that no unmasked tap needs are skipped, and capture rows that no unmasked tap needs are not clocked. When idle every stage valid is low, the macros see no ``ce_in``, and only the sequencer, the stall logic and the register side are clocked. The clock gates' test enable is ``scan_en``.
+A multiplier's operands are its own gated registers (stage 8). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. The adder tree of stage 10 is built as an inner tree (taps 1, 2, 5 and 6 and the offset row) and an outer tree (taps 0, 3, 4 and 7), joined by a four-row compressor in the same stage, so the outer tree stands still while its taps are masked. Macro reads that no unmasked tap needs are skipped, and capture rows that no unmasked tap needs are not clocked. When idle every stage valid is low and the macros see no ``ce_in``. What stays clocked is the ungated flops (the stage valid bits, the stall copies, the sequencer and the address generator's control), the register side, the clock gates' clock pins with the tree above them, and the macro clock branch with the SRAMs' clock pins. The clock gates' test enable is ``scan_en``.
 
-The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel. Each load is measured on the netlist with the activity of one testbench window of 12,288 core cycles (eight chunks). The testbench marks the window by content, raising its ``activity_window`` bit at one core cycle and lowering it 12,288 cycles later.
+The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel. Each load is measured on the netlist with the activity of one testbench window of 12,288 core cycles (eight chunks). The testbench marks the window by content, raising its ``activity_window`` bit at one core cycle and lowering it 12,288 cycles later. Power is analysed at the typical corner (TT, 0.7 V, 25 C) on the routed netlist with its extracted parasitics, with the bench runs and seeds of the table below.
 
 =========  ==================  =================================================================  ==========================================
 Load       Run                 Window                                                             Geometry
@@ -320,21 +320,24 @@ Clock tree
 
 Both clocks enter at the south edge. The register tree of each is built of ``BUFx12`` cells and is balanced over the flops and clock gates, with its wires on M4 and M5, which is the resistance that the flow assumes for clock wires. A leaf drives at most 16 flops within 40 um, and a branch above the clock gates gathers at most four gates within 60 um. Once the tree is built its leaf buffers, three quarters of the tree, are swapped to ``BUFx4``, which drives such a leaf with a third of the internal power of a ``BUFx12``. Every leaf changes alike, so the balance holds. The ungated flops are few and spread over the whole logic band, and leaves that were sized by load alone reached flops 100 um apart, whose clock slew at TT was above the 60 ps limit.
 
-The macros are not sinks of the register tree. The lead ``L`` of their clock is the mean register arrival less the arrival at the SRAM clock pins. Its bounds follow from the ``fakeram_256x128`` view (clock to output 218 ps, setup and hold 50 ps, the same at every corner), the clock uncertainties (26 ps for setup, 8 ps for hold) and the paths around the macros.
+The macros are not sinks of the register tree. The lead ``L`` of their clock is the mean register arrival less the arrival at the SRAM clock pins. Its bounds follow from the ``fakeram_256x128`` view (clock to output 218 ps, setup and hold 50 ps), the clock uncertainties (26 ps for setup, 8 ps for hold), the 5% derates and the paths around the macros. The view exists at the typical corner only and gives the same figures at every corner, so the bounds are estimates.
 
 ==============================  ======  =========================================================================  ================
 Path                            Corner  Condition                                                                  Bound on ``L``
 ==============================  ======  =========================================================================  ================
-Read data to the capture flops  SS      SRAM clock to output, two gates of the capture multiplexer and the flop     at least -437 ps
+Read data to the capture flops  SS      SRAM clock to output, two gates of the capture multiplexer and the flop     at least -372 ps
                                         setup fit in the period less the uncertainty, with 437 ps to spare at
-                                        ``L`` = 64.5 ps
+                                        ``L`` = 64.5 ps in run 4 (derated)
 Address, enable and write data  SS      the longest address decode, launched 29 ps after the mean, reaches the     at most 110 ps
-to the SRAM                             macro 50 ps before the later edge less the uncertainty
-Address, enable and write data  FF      a flop that drives a macro pin directly (clock to output 30 ps) holds its   at least 28 ps
-to the SRAM                             value for the 50 ps hold and the 8 ps uncertainty after the SRAM edge
+to the SRAM                             macro 50 ps before the later edge less the uncertainty, with 50.8 ps to
+                                        spare at ``L`` = 64.5 ps in run 4 (derated)
+Address, enable and write data  FF      a flop at the mean arrival that drives a macro pin directly (clock to      at least 42 ps
+to the SRAM                             output 30 ps) holds its value for the 50 ps hold and the 8 ps
+                                        uncertainty, with 14 ps of derate on the two clock paths below their
+                                        common root
 ==============================  ======  =========================================================================  ================
 
-The read path needs no lead, and the address decode into the macros is the path that limits it from above. The lower bound at FF keeps hold buffers off the write data and enable pins, which are driven straight from flops. The tree is built for 60 ps at SS on placement parasitics, and since the lead scales with the corner as the register tree does, that leaves about 35 to 45 ps at FF.
+The read path needs no lead, and the address decode into the macros is the path that limits it from above. A flop clocked earlier than the mean (the write data flops of run 4 were 27 ps early at FF) needs more than the FF bound, and the hold repair gives its path the delay. Since the lead scales with the corner about as the buffers do (0.6 from SS to FF), the tree is built for 80 ps at SS on placement parasitics, which leaves about 45 ps at FF.
 
 The branch to the macros is built of the same buffers as the register tree, so that its delay is mostly cell delay and follows the register tree across corners. A root buffer at the middle of the macro row's lower edge drives one buffer for each bank, and each bank buffer drives the two channels of its bank between facing macros, through one buffer halfway up each channel and one next to the clock pins at its top. No stage drives more than about 70 um of wire. The root is fed from the tree net, or the clock port itself, whose arrival with the branch delay comes nearest the wanted lead. A branch of two stages with 120 um wires, which the first full layout used, was mostly wire delay, and its lead fell from 64.5 ps at SS to 18.0 ps at FF. ``scripts/clock_tree.sh`` reports the lead, the insertion delay, the skew and the worst clock slew of the registers at SS, FF and TT on the final layout, and fails on a lead outside the bounds above.
 
