@@ -75,6 +75,23 @@ The path without misses was run with the hold margin set to -10 ps (``make stage
    [INFO DPL-0001] Placed 102373 filler instances.
    eco: no misses, the layout is unchanged and is saved without routing (122 s)
 
+Second attempt
+--------------
+
+The stage was then given a repair margin of 1 ps, and it also took up the wires of every signal net with a pin within 2 um of a new cell, on the guess that old wires over the new cells' sites caused the spacing faults (``make stage-eco BUILD=build/eco-dev2 THREADS=8``, on run 4's fill database with the macro clock nets renamed and the matching SPEF). The repair added 9 buffers, and 1,247 nets lost their wires, 1,229 of them only for lying beside a new cell. Pin access took 4 min 46 s on 8 threads, and iteration 0 took 27 min 53 s and left twice as many violations as the first attempt:
+
+.. code-block:: text
+
+   eco: 9 cells added or resized, 0 removed (94 s)
+   eco: 1229 nets beside the new cells routed again
+   [INFO DRT-0199]   Number of violations = 1703.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      255    597      0     51      0      1      0      2
+   Short                0    217      5     76      2     16      0      0
+   eolKeepOut           0    180      0     50      0     18      0      0
+
+The run was stopped at the start of iteration 1, to leave the memory to the closing run's routing. Taking up more wires gives the router more to route and more faults, so the guess was wrong. Both attempts show about 260 M1 spacing faults on a layer with no routing, so those lie between cell pins and are not made by the new wires. Neither attempt shows where they are, since the router writes its report only at the end. The stage in the chain still takes up the neighbouring nets (signal nets only), and a repair that needs routing is not yet a stage of minutes.
+
 Open
 ----
 
