@@ -114,6 +114,61 @@ Second review
      - The holding set and the request toggle are cleared three ``cfg_clk`` cycles after the reset asserts, with commits blocked at once. The minimum reset length includes the delay.
      - ``test=cfg_reset``: configuration resets in each phase of a pending commit and just before a view start.
 
+Review of the clock tree and the power windows
+----------------------------------------------
+
+After RTL freeze the clock tree section of the specification (leaf sizes, the SRAM clock branch and its lead bounds) and the definitions of the power windows were changed, and both were reviewed in the same way by a reviewer who had only the requirements and the two changed sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The lead bounds left out the 5% derates and the launching flop's own arrival. A flop at the mean arrival that drives a macro pin directly needs about 42 ps of lead at FF, not 28 ps, and the lead planned at SS (60 ps) leaves about 32 ps at FF.
+     - Serious
+     - The bounds are derived again with the derates (at most 110 ps at SS from the derated address decode, at least 42 ps at FF), and the tree aims for 80 ps at SS. Flops clocked before the mean get their delay from the hold repair.
+     - ``scripts/clock_tree.sh`` and sign-off hold at FF, run 8
+   * - 2
+     - Swapping the leaves to ``BUFx4`` is not load-neutral: a leaf of 16 flops gains about 13 ps more at SS than one of 4, and a 24 fF leaf reaches 77 ps of slew at SS and 50 ps at TT.
+     - Moderate
+     - The tree builder's own leaf-buffer option changed only 30 of 598 leaves, so the swap stays. Skew and slew are measured after it, and the repair after the tree works on the swapped tree.
+     - ``scripts/clock_tree.sh`` (skew, worst clock slew at SS, FF and TT) and sign-off clock slew at TT, run 8
+   * - 3
+     - The full-load window is not full: at its geometry 10% of the taps are off the detector and a quarter of the positions do not use all sixteen multipliers, although a geometry with every tap on the detector may exist at the same pitch.
+     - Moderate
+     - No change. A sweep of the model over every ``SLOPE`` and ``ORIGIN`` at ``PITCH`` 820 to 1024 puts at most 90.1% of the taps on the detector, since the conjugate window lies 51.25 rows from the direct one and output rows are always one row apart. The full-load window is the fullest that the detector allows, as the specification states.
+     - model sweep (``geometry`` and ``tap_use`` of the reference model), specification, Stall, clock gating and isolation
+   * - 4
+     - If the leaf swap also took the macro branch's last buffer, a ``BUFx4`` would drive both SRAM clock pins with about 100 ps of slew at TT.
+     - Minor
+     - No change. The swap runs before the branch is built and takes only the tree builder's ``clkbuf_`` cells, and the branch is built of ``BUFx12`` cells named ``macro_clock_``.
+     - clock tree log and final netlist, run 8
+   * - 5
+     - The read path's bound was given as -437 ps, where 437 ps to spare at a lead of 64.5 ps gives -372 ps.
+     - Minor
+     - Corrected.
+     - specification, Clock tree
+   * - 6
+     - The idle description said that only the sequencer, the stall logic and the register side are clocked, which leaves out the ungated flops, the tree above the clock gates and the macro clock branch.
+     - Minor
+     - The description lists what stays clocked. The macro branch has no gate of its own, since it would need an enable from the read path, an RTL change after freeze.
+     - specification, Stall, clock gating and isolation
+   * - 7
+     - The power measurement named no corner, parasitics or seed, and a loaded window could end at a different cycle after a stall.
+     - Minor
+     - The specification names TT, the routed SPEF and the runs with their seeds. The testbench fails unless a window is exactly 12,288 cycles long, and the loaded windows run without stalls.
+     - ``scripts/power_ratio.sh``, run 8
+   * - 8
+     - The lead bounds rest on the typical-only SRAM view and were not marked as estimates.
+     - Minor
+     - Marked as estimates.
+     - specification, Clock tree
+
 Surviving mutants
 -----------------
 
