@@ -39,30 +39,124 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_size $::env(CLOCK_LEAF_SINKS) -sink_clustering_max_diameter $::env(CLOCK_LEAF_DIAMETER_UM) \
   -macro_clustering_size 4 -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM)
 
-# leaf buffers
-# A leaf drives at most 16 flops or four clock gates within a short reach,
-# which a BUFx4 does with a third of a BUFx12's internal power. Leaves are
-# three quarters of the tree's buffers, and every leaf changes alike, so the
-# balance holds.
-set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
-set leaves 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set leaf 1
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {^(clkbuf|delaybuf)_} [[$iterm getInst] getName]]} {
-      set leaf 0
-      break
+proc is_tree_buffer {inst} {
+  return [regexp {^(clkbuf|delaybuf|clock_split)_} [$inst getName]]
+}
+
+# sinks of a leaf net and their extent in um
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      if {[is_tree_buffer [$iterm getInst]]} {
+        return {}
+      }
+      lappend sinks $iterm
     }
   }
-  if {$leaf} {
-    $inst swapMaster $leaf_master
-    incr leaves
+  return $sinks
+}
+
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
+    [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+}
+
+# wide leaves
+# The tree builder stops dividing a region once it holds 15 sinks, whatever
+# its size. The ungated flops (stall copies, stage valid bits) are few and
+# each lies next to the logic it drives, so on the ungated tree such a region
+# spans up to 100 um, and its far flops see slow clock edges. A leaf whose
+# sinks spread over more than CLOCK_LEAF_SPAN_UM (width plus height) is split
+# in two across its longer side, each half on a buffer of its own at its
+# centre, until every part is within the bound. The split sinks gain one
+# buffer of delay, which the repair after the tree allows for.
+set buffer_master [$db findMaster $::env(CTS_BUFFER)]
+set splits 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend pending [[$inst findITerm Y] getNet]
   }
 }
-puts "clock tree: $leaves leaf buffers are $::env(CLOCK_LEAF_BUFFER)"
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  lassign [sink_span $sinks] width height
+  if {$width + $height <= $::env(CLOCK_LEAF_SPAN_UM)} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set ordered {}
+  foreach iterm $sinks {
+    lappend ordered [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set half [expr {[llength $ordered] / 2}]
+  foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+    set x 0
+    set y 0
+    foreach entry $part {
+      lassign [[lindex $entry 1] getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set name clock_split_$splits
+    incr splits
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation [expr {$x / [llength $part] - [$buffer_master getWidth] / 2}] [expr {$y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+    set part_net [odb::dbNet_create $block ${name}_net]
+    $part_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $part_net
+    foreach entry $part {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    lappend pending $part_net
+  }
+}
+puts "clock tree: $splits buffers split wide leaves"
+
+# leaf buffers
+# A small leaf needs no more than a BUFx4, which takes a third of a BUFx12's
+# internal power. Only leaves of at most 16 sinks within CLOCK_SMALL_LEAF_UM
+# (width plus height) are swapped, since a BUFx4 on a longer leaf gives clock
+# slews above the limit at TT.
+set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
+set leaves 0
+set kept 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|clock_split)_} [$inst getName]]} {
+    continue
+  }
+  set sinks [leaf_sinks [[$inst findITerm Y] getNet]]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  lassign [sink_span $sinks] width height
+  if {[llength $sinks] <= 16 && $width + $height <= $::env(CLOCK_SMALL_LEAF_UM)} {
+    $inst swapMaster $leaf_master
+    incr leaves
+  } else {
+    incr kept
+  }
+}
+puts "clock tree: $leaves leaf buffers are $::env(CLOCK_LEAF_BUFFER), $kept larger leaves keep $::env(CTS_BUFFER)"
 
 set_propagated_clock [all_clocks]
 save_design 6_1_tree.odb
