@@ -97,7 +97,9 @@ if {[dict size $changed] == 0 && $removed == 0} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   save_design 10_eco.odb
+  # the copy keeps the source's time, which make would take for an old target
   file copy -force [file join $build 9_fill.spef] [file join $build 10_eco.spef]
+  file mtime [file join $build 10_eco.spef] [clock seconds]
   puts "eco: no misses, the layout is unchanged and is saved without routing ([elapsed])"
   exit
 }
