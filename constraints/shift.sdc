@@ -39,6 +39,19 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] $sh
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # clock crossings
-# None is cut. The clocks run in phase from the tester, the scan path between
-# the domains passes a lockup latch, and the synchronizer first stages, which
-# no chain reaches, take the other domain's toggles through their data pins.
+# The clocks run in phase from the tester. The chains carry data between the
+# domains through a lockup latch, and those paths keep both checks. The
+# functional crossings end on data pins that shift never samples: a chain
+# flop takes its scan input, and a synchronizer first stage is read only by
+# its second stage, which is a chain flop. Hold is therefore cut on the data
+# pins of one clock's flops from the other clock, and kept on scan inputs and
+# the lockup latch.
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+  set data_pins {}
+  foreach pin [all_registers -edge_triggered -clock $capture -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend data_pins $pin
+    }
+  }
+  set_false_path -hold -from [get_clocks $launch] -to $data_pins
+}
