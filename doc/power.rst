@@ -51,33 +51,48 @@ Verilator counts a toggle for each bit that is high when a SAIF file opens. The 
 Results
 ~~~~~~~
 
-The figures come from the synthesized netlist of the RTL with per-row capture gates and the split adder tree, without parasitics.
+The figures of record come from run 8 (commit ``41b7ee0``), its final netlist and the SPEF of its routed layout, through ``make power-figures``.
 
-=======  ==============================  ============  ===============  ================  ==============
-Load     Run and window                  Cycles        Std-cell (mW)    Of full load      Target
-=======  ==============================  ============  ===============  ================  ==============
-Full     ``registers``, first view       12,288        15.89            1.000
-Partial  ``partial``, third view         12,288        11.08            0.697             at most 0.65
-Idle     ``core_reset``, before commit   2,305         0.366            0.023             at most 0.15
-=======  ==============================  ============  ===============  ================  ==============
+=======  =============================  ============  ===============  ================  ==============
+Load     Run and window                 Cycles        Std-cell (mW)    Of full load      Target
+=======  =============================  ============  ===============  ================  ==============
+Full     ``workload``, seed 1           12,288        22.03            1.000
+Partial  ``partial``, seed 2            12,288        18.44            0.837             at most 0.65
+Idle     ``idle``, seed 10              12,288        1.456            0.066             at most 0.15
+=======  =============================  ============  ===============  ================  ==============
 
-The partial-load target is missed. Against the second view of the workload (14.38 mW) the partial load would be 0.770 of full load. On the RTL before the per-row capture gates and the split tree, the same method gives 16.35 mW full, 11.55 mW partial (0.707) and 0.366 mW idle.
+The idle target is met and the partial-load target is missed. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words. The eight SRAMs take an estimated 25.9 mW at every load, against the 32 mW that the IR-drop analysis assumes.
 
-Most of the partial-load power is in logic that every beat uses whatever the kernel width: the lanes' shared back end (adder tree, weight sum, reciprocal, normalize and saturate), the window multiplexers, the issue and tag pipeline and the clock gates. The four multipliers per lane that partial load leaves idle are already held by their operand gates.
+Attempts at the partial-load target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the same netlist 5,496 of 5,629 flip-flops (97.6%) are clocked through an ICG, and no cell is SLVT.
+==================================================  ===============  =====================  =====================  ==============
+Change                                              Netlist          Full (mW)              Partial (mW)           Of full load
+==================================================  ===============  =====================  =====================  ==============
+Per-row capture gates and a split adder tree        synthesized      16.35 to 15.89         11.55 to 11.08         0.707 to 0.697
+(RTL ``f0b116d``), fixed windows
+Windows found by content in the workload, partial   run 4, routed    24.19 to 23.72         17.67 to 19.75         0.730 to 0.833
+and idle runs (measurement, no design change)
+Bounded clock leaves as ``BUFx4`` (run 8), with     run 4 to run 8,  23.72 to 22.03         19.75 to 18.44         0.833 to 0.837
+2,200 more hold buffers from the 15 ps margin       routed
+==================================================  ===============  =====================  =====================  ==============
 
-The final netlist of run 4, with the clock tree, repair buffers and the SPEF of the routed layout, gives the figures below. The clock tree's power, which every load pays alike, raises the partial-load share.
+The first change stopped the capture rows and the outer adder tree that partial load does not use. The second row is not a change of the design. With the old windows, full load had only 12.4 of 16 taps in use, and the partial window held many masked rows, so the ratio looked better than it is. The third change took 1.7 mW off every load, 1.3 mW of it at partial load, and left the ratio where it was.
 
-=======  ==============================  ============  ===============  ================  ==============
-Load     Run and window                  Cycles        Std-cell (mW)    Of full load      Target
-=======  ==============================  ============  ===============  ================  ==============
-Full     ``registers``, first view       12,288        24.19            1.000
-Partial  ``partial``, third view         12,288        17.67            0.730             at most 0.65
-Idle     ``core_reset``, before commit   2,305         2.20             0.091             at most 0.15
-=======  ==============================  ============  ===============  ================  ==============
+Run 4's breakdown (below) shows what limits the ratio. Partial load carries the same beat rate as full load, and what it stops is the outer taps' operands, products and weights, about 4 mW of 24 mW. The clock network is 56% of full load and 61% of partial load, and 77% of the flops' clock-pin power remains at partial load, since the lanes' back end, the windows, the address generator and the tags run at every beat. Reaching 65% by cutting what every load pays would take about 10 mW off both loads, more than the whole clock network. The candidates weighed on run 4's breakdown, none of which reaches the target, are these:
 
-On the final layout 5,496 of 5,629 flip-flops (97.6%) are clocked through an ICG, and no cell of 63,172 is SLVT.
+=============================================================  ========================  ==============
+Candidate                                                      Partial / full cut (mW)   Ratio (old windows, 0.730)
+=============================================================  ========================  ==============
+A partial-load gate above the 21 outer-tap clock gates         0.07 / 0                  0.727
+RVT in place of LVT on every cell (leakage 0.3% of full load)  0.066 / 0.075             0.729
+No hold buffers on scan paths                                  0.067 / 0.102             0.731
+No tag pipeline at all                                         1.25 / 1.25               0.716
+Clock leaves as ``BUFx6f``                                     1.68 / 2.04               0.722
+All of these                                                   3.14 / 3.46               0.700
+=============================================================  ========================  ==============
+
+The target stays in ``signoff/pending`` with run 8's figure. Meeting it would need a change of the architecture, so that the logic shared by all taps does less work with the two-row kernel, and none was made.
 
 Power breakdown
 ---------------
