@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-Every figure here comes from run 4 (RTL ``f0b116d``), the layout of record. The block is not signed off: the whole sign-off run on that layout gives SIGNOFF OPEN, and its open items are listed under Open items. The figures will be replaced from a later run, so each table names its run.
+Every figure here comes from run 8, the layout of record (release 1.0). Run 8 is a clean ``make signoff`` of commit ``41b7ee0``, whose RTL was last changed in ``f0b116d``. The block is not signed off: the sign-off run of run 8 gives SIGNOFF FAIL, with the slack, clocks and record checks failing, and its open items are listed under Open items. The figures will be replaced from a later run, so each table names its run.
 
 Hand-off views
 --------------
@@ -32,10 +32,10 @@ Abstract
 The block's origin is the lower left corner of its die, and the abstract (class ``BLOCK``) has no offset. The macro row lies along the north edge and the logic band below it. The core is inset by 2.16 um on every side. Only the placement R0 has been checked against the abstract.
 
 ==================  ==============================  =======================================
-Quantity            Run 4                           Note
+Quantity            Run 8                           Note
 ==================  ==============================  =======================================
 Die                 238.896 x 162.000 um            from the origin (0, 0)
-Core                2.160 to 236.736 um (x),        core utilization 53.0% routed
+Core                2.160 to 236.736 um (x),        core utilization 53.2% routed
                     2.160 to 159.840 um (y)
 Logic band          2.160 to 73.680 um (y)          below the macro row and its halo
 Macro row           75.840 to 159.840 um (y)        eight macros of 16.72 x 84 um
@@ -48,7 +48,7 @@ Pins
 Signal pins are 0.024 x 0.084 um rectangles on M4 at the west and east edges and on M5 at the south edge, at least two tracks apart. Their spans, measured from the block origin along the edge, are these.
 
 =====================  ===============================================  ======  =====  ==================
-Interface              Ports                                            Edge    Layer  Span (run 4)
+Interface              Ports                                            Edge    Layer  Span (run 8)
 =====================  ===============================================  ======  =====  ==================
 Direct fill stream     ``dfill_valid``, ``_ready``, ``_data``,          west    M4     y 46.800 to 70.416
                        ``_addr``, ``_half``
@@ -69,7 +69,7 @@ Macros
 ~~~~~~
 
 ============================================  =========  ===========
-Instance                                      x (run 4)  Orientation
+Instance                                      x (run 8)  Orientation
 ============================================  =========  ===========
 ``u_direct_bank.u_half0_even.u_macro``        2.160      MY
 ``u_direct_bank.u_half1_even.u_macro``        44.084     R0
@@ -89,11 +89,11 @@ Layers and obstructions
 The block routes signals on M2 to M7 and its clock trees on M4 and M5. M8 and M9 carry only the power grid. The abstract obstructs the layers as follows.
 
 ===========  ==========================================  ===============================================
-Layer        Block use (run 4)                           Abstract
+Layer        Block use (run 8)                           Abstract
 ===========  ==========================================  ===============================================
 M1 to M6     rails, signals, clock trees, M5 and M6      obstructed over the whole block
              supply straps, pins on M4 and M5
-M7           3.4 um of signal wire, supply pairs on      obstructed except the reserved tracks
+M7           126.8 um of signal wire, supply pairs on    obstructed except the reserved tracks
              the two tracks between reserved ones
 M8           supply straps at 16.2 um                    obstructed over the whole block
 M9           supply pins                                 obstructed except the supply pin columns
@@ -105,7 +105,7 @@ Free M7 tracks
 M7 is vertical. One track in three is kept free of every shape of the block, so that the chip level can route across the block on it from the south edge to the north edge. The obstruction leaves each reserved track open over the whole block height (0 to 162.000 um), with the M7 spacing clear on both sides of a wire of the minimum width.
 
 =========================  ======================================
-Quantity                   Run 4
+Quantity                   Run 8
 =========================  ======================================
 Reserved track centres     x = 0.016 + 0.192 k um, k = 0 to 1244
 Reserved tracks            1,245 of 3,733
@@ -115,7 +115,7 @@ Open column                x = 0.016 + 0.192 k ± 0.048 um
 Obstructed between them    x = 0.064 + 0.192 k to 0.160 + 0.192 k um
 =========================  ======================================
 
-The positions are from the block origin. They meet the chip's M7 track grid when the block's origin lies on a multiple of the 0.064 um track pitch, since the kit's grid starts at 0.016 um in both. ``flow/abstract.tcl`` writes the abstract and then reads it back: it shows that every reserved track is free of M7 obstruction over the whole block height, and that every M7 wire, supply shape and via shape of the final layout lies under an M7 obstruction, and does the same for the M9 supply columns. It keeps the abstract only when both hold. On run 4 it found 1,245 open columns, none obstructed, and 3,686 M7 shapes, none outside an obstruction. ``make handoff-check-fail`` shows the check failing on two damaged copies, one with the whole block obstructed on M7 and one without M7 obstructions.
+The positions are from the block origin. They meet the chip's M7 track grid when the block's origin lies on a multiple of the 0.064 um track pitch, since the kit's grid starts at 0.016 um in both. ``flow/abstract.tcl`` writes the abstract and then reads it back: it shows that every reserved track is free of M7 obstruction over the whole block height, and that every M7 wire, supply shape and via shape of the final layout lies under an M7 obstruction, and does the same for the M9 supply columns. It keeps the abstract only when both hold. On run 8 it found 1,245 open columns, none obstructed, and 3,677 M7 shapes, none outside an obstruction, and 30 open M9 columns. ``make handoff-check-fail`` shows the check failing on two damaged copies, one with the whole block obstructed on M7 and one without M7 obstructions.
 
 Power
 -----
@@ -123,7 +123,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9.
 
 =======  =====================================  ========================================
-Pin      Stripes (run 4)                        Position from the block origin
+Pin      Stripes (run 8)                        Position from the block origin
 =======  =====================================  ========================================
 ``VSS``  15, 1.6 um wide, y 2.151 to 159.849    x from 3.360 + 16.128 k um, k = 0 to 14
 ``VDD``  15, 1.6 um wide, y 2.151 to 159.849    x from 6.560 + 16.128 k um, k = 0 to 14
@@ -134,16 +134,16 @@ The chip's M9 straps connect to the block by running over these stripes, with th
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (80.17 mW, of which the SRAMs take 57.94 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
+The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (79.24 mW in run 8, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
 
 ====  ==================  ===================  =======================================
 Net   Drop in the block   Limit per rail       Left for the chip above the M9 pins
 ====  ==================  ===================  =======================================
-VDD   1.23% (8.61 mV)     2% (14.0 mV)         0.77% (5.39 mV)
-VSS   1.27% (8.88 mV)     2% (14.0 mV)         0.73% (5.12 mV)
+VDD   1.20% (8.37 mV)     2% (14.0 mV)         0.80% (5.63 mV)
+VSS   1.24% (8.70 mV)     2% (14.0 mV)         0.76% (5.30 mV)
 ====  ==================  ===================  =======================================
 
-The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 4).
+The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 8).
 
 Clocks and resets
 -----------------
@@ -153,11 +153,11 @@ The block has two clocks, which are asynchronous to each other. Every crossing b
 ============  ===========  ======  ============================  ============================
 Clock         Functional   Shift   Insertion at SS, min to max   Insertion at FF, min to max
 ============  ===========  ======  ============================  ============================
-``core_clk``  868 ps       10 ns   200.3 to 316.5 ps             140.4 to 191.0 ps
-``cfg_clk``   5.0 ns       10 ns   144.3 to 173.9 ps             90.1 to 109.1 ps
+``core_clk``  868 ps       10 ns   185.9 to 342.3 ps             120.4 to 203.4 ps
+``cfg_clk``   5.0 ns       10 ns   154.4 to 195.8 ps             94.4 to 118.6 ps
 ============  ===========  ======  ============================  ============================
 
-The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 4, from the clock pin to the block's clocked pins, written under the functional constraints. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
+The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 8, from the clock pin to the block's clocked pins, written under the functional constraints. The mean arrival at the registers, at which the port budgets are placed, is 325.5 ps at SS and 188.2 ps at FF for ``core_clk``, and 212.1 ps and 120.7 ps for ``cfg_clk`` (sign-off of run 8). The SRAM clock pins are fed by their own branch of ``core_clk``, which leads the mean register arrival by 99.3 ps at SS and 52.1 ps at FF in run 8. Both are within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 42 ps at FF. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
 
 Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run while either reset is low. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
 
@@ -196,7 +196,7 @@ The block's timing assumed a ``BUFx2_ASAP7_75t_L`` driving every input and a loa
 Test
 ----
 
-Scan is full on 16 chains, stitched by placement. Every flop except the four reset synchronizer flops is on a chain. The chains' lengths in run 4 are these.
+Scan is full on 16 chains, stitched by placement. Every flop except the four reset synchronizer flops is on a chain. The chains' lengths in run 8 are these.
 
 =============================  =======  ====================  ==============
 Chains                         Flops    ``scan_out``          Lockup latches
@@ -206,14 +206,16 @@ Chains                         Flops    ``scan_out``          Lockup latches
 14                             352      true                  1
 =============================  =======  ====================  ==============
 
-The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation of the final netlist passes with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late.
+The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation passed on run 4's final netlist with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late. Its result on run 8's netlist, which has the same chains, is not yet recorded.
 
 ``scan_en`` selects the scan input of every flop and is the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` bypasses the reset synchronizers, so that ``core_rst_n`` and ``cfg_rst_n`` drive the flops behind them directly. It must stay at 1 through the whole test, and the tester holds both resets still through shift. Both clocks shift at 100 MHz, in phase, with the budgets of the shift column above.
+
+In shift the constraints cut hold between the clocks on the data (``D``) pins of every flop that the other clock feeds, because shift never samples those pins. A chain flop takes its scan input, and a synchronizer first stage is read only by its second stage, which is on a chain. Scan inputs and the lockup latch keep both checks, so the scan path between the domains is timed in full. Setup between the clocks is kept everywhere.
 
 Open items
 ----------
 
-The following rest on estimates or were not checked, as of run 4.
+The following rest on estimates, miss a target or were not checked, as of run 8.
 
 ====================================  ======================================================================
 Item                                  State
@@ -221,11 +223,26 @@ Item                                  State
 SRAM views                            ``fakeram_256x128`` has a typical-only timing view and no layout. Every
                                       path through an SRAM, the SRAM power, the IR drop and the SRAMs in the
                                       GDS (empty cells) are estimates or unchecked.
-Hold at FF                            8 endpoints miss by up to 4.2 ps (scan-in and data pins in lane 1).
-Clock slew at TT                      4 register clock pins reach 77.6 ps against 60 ps.
-Partial-load power                    73.0% of full load against at most 65%.
-Macro clock lead at FF                18.0 ps against about 60 ps (64.5 ps at SS).
-Routed repair                         the stage that mends the two timing misses above has not completed.
+Shift constraints of release 1.0      the ``shift.sdc`` of commit ``41b7ee0``, which run 8 and its hand-off
+                                      used, cut no path between the clocks. Under it 118 data pins of
+                                      ``core_clk`` flops fed from ``cfg_clk`` (synchronizer first stages,
+                                      fill error flops and the view parameter registers) miss hold at SS
+                                      by up to 129.9 ps, and 120 at TT and FF. The current constraints cut
+                                      these pins as described under Test, and the sign-off's slack check
+                                      on run 8's layout then finds no miss in either mode (shift hold
+                                      +19.7 ps at SS, +6.0 ps at FF). The ``shift.sdc`` of run 8's
+                                      hand-off folder is the old one and must be replaced by the current
+                                      file.
+Clock slew at TT                      18 register clock pins reach up to 104.9 ps against 60 ps, on three
+                                      leaves of the ungated register tree.
+Port skew of ``core_clk``             5 port registers arrive up to 49.8 ps from the mean at SS against at
+                                      most 43.4 ps. The worst is the stall flop (``u_address.stall``) at the
+                                      far end of one of those leaves. The port budgets are placed at the
+                                      mean, so these registers take the difference from them.
+Register skew                         106.3 ps at SS against the clock tree's target of 86.8 ps.
+Partial-load power                    83.7% of full load against at most 65%.
+Routed repair                         ran on run 8 with no timing miss to mend, so its re-routing of
+                                      changed nets was not exercised.
 Shift-mode timing view                none, only the functional mode has Liberty views.
 Abstract placement                    checked in R0 only.
 ====================================  ======================================================================
