@@ -206,7 +206,7 @@ Chains                         Flops    ``scan_out``          Lockup latches
 14                             352      true                  1
 =============================  =======  ====================  ==============
 
-The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation passed on run 4's final netlist with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late. Its result on run 8's netlist, which has the same chains, is not yet recorded.
+The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation of run 8's final netlist passes with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late.
 
 ``scan_en`` selects the scan input of every flop and is the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` bypasses the reset synchronizers, so that ``core_rst_n`` and ``cfg_rst_n`` drive the flops behind them directly. It must stay at 1 through the whole test, and the tester holds both resets still through shift. Both clocks shift at 100 MHz, in phase, with the budgets of the shift column above.
 
