@@ -61,7 +61,7 @@ Faults and fixes
 
 Clock slew and port skew. The three leaves over the limit are leaves of the ungated register tree. The worst, ``clkbuf_3_6_0_core_clk_regs``, drives the same ten flops over 100 um as in run 4, now through a ``BUFx4``. The tree builder bounds the clusters, but it stops dividing a region once the region holds 15 sinks, whatever its size, so the bound never reaches this net. Swapping its buffer for a ``BUFx4`` made the slew worse, and the stall flop at its far end arrives 50 ps after the mean of the port registers. Commit ``cc284e0`` splits every leaf wider than 50 um onto buffers at the centres of its halves, and swaps only leaves of at most 16 sinks within 30 um. On run 8's placement the estimated TT slew of the tree falls from 103.0 ps (104.9 ps extracted) to below 45 ps. Run 9 takes this change through routing.
 
-Shift hold. Commit ``e713343`` removed the hold exceptions between the clocks in shift mode, because run 4's layout met those paths by 25.8 ps. In run 8 the core tree reaches the synchronizer first stages and the fill error flops up to 130 ps after the configuration flops that feed them, and four data pins miss. Those paths end on data pins that shift never samples, so the exception is restored, narrowed to the data pins of one clock's flops from the other clock; scan inputs and the lockup latch keep their hold check.
+Shift hold. Commit ``e713343`` removed the hold exceptions between the clocks in shift mode, because run 4's layout met the six endpoints found then by 25.8 ps. In run 8 the core tree reaches its flops up to 130 ps after the configuration flops that feed them, and 118 data pins of core flops miss hold at SS (120 at TT and FF): the view registers that copy the holding set (``view_origin``, ``view_kscale``, ``view_pitch``, ``view_slope``, ``view_partial``), the fill error flops and two synchronizer first stages. All of them are data pins that shift never samples, so the exception is restored, narrowed to the ``D`` pins of one clock's flops from the other clock, and scan inputs and the lockup latch keep their hold check. Sign-off's slack group on run 8's layout with the corrected file passes every functional and shift item (``build/signoff/shift-check``).
 
 Record. The figures moved from those of run 4 that ``runs/signoff.csv`` held, and two new bench figures (the activity window's start and end) were not in it. The record is written again from the run of record.
 
@@ -76,4 +76,7 @@ M7 tracks                    pass, 3.0% with shapes, 1,245 of 3,733 reserved
 gated share                  pass, 97.6%
 Vt mix                       pass, 0 of 65,362 SLVT
 clock tree                   skew 106.3 ps at SS over the 86.8 ps target; lead 99.3 ps at SS and 52.1 ps at FF, both within bounds
+power figures                full 22.03 mW, partial 18.44 mW (0.837, over 0.65), idle 1.456 mW (0.066)
+scan shift                   pass, 16 chains of 351 to 352 flops, 5,625 in all
+four-state reset             pass on the final netlist
 ===========================  ==============================================================
