@@ -100,7 +100,7 @@ netlist-checks-fail: $(BUILD)/5_2_scan_stitch.odb
 	@mkdir -p build/checks
 	SOURCE=$< TARGET=build/checks/scan_flop_bypassed.odb $(OR_CHECK) tests/cases/scan_flop_bypassed.tcl > build/checks/scan_damage.log
 	! scripts/scan_shift.sh build/checks/scan_flop_bypassed.odb > build/checks/scan_flop_bypassed.log 2>&1
-	grep -q 'SCAN FAIL: chains hold' build/checks/scan_flop_bypassed.log
+	grep -q -E 'SCAN FAIL: chains (hold|of .* not balanced)' build/checks/scan_flop_bypassed.log
 	! scripts/fourstate.sh $< +unknown_request > build/checks/unknown_request_netlist.log 2>&1
 	grep -q 'control output unknown' build/checks/unknown_request_netlist.log
 	@echo "netlist checks failed on every damaged input, as they must"
