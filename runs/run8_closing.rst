@@ -80,3 +80,14 @@ power figures                full 22.03 mW, partial 18.44 mW (0.837, over 0.65),
 scan shift                   pass, 16 chains of 351 to 352 flops, 5,625 in all
 four-state reset             pass on the final netlist
 ===========================  ==============================================================
+
+Release run and damaged inputs
+------------------------------
+
+``signoff run signoff/rebinner.toml --release -j 6`` on run 8's build, from the release commit, gives the same verdict and the same failing groups:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rebinner (not signed off): 26 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` ended with three failed script targets: the power ratio (partial load missed), the clock tree (register skew at SS missed), and the damaged-input run of the scan shift simulation. The last one did fail on its damaged chain, but with the balance message ("chains of 350 to 352 flops are not balanced"), where the make rule looked only for the count message, so the rule now accepts both. The four-state run on the stitched database with an unknown register request, which that rule did not reach, was run by hand and failed as it must ("control output unknown"). The damaged-input runs of the final-layout scripts, the abstract check and the power breakdown failed as they must.
