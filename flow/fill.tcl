@@ -6,16 +6,7 @@ read_db [file join $build 8_route.odb]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# A net that shares its name with an instance is read by read_spef as a
-# pin of that instance and loses its parasitics, so such nets take a suffix.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    puts "net $name renamed ${name}_net"
-  }
-}
+rename_clashing_nets
 
 save_design 9_fill.odb
 

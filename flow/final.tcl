@@ -2,16 +2,7 @@ source flow/load.tcl
 
 load_corners 10_eco.odb
 
-# A net that shares its name with an instance is illegal in the written
-# netlist, so such nets take a suffix.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    puts "net $name renamed ${name}_net"
-  }
-}
+rename_clashing_nets
 
 # The router's patches are lost by extraction, so the database and DEF are
 # written first.

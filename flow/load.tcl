@@ -162,3 +162,16 @@ proc report_hold_buffers {} {
     puts "  last in a chain to $kind: $count"
   }
 }
+
+# A net that shares its name with an instance is read by read_spef as a pin
+# of that instance, and is illegal in a written netlist, so it takes a suffix.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      puts "net $name renamed ${name}_net"
+    }
+  }
+}
