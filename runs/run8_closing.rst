@@ -90,4 +90,6 @@ Release run and damaged inputs
 
    SIGNOFF FAIL rebinner (not signed off): 26 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``signoff run signoff/rebinner.toml --record -j 4`` on the same build wrote ``runs/signoff.csv``, and gives SIGNOFF FAIL with slack and clocks failing and the record taken.
+
 ``make signoff`` ended with three failed script targets: the power ratio (partial load missed), the clock tree (register skew at SS missed), and the damaged-input run of the scan shift simulation. The last one did fail on its damaged chain, but with the balance message ("chains of 350 to 352 flops are not balanced"), where the make rule looked only for the count message, so the rule now accepts both. The four-state run on the stitched database with an unknown register request, which that rule did not reach, was run by hand and failed as it must ("control output unknown"). The damaged-input runs of the final-layout scripts, the abstract check and the power breakdown failed as they must.
