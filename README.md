@@ -6,7 +6,7 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The routed layout of release 1.0 (run 8), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below.
 
-**The block is not signed off.** Release 1.0 is the layout of run 8, a clean `make signoff` of commit `41b7ee0`, which gives SIGNOFF FAIL: 26 checks pass, and slack, clocks and record fail. The slack failure is shift-mode hold on 118 data pins of core flops fed from configuration flops, which release 1.0's shift constraints left timed and the constraints now cut (sign-off's slack group then passes on the same layout). The clock failures are the slew and port skew of three leaves of the ungated clock tree, which a later flow change splits (run 9). The partial-load power target is missed at 83.7% of full load and stays missed: it would need a change of the architecture. Every open item stands in `signoff/pending` with its figure and cause.
+**The block is not signed off.** Release 1.0 is the layout of run 8, a clean `make signoff` of commit `41b7ee0`, which gives SIGNOFF FAIL: 26 checks pass, and slack, clocks and record fail. The slack failure is shift-mode hold on 118 data pins of core flops fed from configuration flops, which release 1.0's shift constraints left timed and the constraints now cut (sign-off's slack group then passes on the same layout). The clock failures are the slew and port skew of three leaves of the ungated clock tree. A later flow change splits them, which mends the slew and worsens the port skew (run 9). The partial-load power target is missed at 83.7% of full load and stays missed: it would need a change of the architecture. Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
@@ -19,7 +19,7 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 | Verdict | SIGNOFF FAIL (26 passed; slack, clocks, record failed); `signoff run --release` on the same build: SIGNOFF FAIL with the same three groups |
 | Open | clock slew at TT (18 pins, 104.9 ps), port skew (49.8 ps), shift-mode hold on 118 data pins under the release's constraints, partial-load power (83.7%), register skew target (106.3 ps), the routed repair's routing time |
 
-Later commits correct the shift constraints, split the wide clock leaves in the clock-tree stage, fix two make rules and add documents. Run 9 takes the clock-tree change through routing from run 8's placement; it was still routing when these notes were written.
+Later commits correct the shift constraints, split the wide clock leaves in the clock-tree stage, fix two make rules and add documents. Run 9 took the clock-tree change through routing from run 8's placement (not a clean run, `runs/run9_clock_leaves.rst`): SIGNOFF FAIL with 27 checks passing, slack met in every mode and corner, clock slew at TT down to 47.1 ps, and port skew up to 69.8 ps on the three stall flops, which the split put one buffer deeper. Run 9 is not released.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Figures are from run 8 (commit `41b7ee0`) unless the source says otherwise.
 
 Closed in this round: functional hold at FF is met on the extracted layout without a routed repair, with the repair margins set from a measured gap between the global-route estimate and the extraction (`runs/run7_clock_tree_rework.rst`); the macro clock branch is built of buffer stages and its lead stays within the derived bounds at both corners; the routed repair is in the default chain and leaves a layout without misses unchanged; the power windows are found by content, with a dedicated idle run; two surviving mutants are caught by an RTL-only checker (`scripts/bench_internal.sh`); the hand-off views, the M7-aware abstract and the integration notes (`doc/integration.rst`) are built and written.
 
-Open: clock slew, port skew and register skew on the ungated tree (fixed in the flow, run 9); the partial-load power target; and the routed repair's routing, which still works over the whole die when it has cells to route (run 6). The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
+Open: port skew and register skew on the ungated tree (run 9 mends the slew but puts the stall flops one buffer deeper); the partial-load power target; and the routed repair's routing, which still works over the whole die when it has cells to route (run 6). The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
 
 ## Use
 
