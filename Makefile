@@ -16,7 +16,7 @@ export SLOW_LIBS FAST_LIBS SYNTH_LIBS RTL_FILES
 export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH TIE_LOW ADDER_MAP
 export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
-export PLACE_DENSITY CTS_BUFFER CLOCK_LEAF_BUFFER CLOCK_LEAF_SPAN_UM CLOCK_SMALL_LEAF_UM CLOCK_LEAF_SINKS CLOCK_LEAF_DIAMETER_UM CLOCK_GATE_DIAMETER_UM HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
+export PLACE_DENSITY CTS_BUFFER CLOCK_LEAF_BUFFER CLOCK_LEAF_SPAN_UM CLOCK_SMALL_LEAF_UM CLOCK_LEAF_SINKS CLOCK_LEAF_DIAMETER_UM CLOCK_GATE_DIAMETER_UM PORT_DATA_INPUTS PORT_SKEW_TARGET_PS PORT_TAP_REACH_UM PORT_TAP_SLEW_PS GATE_SKEW_TARGET_PS CLOCK_LEAF_DELAY_PS HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
 export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS
 export TMPDIR := /tmp
 
@@ -81,7 +81,7 @@ $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/l
 $(eval $(call stamp,scan_stitch,$(BUILD)/5_1_global_place.odb flow/scan_stitch.tcl flow/load.tcl,$(SCAN_CHAINS) $(LOCKUP_CELL) $(SYNC_FIRST_STAGE)))
 $(eval $(call stamp,resize,$(BUILD)/5_2_scan_stitch.odb flow/resize.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(DONT_USE) $(TIE_HIGH) $(TIE_LOW)))
 $(eval $(call stamp,detail_place,$(BUILD)/5_3_resize.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))
-$(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(FAST_LIBS),$(CTS_BUFFER) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SPAN_UM) $(CLOCK_SMALL_LEAF_UM) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_DIAMETER_UM) $(CLOCK_GATE_DIAMETER_UM) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(DONT_USE) $(CLOCK_LAYERS) $(MACRO_CLOCK_LEAD_PS)))
+$(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(FAST_LIBS),$(CTS_BUFFER) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SPAN_UM) $(CLOCK_SMALL_LEAF_UM) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_DIAMETER_UM) $(CLOCK_GATE_DIAMETER_UM) $(PORT_DATA_INPUTS) $(PORT_SKEW_TARGET_PS) $(PORT_TAP_REACH_UM) $(PORT_TAP_SLEW_PS) $(GATE_SKEW_TARGET_PS) $(CLOCK_LEAF_DELAY_PS) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(DONT_USE) $(CLOCK_LAYERS) $(MACRO_CLOCK_LEAD_PS)))
 $(eval $(call stamp,global_route,$(BUILD)/6_cts.odb flow/global_route.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(CLOCK_LAYERS)))
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/load.tcl))
 $(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS) $(RCX_RULES)))

@@ -40,7 +40,7 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -macro_clustering_size 4 -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM)
 
 proc is_tree_buffer {inst} {
-  return [regexp {^(clkbuf|delaybuf|clock_split)_} [$inst getName]]
+  return [regexp {^(clkbuf|delaybuf|clock_split|gate_leaf|port_leaf)_} [$inst getName]]
 }
 
 # sinks of a leaf net and their extent in um
@@ -76,20 +76,21 @@ proc sink_span {sinks} {
 # each lies next to the logic it drives, so on the ungated tree such a region
 # spans up to 100 um, and its far flops see slow clock edges. A leaf whose
 # sinks spread over more than CLOCK_LEAF_SPAN_UM (width plus height) is split
-# in two across its longer side, each half on a buffer of its own at its
-# centre, until every part is within the bound. The split sinks gain one
-# buffer of delay, which the repair after the tree allows for.
+# in two across its longer side. The leaf buffer keeps one half and moves to
+# its centre, and a twin buffer on the same input net takes the other, so
+# that every sink stays at the depth that the tree was balanced for.
 set buffer_master [$db findMaster $::env(CTS_BUFFER)]
 set splits 0
 set pending {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
-    lappend pending [[$inst findITerm Y] getNet]
+    lappend pending $inst
   }
 }
 while {[llength $pending]} {
-  set net [lindex $pending 0]
+  set leaf [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  set net [[$leaf findITerm Y] getNet]
   set sinks [leaf_sinks $net]
   if {[llength $sinks] < 2} {
     continue
@@ -105,7 +106,13 @@ while {[llength $pending]} {
   }
   set ordered [lsort -integer -index 0 $ordered]
   set half [expr {[llength $ordered] / 2}]
-  foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+  set twin [odb::dbInst_create $block [$leaf getMaster] clock_split_$splits]
+  set twin_net [odb::dbNet_create $block clock_split_${splits}_net]
+  incr splits
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach {buffer part} [list $leaf [lrange $ordered 0 [expr {$half - 1}]] $twin [lrange $ordered $half end]] {
     set x 0
     set y 0
     foreach entry $part {
@@ -113,24 +120,19 @@ while {[llength $pending]} {
       incr x $sink_x
       incr y $sink_y
     }
-    set name clock_split_$splits
-    incr splits
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    $buffer setLocation [expr {$x / [llength $part] - [$buffer_master getWidth] / 2}] [expr {$y / [llength $part]}]
+    $buffer setLocation [expr {$x / [llength $part] - [[$buffer getMaster] getWidth] / 2}] [expr {$y / [llength $part]}]
     $buffer setPlacementStatus PLACED
-    set part_net [odb::dbNet_create $block ${name}_net]
-    $part_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $part_net
-    foreach entry $part {
-      set iterm [lindex $entry 1]
-      $iterm disconnect
-      $iterm connect $part_net
+    if {$buffer eq $twin} {
+      foreach entry $part {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
     }
-    lappend pending $part_net
+    lappend pending $buffer
   }
 }
-puts "clock tree: $splits buffers split wide leaves"
+puts "clock tree: $splits twin buffers split wide leaves"
 
 # leaf buffers
 # A small leaf needs no more than a BUFx4, which takes a third of a BUFx12's
@@ -159,7 +161,6 @@ foreach inst [$block getInsts] {
 puts "clock tree: $leaves leaf buffers are $::env(CLOCK_LEAF_BUFFER), $kept larger leaves keep $::env(CTS_BUFFER)"
 
 set_propagated_clock [all_clocks]
-save_design 6_1_tree.odb
 estimate_parasitics -placement
 
 proc arrival {pin_name} {
@@ -170,6 +171,367 @@ proc arrival {pin_name} {
   }
   return [expr {[$path arrival] * 1e12}]
 }
+
+# port registers
+# Port budgets count from the mean clock arrival at the registers on port
+# paths, so each of them must lie near that mean. The ungated tree is
+# balanced against the gated one by a delay chain, and a flop far out on it
+# can arrive well after the mean. Such a flop is moved to the net of its own
+# gating domain within PORT_TAP_REACH_UM, straight or through a new leaf
+# buffer next to it, that brings it nearest the mean.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set front {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "INPUT" && [regexp $::env(PORT_DATA_INPUTS) [$port getName]]} {
+      lappend front [$port getNet]
+    }
+  }
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found $inst 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  set front {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      lappend front [$port getNet]
+    }
+  }
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found $inst 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend front [$input getNet]
+        }
+      }
+    }
+  }
+  set registers {}
+  foreach inst [dict keys $found] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {"core_clk" in [get_name [get_property [get_pins [$inst getName]/CLK] clocks]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# the clock gate or port at the head of a clock net's domain
+proc clock_domain {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    if {![is_tree_buffer $driver]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return [lindex [$net getBTerms] 0]
+}
+
+proc clock_arrivals {pins} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    dict set arrivals $pin [arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc location {term} {
+  if {[string match *dbITerm $term]} {
+    return [lrange [$term getAvgXY] 1 2]
+  }
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_um {a b} {
+  lassign [location $a] ax ay
+  lassign [location $b] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# clock nets by domain
+proc clock_domains {} {
+  set block [ord::get_db_block]
+  set domains {}
+  foreach port {core_clk cfg_clk} {
+    set net [[$block findBTerm $port] getNet]
+    dict lappend domains [clock_domain $net] $net
+  }
+  foreach inst [$block getInsts] {
+    if {[is_tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm [expr {[is_tree_buffer $inst] ? "Y" : "GCLK"}]] getNet]
+      dict lappend domains [clock_domain $net] $net
+    }
+  }
+  return $domains
+}
+
+# Nets of a clock pin's own domain within PORT_TAP_REACH_UM, straight or
+# through a new leaf buffer at the pin, ranked by how near their estimated
+# arrival at the pin comes to the one wanted.
+proc candidate_taps {pin wanted} {
+  set home [$pin getNet]
+  set ranked {}
+  foreach net [dict get $::domains [clock_domain $home]] {
+    if {$net eq $home} {
+      continue
+    }
+    set driver [clock_driver $net]
+    set reach [distance_um $driver $pin]
+    if {$reach > $::env(PORT_TAP_REACH_UM)} {
+      continue
+    }
+    set driver_arrival 0.0
+    if {[string match *dbITerm $driver]} {
+      set driver_arrival [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    }
+    foreach stage {0 1} {
+      set guess [expr {$driver_arrival + 0.2 * $reach + $stage * $::env(CLOCK_LEAF_DELAY_PS)}]
+      lappend ranked [list [expr {abs($guess - $wanted)}] $net $stage]
+    }
+  }
+  return [lrange [lsort -real -index 0 $ranked] 0 3]
+}
+
+proc tap {pin net stage name} {
+  $pin disconnect
+  if {!$stage} {
+    $pin connect $net
+    return {}
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] $name]
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  return [list $buffer $leaf_net]
+}
+
+# Each pin in moves ({error home candidates}) is tried on its candidates,
+# one candidate of every pin at a time in a single timing update, and is
+# left on the tap with the least error that the measure proc gives. Leaves
+# that lose every sink go.
+proc balance_taps {moves measure prefix} {
+  foreach round {0 1 2 3} {
+    set trials {}
+    dict for {pin entry} $moves {
+      set candidate [lindex $entry 2 $round]
+      if {$candidate ne ""} {
+        lassign $candidate guess net stage
+        dict set trials $pin [concat [list $net $stage] [tap $pin $net $stage ${prefix}_trial_[dict size $trials]]]
+      }
+    }
+    if {[dict size $trials] == 0} {
+      break
+    }
+    set errors [$measure [dict keys $trials]]
+    dict for {pin trial} $trials {
+      lassign $trial net stage buffer leaf_net
+      set entry [dict get $moves $pin]
+      set error [dict get $errors $pin]
+      puts [format "  %s/%s on %s%s: %.1f ps off" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+        [$net getName] [expr {$stage ? " through a leaf buffer" : ""}] $error]
+      if {$error < [lindex $entry 0]} {
+        dict set moves $pin [lreplace $entry 0 0 $error [lindex $entry 1] [lindex $entry 2] [list $net $stage]]
+      }
+      $pin disconnect
+      if {$stage} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf_net
+      }
+      $pin connect [lindex $entry 1]
+    }
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {pin entry} $moves {
+    lassign $entry error home candidates best
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best net stage
+    tap $pin $net $stage ${prefix}_$moved
+    incr moved
+    puts [format "%s/%s moves from %s to %s%s, %.1f ps off" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+      [$home getName] [$net getName] [expr {$stage ? " through a leaf buffer" : ""}] $error]
+  }
+  dict for {pin entry} $moves {
+    set home [lindex $entry 1]
+    if {[$block findNet [$home getName]] ne "NULL" && [llength [$home getITerms]] == 1} {
+      odb::dbInst_destroy [[clock_driver $home] getInst]
+      odb::dbNet_destroy $home
+    }
+  }
+  return $moved
+}
+
+# clock gates
+# The tree builder balances gated branches coarsely, and the subtrees of
+# some gates arrive 50 to 65 ps from the register mean. A gate whose
+# registers lie more than GATE_SKEW_TARGET_PS from that mean on either side
+# is moved along its parent tree so that their mean comes nearest it. Gates
+# over port registers stay: they hold most of those registers, which set the
+# mean that the port registers are balanced to below.
+set domains [clock_domains]
+set port_regs [port_registers]
+set port_gates {}
+set gate_regs {}
+set register_pins {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {"core_clk" ni [get_name [get_property [get_pins [$inst getName]/CLK] clocks]]} {
+    continue
+  }
+  lappend register_pins $pin
+  set domain [clock_domain [$pin getNet]]
+  dict lappend gate_regs $domain $pin
+  if {$inst in $port_regs} {
+    dict set port_gates $domain 1
+  }
+}
+set arrivals [clock_arrivals $register_pins]
+set register_mean [mean [dict values $arrivals]]
+
+proc gate_errors {pins} {
+  set arrivals [clock_arrivals [concat {*}[lmap pin $pins {dict get $::gate_regs [[$pin getInst] getName]}]]]
+  set errors {}
+  foreach pin $pins {
+    set values [lmap register [dict get $::gate_regs [[$pin getInst] getName]] {dict get $arrivals $register}]
+    dict set errors $pin [expr {max(abs([tcl::mathfunc::min {*}$values] - $::register_mean), abs([tcl::mathfunc::max {*}$values] - $::register_mean))}]
+  }
+  return $errors
+}
+
+set moves {}
+dict for {gate pins} $gate_regs {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL" || [dict exists $port_gates $gate]} {
+    continue
+  }
+  set values [lmap pin $pins {dict get $arrivals $pin}]
+  set early [expr {$::register_mean - [tcl::mathfunc::min {*}$values]}]
+  set late [expr {[tcl::mathfunc::max {*}$values] - $::register_mean}]
+  if {max($early, $late) <= $::env(GATE_SKEW_TARGET_PS)} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set offset [expr {[mean $values] - $register_mean}]
+  set wanted [expr {[arrival $gate/CLK] - $offset}]
+  dict set moves $pin [list [expr {max($early, $late)}] [$pin getNet] [candidate_taps $pin $wanted] {}]
+}
+puts [format "clock gates: %d of %d have registers more than %s ps from the register mean of %.1f ps" [dict size $moves] \
+  [dict size $gate_regs] $::env(GATE_SKEW_TARGET_PS) $register_mean]
+balance_taps $moves gate_errors gate_leaf
+
+# port registers
+# Port budgets count from the mean clock arrival at the registers on port
+# paths, so each of them must lie near that mean. The ungated tree is
+# balanced against the gated one by a delay chain, and a flop far out on it
+# can arrive well after the mean. Such a flop is moved to the tap of its own
+# domain that brings it nearest the mean, and a tap that leaves its clock
+# slew above PORT_TAP_SLEW_PS is refused.
+set domains [clock_domains]
+set port_pins [lmap inst $port_regs {$inst findITerm CLK}]
+set arrivals [clock_arrivals $port_pins]
+set port_mean [mean [dict values $arrivals]]
+puts [format "port registers: %d, mean clock arrival %.1f ps, %.1f to %.1f ps" [llength $port_pins] $port_mean \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+proc port_errors {pins} {
+  set arrivals [clock_arrivals $pins]
+  set errors {}
+  foreach pin $pins {
+    set slew [expr {1e12 * [[lindex [[get_pins [[$pin getInst] getName]/CLK] vertices] 0] slew rise max]}]
+    dict set errors $pin [expr {$slew > $::env(PORT_TAP_SLEW_PS) ? 1e9 : abs([dict get $arrivals $pin] - $::port_mean)}]
+  }
+  return $errors
+}
+
+set moves {}
+foreach pin $port_pins {
+  set offset [expr {[dict get $arrivals $pin] - $port_mean}]
+  if {abs($offset) > $::env(PORT_SKEW_TARGET_PS)} {
+    dict set moves $pin [list [expr {abs($offset)}] [$pin getNet] [candidate_taps $pin $port_mean] {}]
+  }
+}
+balance_taps $moves port_errors port_leaf
+set arrivals [clock_arrivals $port_pins]
+puts [format "port registers: %.1f to %.1f ps against a mean of %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [mean [dict values $arrivals]]]
+set arrivals [clock_arrivals $register_pins]
+puts [format "registers: %.1f to %.1f ps, mean %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [mean [dict values $arrivals]]]
+
+save_design 6_1_tree.odb
 
 proc mean_register_arrival {clock} {
   set total 0.0
