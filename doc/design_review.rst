@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was later worked through the plan in the same way. Each finding below gives the failing case, its severity, the fix and the test or run that covers it. Bench runs are named by their plusargs (``design.json``).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was later worked through the plan in the same way. Later changes to the clock tree and the power windows were reviewed likewise. Each finding below gives the failing case, its severity, the fix and the test or run that covers it. Bench runs are named by their plusargs (``design.json``).
 
 First review
 ------------
@@ -167,6 +167,56 @@ After RTL freeze the clock tree section of the specification (leaf sizes, the SR
      - The lead bounds rest on the typical-only SRAM view and were not marked as estimates.
      - Minor
      - Marked as estimates.
+     - specification, Clock tree
+
+Review of the clock tree balancing
+----------------------------------
+
+The wide-leaf split, the moves of clock gates and of port registers, and the lead table were reviewed in the same way, by a reviewer who had only the requirements and the changed section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A gate 55 ps late fed from a gate 28 ps late (below the 30 ps trigger) loses 27 ps of useful skew when it moves to the mean, so a path from the first gate's registers with 40 ps of slack ends at -15 ps. The move is chosen by arrival alone.
+     - Serious
+     - No change to the choice. The moves are made before the setup and hold repair of the tree stage, which works on the moved tree, and the global-route repair follows. On run 8's placement the tree stage ended at -4.7 ps setup on placement parasitics (a lane 1 stage 9 to stage 10 path), against +0.5 ps without the moves.
+     - sign-off setup at SS after extraction, run 10
+   * - 2
+     - At FF the same move makes a scan link launch 16.8 ps before its capture, and with 30 ps of clock to output, 8 ps of uncertainty and 14 ps of derate it misses hold by 8.8 ps. Candidates are timed only at SS.
+     - Serious
+     - No change. Hold repair at SS and FF, with the 15 ps margin, runs after every move, on scan inputs too.
+     - sign-off hold in both modes at SS and FF, run 10
+   * - 3
+     - A 60 um stub with 65 ps of clock slew at SS can keep 61.5 ps at TT, since wire slew does not fall with the corner.
+     - Moderate
+     - The 65 ps bound only refuses candidates, and sign-off measures clock slew at TT after extraction. A bound of 60 ps at SS would hold at TT in every case and is the next step if a moved register approaches the limit.
+     - sign-off clock slew at TT, run 10
+   * - 4
+     - A register moved onto a full leaf gives 17 sinks, and a gate moved onto a branch with four gates gives five. The split and the leaf sizing are not redone.
+     - Moderate
+     - No change. A tap whose arrival falls behind by the added load is not chosen, since every candidate is timed with its load. The moved registers are few (21 on run 8's placement), and most take a new ``BUFx4`` of their own.
+     - clock tree log, sign-off clock slew, run 10
+   * - 5
+     - The lead at FF has 3 to 6 ps above its bound, and it follows the register mean, which the gate moves shift.
+     - Moderate
+     - The macro branch is tapped after the moves, from the mean that they leave. On run 8's placement the estimate gives 98.4 ps at SS and 50.0 ps at FF.
+     - ``scripts/clock_tree.sh``, run 10
+   * - 6
+     - The SS address bound of 110 ps lies below the 112.9 ps that its 50.8 ps of spare allows, and the FF bound left out the early derate on the flop's 30 ps clock to output (43.5 ps, not 42 ps).
+     - Minor
+     - The SS bound stays at 110 ps as a margin, now stated. The FF bound is 43.5 ps in the specification and in ``scripts/clock_tree.sh``.
+     - specification, Clock tree
+   * - 7
+     - One split of a 100 by 20 um leaf leaves halves that still span 70 um, and the text did not say that the split repeats.
+     - Minor
+     - The split repeats until every part spans at most 50 um (it did in the flow), and the text says so.
      - specification, Clock tree
 
 Surviving mutants

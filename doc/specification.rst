@@ -334,11 +334,12 @@ Read data to the capture flops  SS      SRAM clock to output, two gates of the c
                                         ``L`` = 64.5 ps in run 4 (derated)
 Address, enable and write data  SS      the longest address decode, launched 29 ps after the mean, reaches the     at most 110 ps
 to the SRAM                             macro 50 ps before the later edge less the uncertainty, with 50.8 ps to
-                                        spare at ``L`` = 64.5 ps in run 4 (derated)
-Address, enable and write data  FF      a flop at the mean arrival that drives a macro pin directly (clock to      at least 42 ps
-to the SRAM                             output 30 ps) holds its value for the 50 ps hold and the 8 ps
-                                        uncertainty, with 14 ps of derate on the two clock paths below their
-                                        common root
+                                        spare at ``L`` = 64.5 ps in run 4 (derated), which allows 112.9 ps
+                                        with no margin
+Address, enable and write data  FF      a flop at the mean arrival that drives a macro pin directly (clock to      at least 43.5 ps
+to the SRAM                             output 30 ps, 28.5 ps with the early derate) holds its value for the
+                                        50 ps hold and the 8 ps uncertainty, with 14 ps of derate on the two
+                                        clock paths below their common root
 ==============================  ======  =========================================================================  ================
 
 The read path needs no lead, and the address decode into the macros is the path that limits it from above. A flop clocked earlier than the mean (the write data flops of run 4 were 27 ps early at FF) needs more than the FF bound, and the hold repair gives its path the delay. Since the lead scales with the corner about as the buffers do (0.6 from SS to FF), the tree is built for 80 ps at SS on placement parasitics, which leaves about 45 ps at FF.

@@ -8,7 +8,7 @@ set period 868.0
 # the address path's setup allows at SS and by no less than the SRAM input
 # hold needs at FF (specification, Clock tree). TT has no lead limit.
 set skew_limit [expr {0.1 * $period}]
-set lead_limits {SS {-1e9 110.0} FF {42.0 1e9} TT {}}
+set lead_limits {SS {-1e9 110.0} FF {43.5 1e9} TT {}}
 
 read_db $::env(CLOCK_TREE_DATABASE)
 source $platform/liberty_suppressions.tcl
