@@ -172,7 +172,7 @@ After RTL freeze the clock tree section of the specification (leaf sizes, the SR
 Review of the clock tree balancing
 ----------------------------------
 
-The wide-leaf split, the moves of clock gates and of port registers, and the lead table were reviewed in the same way, by a reviewer who had only the requirements and the changed section.
+The wide-leaf split, the moves of clock gates and of port registers as first proposed, and the lead table were reviewed in the same way, by a reviewer who had only the requirements and the changed section.
 
 .. list-table::
    :header-rows: 1
@@ -186,27 +186,27 @@ The wide-leaf split, the moves of clock gates and of port registers, and the lea
    * - 1
      - A gate 55 ps late fed from a gate 28 ps late (below the 30 ps trigger) loses 27 ps of useful skew when it moves to the mean, so a path from the first gate's registers with 40 ps of slack ends at -15 ps. The move is chosen by arrival alone.
      - Serious
-     - No change to the choice. The moves are made before the setup and hold repair of the tree stage, which works on the moved tree, and the global-route repair follows. On run 8's placement the tree stage ended at -4.7 ps setup on placement parasitics (a lane 1 stage 9 to stage 10 path), against +0.5 ps without the moves.
-     - sign-off setup at SS after extraction, run 10
+     - Gate moves are dropped. The first attempt of run 10 showed the case: lane 1's stage 10 gate moved 38 ps earlier while its stage 9 gate stayed, and global routing missed setup by 32.4 ps on that path, against +0.1 ps in run 9. Only port registers move now, and the setup and hold repair of the tree stage works on the moved tree.
+     - global-route report of the first attempt of run 10, sign-off setup at SS, run 10
    * - 2
      - At FF the same move makes a scan link launch 16.8 ps before its capture, and with 30 ps of clock to output, 8 ps of uncertainty and 14 ps of derate it misses hold by 8.8 ps. Candidates are timed only at SS.
      - Serious
-     - No change. Hold repair at SS and FF, with the 15 ps margin, runs after every move, on scan inputs too.
+     - No change. Hold repair at SS and FF, with the 15 ps margin, runs after every move, on scan inputs too. Gate moves are dropped (finding 1).
      - sign-off hold in both modes at SS and FF, run 10
    * - 3
      - A 60 um stub with 65 ps of clock slew at SS can keep 61.5 ps at TT, since wire slew does not fall with the corner.
      - Moderate
-     - The 65 ps bound only refuses candidates, and sign-off measures clock slew at TT after extraction. A bound of 60 ps at SS would hold at TT in every case and is the next step if a moved register approaches the limit.
+     - The bound is 60 ps at SS, which holds at TT since slew only falls from SS to TT, and sign-off measures clock slew at TT after extraction.
      - sign-off clock slew at TT, run 10
    * - 4
      - A register moved onto a full leaf gives 17 sinks, and a gate moved onto a branch with four gates gives five. The split and the leaf sizing are not redone.
      - Moderate
-     - No change. A tap whose arrival falls behind by the added load is not chosen, since every candidate is timed with its load. The moved registers are few (21 on run 8's placement), and most take a new ``BUFx4`` of their own.
+     - No change for registers. A tap whose arrival falls behind by the added load is not chosen, since every candidate is timed with its load, and the moved registers are few (21 on run 8's placement), most on a new ``BUFx4`` of their own. Gate moves are dropped (finding 1).
      - clock tree log, sign-off clock slew, run 10
    * - 5
      - The lead at FF has 3 to 6 ps above its bound, and it follows the register mean, which the gate moves shift.
      - Moderate
-     - The macro branch is tapped after the moves, from the mean that they leave. On run 8's placement the estimate gives 98.4 ps at SS and 50.0 ps at FF.
+     - The macro branch is tapped after the moves, from the mean that they leave. With gate moves dropped the register mean moves little.
      - ``scripts/clock_tree.sh``, run 10
    * - 6
      - The SS address bound of 110 ps lies below the 112.9 ps that its 50.8 ps of spare allows, and the FF bound left out the early derate on the flop's 30 ps clock to output (43.5 ps, not 42 ps).

@@ -322,7 +322,9 @@ Both clocks enter at the south edge. The register tree of each is built of ``BUF
 
 The tree builder stops dividing a region at 15 sinks whatever its size, and the ungated flops are few and spread over the whole logic band, so some ungated leaves reached flops 100 um apart, whose clock slew at TT was above the 60 ps limit. A leaf whose sinks span more than 50 um (width plus height) is therefore split across its longer side, and the halves again until each spans at most 50 um. The leaf buffer keeps one half and moves to its centre, and a twin buffer on the same input net takes the other half, so that no sink moves deeper in the tree. Leaves of at most 16 sinks within 30 um then take a ``BUFx4``, which drives them with a third of the internal power of a ``BUFx12``.
 
-The builder balances gated against ungated branches coarsely, and the registers behind some clock gates arrived 50 to 65 ps from the register mean at SS. A clock gate whose registers lie more than 30 ps from the mean is moved to the net of its parent tree, or to a new ``BUFx4`` on it, that brings them nearest the mean. The gates over port registers stay where the builder put them. Port budgets count from the mean arrival at the port registers, which must each lie within 5% of the period (43.4 ps) of it, so a port register more than 25 ps from that mean is moved in the same way within its own gating domain, to a tap within 60 um that leaves its clock slew below 65 ps at SS. The candidates are timed on placement parasitics at SS. A move changes the skew between pipeline stages, so the setup and hold repair that follows the tree runs on the moved tree, and sign-off judges the result at every corner after extraction.
+Port budgets count from the mean clock arrival at the port registers, which must each lie within 5% of the period (43.4 ps) of it. The builder balances the ungated tree against the gated branches with a chain of delay buffers, and ungated port registers far out on it (the stall copies, the fill and output valid flops) arrived 45 to 65 ps after that mean at SS on placement parasitics. A port register more than 25 ps from the mean is therefore moved within its own gating domain, to the tree net within 60 um, or to a new ``BUFx4`` on such a net, that brings it nearest the mean and leaves its clock slew below 60 ps at SS. The candidates are timed on placement parasitics at SS, and the setup and hold repair that follows the tree works on the moved tree.
+
+Moving whole clock gates along their parent tree in the same way brought the register skew from 119.5 to 91.2 ps at SS on placement parasitics (run 8's placement), but it took away the useful skew of pipeline stages whose gates the builder had left late, and global routing of the first attempt of run 10 then missed setup by 32.4 ps (lane 1, stage 9 to stage 10). The gates stay where the builder puts them, and the register skew stays above the tree's target of 10% of the period.
 
 The macros are not sinks of the register tree. The lead ``L`` of their clock is the mean register arrival less the arrival at the SRAM clock pins. Its bounds follow from the ``fakeram_256x128`` view (clock to output 218 ps, setup and hold 50 ps), the clock uncertainties (26 ps for setup, 8 ps for hold), the 5% derates and the paths around the macros. The view exists at the typical corner only and gives the same figures at every corner, so the bounds are estimates.
 

@@ -40,7 +40,7 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -macro_clustering_size 4 -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM)
 
 proc is_tree_buffer {inst} {
-  return [regexp {^(clkbuf|delaybuf|clock_split|gate_leaf|port_leaf)_} [$inst getName]]
+  return [regexp {^(clkbuf|delaybuf|clock_split|port_leaf)_} [$inst getName]]
 }
 
 # sinks of a leaf net and their extent in um
@@ -172,13 +172,7 @@ proc arrival {pin_name} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# port registers
-# Port budgets count from the mean clock arrival at the registers on port
-# paths, so each of them must lie near that mean. The ungated tree is
-# balanced against the gated one by a delay chain, and a flop far out on it
-# can arrive well after the mean. Such a flop is moved to the net of its own
-# gating domain within PORT_TAP_REACH_UM, straight or through a new leaf
-# buffer next to it, that brings it nearest the mean.
+# registers on paths from the data inputs or to the outputs
 proc port_registers {} {
   set block [ord::get_db_block]
   set found {}
@@ -431,67 +425,6 @@ proc balance_taps {moves measure prefix} {
   return $moved
 }
 
-# clock gates
-# The tree builder balances gated branches coarsely, and the subtrees of
-# some gates arrive 50 to 65 ps from the register mean. A gate whose
-# registers lie more than GATE_SKEW_TARGET_PS from that mean on either side
-# is moved along its parent tree so that their mean comes nearest it. Gates
-# over port registers stay: they hold most of those registers, which set the
-# mean that the port registers are balanced to below.
-set domains [clock_domains]
-set port_regs [port_registers]
-set port_gates {}
-set gate_regs {}
-set register_pins {}
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {"core_clk" ni [get_name [get_property [get_pins [$inst getName]/CLK] clocks]]} {
-    continue
-  }
-  lappend register_pins $pin
-  set domain [clock_domain [$pin getNet]]
-  dict lappend gate_regs $domain $pin
-  if {$inst in $port_regs} {
-    dict set port_gates $domain 1
-  }
-}
-set arrivals [clock_arrivals $register_pins]
-set register_mean [mean [dict values $arrivals]]
-
-proc gate_errors {pins} {
-  set arrivals [clock_arrivals [concat {*}[lmap pin $pins {dict get $::gate_regs [[$pin getInst] getName]}]]]
-  set errors {}
-  foreach pin $pins {
-    set values [lmap register [dict get $::gate_regs [[$pin getInst] getName]] {dict get $arrivals $register}]
-    dict set errors $pin [expr {max(abs([tcl::mathfunc::min {*}$values] - $::register_mean), abs([tcl::mathfunc::max {*}$values] - $::register_mean))}]
-  }
-  return $errors
-}
-
-set moves {}
-dict for {gate pins} $gate_regs {
-  set inst [$block findInst $gate]
-  if {$inst eq "NULL" || [dict exists $port_gates $gate]} {
-    continue
-  }
-  set values [lmap pin $pins {dict get $arrivals $pin}]
-  set early [expr {$::register_mean - [tcl::mathfunc::min {*}$values]}]
-  set late [expr {[tcl::mathfunc::max {*}$values] - $::register_mean}]
-  if {max($early, $late) <= $::env(GATE_SKEW_TARGET_PS)} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  set offset [expr {[mean $values] - $register_mean}]
-  set wanted [expr {[arrival $gate/CLK] - $offset}]
-  dict set moves $pin [list [expr {max($early, $late)}] [$pin getNet] [candidate_taps $pin $wanted] {}]
-}
-puts [format "clock gates: %d of %d have registers more than %s ps from the register mean of %.1f ps" [dict size $moves] \
-  [dict size $gate_regs] $::env(GATE_SKEW_TARGET_PS) $register_mean]
-balance_taps $moves gate_errors gate_leaf
-
 # port registers
 # Port budgets count from the mean clock arrival at the registers on port
 # paths, so each of them must lie near that mean. The ungated tree is
@@ -500,6 +433,7 @@ balance_taps $moves gate_errors gate_leaf
 # domain that brings it nearest the mean, and a tap that leaves its clock
 # slew above PORT_TAP_SLEW_PS is refused.
 set domains [clock_domains]
+set port_regs [port_registers]
 set port_pins [lmap inst $port_regs {$inst findITerm CLK}]
 set arrivals [clock_arrivals $port_pins]
 set port_mean [mean [dict values $arrivals]]
@@ -527,6 +461,17 @@ balance_taps $moves port_errors port_leaf
 set arrivals [clock_arrivals $port_pins]
 puts [format "port registers: %.1f to %.1f ps against a mean of %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [mean [dict values $arrivals]]]
+set register_pins {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {"core_clk" in [get_name [get_property [get_pins [$inst getName]/CLK] clocks]]} {
+    lappend register_pins $pin
+  }
+}
+
 set arrivals [clock_arrivals $register_pins]
 puts [format "registers: %.1f to %.1f ps, mean %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [mean [dict values $arrivals]]]
