@@ -210,9 +210,13 @@ for {set attempt 0} {$attempt < $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
     error $message
   }
-  regsub -all {\\} $pin {} pin
+  # the router prints the name as the database holds it, brackets escaped
   set slash [string last / $pin]
-  set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: the router names $pin, which is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
   puts "eco: $pin has no access point, net [$net getName] is routed again"
   odb::dbWire_destroy [$net getWire]
 }
