@@ -21,6 +21,8 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
 Later commits correct the shift constraints, split the wide clock leaves in the clock-tree stage, fix two make rules and add documents. Run 9 took the clock-tree change through routing from run 8's placement (not a clean run, `runs/run9_clock_leaves.rst`): SIGNOFF FAIL with 27 checks passing, slack met in every mode and corner, clock slew at TT down to 47.1 ps, and port skew up to 69.8 ps on the three stall flops, which the split put one buffer deeper. Run 9 is not released.
 
+Run 10 (`runs/run10_port_registers.rst`) builds the tree from commit `537886c` on a clean build: wide leaves are split into twins at the same depth, and the port registers that lie more than 25 ps from their mean are moved to taps of their own gating domain. Port skew now passes at every corner (41.7 ps at SS, 29.5 ps at TT, against 43.4 ps), the clock slew at TT is 48.9 ps, and hold is met in both modes. Sign-off still gives SIGNOFF FAIL, on 2 setup endpoints at SS (-21.3 ps) from `dfill_addr[6]` into `u_direct_fill.ready_flop`, whose late clock had given that input path its margin before it was balanced. Its routed repair stopped on a router error (the instance lookup that `9c0fafb` fixes), so its final views were made from the filled layout. Run 10 is not released.
+
 ## Targets and results
 
 Figures are from run 8 (commit `41b7ee0`) unless the source says otherwise.
@@ -57,7 +59,7 @@ Figures are from run 8 (commit `41b7ee0`) unless the source says otherwise.
 
 Closed in this round: functional hold at FF is met on the extracted layout without a routed repair, with the repair margins set from a measured gap between the global-route estimate and the extraction (`runs/run7_clock_tree_rework.rst`); the macro clock branch is built of buffer stages and its lead stays within the derived bounds at both corners; the routed repair is in the default chain and leaves a layout without misses unchanged; the power windows are found by content, with a dedicated idle run; two surviving mutants are caught by an RTL-only checker (`scripts/bench_internal.sh`); the hand-off views, the M7-aware abstract and the integration notes (`doc/integration.rst`) are built and written.
 
-Open: port skew and register skew on the ungated tree (run 9 mends the slew but puts the stall flops one buffer deeper); the partial-load power target; and the routed repair's routing, which still works over the whole die when it has cells to route (run 6). The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
+Open: setup at SS on the input path into the balanced `u_direct_fill.ready_flop` (run 10, -21.3 ps), which the next step can meet by moving port registers only as far as the 43.4 ps window needs; the register skew target (88.0 ps in sign-off's figure for run 10); the partial-load power target; and the routed repair's routing, which still works over the whole die when it has cells to route (runs 6 and 10). Port skew and clock slew are mended in run 10, which is not released. The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
 
 ## Use
 
