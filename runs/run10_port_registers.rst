@@ -75,3 +75,18 @@ DRC, LVS, routing                    0, pass, 0              0, pass, 0         
 ===================================  ======================  ======================  ======================
 
 Port skew is mended at its cause, and the one new miss comes from the same move. The latest port registers of runs 8 and 9 included ``u_direct_fill.ready_flop``, whose late clock gave the input path from ``dfill_addr`` its margin. The next step is to move a port register only as far as the window needs (to about 30 ps from the mean, which keeps part of that margin), or to shorten the input path's logic in the global-route repair with a setup margin on the port paths. Neither was tried, and the routed repair's routing remains the open item that it was.
+
+Own scripts
+-----------
+
+.. code-block:: text
+
+   core_clk SS registers: 5211 sinks, insertion 301.3 to 396.3 ps (mean 345.6), skew 95.0 ps (limit 86.8): FAIL, worst clock slew 60.2 ps
+   core_clk SS macros: 8 sinks, insertion 247.9 to 250.8 ps, lead 96.1 ps (at most 110): pass
+   core_clk FF registers: 5211 sinks, insertion 173.4 to 228.8 ps (mean 199.8), skew 55.4 ps (limit 86.8): pass, worst clock slew 44.9 ps
+   core_clk FF macros: 8 sinks, insertion 147.3 to 150.7 ps, lead 50.6 ps (at least 44): pass
+   full     test=workload,seed=1   std_cell_mw 22.284  ratio 1.000
+   partial  test=partial,seed=2    std_cell_mw 18.632  ratio 0.836  at most 0.65, FAIL
+   idle     test=idle,seed=10      std_cell_mw  1.565  ratio 0.070  at most 0.15, pass
+
+The FF lead bound is 43.5 ps, printed rounded. The register skew at SS falls from 140.7 ps (run 9) to 95.0 ps and stays above the tree's target, and the power ratios are as in run 8. The TT line of ``scripts/clock_tree.sh``, the scan shift simulation and the four-state run of the final netlist had not ended when this record was written, and their results are not recorded here.
