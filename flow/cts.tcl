@@ -648,11 +648,10 @@ save_design 6_2_macro_clock.odb
 
 # repair with the tree
 # Port budgets now count from the mean arrival at the registers, so the
-# constraints are read again.
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+# constraints are read again, on the parasitics of the placed tree.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_port_budgets
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement

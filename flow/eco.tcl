@@ -4,12 +4,13 @@ source flow/load.tcl
 # its own extracted parasitics. Every cell of record keeps its place and only
 # the nets whose pins change are routed again.
 set start [clock seconds]
-load_corners 9_fill.odb
+load_corners 9_fill.odb constraints/func.sdc deferred
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $build 9_fill.spef]
 }
+read_port_budgets
 
 proc report_slack {label} {
   foreach corner {slow fast} {

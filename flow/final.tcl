@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-load_corners 10_eco.odb
+load_corners 10_eco.odb constraints/func.sdc deferred
 
 rename_clashing_nets
 
@@ -17,6 +17,7 @@ write_spef [file join $build final.spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $build final.spef]
 }
+read_port_budgets
 
 report_stage final
 set file [file join $build reports final.rpt]

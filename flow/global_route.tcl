@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-load_corners 6_cts.odb
+load_corners 6_cts.odb constraints/func.sdc deferred
 
 # Every layer gives up a quarter of its tracks to the router's estimate of
 # pin access and the supply straps.
@@ -8,8 +8,9 @@ set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file [file join $build reports 7_congestion.rpt]
 
-# repair on routed parasitics
+# repair on routed parasitics, with the port budgets read on them
 estimate_parasitics -global_routing
+read_port_budgets
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)

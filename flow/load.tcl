@@ -72,9 +72,17 @@ proc read_corner_libraries {} {
   }
 }
 
-proc load_corners {db {sdc constraints/func.sdc}} {
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read with the tree built. Read
+# before the parasitics, the pick fell in run 10 on a register 18 ps earlier
+# on the routed layout than the one that sign-off picks, so the input paths
+# were repaired against budgets 18 ps looser in setup and tighter in hold. A
+# stage that times the layout therefore loads with deferred budgets, which
+# keep the clocks ideal and the ports at the clock edge, and reads the
+# budgets once its parasitics are in.
+proc load_corners {db {sdc constraints/func.sdc} {budgets now}} {
   set ::scan_enable_free 1
-  set ::clock_tree_built 1
+  set ::clock_tree_built [expr {$budgets ne "deferred"}]
   read_db [file join $::build $db]
   read_corner_libraries
   read_constraints $sdc
@@ -82,6 +90,13 @@ proc load_corners {db {sdc constraints/func.sdc}} {
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
   set_dont_use $::env(DONT_USE)
+}
+
+# The constraints again, with propagated clocks and the port budgets counted
+# from the mean arrival on the parasitics now loaded.
+proc read_port_budgets {{sdc constraints/func.sdc}} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
 }
 
 proc load_design {db {sdc constraints/func.sdc}} {

@@ -5,7 +5,7 @@ source flow/load.tcl
 set corner $::env(GAP_CORNER)
 set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
 set ::scan_enable_free 1
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_db [file join $build $::env(GAP_DB)]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $libraries $::env(MACRO_LIB)] {
@@ -23,6 +23,9 @@ if {$::env(GAP_SPEF) ne ""} {
   global_route -congestion_iterations 100
   estimate_parasitics -global_routing
 }
+# the port budgets on the parasitics just loaded, as sign-off reads them
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
 
 foreach side {min max} {
   set file [file join $build $::env(GAP_NAME)_${corner}_$side.txt]

@@ -10,7 +10,8 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIB)] {
   read_liberty $lib
 }
-read_constraints constraints/func.sdc
 read_spef [file join $build final.spef]
+# after the parasitics, so that the port budgets count from sign-off's register
+read_constraints constraints/func.sdc
 
 write_timing_model -library_name $::env(DESIGN)_$corner [file join $build $::env(DESIGN)_$corner.lib]
