@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-Every figure here comes from run 8, the layout of record (release 1.0). Run 8 is a clean ``make signoff`` of commit ``41b7ee0``, whose RTL was last changed in ``f0b116d``. The block is not signed off: the sign-off run of run 8 gives SIGNOFF FAIL, with the slack, clocks and record checks failing, and its open items are listed under Open items. The figures will be replaced from a later run, so each table names its run.
+Every figure here comes from run 11, the layout of record (release 1.1), which replaces the layout of run 8 (release 1.0). Run 11 is a clean ``make signoff`` of commit ``1cf3113``, whose RTL was last changed in ``f0b116d``. Before sign-off its checkout was brought to ``bbc27e0``, which changes only the pending list, so ``contents.txt`` names that commit. The block is not signed off. Sign-off passes every check of run 11 except the record, which compared the run with run 8 and has been written again from run 11. Two of the project's own targets are missed, the partial-load power (83.5% of full load against at most 65%) and the register skew at SS (94.7 ps against 86.8 ps), and they are listed under Open items with the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
 
 Hand-off views
 --------------
@@ -32,7 +32,7 @@ Abstract
 The block's origin is the lower left corner of its die, and the abstract (class ``BLOCK``) has no offset. The macro row lies along the north edge and the logic band below it. The core is inset by 2.16 um on every side. Only the placement R0 has been checked against the abstract.
 
 ==================  ==============================  =======================================
-Quantity            Run 8                           Note
+Quantity            Run 11                          Note
 ==================  ==============================  =======================================
 Die                 238.896 x 162.000 um            from the origin (0, 0)
 Core                2.160 to 236.736 um (x),        core utilization 53.2% routed
@@ -48,7 +48,7 @@ Pins
 Signal pins are 0.024 x 0.084 um rectangles on M4 at the west and east edges and on M5 at the south edge, at least two tracks apart. Their spans, measured from the block origin along the edge, are these.
 
 =====================  ===============================================  ======  =====  ==================
-Interface              Ports                                            Edge    Layer  Span (run 8)
+Interface              Ports                                            Edge    Layer  Span (run 11)
 =====================  ===============================================  ======  =====  ==================
 Direct fill stream     ``dfill_valid``, ``_ready``, ``_data``,          west    M4     y 46.800 to 70.416
                        ``_addr``, ``_half``
@@ -68,18 +68,18 @@ The two fill streams share the west edge, with their bits interleaved, and both 
 Macros
 ~~~~~~
 
-============================================  =========  ===========
-Instance                                      x (run 8)  Orientation
-============================================  =========  ===========
-``u_direct_bank.u_half0_even.u_macro``        2.160      MY
-``u_direct_bank.u_half1_even.u_macro``        44.084     R0
-``u_direct_bank.u_half0_odd.u_macro``         60.804     MY
-``u_direct_bank.u_half1_odd.u_macro``         102.728    R0
-``u_conjugate_bank.u_half0_even.u_macro``     119.448    MY
-``u_conjugate_bank.u_half1_even.u_macro``     161.372    R0
-``u_conjugate_bank.u_half0_odd.u_macro``      178.092    MY
-``u_conjugate_bank.u_half1_odd.u_macro``      220.016    R0
-============================================  =========  ===========
+============================================  ==========  ===========
+Instance                                      x (run 11)  Orientation
+============================================  ==========  ===========
+``u_direct_bank.u_half0_even.u_macro``        2.160       MY
+``u_direct_bank.u_half1_even.u_macro``        44.084      R0
+``u_direct_bank.u_half0_odd.u_macro``         60.804      MY
+``u_direct_bank.u_half1_odd.u_macro``         102.728     R0
+``u_conjugate_bank.u_half0_even.u_macro``     119.448     MY
+``u_conjugate_bank.u_half1_even.u_macro``     161.372     R0
+``u_conjugate_bank.u_half0_odd.u_macro``      178.092     MY
+``u_conjugate_bank.u_half1_odd.u_macro``      220.016     R0
+============================================  ==========  ===========
 
 Every macro sits at y 75.840 um, flush with the top of the core. Each facing pair has a channel of 25.204 um between its macros, which holds their pins and clock buffers.
 
@@ -89,11 +89,11 @@ Layers and obstructions
 The block routes signals on M2 to M7 and its clock trees on M4 and M5. M8 and M9 carry only the power grid. The abstract obstructs the layers as follows.
 
 ===========  ==========================================  ===============================================
-Layer        Block use (run 8)                           Abstract
+Layer        Block use (run 11)                          Abstract
 ===========  ==========================================  ===============================================
 M1 to M6     rails, signals, clock trees, M5 and M6      obstructed over the whole block
              supply straps, pins on M4 and M5
-M7           126.8 um of signal wire, supply pairs on    obstructed except the reserved tracks
+M7           126.3 um of signal wire, supply pairs on    obstructed except the reserved tracks
              the two tracks between reserved ones
 M8           supply straps at 16.2 um                    obstructed over the whole block
 M9           supply pins                                 obstructed except the supply pin columns
@@ -105,7 +105,7 @@ Free M7 tracks
 M7 is vertical. One track in three is kept free of every shape of the block, so that the chip level can route across the block on it from the south edge to the north edge. The obstruction leaves each reserved track open over the whole block height (0 to 162.000 um), with the M7 spacing clear on both sides of a wire of the minimum width.
 
 =========================  ======================================
-Quantity                   Run 8
+Quantity                   Run 11
 =========================  ======================================
 Reserved track centres     x = 0.016 + 0.192 k um, k = 0 to 1244
 Reserved tracks            1,245 of 3,733
@@ -115,7 +115,7 @@ Open column                x = 0.016 + 0.192 k ± 0.048 um
 Obstructed between them    x = 0.064 + 0.192 k to 0.160 + 0.192 k um
 =========================  ======================================
 
-The positions are from the block origin. They meet the chip's M7 track grid when the block's origin lies on a multiple of the 0.064 um track pitch, since the kit's grid starts at 0.016 um in both. ``flow/abstract.tcl`` writes the abstract and then reads it back: it shows that every reserved track is free of M7 obstruction over the whole block height, and that every M7 wire, supply shape and via shape of the final layout lies under an M7 obstruction, and does the same for the M9 supply columns. It keeps the abstract only when both hold. On run 8 it found 1,245 open columns, none obstructed, and 3,677 M7 shapes, none outside an obstruction, and 30 open M9 columns. ``make handoff-check-fail`` shows the check failing on two damaged copies, one with the whole block obstructed on M7 and one without M7 obstructions.
+The positions are from the block origin. They meet the chip's M7 track grid when the block's origin lies on a multiple of the 0.064 um track pitch, since the kit's grid starts at 0.016 um in both. ``flow/abstract.tcl`` writes the abstract and then reads it back: it shows that every reserved track is free of M7 obstruction over the whole block height, and that every M7 wire, supply shape and via shape of the final layout lies under an M7 obstruction, and does the same for the M9 supply columns. It keeps the abstract only when both hold. On run 11 it found 1,245 open columns, none obstructed, and 3,677 M7 shapes, none outside an obstruction, and 30 open M9 columns. ``make handoff-check-fail`` shows the check failing on two damaged copies, one with the whole block obstructed on M7 and one without M7 obstructions.
 
 Power
 -----
@@ -123,7 +123,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9.
 
 =======  =====================================  ========================================
-Pin      Stripes (run 8)                        Position from the block origin
+Pin      Stripes (run 11)                       Position from the block origin
 =======  =====================================  ========================================
 ``VSS``  15, 1.6 um wide, y 2.151 to 159.849    x from 3.360 + 16.128 k um, k = 0 to 14
 ``VDD``  15, 1.6 um wide, y 2.151 to 159.849    x from 6.560 + 16.128 k um, k = 0 to 14
@@ -134,16 +134,16 @@ The chip's M9 straps connect to the block by running over these stripes, with th
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (79.24 mW in run 8, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
+The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (79.41 mW in run 11, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
 
 ====  ==================  ===================  =======================================
 Net   Drop in the block   Limit per rail       Left for the chip above the M9 pins
 ====  ==================  ===================  =======================================
-VDD   1.20% (8.37 mV)     2% (14.0 mV)         0.80% (5.63 mV)
-VSS   1.24% (8.70 mV)     2% (14.0 mV)         0.76% (5.30 mV)
+VDD   1.20% (8.39 mV)     2% (14.0 mV)         0.80% (5.61 mV)
+VSS   1.34% (9.37 mV)     2% (14.0 mV)         0.66% (4.63 mV)
 ====  ==================  ===================  =======================================
 
-The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 8).
+The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 11).
 
 Clocks and resets
 -----------------
@@ -153,11 +153,11 @@ The block has two clocks, which are asynchronous to each other. Every crossing b
 ============  ===========  ======  ============================  ============================
 Clock         Functional   Shift   Insertion at SS, min to max   Insertion at FF, min to max
 ============  ===========  ======  ============================  ============================
-``core_clk``  868 ps       10 ns   185.9 to 342.3 ps             120.4 to 203.4 ps
-``cfg_clk``   5.0 ns       10 ns   154.4 to 195.8 ps             94.4 to 118.6 ps
+``core_clk``  868 ps       10 ns   184.9 to 330.4 ps             119.3 to 198.1 ps
+``cfg_clk``   5.0 ns       10 ns   154.8 to 186.0 ps             94.8 to 112.8 ps
 ============  ===========  ======  ============================  ============================
 
-The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 8, from the clock pin to the block's clocked pins, written under the functional constraints. The mean arrival at the registers, at which the port budgets are placed, is 325.5 ps at SS and 188.2 ps at FF for ``core_clk``, and 212.1 ps and 120.7 ps for ``cfg_clk`` (sign-off of run 8). The SRAM clock pins are fed by their own branch of ``core_clk``, which leads the mean register arrival by 99.3 ps at SS and 52.1 ps at FF in run 8. Both are within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 42 ps at FF. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
+The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 11, from the clock pin to the block's clocked pins, written under the functional constraints. The mean arrival at the registers, at which the port budgets are placed, is 322.6 ps at SS and 187.0 ps at FF for ``core_clk``, and 206.6 ps and 118.7 ps for ``cfg_clk`` (sign-off of run 11). The SRAM clock pins are fed by their own branch of ``core_clk``, which leads the mean register arrival by 96.6 ps at SS and 51.0 ps at FF in run 11. Both are within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
 
 Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run while either reset is low. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
 
@@ -196,7 +196,7 @@ The block's timing assumed a ``BUFx2_ASAP7_75t_L`` driving every input and a loa
 Test
 ----
 
-Scan is full on 16 chains, stitched by placement. Every flop except the four reset synchronizer flops is on a chain. The chains' lengths in run 8 are these.
+Scan is full on 16 chains, stitched by placement. Every flop except the four reset synchronizer flops is on a chain. The chains' lengths in run 11 are these.
 
 =============================  =======  ====================  ==============
 Chains                         Flops    ``scan_out``          Lockup latches
@@ -206,7 +206,7 @@ Chains                         Flops    ``scan_out``          Lockup latches
 14                             352      true                  1
 =============================  =======  ====================  ==============
 
-The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation of run 8's final netlist passes with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late.
+The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation of run 11's final netlist passes with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late.
 
 ``scan_en`` selects the scan input of every flop and is the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` bypasses the reset synchronizers, so that ``core_rst_n`` and ``cfg_rst_n`` drive the flops behind them directly. It must stay at 1 through the whole test, and the tester holds both resets still through shift. Both clocks shift at 100 MHz, in phase, with the budgets of the shift column above.
 
@@ -215,7 +215,7 @@ In shift the constraints cut hold between the clocks on the data (``D``) pins of
 Open items
 ----------
 
-The following rest on estimates, miss a target or were not checked, as of run 8.
+The following rest on estimates, miss a target or were not checked, as of run 11.
 
 ====================================  ======================================================================
 Item                                  State
@@ -223,26 +223,12 @@ Item                                  State
 SRAM views                            ``fakeram_256x128`` has a typical-only timing view and no layout. Every
                                       path through an SRAM, the SRAM power, the IR drop and the SRAMs in the
                                       GDS (empty cells) are estimates or unchecked.
-Shift constraints of release 1.0      the ``shift.sdc`` of commit ``41b7ee0``, which run 8 and its hand-off
-                                      used, cut no path between the clocks. Under it 118 data pins of
-                                      ``core_clk`` flops fed from ``cfg_clk`` (synchronizer first stages,
-                                      fill error flops and the view parameter registers) miss hold at SS
-                                      by up to 129.9 ps, and 120 at TT and FF. The current constraints cut
-                                      these pins as described under Test, and the sign-off's slack check
-                                      on run 8's layout then finds no miss in either mode (shift hold
-                                      +19.7 ps at SS, +6.0 ps at FF). The ``shift.sdc`` of run 8's
-                                      hand-off folder is the old one and must be replaced by the current
-                                      file.
-Clock slew at TT                      18 register clock pins reach up to 104.9 ps against 60 ps, on three
-                                      leaves of the ungated register tree.
-Port skew of ``core_clk``             5 port registers arrive up to 49.8 ps from the mean at SS against at
-                                      most 43.4 ps. The worst is the stall flop (``u_address.stall``) at the
-                                      far end of one of those leaves. The port budgets are placed at the
-                                      mean, so these registers take the difference from them.
-Register skew                         106.3 ps at SS against the clock tree's target of 86.8 ps.
-Partial-load power                    83.7% of full load against at most 65%.
-Routed repair                         ran on run 8 with no timing miss to mend, so its re-routing of
-                                      changed nets was not exercised.
+Partial-load power                    83.5% of full load against at most 65%.
+Register skew                         94.7 ps at SS against the clock tree's target of 86.8 ps.
+Routed repair                         found no timing miss on run 11 and left the layout unchanged, so its
+                                      routing was not exercised. In runs 5, 6 and 10 every repair that
+                                      needed new wires made the detailed router work over the whole die,
+                                      and its routing is unproven when new wires are needed.
 Shift-mode timing view                none, only the functional mode has Liberty views.
 Abstract placement                    checked in R0 only.
 ====================================  ======================================================================
