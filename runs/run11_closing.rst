@@ -94,3 +94,17 @@ Routed repair
 -------------
 
 The routed repair had nothing to mend, so this run does not show its routing. Its routing stays open as in runs 5, 6 and 10, where every repair that needed new wires made the detailed router work over the whole die. The router keeps the wires of untouched nets in a new session: it marks them as routed, and its first three iterations take up only nets without wires. But each iteration still builds its workers over every region of the die, and the repair of run 10 took 13 minutes for its first iteration. A repair that needs no routing at all, by swapping cells between threshold-voltage flavours of the same footprint, would avoid that. It would need the RVT and SLVT views in the flow from the repair stage on, and was not tried.
+
+Record and release
+------------------
+
+``signoff run signoff/rebinner.toml --record -j 8`` on run 11's build wrote ``runs/signoff.csv`` (commit ``2423a66``), and ``signoff run signoff/rebinner.toml --release -j 8`` on the same build from that commit compared the figures with it:
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rebinner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rebinner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release is tagged ``v1.1`` at ``2423a66``. The block is still not signed off, since the power ratio and the clock-tree scripts miss their targets. CI (``.ci/run`` with an empty home folder) passed on a clean clone of ``2423a66`` in 29 minutes, while the release run shared the machine.
