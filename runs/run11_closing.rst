@@ -93,7 +93,21 @@ Own scripts
 Routed repair
 -------------
 
-The routed repair had nothing to mend, so this run does not show its routing. Its routing stays open as in runs 5, 6 and 10, where every repair that needed new wires made the detailed router work over the whole die. The router keeps the wires of untouched nets in a new session: it marks them as routed, and its first three iterations take up only nets without wires. But each iteration still builds its workers over every region of the die, and the repair of run 10 took 13 minutes for its first iteration. A repair that needs no routing at all, by swapping cells between threshold-voltage flavours of the same footprint, would avoid that. It would need the RVT and SLVT views in the flow from the repair stage on, and was not tried.
+The routed repair had nothing to mend, so the run itself does not show its routing, which stays open as in runs 5, 6 and 10: every repair that needed new wires made the detailed router work over the whole die and none finished. A probe on run 11's filled layout finds why. ``flow/eco_probe.tcl`` (``make stage-eco_probe BUILD=DIR`` with ``9_fill.odb`` in DIR, 12 threads) removes the fillers, takes up the wire of one two-pin net (``net4218``, the buffered ``scan_in[15]``), and runs the detailed router in a new session, as the repair stage does. It was stopped after two iterations and saved nothing.
+
+.. code-block:: text
+
+   probe: net net4218, 2 pins
+   [INFO DRT-0157] Number of guides:     497978
+   [INFO DRT-0184] Done with 240100 vertical wires in 9 frboxes and 163003 horizontal wires in 6 frboxes.
+   [INFO DRT-0199]   Number of violations = 960.
+   Viol/Layer          M1     M2     M3
+   Metal Spacing      571    387      2
+   [INFO DRT-0267] cpu time = 04:15:39, elapsed time = 00:23:32, memory = 21488.19 (MB), peak = 24163.75 (MB)
+   Total wire length = 311315 um.
+   [INFO DRT-0199]   Number of violations = 960.
+
+The router kept every other wire (the wire length equals sign-off's 311,315 um), and its first iteration still took 23.5 minutes and 24 GB over the whole die, against 3 minutes of pin access before it. It then reported 960 spacing violations on M1 and M2 that the routing session had ended without, and the second iteration, which may take up only unrouted nets, left them as they were. Its later iterations take up the nets around each marker, which is the die-wide rerouting and the DRT-1231 stops of runs 5, 6 and 10. So the cost and the violations come from reading a routed database back into the router, not from the repair cells. Whether the 960 markers are real was not checked: sign-off's deck passes the layout, but it ran on 82 of the die's 408 windows. Two ways remain, and neither was tried. The repair can run inside the routing session, where the router updates its own view, or it can avoid routing by swapping cells between threshold-voltage flavours of the same footprint, which needs the RVT and SLVT views in the flow from the repair stage on.
 
 Record and release
 ------------------
