@@ -57,7 +57,7 @@ Figures are from run 11 (commit `1cf3113`) unless the source says otherwise.
 
 Closed in the closing round: functional hold at FF is met on the extracted layout without a routed repair, with the repair margins set from a measured gap between the global-route estimate and the extraction (`runs/run7_clock_tree_rework.rst`); the macro clock branch is built of buffer stages and its lead stays within the derived bounds at both corners; the clock slew at TT is mended by splitting wide leaves into twins at the same depth (run 10); port skew is mended by moving port registers to taps of their own gating domain (run 10); setup at SS is met again since every stage reads the port budgets after its parasitics (run 11); the shift-mode hold exception is narrowed to the data pins that shift never samples; the power windows are found by content, with a dedicated idle run; two surviving mutants are caught by an RTL-only checker (`scripts/bench_internal.sh`); the hand-off views, the M7-aware abstract and the integration notes (`doc/integration.rst`) are built and written.
 
-Open: the partial-load power target, the register skew target and the routing of the routed repair. The routed repair is in the default chain and leaves a layout without misses unchanged, as in run 11, but each repair that needed new wires (runs 5, 6 and 10) made the detailed router work over the whole die and none finished. The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
+Open: the partial-load power target, the register skew target and the routing of the routed repair. The routed repair is in the default chain and leaves a layout without misses unchanged, as in run 11, but each repair that needed new wires (runs 5, 6 and 10) made the detailed router work over the whole die and none finished. A probe on run 11's filled layout (`runs/run11_closing.rst`) shows the cause: with one net taken up, the router in a new session keeps the other wires but spends 23.5 minutes on a die-wide first iteration and reports 960 M1 and M2 spacing violations that the routing session ended without. The repair must therefore run inside the routing session, or mend timing by swapping cells between threshold-voltage flavours of the same footprint, which needs no routing. Neither is built yet. The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
 
 ## Use
 
