@@ -107,7 +107,7 @@ The routed repair had nothing to mend, so the run itself does not show its routi
    Total wire length = 311315 um.
    [INFO DRT-0199]   Number of violations = 960.
 
-The router kept every other wire (the wire length equals sign-off's 311,315 um), and its first iteration still took 23.5 minutes and 24 GB over the whole die, against 3 minutes of pin access before it. It then reported 960 spacing violations on M1 and M2 that the routing session had ended without, and the second iteration, which may take up only unrouted nets, left them as they were. Its later iterations take up the nets around each marker, which is the die-wide rerouting and the DRT-1231 stops of runs 5, 6 and 10. So the cost and the violations come from reading a routed database back into the router, not from the repair cells. Whether the 960 markers are real was not checked: sign-off's deck passes the layout, but it ran on 82 of the die's 408 windows. Two ways remain, and neither was tried. The repair can run inside the routing session, where the router updates its own view, or it can avoid routing by swapping cells between threshold-voltage flavours of the same footprint, which needs the RVT and SLVT views in the flow from the repair stage on.
+The router kept every other wire (the wire length equals sign-off's 311,315 um), and its first iteration still took 23.5 minutes and 24 GB over the whole die, against 3 minutes of pin access before it. It then reported 960 spacing violations on M1 and M2 that the routing session had ended without, and the second iteration, which may take up only unrouted nets, left them as they were. Its later iterations take up the nets around each marker, which is the die-wide rerouting and the DRT-1231 stops of runs 5, 6 and 10. So the cost and the violations come from reading a routed database back into the router, not from the repair cells. A second probe, ``flow/drc_probe.tcl``, reads ``8_route.odb`` as the routing session saved it, after it had ended with no violation, and runs the router's own rule check on it (231 s). It reports 557 markers: 370 end-of-line keep-out, 103 metal spacing, 40 corner spacing, 26 end-of-line spacing and 18 minimum width, on M2 (372), M3 (162) and M4 (23). The router thus does not read its own routing back as clean, which is the state from which every new-session repair starts. Whether these markers are real was not settled: sign-off's deck passes the layout, but it ran on 82 of the die's 408 windows. Two ways remain, and neither was tried. The repair can run inside the routing session, where the router updates its own view, or it can avoid routing by swapping cells between threshold-voltage flavours of the same footprint, which needs the RVT and SLVT views in the flow from the repair stage on.
 
 Record and release
 ------------------
