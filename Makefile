@@ -18,9 +18,12 @@ export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
 export PLACE_DENSITY CTS_BUFFER CLOCK_LEAF_BUFFER CLOCK_LEAF_SPAN_UM CLOCK_SMALL_LEAF_UM CLOCK_LEAF_SINKS CLOCK_LEAF_DIAMETER_UM CLOCK_GATE_DIAMETER_UM PORT_DATA_INPUTS PORT_SKEW_TARGET_PS PORT_TAP_REACH_UM PORT_TAP_SLEW_PS CLOCK_LEAF_DELAY_PS HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
 export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS
+export SWAP_VT_FLAVORS SWAP_LEFS ECO_SWAP_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
+# stages from the routed repair on, which may hold cells of every flavor
+ROUTED := env SLOW_LIBS='$(ROUTED_SLOW_LIBS)' FAST_LIBS='$(ROUTED_FAST_LIBS)'
 YOSYS := yosys
 
 .PHONY: model bench synth scan floorplan pdn global-place place cts global-route route eco final views gds early ci-flow FORCE
@@ -85,9 +88,9 @@ $(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constrai
 $(eval $(call stamp,global_route,$(BUILD)/6_cts.odb flow/global_route.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(CLOCK_LAYERS)))
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/load.tcl))
 $(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS) $(RCX_RULES)))
-$(eval $(call stamp,eco,$(BUILD)/9_fill.odb $(BUILD)/9_fill.spef flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ECO_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(RCX_RULES) $(ECO_ROUTE_ATTEMPTS)))
-$(eval $(call stamp,final,$(BUILD)/10_eco.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS)))
-$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc constraints/common.tcl))
+$(eval $(call stamp,eco,$(BUILD)/9_fill.odb $(BUILD)/9_fill.spef flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(SWAP_LEFS),$(ECO_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(RCX_RULES) $(ECO_ROUTE_ATTEMPTS) $(ROUTED_SLOW_LIBS) $(ROUTED_FAST_LIBS) $(ECO_SWAP_HOLD_MARGIN_PS) $(ECO_SWAP_SETUP_GUARD_PS) $(ECO_SWAP_ROUNDS)))
+$(eval $(call stamp,final,$(BUILD)/10_eco.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS) $(ROUTED_SLOW_LIBS) $(ROUTED_FAST_LIBS)))
+$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc constraints/common.tcl,$(ROUTED_SLOW_LIBS) $(ROUTED_FAST_LIBS)))
 $(eval $(call stamp,gds,$(BUILD)/final.def $(CELL_GDS)))
 $(eval $(call stamp,picture,$(BUILD)/5_place.odb flow/picture.tcl))
 
@@ -137,21 +140,21 @@ $(BUILD)/9_fill.odb $(BUILD)/9_fill.spef &: $(STAMPS)/fill
 	$(call run,fill,$(OPENROAD) flow/fill.tcl)
 
 $(BUILD)/10_eco.odb $(BUILD)/10_eco.spef &: $(STAMPS)/eco
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco,$(ROUTED) $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/final
-	$(call run,final,$(OPENROAD) flow/final.tcl)
+	$(call run,final,$(ROUTED) $(OPENROAD) flow/final.tcl)
 
 # timing views, one corner a session
 $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib &: $(STAMPS)/views
-	$(call run,view_slow,env VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl)
-	$(call run,view_fast,env VIEW_CORNER=fast $(OPENROAD) flow/timing_model.tcl)
+	$(call run,view_slow,$(ROUTED) VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl)
+	$(call run,view_fast,$(ROUTED) VIEW_CORNER=fast $(OPENROAD) flow/timing_model.tcl)
 
 # The layout is streamed with the kit's cells as instances. The fakeram
 # macros have no layout in the kit, so they stay empty cells.
 $(BUILD)/final.gds: $(STAMPS)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(BUILD)
+	  --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SWAP_LEFS) $(MACRO_LEF) --reference-dir $(BUILD)
 	$(call run,gds,env GDS_ALLOW_EMPTY='$(MACRO_MASTER)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
@@ -164,7 +167,7 @@ $(BUILD)/5_place.png: $(STAMPS)/picture
 # One stage alone, on whatever database the build folder holds, for work on
 # that stage (make stage-cts BUILD=build/trial).
 stage-%: FORCE
-	$(call run,$*,$(OPENROAD) flow/$*.tcl)
+	$(call run,$*,$(if $(filter eco final,$*),$(ROUTED)) $(OPENROAD) flow/$*.tcl)
 
 # picture of the routed layout for the README
 routed-picture: $(BUILD)/final.gds

@@ -348,6 +348,26 @@ The read path needs no lead, and the address decode into the macros is the path 
 
 The branch to the macros is built of the same buffers as the register tree, so that its delay is mostly cell delay and follows the register tree across corners. A root buffer at the middle of the macro row's lower edge drives one buffer for each bank, and each bank buffer drives the two channels of its bank between facing macros, through one buffer halfway up each channel and one next to the clock pins at its top. No stage drives more than about 70 um of wire. The root is fed from the tree net, or the clock port itself, whose arrival with the branch delay comes nearest the wanted lead. A branch of two stages with 120 um wires, which the first full layout used, was mostly wire delay, and its lead fell from 64.5 ps at SS to 18.0 ps at FF. ``scripts/clock_tree.sh`` reports the lead, the insertion delay, the skew and the worst clock slew of the registers at SS, FF and TT on the final layout, and fails on a lead outside the bounds above.
 
+Routed repair
+-------------
+
+The last hold and setup misses are mended on the filled layout, timed at SS and FF with its extracted parasitics. The repair first swaps cells on the failing paths to another threshold flavor of the same footprint. The ASAP7 flavors share every pin and obstruction shape and differ only in their implant layers, so a swap moves no cell and changes no wire, and the layout needs no routing. A hold miss takes the RVT flavor of a combinational cell on its data path, the one with the most setup slack through it, and a setup miss takes the SLVT flavor of one of its cells. Flops, latches, clock gates and clock cells keep their flavor, so the tree's delays stand.
+
+================================  ========  ====================================================================
+Quantity                          Value     Reason
+================================  ========  ====================================================================
+Hold slack kept by swaps          8 ps      one hold uncertainty again, because the views give the block's
+                                            input hold as single numbers that do not follow the chip driver's
+                                            slew, and sign-off read 0.9 ps less hold slack at SS than the flow
+                                            in run 11
+Setup slack through a slower      10 ps     well above the 1.7 ps by which sign-off read setup below the flow
+cell, at least                              in run 11
+Hold slack through a faster cell  8 ps      as for hold
+Setup slack kept by swaps         0 ps      the flow's setup margin
+================================  ========  ====================================================================
+
+Only a miss that swaps cannot mend, below 1 ps of hold slack or below 0 ps of setup slack, gets new cells. These are placed in free sites with every other cell locked, and the nets whose pins change, with those beside the new cells, are routed again.
+
 RTL freeze
 ----------
 

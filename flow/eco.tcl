@@ -1,11 +1,16 @@
 source flow/load.tcl
 
 # The last hold and setup misses are mended on the routed layout, timed with
-# its own extracted parasitics. Every cell of record keeps its place and only
-# the nets whose pins change are routed again.
+# its own extracted parasitics. Cells are first swapped to another threshold
+# flavor of the same footprint, which leaves every wire in place. Only what
+# that cannot mend gets new cells, and then every cell of record keeps its
+# place and only the nets whose pins change are routed again.
 set start [clock seconds]
 load_corners 9_fill.odb constraints/func.sdc deferred
 set block [ord::get_db_block]
+foreach lef $::env(SWAP_LEFS) {
+  read_lef $lef
+}
 
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $build 9_fill.spef]
@@ -26,6 +31,114 @@ proc elapsed {} {
 }
 
 report_slack before
+
+# flavor swaps
+# The flavors share every pin and obstruction shape (only the implant layers
+# differ), so a swap changes no wire. Sequential cells, clock gates and the
+# clock network keep their flavor, so that the tree's delays stand.
+proc data_path_cells {path_end} {
+  set names {}
+  set points [get_property $path_end points]
+  foreach point [lrange $points 1 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|CKINV|TIE)} [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend names [get_full_name $cell]
+  }
+  return $names
+}
+
+# Path ends go stale once a cell is swapped, so each round first takes the
+# names from them.
+proc failing_paths {check margin} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $check -slack_max $margin \
+      -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend paths [list [get_full_name [$path_end pin]] [data_path_cells $path_end]]
+  }
+  return $paths
+}
+
+proc output_slack {cell check} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_$check])}]
+  }
+  return $worst
+}
+
+# Hold misses take a slower flavor and setup misses a faster one. A swap is
+# kept only when the other check through the cell stays above its guard.
+proc swap_round {check margin flavor guard} {
+  set other [expr {$check eq "min" ? "max" : "min"}]
+  set swaps 0
+  foreach path [failing_paths $check $margin] {
+    lassign $path endpoint cells
+    set before [get_property [get_pins $endpoint] slack_$check]
+    if {$before >= $margin} {
+      continue
+    }
+    set ranked {}
+    foreach name $cells {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_L$} $master -> stem] || [dict exists $::swap_refused $name]} {
+        continue
+      }
+      lappend ranked [list $name $master ${stem}_$flavor [output_slack $cell $other]]
+    }
+    foreach candidate [lsort -real -index 3 -decreasing $ranked] {
+      lassign $candidate name master target
+      set cell [get_cells $name]
+      replace_cell $cell $target
+      set guarded [output_slack $cell $other]
+      if {$guarded < $guard} {
+        replace_cell $cell $master
+        dict set ::swap_refused $name $check
+        continue
+      }
+      set after [get_property [get_pins $endpoint] slack_$check]
+      puts [format "eco: swap %s %s to %s, %s slack at %s %.1f to %.1f, %s slack through it %.1f" \
+        $name $master $target $check $endpoint $before $after $other $guarded]
+      dict lappend ::swapped $name $target
+      incr swaps
+      break
+    }
+  }
+  return $swaps
+}
+
+set swap_refused [dict create]
+set swapped [dict create]
+set hold_margin $::env(ECO_SWAP_HOLD_MARGIN_PS)
+set setup_guard $::env(ECO_SWAP_SETUP_GUARD_PS)
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set swaps [swap_round max $::env(SETUP_MARGIN_PS) SL $hold_margin]
+  incr swaps [swap_round min $hold_margin R $setup_guard]
+  puts "eco: swap round $round, $swaps cells swapped ([elapsed])"
+  if {$swaps == 0} {
+    break
+  }
+}
+puts "eco: [dict size $swapped] cells swapped, [dict size $swap_refused] swaps refused by their guard ([elapsed])"
+report_slack "after swaps"
+
+# Misses below the buffer repair's margins need new cells and wires.
+set hold_left [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+set setup_left [sta::worst_slack -corner slow -max]
+if {$hold_left >= $::env(ECO_HOLD_MARGIN_PS) && $setup_left >= $::env(SETUP_MARGIN_PS)} {
+  save_design 10_eco.odb
+  # the copy keeps the source's time, which make would take for an old target
+  file copy -force [file join $build 9_fill.spef] [file join $build 10_eco.spef]
+  file mtime [file join $build 10_eco.spef] [clock seconds]
+  puts "eco: no misses left for new cells, the wires are unchanged and are saved without routing ([elapsed])"
+  exit
+}
 
 # placement and connections of record
 remove_fillers
@@ -98,10 +211,10 @@ if {[dict size $changed] == 0 && $removed == 0} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   save_design 10_eco.odb
-  # the copy keeps the source's time, which make would take for an old target
   file copy -force [file join $build 9_fill.spef] [file join $build 10_eco.spef]
   file mtime [file join $build 10_eco.spef] [clock seconds]
-  puts "eco: no misses, the layout is unchanged and is saved without routing ([elapsed])"
+  report_slack "left"
+  puts "eco: misses are left that neither swaps nor new cells mend, the layout is saved with the swaps alone ([elapsed])"
   exit
 }
 

@@ -14,15 +14,16 @@ MACRO_LIB := $(LIB_DIR)/$(MACRO_MASTER).lib
 VT_FLAVORS ?= L
 VT_NAME_L := LVT
 VT_NAME_SL := SLVT
+VT_NAME_R := RVT
 CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-cell_libs = $(foreach vt,$(VT_FLAVORS),\
+cell_libs = $(foreach vt,$(2),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_$(1)_nldm_220123.lib)
-SLOW_LIBS := $(call cell_libs,SS)
-FAST_LIBS := $(call cell_libs,FF)
+SLOW_LIBS := $(call cell_libs,SS,$(VT_FLAVORS))
+FAST_LIBS := $(call cell_libs,FF,$(VT_FLAVORS))
 PRIMARY_VT := $(firstword $(VT_FLAVORS))
 
 # synthesis
@@ -82,8 +83,17 @@ FILL_CELLS := FILLERxp5_ASAP7_75t_$(PRIMARY_VT) FILLER_ASAP7_75t_$(PRIMARY_VT) \
   DECAPx6_ASAP7_75t_$(PRIMARY_VT) DECAPx10_ASAP7_75t_$(PRIMARY_VT)
 PHYSICAL_CELLS := $(FILL_CELLS) $(TAP_CELL)
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # routed repair
+# The repair first swaps cells to another flavor of the same footprint, which
+# needs no new wires, so the stages from the repair on read every flavor.
+SWAP_VT_FLAVORS := R SL
+SWAP_LEFS := $(foreach vt,$(SWAP_VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ROUTED_SLOW_LIBS := $(call cell_libs,SS,$(VT_FLAVORS) $(SWAP_VT_FLAVORS))
+ROUTED_FAST_LIBS := $(call cell_libs,FF,$(VT_FLAVORS) $(SWAP_VT_FLAVORS))
+CELL_GDS := $(foreach vt,$(VT_FLAVORS) $(SWAP_VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_SWAP_HOLD_MARGIN_PS := 8
+ECO_SWAP_SETUP_GUARD_PS := 10
+ECO_SWAP_ROUNDS := 20
 ECO_HOLD_MARGIN_PS := 1
 ECO_ROUTE_ATTEMPTS := 3

@@ -13,8 +13,9 @@ set lead_limits {SS {-1e9 110.0} FF {43.5 1e9} TT {}}
 read_db $::env(CLOCK_TREE_DATABASE)
 source $platform/liberty_suppressions.tcl
 set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_*.lib* \
-  $platform/lib/NLDM/asap7sc7p5t_*_SLVT_${corner}_nldm_*.lib*]
-if {[llength $libraries] < 5} {
+  $platform/lib/NLDM/asap7sc7p5t_*_SLVT_${corner}_nldm_*.lib* \
+  $platform/lib/NLDM/asap7sc7p5t_*_RVT_${corner}_nldm_*.lib*]
+if {[llength $libraries] < 15} {
   puts "clock_tree: the $corner Liberty files are missing"
   exit 2
 }
