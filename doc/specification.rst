@@ -366,6 +366,8 @@ Hold slack through a faster cell  8 ps      as for hold
 Setup slack kept by swaps         0 ps      the flow's setup margin
 ================================  ========  ====================================================================
 
+Ahead of the slack repair, the same kind of swap balances the register tree of ``core_clk`` at SS. On run 11's layout the latest registers were those behind the lane 0 tap 4 product gate (396.6 ps) and the earliest the fill port registers behind the conjugate write and beat gates (301.9 ps), 94.7 ps apart. Each register outside a window of 80 ps centred between the extremes has the buffers between its clock pin and its clock gate swapped, leaf first, to SLVT when it is late and to RVT when it is early. A swap is kept only when no register below the cell leaves the window on the other side, the cell's output slew stays below 60 ps at SS, setup slack stays at least 10 ps (or at its value before, if lower) and hold slack at least 1 ps. Clock gates keep their flavor, and so do cells that also clock a macro, so that the macro lead stands. The window is 6.8 ps inside the tree's target, to leave room for the difference between the repair's two-corner timing and the single-corner skew script.
+
 Only a miss that swaps cannot mend, below 1 ps of hold slack or below 0 ps of setup slack, gets new cells. These are placed in free sites with every other cell locked, and the nets whose pins change, with those beside the new cells, are routed again.
 
 RTL freeze

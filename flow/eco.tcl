@@ -113,8 +113,140 @@ proc swap_round {check margin flavor guard} {
   return $swaps
 }
 
-set swap_refused [dict create]
 set swapped [dict create]
+# register skew
+# The builder leaves some gated branches of core_clk late and some port
+# branches early at SS. Clock cells on a branch whose registers lie outside
+# the skew window take the SLVT flavor when late and the RVT flavor when
+# early, from the leaf up to the clock gate, as long as no register below
+# them leaves the window on the other side, their output slew stays within
+# the limit and neither check of the block falls below its guard. Clock
+# gates keep their flavor, and so do cells that also clock a macro, so that
+# the macro lead stands.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {$path eq "NULL" ? "" : [$path arrival] * 1e12}]
+}
+
+proc clock_chain {pin} {
+  set chain {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+      break
+    }
+    lappend chain [get_full_name $cell]
+    set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name == A"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set pin $input
+  }
+  return $chain
+}
+
+proc output_slew {cell} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [expr {max($slew, 1e12 * [[lindex [$pin vertices] 0] slew rise max])}]
+  }
+  return $slew
+}
+
+set sinks [dict create]
+set chains [dict create]
+set macro_cells [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set chain [clock_chain $pin]
+  if {[get_property [$pin instance] ref_name] eq $::env(MACRO_MASTER)} {
+    foreach cell $chain {
+      dict set macro_cells $cell 1
+    }
+    continue
+  }
+  set name [get_full_name $pin]
+  dict set chains $name $chain
+  foreach cell $chain {
+    dict lappend sinks $cell $name
+  }
+}
+
+proc skew_window {} {
+  sta::worst_slack_cmd max
+  set times {}
+  dict for {pin chain} $::chains {
+    lappend times [clock_arrival [get_pins $pin]]
+  }
+  set first [tcl::mathfunc::min {*}$times]
+  set last [tcl::mathfunc::max {*}$times]
+  return [list $first $last]
+}
+
+lassign [skew_window] first last
+set skew_target $::env(ECO_SKEW_TARGET_PS)
+puts [format "eco: core_clk register skew at SS %.1f ps (%.1f to %.1f), target %.1f" \
+  [expr {$last - $first}] $first $last $skew_target]
+set skew_swaps 0
+if {$last - $first > $skew_target} {
+  set middle [expr {($first + $last) / 2.0}]
+  set low [expr {$middle - $skew_target / 2.0}]
+  set high [expr {$middle + $skew_target / 2.0}]
+  set setup_floor [expr {min([sta::worst_slack -corner slow -max], $::env(ECO_SWAP_SETUP_GUARD_PS))}]
+  set hold_floor [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min], $::env(ECO_HOLD_MARGIN_PS))}]
+  set tried [dict create]
+  set outside {}
+  dict for {pin chain} $chains {
+    set time [clock_arrival [get_pins $pin]]
+    if {$time > $high || $time < $low} {
+      lappend outside [list $pin [expr {abs($time - $middle)}] [expr {$time > $high ? "SL" : "R"}]]
+    }
+  }
+  foreach entry [lsort -real -index 1 -decreasing $outside] {
+    lassign $entry pin distance flavor
+    foreach name [dict get $chains $pin] {
+      sta::worst_slack_cmd max
+      set time [clock_arrival [get_pins $pin]]
+      if {$time >= $low && $time <= $high} {
+        break
+      }
+      if {[dict exists $macro_cells $name] || [dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_L$} $master -> stem]} {
+        continue
+      }
+      replace_cell $cell ${stem}_$flavor
+      set setup [sta::worst_slack -corner slow -max]
+      set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+      set below {}
+      foreach sink [dict get $sinks $name] {
+        lappend below [clock_arrival [get_pins $sink]]
+      }
+      set slew [output_slew $cell]
+      set bound [expr {$flavor eq "SL" ? [tcl::mathfunc::min {*}$below] >= $low : [tcl::mathfunc::max {*}$below] <= $high}]
+      if {!$bound || $slew > $::env(PORT_TAP_SLEW_PS) || $setup < $setup_floor || $hold < $hold_floor} {
+        replace_cell $cell $master
+        continue
+      }
+      puts [format "eco: clock swap %s %s to %s_%s, %d registers now %.1f to %.1f ps, slew %.1f ps" \
+        $name $master $stem $flavor [llength $below] [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $slew]
+      dict lappend swapped $name ${stem}_$flavor
+      incr skew_swaps
+    }
+  }
+  lassign [skew_window] first last
+  puts [format "eco: %d clock cells swapped, register skew at SS %.1f ps (%.1f to %.1f) (%s)" \
+    $skew_swaps [expr {$last - $first}] $first $last [elapsed]]
+}
+
+set swap_refused [dict create]
 set hold_margin $::env(ECO_SWAP_HOLD_MARGIN_PS)
 set setup_guard $::env(ECO_SWAP_SETUP_GUARD_PS)
 for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
