@@ -14,7 +14,7 @@ read_db $::env(CLOCK_TREE_DATABASE)
 source $platform/liberty_suppressions.tcl
 set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_*.lib* \
   $platform/lib/NLDM/asap7sc7p5t_*_SLVT_${corner}_nldm_*.lib* \
-  $platform/lib/NLDM/asap7sc7p5t_*_RVT_${corner}_nldm_*.lib*]
+  $platform/lib/NLDM/asap7sc7p5t_*_RVT_${corner}_nldm_2{11120,20122,20123}.lib*]
 if {[llength $libraries] < 15} {
   puts "clock_tree: the $corner Liberty files are missing"
   exit 2
