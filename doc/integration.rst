@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-Every figure here comes from run 11, the layout of record (release 1.1), which replaces the layout of run 8 (release 1.0). Run 11 is a clean ``make signoff`` of commit ``1cf3113``, whose RTL was last changed in ``f0b116d``. Before sign-off its checkout was brought to ``bbc27e0``, which changes only the pending list, so ``contents.txt`` names that commit. The block is not signed off. Sign-off passes every check of run 11 except the record, which compared the run with run 8 and has been written again from run 11. Two of the project's own targets are missed, the partial-load power (83.5% of full load against at most 65%) and the register skew at SS (94.7 ps against 86.8 ps), and they are listed under Open items with the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
+The layout of record is that of run 13 (commit ``e903e5d``), which replaces run 11 (release 1.1). Run 13 keeps run 11's placement, clock tree, wires and power grid and differs from it only by 51 cells swapped to another threshold flavor of the same footprint in the routed repair, so figures of the floorplan, pins, macros, grid and scan are those of run 11, and the timing and power figures are those of run 13. Its RTL was last changed in ``f0b116d``. Sign-off of run 13 passes every check. The block is not signed off, because the partial-load power (83.5% of full load against at most 65%) misses the project's own target. It is listed under Open items with the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
 
 Hand-off views
 --------------
@@ -23,6 +23,8 @@ File                            Content
 ``common.tcl``                  drivers, loads, uncertainty and derates, read by both SDC files
 ``rebinner_scan_chains.txt``    the 16 scan chains with their lengths, lockup latches, first and last flops
 ==============================  ==========================================================================
+
+The netlist and the GDS use ASAP7 cells of three threshold flavors, LVT for almost every cell and RVT and SLVT for the cells that the routed repair swapped (51 in run 13), so the chip's flow must read the LEF, Liberty and GDS of all three.
 
 Both SDC files also read the port budget procedures of the sign-off installation (``/opt/signoff/sdc.tcl``), which place each budget at the mean clock arrival of the block's registers. That file is not part of the hand-off, and ``contents.txt`` gives its MD5 sum.
 
@@ -134,7 +136,7 @@ The chip's M9 straps connect to the block by running over these stripes, with th
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (79.41 mW in run 11, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
+The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (79.42 mW in run 13, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
 
 ====  ==================  ===================  =======================================
 Net   Drop in the block   Limit per rail       Left for the chip above the M9 pins
@@ -143,7 +145,7 @@ VDD   1.20% (8.39 mV)     2% (14.0 mV)         0.80% (5.61 mV)
 VSS   1.34% (9.37 mV)     2% (14.0 mV)         0.66% (4.63 mV)
 ====  ==================  ===================  =======================================
 
-The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 11).
+The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 13, equal to run 11's).
 
 Clocks and resets
 -----------------
@@ -153,11 +155,11 @@ The block has two clocks, which are asynchronous to each other. Every crossing b
 ============  ===========  ======  ============================  ============================
 Clock         Functional   Shift   Insertion at SS, min to max   Insertion at FF, min to max
 ============  ===========  ======  ============================  ============================
-``core_clk``  868 ps       10 ns   184.9 to 330.4 ps             119.3 to 198.1 ps
+``core_clk``  868 ps       10 ns   184.9 to 322.8 ps             119.3 to 197.1 ps
 ``cfg_clk``   5.0 ns       10 ns   154.8 to 186.0 ps             94.8 to 112.8 ps
 ============  ===========  ======  ============================  ============================
 
-The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 11, from the clock pin to the block's clocked pins, written under the functional constraints. The mean arrival at the registers, at which the port budgets are placed, is 322.6 ps at SS and 187.0 ps at FF for ``core_clk``, and 206.6 ps and 118.7 ps for ``cfg_clk`` (sign-off of run 11). The SRAM clock pins are fed by their own branch of ``core_clk``, which leads the mean register arrival by 96.6 ps at SS and 51.0 ps at FF in run 11. Both are within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
+The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 13, from the clock pin to the block's clocked pins, written under the functional constraints. The mean arrival at the registers, at which the port budgets are placed, is 322.7 ps at SS and 187.0 ps at FF for ``core_clk``, and 206.6 ps and 118.7 ps for ``cfg_clk`` (sign-off of run 13). The SRAM clock pins are fed by their own branch of ``core_clk``, which leads the mean register arrival by 96.8 ps at SS and 51.1 ps at FF in run 13. Both are within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
 
 Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run while either reset is low. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
 
@@ -215,7 +217,7 @@ In shift the constraints cut hold between the clocks on the data (``D``) pins of
 Open items
 ----------
 
-The following rest on estimates, miss a target or were not checked, as of run 11.
+The following rest on estimates, miss a target or were not checked, as of run 13.
 
 ====================================  ======================================================================
 Item                                  State
@@ -224,11 +226,9 @@ SRAM views                            ``fakeram_256x128`` has a typical-only tim
                                       path through an SRAM, the SRAM power, the IR drop and the SRAMs in the
                                       GDS (empty cells) are estimates or unchecked.
 Partial-load power                    83.5% of full load against at most 65%.
-Register skew                         94.7 ps at SS against the clock tree's target of 86.8 ps.
-Routed repair                         found no timing miss on run 11 and left the layout unchanged, so its
-                                      routing was not exercised. In runs 5, 6 and 10 every repair that
-                                      needed new wires made the detailed router work over the whole die,
-                                      and its routing is unproven when new wires are needed.
+Routed repair                         mends timing and register skew by threshold-flavor swaps, which
+                                      change no wire. Repairs that need new cells and routing were not
+                                      needed in run 13, and their routing is unproven on this block.
 Shift-mode timing view                none, only the functional mode has Liberty views.
 Abstract placement                    checked in R0 only.
 ====================================  ======================================================================

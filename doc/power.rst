@@ -51,14 +51,14 @@ Verilator counts a toggle for each bit that is high when a SAIF file opens. The 
 Results
 ~~~~~~~
 
-The figures of record come from run 11 (commit ``1cf3113``), its final netlist and the SPEF of its routed layout, through ``make power-figures``.
+The figures of record come from run 13 (commit ``e903e5d``), its final netlist and the SPEF of its routed layout, through ``make power-figures``. Run 13 differs from run 11 only by 51 cells swapped to another threshold flavor in the routed repair, which moved full load by 0.005 mW.
 
 =======  =============================  ============  =======================  ================  ==============
-Load     Bench run and window           Cycles        Std-cell, run 11 (mW)    Of full load      Target
+Load     Bench run and window           Cycles        Std-cell, run 13 (mW)    Of full load      Target
 =======  =============================  ============  =======================  ================  ==============
-Full     ``workload``, seed 1           12,288        22.228                   1.000
-Partial  ``partial``, seed 2            12,288        18.562                   0.835             at most 0.65
-Idle     ``idle``, seed 10              12,288        1.562                    0.070             at most 0.15
+Full     ``workload``, seed 1           12,288        22.233                   1.000
+Partial  ``partial``, seed 2            12,288        18.564                   0.835             at most 0.65
+Idle     ``idle``, seed 10              12,288        1.561                    0.070             at most 0.15
 =======  =============================  ============  =======================  ================  ==============
 
 The idle target is met and the partial-load target is missed. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. The eight SRAMs take an estimated 25.878 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.
@@ -92,7 +92,7 @@ Clock leaves as ``BUFx6f``                                     1.68 / 2.04      
 All of these                                                   3.14 / 3.46               0.700
 =============================================================  ========================  ==============
 
-The target stays in ``signoff/pending`` with run 11's figure. Meeting it would need a change of the architecture, so that the logic shared by all taps does less work with the two-row kernel, and none was made.
+The target stays in ``signoff/pending`` with run 13's figure. Meeting it would need a change of the architecture, so that the logic shared by all taps does less work with the two-row kernel, and none was made.
 
 Power breakdown
 ---------------

@@ -324,7 +324,7 @@ The tree builder stops dividing a region at 15 sinks whatever its size, and the 
 
 Port budgets count from the clock arrival of the register nearest the mean arrival of all the block's registers, which the constraints pick when they are read with the tree built, and the port registers must each lie within 5% of the period (43.4 ps) of their own mean arrival. Every stage from the tree on reads these budgets after its parasitics are in, so that it picks the register that sign-off picks on the same layout; read on a layout without parasitics, the pick in run 10 lay 18 ps early on the routed layout, and the repair of the input paths worked against budgets 18 ps looser in setup and tighter in hold than sign-off's. The builder balances the ungated tree against the gated branches with a chain of delay buffers, and ungated port registers far out on it (the stall copies, the fill and output valid flops) arrived 45 to 65 ps after that mean at SS on placement parasitics. A port register more than 25 ps from the mean is therefore moved within its own gating domain, to the tree net within 60 um, or to a new ``BUFx4`` on such a net, that brings it nearest the mean and leaves its clock slew below 60 ps at SS. The candidates are timed on placement parasitics at SS, and the setup and hold repair that follows the tree works on the moved tree.
 
-Moving whole clock gates along their parent tree in the same way brought the register skew from 119.5 to 91.2 ps at SS on placement parasitics (run 8's placement), but it took away the useful skew of pipeline stages whose gates the builder had left late, and global routing of the first attempt of run 10 then missed setup by 32.4 ps (lane 1, stage 9 to stage 10). The gates stay where the builder puts them, and the register skew stays above the tree's target of 10% of the period.
+Moving whole clock gates along their parent tree in the same way brought the register skew from 119.5 to 91.2 ps at SS on placement parasitics (run 8's placement), but it took away the useful skew of pipeline stages whose gates the builder had left late, and global routing of the first attempt of run 10 then missed setup by 32.4 ps (lane 1, stage 9 to stage 10). The gates stay where the builder puts them, and the register skew at SS (94.7 ps in run 11) is brought within the tree's target of 10% of the period on the routed layout, by flavor swaps of the buffers below the gates (Routed repair).
 
 The macros are not sinks of the register tree. The lead ``L`` of their clock is the mean register arrival less the arrival at the SRAM clock pins. Its bounds follow from the ``fakeram_256x128`` view (clock to output 218 ps, setup and hold 50 ps), the clock uncertainties (26 ps for setup, 8 ps for hold), the 5% derates and the paths around the macros. The view exists at the typical corner only and gives the same figures at every corner, so the bounds are estimates.
 

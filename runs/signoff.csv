@@ -8,11 +8,11 @@ rebinner,core_area_um2,36987.9
 rebinner,die_area_um2,38701.2
 rebinner,excepted_endpoints,1270
 rebinner,exceptions,13
-rebinner,hold_slack_ns,0.003163
+rebinner,hold_slack_ns,0.008095
 rebinner,max_delays_ns,10.868
 rebinner,period_ns,0.868
-rebinner,power_mw,79.414
-rebinner,setup_slack_ns,0.016811
+rebinner,power_mw,79.4187
+rebinner,setup_slack_ns,0.016576
 rebinner,synth_cells,61395
 rebinner,timed_endpoints,25190
 rebinner,wire_length_um,311315

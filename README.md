@@ -6,58 +6,61 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The routed layout of release 1.1 (run 11), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below.
 
-**The block is not signed off**, because two of the project's own targets are missed, although the sign-off command passes. Release 1.1 is the layout of run 11, a clean `make signoff` of commit `1cf3113`, in which every check of sign-off passes but the record, which compared the run with run 8. On the same build, `signoff run --record` writes the record again and gives SIGNOFF PASS, and `signoff run --release` from the release commit gives SIGNOFF PASS. The missed targets stay in `signoff/pending` with their figures and causes: the partial-load power (83.5% of full load against at most 65%), which would need a change of the architecture, and the register skew at SS (94.7 ps against the tree's target of 86.8 ps).
+**The block is not signed off**, because one of the project's own targets is missed, although the sign-off command passes. The layout of record is that of run 13 (commit `e903e5d`), in which `make signoff` gives SIGNOFF PASS with every check of sign-off passed, and every own script passes but the power ratio. The missed target stays in `signoff/pending` with its figure and cause: the partial-load power (83.5% of full load against at most 65%), which would need a change of the architecture.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
-## Release 1.1
+## Layout of record
 
 | | |
 |---|---|
-| Commit | `2423a66`, tagged `v1.1`; the layout was built from `1cf3113`, and later commits change only documents, the pending list and the record |
-| Run | run 11, `make signoff THREADS=12` on a fresh clone with an empty `build/` (`runs/run11_closing.rst`) |
-| Verdict | `make signoff`: SIGNOFF FAIL on the record alone (28 passed); `signoff run --record` on the same build: SIGNOFF PASS, with the record written; `signoff run --release`: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
-| Open | partial-load power (83.5%), register skew at SS (94.7 ps), and the routing of the routed repair, which this run did not need |
+| Commit | `e903e5d` |
+| Run | run 13, `make signoff THREADS=12` in a copy of run 11's build, in which every stage up to fill had the same content stamp and only the routed repair and later stages were redone (`runs/run13_swap_repair.rst`) |
+| Verdict | `make signoff`: SIGNOFF PASS (29 passed, the record compared with run 11; not applicable: frozen, antenna, rebuilt, levels, faults) |
+| Changed from run 11 | the routed repair swapped 51 cells to another threshold flavor of the same footprint, which changed no wire: 49 clock buffers balance the register tree (skew at SS 94.7 to 84.1 ps), and 2 data buffers raise hold at SS (+3.2 to +9.7 ps) |
+| Open | partial-load power (83.5%), and the routing of the repair's buffer part, which this run did not need |
 
-Release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record, and its layout is replaced by release 1.1.
+Release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS with `--record` and `--release`, and missed the register skew at SS (94.7 ps) as well. Release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record.
 
 ## Targets and results
 
-Figures are from run 11 (commit `1cf3113`) unless the source says otherwise.
+Figures are from run 13 (commit `e903e5d`) unless the source says otherwise.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | +16.8 ps | sign-off, run 11 |
-| Hold at SS and FF, functional mode | slack at least 0 | +3.2 ps at SS, +8.1 ps at FF, with no routed repair | sign-off, run 11 |
-| Shift mode at 100 MHz | setup and hold met | setup +4.62 ns, hold +3.2 ps | sign-off, run 11 |
-| Clock slew at TT | at most 60 ps | 47.8 ps | sign-off, run 11 |
-| Port skew at port registers | at most 43.4 ps | 40.3 ps at SS, 29.4 ps at TT, 24.4 ps at FF | sign-off, run 11 |
-| DRC, LVS, routing | no marker, no open or short | 0, pass, 0 | sign-off, run 11 |
-| Static IR drop | at most 2% per rail | 1.20% VDD, 1.34% VSS | sign-off, run 11 |
-| Equivalence, gate simulation, crossings | pass | pass | sign-off, run 11 |
-| Throughput | 46,080 cycles a view | 46,080 | bench `test=workload`, run 11 |
-| Latency | at most 22 cycles | 18 | bench `test=workload`, run 11 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches | sign-off, run 11 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off, run 11 |
-| Cells | about 50,000 placed | 65,090 placed, 61,395 synthesized | sign-off, run 11 |
-| Outline | 1.5:1 at 52%, die at most 38,702 um2 | core 234.58 x 157.68 um (1.488:1), die 238.90 x 162.00 um (38,701 um2) | sign-off and floorplan check, run 11 |
-| Utilization | 52% at the floorplan | 52.0% at the floorplan, 53.2% routed with repair buffers | `scripts/check_floorplan.tcl`, run 11 |
-| M7 use | at most two-thirds of tracks | 3.0% with shapes, one track in three reserved | `scripts/m7_tracks.tcl`, run 11 |
-| Flops behind clock gates | at least 90% | 97.6% | `scripts/gated_share.sh`, run 11 |
-| SLVT share | at most 25% | 0% | `scripts/vt_mix.sh`, run 11 |
-| Idle power | at most 15% of full load | 7.0% (1.562 of 22.23 mW) | `make power-figures`, run 11 |
-| Partial-load power | at most 65% of full load | 83.5% (18.56 of 22.23 mW, missed) | `make power-figures`, run 11 |
-| SRAM power, estimate | 4 mW per SRAM assumed for IR drop | 3.23 mW per SRAM from the typical-only view | `make power-figures`, run 11 |
-| Macro clock lead | at most 110 ps at SS, at least 43.5 ps at FF | 96.6 ps at SS, 51.0 ps at FF | `scripts/clock_tree.sh`, run 11 |
-| Register skew | at most 10% of the period | 94.7 ps at SS (missed), 67.4 ps at TT, 54.4 ps at FF | `scripts/clock_tree.sh`, run 11 |
-| Scan shift, 16 chains | every chain shifts, lengths within one flop | pass, 16 chains of 351 to 352 flops, 5,625 in all, one lockup latch | `scripts/scan_shift.sh`, run 11 |
-| Four-state reset | no unknown control output | pass on RTL and on the final netlist | `scripts/fourstate.sh`, run 11 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | +16.6 ps | sign-off, run 13 |
+| Hold at SS and FF, functional mode | slack at least 0 | +9.7 ps at SS, +8.1 ps at FF | sign-off, run 13 |
+| Shift mode at 100 MHz | setup and hold met | setup +4.62 ns, hold +8.1 ps | sign-off, run 13 |
+| Clock slew at TT | at most 60 ps | 47.8 ps | sign-off, run 13 |
+| Port skew at port registers | at most 43.4 ps | 38.2 ps at SS, 29.5 ps at TT, 24.5 ps at FF | sign-off, run 13 |
+| DRC, LVS, routing | no marker, no open or short | 0, pass, 0 | sign-off, run 13 |
+| Static IR drop | at most 2% per rail | 1.20% VDD, 1.34% VSS | sign-off, run 13 |
+| Equivalence, gate simulation, crossings | pass | pass | sign-off, run 13 |
+| Throughput | 46,080 cycles a view | 46,080 | bench `test=workload`, run 13 |
+| Latency | at most 22 cycles | 18 | bench `test=workload`, run 13 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches | sign-off, run 13 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off, run 13 |
+| Cells | about 50,000 placed | 65,090 placed, 61,395 synthesized | sign-off, run 13 |
+| Outline | 1.5:1 at 52%, die at most 38,702 um2 | core 234.58 x 157.68 um (1.488:1), die 238.90 x 162.00 um (38,701 um2) | sign-off and floorplan check, run 13 |
+| Utilization | 52% at the floorplan | 52.0% at the floorplan, 53.2% routed with repair buffers | `scripts/check_floorplan.tcl`, run 13 |
+| M7 use | at most two-thirds of tracks | 3.0% with shapes, one track in three reserved | `scripts/m7_tracks.tcl`, run 13 |
+| Flops behind clock gates | at least 90% | 97.6% | `scripts/gated_share.sh`, run 13 |
+| SLVT share | at most 25% | 0.02% (16 SLVT, 35 RVT, the rest LVT) | `scripts/vt_mix.sh`, run 13 |
+| Idle power | at most 15% of full load | 7.0% (1.561 of 22.23 mW) | `make power-figures`, run 13 |
+| Partial-load power | at most 65% of full load | 83.5% (18.56 of 22.23 mW, missed) | `make power-figures`, run 13 |
+| SRAM power, estimate | 4 mW per SRAM assumed for IR drop | 3.23 mW per SRAM from the typical-only view | `make power-figures`, run 13 |
+| Macro clock lead | at most 110 ps at SS, at least 43.5 ps at FF | 96.8 ps at SS, 51.1 ps at FF | `scripts/clock_tree.sh`, run 13 |
+| Register skew | at most 10% of the period | 84.1 ps at SS, 62.1 ps at TT, 54.4 ps at FF | `scripts/clock_tree.sh`, run 13 |
+| Scan shift, 16 chains | every chain shifts, lengths within one flop | pass, 16 chains of 351 to 352 flops, 5,625 in all, one lockup latch | `scripts/scan_shift.sh`, run 13 |
+| Four-state reset | no unknown control output | pass on RTL and on the final netlist | `scripts/fourstate.sh`, run 13 |
 
 ## Closed and open
 
 Closed in the closing round: functional hold at FF is met on the extracted layout without a routed repair, with the repair margins set from a measured gap between the global-route estimate and the extraction (`runs/run7_clock_tree_rework.rst`); the macro clock branch is built of buffer stages and its lead stays within the derived bounds at both corners; the clock slew at TT is mended by splitting wide leaves into twins at the same depth (run 10); port skew is mended by moving port registers to taps of their own gating domain (run 10); setup at SS is met again since every stage reads the port budgets after its parasitics (run 11); the shift-mode hold exception is narrowed to the data pins that shift never samples; the power windows are found by content, with a dedicated idle run; two surviving mutants are caught by an RTL-only checker (`scripts/bench_internal.sh`); the hand-off views, the M7-aware abstract and the integration notes (`doc/integration.rst`) are built and written.
 
-Open: the partial-load power target, the register skew target and the routing of the routed repair. The routed repair is in the default chain and leaves a layout without misses unchanged, as in run 11, but each repair that needed new wires (runs 5, 6 and 10) made the detailed router work over the whole die and none finished. A probe on run 11's filled layout (`runs/run11_closing.rst`) shows the cause: with one net taken up, the router in a new session keeps the other wires but spends 23.5 minutes on a die-wide first iteration and reports 960 M1 and M2 spacing violations that the routing session ended without. The repair must therefore run inside the routing session, or mend timing by swapping cells between threshold-voltage flavours of the same footprint, which needs no routing. Neither is built yet. The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
+The routed repair (run 13) mends timing and register skew by swapping cells to another threshold flavor of the same footprint, which changes no wire, so it needs no routing and took 143 s. It balances the register tree of `core_clk` at SS (94.7 to 84.1 ps, within the tree's target of 86.8 ps) and raises hold slack to 8 ps in the flow's timing (`runs/run13_swap_repair.rst`, specification, Routed repair).
+
+Open: the partial-load power target, and the routing of the repair's buffer part. Misses that swaps cannot mend still get new cells and routing in a new router session, which was not needed in run 13. Every such repair in runs 5, 6 and 10 made the detailed router work over the whole die, and none finished (`runs/run11_closing.rst`, `runs/run13_swap_repair.rst`). The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
 
 ## Use
 
