@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-The layout of record is that of run 13 (commit ``e903e5d``), which replaces run 11 (release 1.1). Run 13 keeps run 11's placement, clock tree, wires and power grid and differs from it only by 51 cells swapped to another threshold flavor of the same footprint in the routed repair, so figures of the floorplan, pins, macros, grid and scan are those of run 11, and the timing and power figures are those of run 13. Its RTL was last changed in ``f0b116d``. Sign-off of run 13 passes every check. The block is not signed off, because the partial-load power (83.5% of full load against at most 65%) misses the project's own target. It is listed under Open items with the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
+The layout of record is that of run 13 (commit ``e903e5d``, release 1.2), which replaces run 11 (release 1.1). Run 13 keeps run 11's placement, clock tree, wires and power grid and differs from it only by 51 cells swapped to another threshold flavor of the same footprint in the routed repair, so figures of the floorplan, pins, macros, grid and scan are those of run 11, and the timing and power figures are those of run 13. Its RTL was last changed in ``f0b116d``. Sign-off of run 13 passes every check. The block is not signed off, because the partial-load power (83.5% of full load against at most 65%) misses the project's own target. It is listed under Open items with the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
 
 Hand-off views
 --------------

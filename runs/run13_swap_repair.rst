@@ -94,9 +94,14 @@ The first trial of the skew pass also swapped clock gates, and read register arr
 
 Run 12 (commit ``7a4e6f3``, the slack pass alone) redid the same stages on a copy of run 11's build. Its repair made the two hold swaps above and its flow report read +18.5 ps of setup and +8.1 ps of hold. It was stopped during sign-off when the skew pass was added, so it has no sign-off result.
 
-The probes of run 11 on the router's view of a routed layout were repeated and read again. ``flow/eco_probe.tcl`` with ``PROBE_ITERATIONS=1`` (6 threads) took up the same net and ran the detailed router in a new session: its first iteration took 44.5 minutes at 6 threads and again reported 960 spacing violations (571 on M1, 387 on M2, 2 on M3), the same count as at 12 threads, so the markers do not depend on the thread count. The 557 markers that the router's bare rule check reported on ``8_route.odb`` in run 11's probe are not evidence of real faults. Sign-off's routing check runs the same checker at two tile sizes and keeps only the markers that both report, since a bare check also reports false markers at its tiles' edges, and it finds none on the final layouts of runs 11 and 13, which carry the same wires. Whether the 960 violations of the new router session are of the same kind was not settled.
+The probes of run 11 on the router's view of a routed layout were repeated and read again. ``flow/eco_probe.tcl`` with ``PROBE_ITERATIONS=1`` (6 threads) took up the same net and ran the detailed router in a new session: its first iteration took 44.5 minutes at 6 threads and again reported 960 spacing violations (571 on M1, 387 on M2, 2 on M3), the same count as at 12 threads, so the markers do not depend on the thread count. The 557 markers that the router's bare rule check reported on ``8_route.odb`` in run 11's probe are not evidence of real faults. Sign-off's routing check runs the same checker at two tile sizes and keeps only the markers that both report, since a bare check also reports false markers at its tiles' edges, and it finds none on the final layouts of runs 11 and 13, which carry the same wires. The probe was stopped in its second iteration, and whether the 960 violations of the new router session are of the same kind was not settled.
 
 What remains open
 -----------------
 
 New cells with routing were not needed in run 13, so that part of the repair is still unexercised on a routed layout of this block, and its routing cost is as the probe above shows.
+
+Record and release
+------------------
+
+``signoff run signoff/rebinner.toml --release -j 8`` on run 13's build from commit ``d1e2d8a``, which holds the record, gave SIGNOFF PASS (29 passed, record 19 of 19). The release is tagged ``v1.2`` at ``d1e2d8a``. CI (``.ci/run`` with an empty home folder) passed on a clean clone of ``d1e2d8a`` in 21 minutes, beside the release run.

@@ -2,25 +2,25 @@
 
 The rebinner is the helical z-filter of a CT reconstruction accelerator. It takes projection data that has been rebinned in-plane to parallel geometry, reads the detector rows around each output position in the direct view and in the conjugate view half a rotation away, weights them with a slice-sensitivity kernel scaled by the helical pitch, and sends two normalized 16-bit samples a cycle to the backprojectors. It is hardened flat on ASAP7 at 1.152 GHz (868 ps) with eight `fakeram_256x128` view-buffer macros, fine-grained clock gating and operand isolation.
 
-![routed layout of release 1.1](runs/final.png)
+![routed layout of run 13](runs/final.png)
 
-The routed layout of release 1.1 (run 11), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below.
+The routed layout of run 13, metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below. `make routed-picture` gives the same file for runs 11 and 13, whose wires are the same.
 
-**The block is not signed off**, because one of the project's own targets is missed, although the sign-off command passes. The layout of record is that of run 13 (commit `e903e5d`), in which `make signoff` gives SIGNOFF PASS with every check of sign-off passed, and every own script passes but the power ratio. The missed target stays in `signoff/pending` with its figure and cause: the partial-load power (83.5% of full load against at most 65%), which would need a change of the architecture.
+**The block is not signed off**, because one of the project's own targets is missed, although the sign-off command passes. Release 1.2 is the layout of run 13 (commit `e903e5d`), in which `make signoff` gives SIGNOFF PASS with every check of sign-off passed, and every own script passes but the power ratio. `signoff run --record` on the same build writes the record from it, and `signoff run --release` from the release commit gives SIGNOFF PASS. The missed target stays in `signoff/pending` with its figure and cause: the partial-load power (83.5% of full load against at most 65%), which would need a change of the architecture.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
-## Layout of record
+## Release 1.2
 
 | | |
 |---|---|
-| Commit | `e903e5d` |
+| Commit | `d1e2d8a`, tagged `v1.2`; the layout was built from `e903e5d`, and later commits change only documents, an own script's library list, a probe, the pending list and the record |
 | Run | run 13, `make signoff THREADS=12` in a copy of run 11's build, in which every stage up to fill had the same content stamp and only the routed repair and later stages were redone (`runs/run13_swap_repair.rst`) |
-| Verdict | `make signoff`: SIGNOFF PASS (29 passed, the record compared with run 11; not applicable: frozen, antenna, rebuilt, levels, faults) |
+| Verdict | `make signoff`: SIGNOFF PASS (29 passed, the record compared with run 11); `signoff run --record`: SIGNOFF PASS, with the record written; `signoff run --release`: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
 | Changed from run 11 | the routed repair swapped 51 cells to another threshold flavor of the same footprint, which changed no wire: 49 clock buffers balance the register tree (skew at SS 94.7 to 84.1 ps), and 2 data buffers raise hold at SS (+3.2 to +9.7 ps) |
 | Open | partial-load power (83.5%), and the routing of the repair's buffer part, which this run did not need |
 
-Release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS with `--record` and `--release`, and missed the register skew at SS (94.7 ps) as well. Release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record.
+Release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS with `--record` and `--release`, and missed the register skew at SS (94.7 ps) as well. Its layout is replaced by release 1.2. Release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record.
 
 ## Targets and results
 
