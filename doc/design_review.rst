@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was later worked through the plan in the same way. Later changes to the clock tree and the power windows were reviewed likewise. Each finding below gives the failing case, its severity, the fix and the test or run that covers it. Bench runs are named by their plusargs (``design.json``).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was later worked through the plan in the same way. Later changes to the clock tree, the power windows and the output tag were reviewed likewise. Each finding below gives the failing case, its severity, the fix and the test or run that covers it. Bench runs are named by their plusargs (``design.json``).
 
 First review
 ------------
@@ -218,6 +218,46 @@ The wide-leaf split, the moves of clock gates and of port registers as first pro
      - Minor
      - The split repeats until every part spans at most 50 um (it did in the flow), and the text says so.
      - specification, Clock tree
+
+Review of the counted output tag
+--------------------------------
+
+The output tag was changed from a register carried through every stage to a count beside stage 17, to lower the power that every load pays. The changed sections of the specification (sequencing, pipeline and latency, stall and clock gating) were reviewed by a reviewer who had only the requirements and those sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A core reset in mid-traffic with the output register and the skid full. If any valid bit outlived the reset, its position would step the count after the reset, and every later beat would carry the tag of the position before it, where a carried tag spoils one beat.
+     - Moderate
+     - The same synchronized core reset clears the counter, every stage valid bit, the output and skid valid bits and the stall copies, and the specification now says so. A per-view flag that reloads the count was weighed and not added, since no valid bit outlives the reset.
+     - ``test=core_reset`` and ``test=cfg_reset``: the tag of every beat is compared, across resets in mid-traffic and the views after them.
+   * - 2
+     - The text did not say what restarts the sequencer. A configuration reset that restarted it without the counter would offset every later tag.
+     - Minor
+     - Only the core reset restarts the sequencer, and a configuration reset alone leaves sequencer and counter running, as now stated.
+     - ``test=cfg_reset``.
+   * - 3
+     - The text said that the first row travels nowhere, while stage 3 needs the row of the position.
+     - Minor
+     - The text now says that the address generator takes channel and first row from the issue register into its own stages.
+     - specification, Pipeline and latency
+   * - 4
+     - Taking gated flops and dynamic power out of every load could push the idle ratio or the gated share over its target.
+     - Moderate
+     - Both are measured on the new layout against their targets (idle 7.0% and gated share 97.6% in run 13), and the change is kept only if every target that passed still passes.
+     - run 14, ``make signoff``
+   * - 5
+     - Three views with a commit only at the second: if the view tag toggles every view and nothing else happens, the third view reads the first view's slot.
+     - Moderate
+     - No change to the design: without a pending commit the new view's slot takes a copy of the other slot. The text now says so.
+     - No bench run was checked to hold three views with a commit at the second only, so this case stays open.
 
 Surviving mutants
 -----------------

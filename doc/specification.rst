@@ -183,7 +183,7 @@ Sequencing
 
 ``position_sequencer`` issues one position per cycle while its read half is full in both banks and the pipeline is not stalled. After the last position of a chunk it goes on to the next chunk in the next cycle if that half is full, so consecutive chunks and views cost no bubble.
 
-A view starts at its first position (chunk 0, ``j = 0``, ``k = 0``). The per-view parameters ``ORIGIN``, ``PITCH``, ``SLOPE``, ``KSCALE`` and ``PARTIAL`` are held twice in the core, selected by a one-bit view tag that travels with each position. At the start of a view, if a commit is pending (see Clocks, resets and crossings), the committed set is copied into the slot of the new view's tag and acknowledged. The first view after a core reset waits until a committed set has been copied, so no view runs on cleared parameters. Filling goes on meanwhile. Without a pending commit a view runs with the previous view's parameters.
+A view starts at its first position (chunk 0, ``j = 0``, ``k = 0``). The per-view parameters ``ORIGIN``, ``PITCH``, ``SLOPE``, ``KSCALE`` and ``PARTIAL`` are held twice in the core, selected by a one-bit view tag that travels with each position. At the start of a view, if a commit is pending (see Clocks, resets and crossings), the committed set is copied into the slot of the new view's tag and acknowledged. The first view after a core reset waits until a committed set has been copied, so no view runs on cleared parameters. Filling goes on meanwhile. Without a pending commit the slot of the new view's tag takes a copy of the other slot, so the view runs with the previous view's parameters.
 
 Issue, for latency, is the edge at which a position enters the issue register (stage 0).
 
@@ -213,11 +213,13 @@ Stage    Data path                                             Weight path
 13, 14   shifted accumulator held                              ``R`` completed in stage 14
 15       normalize product with the rounding term as a pair
 16       quotient, bits 45:28 of the product
-17       saturate
+17       saturate, output tag counted
 18       output register (``out_valid``)
 =======  ====================================================  ====================================================
 
 ``H`` is not multiplied out per position. Positions arrive channel by channel from channel 0 of a view, so stage 1 loads ``-959 * SLOPE`` for channel 0, adds ``2 * SLOPE`` at the first row of every further channel and holds it in between. The shift by ``12 - e`` in stage 12 moves the rounding point of ``acc * R`` to bit 28 for every ``e``. The shifted accumulator stays below 2^28 in magnitude, because ``acc`` is at most 32,768 times ``S``, and the result is the same as rounding at bit ``16 + e``.
+
+The address generator takes the channel and first row of a position from the issue register and keeps what it needs in its own stages, and the channel also travels with the position to stage 3, where the local channel ``j`` is read. Beyond stage 3 no part of the tag is carried. The output tag is counted beside stage 17 instead. A counter of channel and first row steps in the sequencer's order (``r0`` by ``LANES`` up to ``96 - LANES``, then the next channel, and channel 0 after channel 959) each time a valid position leaves stage 17. Positions leave in issue order, none is dropped, and every view runs from its first position to its last, so the count is the tag of the position in stage 17. The skid of the output stage keeps the tag with its beat. Only the core reset restarts the sequencer, and the same reset clears the counter, every stage valid bit, the output and skid valid bits and the stall copies, so the positions in flight are dropped together and the count starts again with the first position of the next view. A configuration reset alone leaves the sequencer and the counter running. The count replaced a tag register of 17 bits in every stage from 1 to 17. Those registers belong to the stage tags of the power breakdown (Power, clock gating and Vt measurement), which took 0.65 mW in run 13 at both full and partial load (2.9% and 3.5%), and 0.02 mW when idle.
 
 Seen at the ports, the first position of a chunk that finds an idle pipeline enters the issue register at the second edge after the edge that accepts the last fill beat completing its half in the later bank. Its beat therefore appears 20 cycles after that fill beat. The testbench measures this and reports the latency from issue as 18.
 
@@ -298,7 +300,7 @@ Scan is full on 16 chains of equal length within one flop, built after synthesis
 Floorplan
 ---------
 
-The outline is sized from the scan netlist so that cells, taps and macros fill 52% of the core, in a rectangle 1.5 times as wide as it is high with the long side east to west. The core height is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), so the macros that sit flush with its top edge keep their pins on track, and the width is a whole number of sites. A 2.16 um margin lies between core and die. The figures at RTL freeze are these.
+The outline is sized from the scan netlist so that cells, taps and macros fill 52% of the core, in a rectangle 1.5 times as wide as it is high with the long side east to west. The core height is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), so the macros that sit flush with its top edge keep their pins on track, and the width is a whole number of sites. A 2.16 um margin lies between core and die. The figures at RTL freeze are these. The flow keeps this outline (``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM``) when the netlist changes after freeze, so that the chip floorplan need not change, and the starting utilization then follows the netlist.
 
 =============================  ==================  =========================================
 Quantity                       Value               Source
@@ -373,4 +375,4 @@ Only a miss that swaps cannot mend, below 1 ps of hold slack or below 0 ps of se
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f0b116d``. After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message. The outline above is the one at freeze.
+The RTL is frozen at commit ``f0b116d``. After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message. The outline above is the one at freeze. The one change since is the counted output tag (Pipeline and latency), made for the power breakdown of run 13.
