@@ -260,6 +260,64 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
 puts "eco: [dict size $swapped] cells swapped, [dict size $swap_refused] swaps refused by their guard ([elapsed])"
 report_slack "after swaps"
 
+# hold by the capturing clock
+# A hold miss whose data cells have all been swapped, such as a scan input
+# port that reaches its register through one input buffer, is mended at the
+# capturing register. Its clock cells take the SLVT flavor, leaf first, so
+# that its clock arrives earlier, as long as no register below them leaves
+# the register window, their output slew stays within the limit, setup keeps
+# its guard and the worst hold of the block rises.
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+}
+
+set clock_hold_swaps 0
+if {[worst_hold] < $::env(ECO_HOLD_MARGIN_PS)} {
+  lassign [skew_window] first last
+  set setup_floor [expr {min([sta::worst_slack -corner slow -max], $setup_guard)}]
+  foreach path [failing_paths min $::env(ECO_HOLD_MARGIN_PS)] {
+    set endpoint [lindex $path 0]
+    set register [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+    if {![dict exists $chains $register/CLK]} {
+      continue
+    }
+    foreach name [dict get $chains $register/CLK] {
+      set before [get_property [get_pins $endpoint] slack_min]
+      if {$before >= $::env(ECO_HOLD_MARGIN_PS)} {
+        break
+      }
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {[dict exists $macro_cells $name] || ![regexp {^(.*)_(L|R)$} $master -> stem]} {
+        continue
+      }
+      set hold_before [worst_hold]
+      replace_cell $cell ${stem}_SL
+      set hold [worst_hold]
+      set setup [sta::worst_slack -corner slow -max]
+      sta::worst_slack_cmd max
+      set below {}
+      foreach sink [dict get $sinks $name] {
+        lappend below [clock_arrival [get_pins $sink]]
+      }
+      set slew [output_slew $cell]
+      if {[tcl::mathfunc::min {*}$below] < $first || $slew > $::env(PORT_TAP_SLEW_PS) || $setup < $setup_floor || $hold <= $hold_before} {
+        replace_cell $cell $master
+        continue
+      }
+      puts [format "eco: clock swap for hold %s %s to %s_SL, min slack at %s %.1f to %.1f, %d registers now %.1f to %.1f ps, slew %.1f ps" \
+        $name $master $stem $endpoint $before [get_property [get_pins $endpoint] slack_min] \
+        [llength $below] [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $slew]
+      dict lappend swapped $name ${stem}_SL
+      incr clock_hold_swaps
+    }
+  }
+  lassign [skew_window] first last
+  puts [format "eco: %d clock cells swapped for hold, register skew at SS %.1f ps (%.1f to %.1f) (%s)" \
+    $clock_hold_swaps [expr {$last - $first}] $first $last [elapsed]]
+  report_slack "after clock swaps"
+}
+
 # Misses below the buffer repair's margins need new cells and wires.
 set hold_left [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 set setup_left [sta::worst_slack -corner slow -max]
