@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was later worked through the plan in the same way. Later changes to the clock tree, the power windows and the output tag were reviewed likewise. Each finding below gives the failing case, its severity, the fix and the test or run that covers it. Bench runs are named by their plusargs (``design.json``).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was later worked through the plan in the same way. Later changes to the clock tree and the power windows, and a trial change of the output tag, were reviewed likewise. Each finding below gives the failing case, its severity, the fix and the test or run that covers it. Bench runs are named by their plusargs (``design.json``).
 
 First review
 ------------
@@ -222,7 +222,7 @@ The wide-leaf split, the moves of clock gates and of port registers as first pro
 Review of the counted output tag
 --------------------------------
 
-The output tag was changed from a register carried through every stage to a count beside stage 17, to lower the power that every load pays. The changed sections of the specification (sequencing, pipeline and latency, stall and clock gating) were reviewed by a reviewer who had only the requirements and those sections.
+A count of the output tag beside stage 17, in place of the tag register carried through every stage, was proposed to lower the power that every load pays. The changed sections of the specification (sequencing, pipeline and latency, stall and clock gating) were reviewed by a reviewer who had only the requirements and those sections. The change was built and measured in run 14 and then taken back (``runs/run14_tag_count.rst``), so the rows below that name it describe that trial, and the specification again describes the carried tag.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,8 @@ The output tag was changed from a register carried through every stage to a coun
    * - 4
      - Taking gated flops and dynamic power out of every load could push the idle ratio or the gated share over its target.
      - Moderate
-     - Both are measured on the new layout against their targets (idle 7.0% and gated share 97.6% in run 13), and the change is kept only if every target that passed still passes.
-     - run 14, ``make signoff``
+     - Both were measured on the new layout against their targets (idle 7.0% and gated share 97.6% in run 13), and the change was to be kept only if every target that passed still passed.
+     - run 14: idle 7.2%, and sign-off failed on another check, so the change was taken back
    * - 5
      - Three views with a commit only at the second: if the view tag toggles every view and nothing else happens, the third view reads the first view's slot.
      - Moderate

@@ -119,7 +119,7 @@ direct, conjugate bank      ``u_direct_bank``, ``capture_*_direct`` and the conj
 direct, conjugate fill      ``u_direct_fill``, ``direct_write_*``, ``direct_half_full``, ``dfill_*`` ports
 address                     ``u_address``, ``frac_*``, ``kscale``, ``offset_*``
 sequencer                   ``u_sequencer``, ``release_half``
-stage tags                  ``g_stage``, ``channel``, ``first_row``, ``valid``, ``g_row_used``, ``tag_``, ``u_tag_gate``
+stage tags                  ``g_stage``, ``channel``, ``first_row``, ``valid``, ``g_row_used``
 output stage                ``u_output``, ``out_*``
 register side               ``u_config_regs``, ``u_config_sync``, ``u_core_reset``, ``hold_*``, ``commit_*``,
                             ``snapshot_*``, ``reg_*``

@@ -213,13 +213,11 @@ Stage    Data path                                             Weight path
 13, 14   shifted accumulator held                              ``R`` completed in stage 14
 15       normalize product with the rounding term as a pair
 16       quotient, bits 45:28 of the product
-17       saturate, output tag counted
+17       saturate
 18       output register (``out_valid``)
 =======  ====================================================  ====================================================
 
 ``H`` is not multiplied out per position. Positions arrive channel by channel from channel 0 of a view, so stage 1 loads ``-959 * SLOPE`` for channel 0, adds ``2 * SLOPE`` at the first row of every further channel and holds it in between. The shift by ``12 - e`` in stage 12 moves the rounding point of ``acc * R`` to bit 28 for every ``e``. The shifted accumulator stays below 2^28 in magnitude, because ``acc`` is at most 32,768 times ``S``, and the result is the same as rounding at bit ``16 + e``.
-
-The address generator takes the channel and first row of a position from the issue register and keeps what it needs in its own stages, and the channel also travels with the position to stage 3, where the local channel ``j`` is read. Beyond stage 3 no part of the tag is carried. The output tag is counted beside stage 17 instead. A counter of channel and first row steps in the sequencer's order (``r0`` by ``LANES`` up to ``96 - LANES``, then the next channel, and channel 0 after channel 959) each time a valid position leaves stage 17. Positions leave in issue order, none is dropped, and every view runs from its first position to its last, so the count is the tag of the position in stage 17. The skid of the output stage keeps the tag with its beat. Only the core reset restarts the sequencer, and the same reset clears the counter, every stage valid bit, the output and skid valid bits and the stall copies, so the positions in flight are dropped together and the count starts again with the first position of the next view. A configuration reset alone leaves the sequencer and the counter running. The count replaced a tag register of 17 bits in every stage from 1 to 17. Those registers belong to the stage tags of the power breakdown (Power, clock gating and Vt measurement), which took 0.65 mW in run 13 at both full and partial load (2.9% and 3.5%), and 0.02 mW when idle.
 
 Seen at the ports, the first position of a chunk that finds an idle pipeline enters the issue register at the second edge after the edge that accepts the last fill beat completing its half in the later bank. Its beat therefore appears 20 cycles after that fill beat. The testbench measures this and reports the latency from issue as 18.
 
@@ -300,7 +298,7 @@ Scan is full on 16 chains of equal length within one flop, built after synthesis
 Floorplan
 ---------
 
-The outline is sized from the scan netlist so that cells, taps and macros fill 52% of the core, in a rectangle 1.5 times as wide as it is high with the long side east to west. The core height is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), so the macros that sit flush with its top edge keep their pins on track, and the width is a whole number of sites. A 2.16 um margin lies between core and die. The figures at RTL freeze are these. The flow keeps this outline (``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM``) when the netlist changes after freeze, so that the chip floorplan need not change, and the starting utilization then follows the netlist.
+The outline is sized from the scan netlist so that cells, taps and macros fill 52% of the core, in a rectangle 1.5 times as wide as it is high with the long side east to west. The core height is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), so the macros that sit flush with its top edge keep their pins on track, and the width is a whole number of sites. A 2.16 um margin lies between core and die. The figures at RTL freeze are these.
 
 =============================  ==================  =========================================
 Quantity                       Value               Source
@@ -370,9 +368,11 @@ Setup slack kept by swaps         0 ps      the flow's setup margin
 
 Ahead of the slack repair, the same kind of swap balances the register tree of ``core_clk`` at SS. On run 11's layout the latest registers were those behind the lane 0 tap 4 product gate (396.6 ps) and the earliest the fill port registers behind the conjugate write and beat gates (301.9 ps), 94.7 ps apart. Each register outside a window of 80 ps centred between the extremes has the buffers between its clock pin and its clock gate swapped, leaf first, to SLVT when it is late and to RVT when it is early. A swap is kept only when no register below the cell leaves the window on the other side, the cell's output slew stays below 60 ps at SS, setup slack stays at least 10 ps (or at its value before, if lower) and hold slack at least 1 ps. Clock gates keep their flavor, and so do cells that also clock a macro, so that the macro lead stands. The window is 6.8 ps inside the tree's target, to leave room for the difference between the repair's two-corner timing and the single-corner skew script.
 
-Only a miss that swaps cannot mend, below 1 ps of hold slack or below 0 ps of setup slack, gets new cells. These are placed in free sites with every other cell locked, and the nets whose pins change, with those beside the new cells, are routed again.
+A hold miss below 1 ps whose data cells have all been swapped is then mended at the capturing register. Its clock cells below the gate take the SLVT flavor, leaf first, so that its clock arrives earlier. A swap is kept only when no register below the cell leaves the register window, the output slew stays below 60 ps, setup slack stays at least 10 ps (or at its value before, if lower) and the worst hold slack of the block rises. In run 14 a scan input port reached the first register of a chain through its input buffer alone, and after that buffer's RVT swap the hold slack at SS was 0.4 ps. The SLVT flavor of the register's leaf buffer raised it to 6.1 ps.
+
+Only a miss that swaps cannot mend, below 1 ps of hold slack or below 0 ps of setup slack, gets new cells. These are placed in free sites with every other cell locked, and the nets whose pins change, with those beside the new cells, are routed again. A new router session on the routed layout does not converge on this block. In run 14 it reported 972 spacing violations after its first pass and 960 after its second and was stopped, so a layout that needs new cells does not get through this stage.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f0b116d``. After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message. The outline above is the one at freeze. The one change since is the counted output tag (Pipeline and latency), made for the power breakdown of run 13.
+The RTL is frozen at commit ``f0b116d``. After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message. The outline above is the one at freeze. A count of the output tag in place of the carried tag was tried after freeze as a power change (run 14) and taken back.

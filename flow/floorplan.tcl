@@ -48,10 +48,6 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set core_area [expr {($cell_area + $tap_area + $macro_area) / $::env(CORE_UTILIZATION)}]
   set core_height [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] 2.16]
   set core_width [snap [expr {$core_area / $core_height}] $site_width]
-  if {$::env(CORE_WIDTH_UM) ne "" && $::env(CORE_HEIGHT_UM) ne ""} {
-    set core_height $::env(CORE_HEIGHT_UM)
-    set core_width $::env(CORE_WIDTH_UM)
-  }
   set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
   set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 

@@ -45,10 +45,6 @@ SYNC_FIRST_STAGE := *first_stage*
 CORE_UTILIZATION := 0.52
 CORE_ASPECT := 1.5
 CORE_MARGIN_UM := 2.16
-# The core keeps the outline sized at RTL freeze, which the chip floorplan
-# holds. Empty values size it from the netlist again.
-CORE_WIDTH_UM := 234.576
-CORE_HEIGHT_UM := 157.68
 SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
 TAP_DISTANCE_UM := 25

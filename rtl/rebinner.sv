@@ -46,8 +46,6 @@ module rebinner #(
   localparam int STALL_COPIES    = STALL_LANE + LANES;
 
   localparam int ROWS = LANES + 3;
-  localparam logic [6:0] LAST_ROW = 7'(96 - LANES);
-  localparam logic [9:0] LAST_CHANNEL = 10'd959;
 
   logic                       core_reset_n;
   logic                       rst;
@@ -92,8 +90,8 @@ module rebinner #(
 
   // position pipeline, index is the stage
   logic [17:0]                valid;
-  logic [3:0][9:0]            channel;
-  logic [6:0]                 first_row;
+  logic [17:0][9:0]           channel;
+  logic [17:0][6:0]           first_row;
   logic                       view_tag;
   logic [5:0]                 read_half;
   logic [5:0]                 chunk_last;
@@ -129,11 +127,6 @@ module rebinner #(
   logic [3:0][9:0]            weight_direct;
   logic [3:0][9:0]            weight_conjugate;
   logic [LANES-1:0][15:0]     result;
-  logic                       tag_advance;
-  logic                       tag_row_wrap;
-  logic                       tag_clk;
-  logic [9:0]                 tag_channel;
-  logic [6:0]                 tag_row;
 
   // core reset
   reset_sync u_core_reset (
@@ -264,7 +257,7 @@ module rebinner #(
     .start_tag          (start_tag),
     .issue_valid        (valid[0]),
     .channel            (channel[0]),
-    .first_row          (first_row),
+    .first_row          (first_row[0]),
     .view_tag           (view_tag),
     .read_half          (read_half[0]),
     .chunk_last         (chunk_last[0]),
@@ -294,27 +287,28 @@ module rebinner #(
     end
   end
 
-  // stage registers up to the windows
-  for (genvar n = 1; n <= 7; n++) begin : g_stage
-    logic gated_clk;
+  // stage registers
+  for (genvar n = 1; n <= 17; n++) begin : g_stage
+    localparam int REGION = n <= 7 ? STALL_ADDRESS : STALL_OUTPUT;
+
+    logic       gated_clk;
+    logic [9:0] channel_held;
+    logic [6:0] row_held;
 
     clock_gate u_gate (
       .clk        (core_clk),
-      .enable     (valid[n-1] && !stall[STALL_ADDRESS]),
+      .enable     (valid[n-1] && !stall[REGION]),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
 
-    // channel up to the address generator's stage 3
-    if (n <= 3) begin : g_channel
-      logic [9:0] channel_held;
-
-      always_ff @(posedge gated_clk) begin
-        channel_held <= channel[n-1];
-      end
-
-      assign channel[n] = channel_held;
+    always_ff @(posedge gated_clk) begin
+      channel_held <= channel[n-1];
+      row_held     <= first_row[n-1];
     end
+
+    assign channel[n]   = channel_held;
+    assign first_row[n] = row_held;
 
     // read half and chunk flags
     if (n <= 5) begin : g_chunk
@@ -381,7 +375,7 @@ module rebinner #(
     .valid                 (valid[3:0]),
     .view_tag              (view_tag),
     .channel               (channel[0]),
-    .first_row             (first_row),
+    .first_row             (first_row[0]),
     .local_channel         (channel[3][4:0]),
     .view_origin           (view_origin),
     .view_pitch            (view_pitch),
@@ -542,32 +536,6 @@ module rebinner #(
     );
   end
 
-  // stage 17 tag
-  // Positions leave in issue order, and every view runs from its first position to its last,
-  // so the tag of the position in stage 17 is counted here instead of being carried down
-  // the pipeline. It follows the sequencer's order and starts from zero with it.
-  assign tag_advance  = valid[17] && !stall[STALL_OUTPUT];
-  assign tag_row_wrap = tag_row == LAST_ROW;
-
-  clock_gate u_tag_gate (
-    .clk        (core_clk),
-    .enable     (rst || tag_advance),
-    .test_enable(scan_en),
-    .gated_clk  (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk) begin
-    if (rst) begin
-      tag_channel <= '0;
-      tag_row     <= '0;
-    end else if (tag_row_wrap) begin
-      tag_channel <= tag_channel == LAST_CHANNEL ? '0 : tag_channel + 10'd1;
-      tag_row     <= '0;
-    end else begin
-      tag_row <= tag_row + 7'(LANES);
-    end
-  end
-
   // stage 18
   output_stage #(
     .LANES       (LANES),
@@ -579,7 +547,7 @@ module rebinner #(
     .scan_en      (scan_en),
     .valid_in     (valid[17]),
     .data_in      (result),
-    .tag_in       ({tag_channel, tag_row}),
+    .tag_in       ({channel[17], first_row[17]}),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),

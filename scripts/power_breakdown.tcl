@@ -51,7 +51,7 @@ proc name_unit {name} {
     {^(u_conjugate_fill\.|conjugate_write_|conjugate_half_full|cfill_)} { return "conjugate fill" }
     {^(u_address\.|frac_|kscale\[|offset_)} { return "address" }
     {^(u_sequencer\.|release_half)} { return "sequencer" }
-    {^(g_stage\[|channel\[|first_row|valid\[|g_row_used\[|tag_|u_tag_gate\.)} { return "stage tags" }
+    {^(g_stage\[|channel\[|first_row\[|valid\[|g_row_used\[)} { return "stage tags" }
     {^(u_output\.|out_)} { return "output stage" }
     {^(u_config_regs\.|u_config_sync\.|u_core_reset\.|hold_|commit_|snapshot_|reg_)} { return "register side" }
   }
