@@ -75,11 +75,29 @@ Windows found by content in the workload, partial   run 4, routed    24.19 to 23
 and idle runs (measurement, no design change)
 Bounded clock leaves as ``BUFx4`` (run 8), with     run 4 to run 8,  23.72 to 22.03         19.75 to 18.44         0.833 to 0.837
 2,200 more hold buffers from the 15 ps margin       routed
+Output tag counted beside stage 17 in place of the  run 13 to        22.233 to 21.620       18.564 to 18.044       0.835 to 0.835
+tag carried through every stage (RTL ``4915469``,   run 14, routed
+taken back)
 ==================================================  ===============  =====================  =====================  ==============
 
-The first change stopped the capture rows and the outer adder tree that partial load does not use. The second row is not a change of the design. With the old windows, full load had only 12.4 of 16 taps in use, and the partial window held many masked rows, so the ratio looked better than it is. The third change took 1.7 mW off every load, 1.3 mW of it at partial load, and left the ratio where it was.
+The first change stopped the capture rows and the outer adder tree that partial load does not use. The second row is not a change of the design. With the old windows, full load had only 12.4 of 16 taps in use, and the partial window held many masked rows, so the ratio looked better than it is. The third change took 1.7 mW off every load, 1.3 mW of it at partial load, and left the ratio where it was. The fourth took out the 17-bit tag register of stages 1 to 17, which every load paid alike. It lowered both loads by 2.8% and left the ratio at 0.835, and its layout missed shift-mode hold at a scan output, so it was taken back (``runs/run14_tag_count.rst``). Three changes of the design have now missed the target.
 
-Run 4's breakdown (below) shows what limits the ratio. Partial load carries the same beat rate as full load, and what it stops is the outer taps' operands, products and weights, about 4 mW of 24 mW. The clock network is 56% of full load and 61% of partial load, and 77% of the flops' clock-pin power remains at partial load, since the lanes' back end, the windows, the address generator and the tags run at every beat. Reaching 65% by cutting what every load pays would take about 10 mW off both loads, more than the whole clock network. The candidates weighed on run 4's breakdown, none of which reaches the target, are these:
+Run 13's breakdown shows what limits the ratio. Its cells are split below by the clock gate of their nearest register: a tap's operand and product gates, the inner and outer gates of the kernel evaluations and the window registers, and the rest.
+
+========================================================  ==========  ============
+Part, run 13                                              Full (mW)   Partial (mW)
+========================================================  ==========  ============
+Outer taps: operands, multipliers, products               1.365       0.113
+Outer kernel evaluations and window rows                  1.116       0.375
+Inner taps: operands, multipliers, products               3.375       3.784
+Inner kernel evaluations and window rows                  1.314       1.311
+Normalize multiply (stage 15 of both lanes)               2.317       1.378
+Clock tree buffers                                        5.208       4.247
+Everything else                                           7.538       7.355
+Total                                                     22.233      18.564
+========================================================  ==========  ============
+
+What the outer taps use costs 2.48 mW at full load, 11% of it, and partial load stops 2.0 mW of that. A multiplier's rows switch with the set bits of its weight. At the full-load pitch the outer taps hold the tails of the kernel, whose weights are small, so their multipliers' logic takes 0.3 mW and the rest of their cost is register clocking. With the two-row kernel the inner taps carry the whole kernel and switch more than at full load (0.41 mW more). The rest of the difference between the loads comes from the normalize multiply, whose operands switch less with the two-row kernel's sums, and from the clock branches behind the stopped gates. Partial load carries the same beat rate as full load, and every position passes through the same lane back end, windows, address generator and clock tree. The ratio could reach 65% only if 35% of full-load power stopped with the outer taps, three times what they use, or if the power that every load pays fell by 11.8 mW, nearly the whole clock network (12.3 mW with the clock gates and the registers' clock pins). The candidates weighed earlier on run 4's breakdown, none of which reaches the target, are these:
 
 =============================================================  ========================  ==============
 Candidate                                                      Partial / full cut (mW)   Ratio (old windows, 0.730)
@@ -92,7 +110,7 @@ Clock leaves as ``BUFx6f``                                     1.68 / 2.04      
 All of these                                                   3.14 / 3.46               0.700
 =============================================================  ========================  ==============
 
-The target stays in ``signoff/pending`` with run 13's figure. Meeting it would need a change of the architecture, so that the logic shared by all taps does less work with the two-row kernel, and none was made.
+The target stays in ``signoff/pending`` with run 13's figure, as one that three changes of the design have missed. Meeting it would need an architecture whose work per output sample shrinks with the kernel. In this one every sample passes through the same lane back end, windows, address generator and clock tree at one beat a cycle, whatever the pitch.
 
 Power breakdown
 ---------------

@@ -24,6 +24,9 @@ Run    Commit    Stage reached               WNS (ps)    TNS (ps)    Hold       
 11     1cf3113   routed, sign-off            +16.8       0           +3.2        0         0      19,669
 12     7a4e6f3   routed repair, flow report  +18.5       0           +8.1        0         no     19,669
 13     e903e5d   routed, sign-off            +16.6       0           +8.1        0         0      19,669
+14     4915469   global route                -1.5        -1.5        +15.0       0         no     19,589
+14     83624c0   routed, sign-off            +22.0       0           -16.8       0         0      19,589
+15     2ba2166   routed, sign-off            +16.6       0           +8.1        0         0      19,669
 =====  ========  ==========================  ==========  ==========  ==========  ========  =====  ==========
 
-Setup is at SS (0.63 V, 100 C) with 5% derates and 26 ps uncertainty, with ideal clocks up to placement and the built tree after it, on the flow's estimated parasitics. Hold is the worst of SS and FF. Area is the placed cells and macros. Records: ``run1_first_placement.rst``, ``run2_retimed_placement.rst``, ``run3_first_clock_tree.rst``, ``run4_frozen_rtl.rst``, ``run5_routed_repair.rst``, ``run6_routed_repair.rst``, ``run7_clock_tree_rework.rst``, ``run8_closing.rst``, ``run9_clock_leaves.rst``, ``run10_port_registers.rst``, ``run11_closing.rst`` and ``run13_swap_repair.rst``, which also covers run 12. The DRC column of run 4 counts sign-off's markers, and those of runs 5 and 6 the router's own when it was stopped. Run 6's slacks are those of run 4's extracted layout before its repair, and run 10's routed row is the flow's extraction of the filled layout, before the routed repair that stopped. Runs 12 and 13 start from run 11's filled layout and redo only the routed repair and the stages after it. Run 12 was stopped during sign-off, so its row is the flow's final report. A clock-tree stage was tried on the RTL between runs 1 and 2 and gave WNS -242 ps with 2,011 hold buffers; it has no database of the current RTL.
+Setup is at SS (0.63 V, 100 C) with 5% derates and 26 ps uncertainty, with ideal clocks up to placement and the built tree after it, on the flow's estimated parasitics. Hold is the worst of SS and FF. Area is the placed cells and macros. Records: ``run1_first_placement.rst``, ``run2_retimed_placement.rst``, ``run3_first_clock_tree.rst``, ``run4_frozen_rtl.rst``, ``run5_routed_repair.rst``, ``run6_routed_repair.rst``, ``run7_clock_tree_rework.rst``, ``run8_closing.rst``, ``run9_clock_leaves.rst``, ``run10_port_registers.rst``, ``run11_closing.rst``, ``run13_swap_repair.rst``, which also covers run 12, and ``run14_tag_count.rst``, which also covers run 15. The DRC column of run 4 counts sign-off's markers, and those of runs 5 and 6 the router's own when it was stopped. Run 6's slacks are those of run 4's extracted layout before its repair, and run 10's routed row is the flow's extraction of the filled layout, before the routed repair that stopped. Runs 12 and 13 start from run 11's filled layout and redo only the routed repair and the stages after it. Run 12 was stopped during sign-off, so its row is the flow's final report. Run 14 built the counted output tag from an empty build folder, and its hold figure is the shift-mode miss at FF (functional hold +4.5 ps). Run 15 starts from run 13's build and rebuilt the same layout from the commit that took the change back. A clock-tree stage was tried on the RTL between runs 1 and 2 and gave WNS -242 ps with 2,011 hold buffers; it has no database of the current RTL.

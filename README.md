@@ -6,7 +6,7 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The routed layout of run 13, metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below. `make routed-picture` gives the same file for runs 11 and 13, whose wires are the same.
 
-**The block is not signed off**, because one of the project's own targets is missed, although the sign-off command passes. Release 1.2 is the layout of run 13 (commit `e903e5d`), in which `make signoff` gives SIGNOFF PASS with every check of sign-off passed, and every own script passes but the power ratio. `signoff run --record` on the same build writes the record from it, and `signoff run --release` from the release commit gives SIGNOFF PASS. The missed target stays in `signoff/pending` with its figure and cause: the partial-load power (83.5% of full load against at most 65%), which would need a change of the architecture.
+**The block is not signed off**, because one of the project's own targets is missed, although the sign-off command passes. Release 1.2 is the layout of run 13 (commit `e903e5d`), in which `make signoff` gives SIGNOFF PASS with every check of sign-off passed, and every own script passes but the power ratio. `signoff run --record` on the same build writes the record from it, and `signoff run --release` from the release commit gives SIGNOFF PASS. The missed target stays in `signoff/pending` with its figure and cause: the partial-load power (83.5% of full load against at most 65%), which three changes of the design have missed and which needs a change of the architecture. The third, a count of the output tag in place of the carried tag (run 14), lowered every load by 2.8%, left the ratio at 0.835 and was taken back.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
@@ -14,7 +14,7 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
 | | |
 |---|---|
-| Commit | `d1e2d8a`, tagged `v1.2`; the layout was built from `e903e5d`, and later commits change only documents, an own script's library list, a probe, the pending list and the record |
+| Commit | `d1e2d8a`, tagged `v1.2`; the layout was built from `e903e5d`, and later commits change documents, an own script's library list, a probe, the pending list and the record, add the routed repair's clock pass for hold, which leaves this layout as it is (run 15), and hold the counted-tag trial of run 14 and its revert |
 | Run | run 13, `make signoff THREADS=12` in a copy of run 11's build, in which every stage up to fill had the same content stamp and only the routed repair and later stages were redone (`runs/run13_swap_repair.rst`) |
 | Verdict | `make signoff`: SIGNOFF PASS (29 passed, the record compared with run 11); `signoff run --record`: SIGNOFF PASS, with the record written; `signoff run --release`: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
 | Changed from run 11 | the routed repair swapped 51 cells to another threshold flavor of the same footprint, which changed no wire: 49 clock buffers balance the register tree (skew at SS 94.7 to 84.1 ps), and 2 data buffers raise hold at SS (+3.2 to +9.7 ps) |
@@ -60,7 +60,9 @@ Closed in the closing round: functional hold at FF is met on the extracted layou
 
 The routed repair (run 13) mends timing and register skew by swapping cells to another threshold flavor of the same footprint, which changes no wire, so it needs no routing and took 143 s. It balances the register tree of `core_clk` at SS (94.7 to 84.1 ps, within the tree's target of 86.8 ps) and raises hold slack to 8 ps in the flow's timing (`runs/run13_swap_repair.rst`, specification, Routed repair).
 
-Open: the partial-load power target, and the routing of the repair's buffer part. Misses that swaps cannot mend still get new cells and routing in a new router session, which was not needed in run 13. Every such repair in runs 5, 6 and 10 made the detailed router work over the whole die, and none finished (`runs/run11_closing.rst`, `runs/run13_swap_repair.rst`). The design review table (`doc/design_review.rst`) holds the findings of a review of the changed clock tree and power windows.
+Run 14 (`runs/run14_tag_count.rst`) rebuilt the whole block from an empty build folder with the counted output tag. Its routed repair met a hold miss at a scan input port that flavor swaps of the data path left at +0.4 ps, and the buffer repair's new router session reported 972 and then 960 spacing violations and was stopped. The repair now brings the capturing register's clock earlier by the SLVT flavor of its clock cells, which mended that miss (+6.1 ps) with no wire changed. Sign-off of run 14 then failed on shift-mode hold at `scan_out[14]` (-16.8 ps at FF), whose chain ends on a `cfg_clk` register, and the change was taken back. Run 15 rebuilt release 1.2's layout from the current commit: every stage up to fill kept run 13's stamps, the routed repair wrote the same database, and `make signoff` gave SIGNOFF PASS (29 passed, record 19 of 19) with run 13's figures.
+
+Open: the partial-load power target, which stays as one that three changes of the design have missed, and the buffer part of the routed repair. Misses that swaps cannot mend still get new cells and routing in a new router session, and on this block that session has not converged in runs 5, 6, 10 and 14, so such a miss stops the stage (`runs/run11_closing.rst`, `runs/run13_swap_repair.rst`, `runs/run14_tag_count.rst`). The design review table (`doc/design_review.rst`) holds the findings of the reviews of the changed clock tree, the power windows and the counted tag. One of them, three views with a commit at the second only, has no bench run.
 
 ## Use
 
