@@ -101,7 +101,7 @@ Run 15
 
 Run 15 is ``make signoff THREADS=12`` of commit ``2ba2166``, in which the tag is carried again, in a copy of run 13's build. Every stage up to fill kept run 13's content stamp, the routed repair ran again with the flow of ``83624c0``, and since the worst hold after the swaps was 8.1 ps its clock pass for hold did nothing. The repair wrote a database equal to run 13's, so final, views and GDS were not redone, and ``final.def`` and ``final.v`` have run 13's MD5 sums.
 
-Sign-off gave SIGNOFF PASS (29 passed, record 19 of 19, compared with run 13's), with run 13's figures: setup +16.6 ps at SS, hold +9.7 ps at SS and +8.1 ps at FF in both modes, port skew 38.2 ps, clock slew at TT 47.8 ps and IR drop 1.34%. The current commit therefore rebuilds release 1.2.
+Sign-off gave SIGNOFF PASS (29 passed, record 19 of 19, compared with run 13's), with run 13's figures: setup +16.6 ps at SS, hold +9.7 ps at SS and +8.1 ps at FF in both modes, port skew 38.2 ps, clock slew at TT 47.8 ps and IR drop 1.34%. The own scripts gave run 13's results as well: every one passes but the partial-load ratio (full 22.233 mW, partial 18.564 mW, 0.835, idle 0.070), with register skew 84.1 ps at SS, macro lead 96.8 and 51.1 ps, gated share 97.6%, 16 SLVT cells, and scan shift and four-state passing. The current commit therefore rebuilds release 1.2.
 
 Not checked
 -----------
