@@ -30,28 +30,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# register tree
-# Leaves are bounded in reach, since the ungated flops are few and scattered
-# and a leaf sized by load alone spans most of the logic band. Clock gates
-# are bounded the same way on the tree above them.
-clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-  -sink_clustering_enable -dont_use_dummy_load \
-  -sink_clustering_size $::env(CLOCK_LEAF_SINKS) -sink_clustering_max_diameter $::env(CLOCK_LEAF_DIAMETER_UM) \
-  -macro_clustering_size 4 -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM)
-
+# planned register tree
+# Each clock is built to one depth from its port: a root buffer at the port,
+# a trunk of matched halves over the box of its clock gates, a tap buffer in
+# every part, the clock gates, and one leaf buffer for each cluster of
+# registers. Registers with no gate hang on a stage buffer in the gate's
+# place, so that every register lies below the same number of cells.
 proc is_tree_buffer {inst} {
-  return [regexp {^(clkbuf|delaybuf|clock_split|port_leaf)_} [$inst getName]]
+  return [regexp {^(clock_(root|trunk|tap|stage|leaf)|macro_clock|port_leaf)_} [$inst getName]]
 }
 
-# sinks of a leaf net and their extent in um
-proc leaf_sinks {net} {
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return [lindex [$net getBTerms] 0]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc sink_pins {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
-      if {[is_tree_buffer [$iterm getInst]]} {
-        return {}
-      }
       lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# sinks of a leaf net, none if the net drives a tree buffer
+proc leaf_sinks {net} {
+  set sinks [sink_pins $net]
+  foreach iterm $sinks {
+    if {[is_tree_buffer [$iterm getInst]]} {
+      return {}
     }
   }
   return $sinks
@@ -70,95 +87,207 @@ proc sink_span {sinks} {
     [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
 }
 
-# wide leaves
-# The tree builder stops dividing a region once it holds 15 sinks, whatever
-# its size. The ungated flops (stall copies, stage valid bits) are few and
-# each lies next to the logic it drives, so on the ungated tree such a region
-# spans up to 100 um, and its far flops see slow clock edges. A leaf whose
-# sinks spread over more than CLOCK_LEAF_SPAN_UM (width plus height) is split
-# in two across its longer side. The leaf buffer keeps one half and moves to
-# its centre, and a twin buffer on the same input net takes the other, so
-# that every sink stays at the depth that the tree was balanced for.
-set buffer_master [$db findMaster $::env(CTS_BUFFER)]
-set splits 0
-set pending {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    lappend pending $inst
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found term_x term_y
+    set x [expr {$x + $term_x}]
+    set y [expr {$y + $term_y}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  place_at $buffer $x $y
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc move_sinks {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
-while {[llength $pending]} {
-  set leaf [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set net [[$leaf findITerm Y] getNet]
-  set sinks [leaf_sinks $net]
-  if {[llength $sinks] < 2} {
-    continue
-  }
+
+# Sinks are cut in two across the longer side of their box, in proportion to
+# the parts wanted, until each part spans at most the diameter given (width
+# plus height, in um).
+proc split_sinks {sinks parts diameter} {
   lassign [sink_span $sinks] width height
-  if {$width + $height <= $::env(CLOCK_LEAF_SPAN_UM)} {
-    continue
+  if {$parts == 1 && ([llength $sinks] == 1 || $width + $height <= $diameter)} {
+    return [list $sinks]
   }
+  set parts [expr {max($parts, 2)}]
   set axis [expr {$width >= $height ? 1 : 2}]
-  set ordered {}
+  set keyed {}
   foreach iterm $sinks {
-    lappend ordered [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
   }
-  set ordered [lsort -integer -index 0 $ordered]
-  set half [expr {[llength $ordered] / 2}]
-  set twin [odb::dbInst_create $block [$leaf getMaster] clock_split_$splits]
-  set twin_net [odb::dbNet_create $block clock_split_${splits}_net]
-  incr splits
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
-  foreach {buffer part} [list $leaf [lrange $ordered 0 [expr {$half - 1}]] $twin [lrange $ordered $half end]] {
-    set x 0
-    set y 0
-    foreach entry $part {
-      lassign [[lindex $entry 1] getAvgXY] found sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
+  set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set low [expr {$parts / 2}]
+  set cut [expr {round([llength $sinks] * double($low) / $parts)}]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$cut - 1}]] $low $diameter] \
+    [split_sinks [lrange $ordered $cut end] [expr {$parts - $low}] $diameter]]
+}
+
+proc build_leaves {net sinks} {
+  set parts [expr {([llength $sinks] + $::env(CLOCK_LEAF_SINKS) - 1) / $::env(CLOCK_LEAF_SINKS)}]
+  set leaves {}
+  foreach cluster [split_sinks $sinks $parts $::env(CLOCK_LEAF_DIAMETER_UM)] {
+    set name clock_leaf_[incr ::leaf_count]
+    lassign [centroid $cluster] x y
+    move_sinks $cluster [clock_buffer $name $::env(CLOCK_LEAF_BUFFER) $x $y $net]
+    lappend leaves [[ord::get_db_block] findInst $name]
+  }
+  return $leaves
+}
+
+# A gate drives the leaves of its own registers and the clock pins of the
+# gates behind it, and sits at the centre of what it drives. A gate with more
+# than CLOCK_GATE_LEAVES leaves, or with leaves wider apart than
+# CLOCK_GATE_DIAMETER_UM, drives them through stage buffers, one for each
+# group of leaves. Such a gate, and one with gates behind it, has its
+# registers a stage deeper than the others.
+proc build_gate {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [sink_pins $net] {
+    if {[is_gate [$iterm getInst]]} {
+      build_gate [$iterm getInst]
+      dict set ::deep_gates $gate 1
+    } else {
+      lappend registers $iterm
     }
-    $buffer setLocation [expr {$x / [llength $part] - [[$buffer getMaster] getWidth] / 2}] [expr {$y / [llength $part]}]
-    $buffer setPlacementStatus PLACED
-    if {$buffer eq $twin} {
-      foreach entry $part {
-        set iterm [lindex $entry 1]
-        $iterm disconnect
-        $iterm connect $twin_net
+  }
+  if {[llength $registers]} {
+    set leaves [lmap leaf [build_leaves $net $registers] {$leaf findITerm A}]
+    set parts [expr {([llength $leaves] + $::env(CLOCK_GATE_LEAVES) - 1) / $::env(CLOCK_GATE_LEAVES)}]
+    set groups [split_sinks $leaves $parts $::env(CLOCK_GATE_DIAMETER_UM)]
+    if {[llength $groups] > 1} {
+      foreach group $groups {
+        set name clock_stage_[incr ::stage_count]
+        move_sinks $group [clock_buffer $name $::env(CTS_BUFFER) {*}[centroid $group] $net]
+        lappend ::stage_buffers [[ord::get_db_block] findInst $name]
+      }
+      dict set ::deep_gates $gate 1
+    }
+  }
+  set loads [sink_pins $net]
+  if {[llength $loads]} {
+    place_at $gate {*}[centroid $loads]
+  }
+  lappend ::gates $gate
+}
+
+# Each half of the box is cut again across its longer side, so the wires from
+# a trunk buffer to its two halves have the same length.
+proc build_trunk {name box levels input} {
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  if {$levels == 0} {
+    set tap_name [regsub {^clock_trunk_} $name clock_tap_]
+    return [list [list [clock_buffer $tap_name $::env(CTS_BUFFER) $x $y $input] $input $x $y]]
+  }
+  set net [clock_buffer $name $::env(CTS_BUFFER) $x $y $input]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set halves [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+  } else {
+    set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+  }
+  set taps {}
+  foreach half $halves suffix {0 1} {
+    set taps [concat $taps [build_trunk ${name}_$suffix $half [expr {$levels - 1}] $net]]
+  }
+  return $taps
+}
+
+set leaf_count 0
+set stage_count 0
+set gates {}
+set deep_gates {}
+set stage_buffers {}
+set core [$block getCoreArea]
+foreach {port levels} $::env(CLOCK_TRUNK_LEVELS) {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  set ungated {}
+  foreach iterm [sink_pins $port_net] {
+    if {[is_gate [$iterm getInst]]} {
+      build_gate [$iterm getInst]
+      lappend loads $iterm
+    } else {
+      lappend ungated $iterm
+    }
+  }
+  set ungated_leaves [build_leaves $port_net $ungated]
+  foreach leaf $ungated_leaves {
+    lappend loads [$leaf findITerm A]
+  }
+
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  set port_box [[$block findBTerm $port] getBBox]
+  set root_net [clock_buffer clock_root_$port $::env(CTS_BUFFER) [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}] \
+    [expr {[$core yMin] + $dbu}] $port_net]
+  set taps [build_trunk clock_trunk_$port $box $levels $root_net]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+
+  # Every load takes the nearest tap. A gate whose registers lie a stage
+  # deeper hangs on the tap's input, a stage earlier.
+  set tap_loads {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set nearest {}
+    foreach tap $taps {
+      lassign $tap net input tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $tap]
       }
     }
-    lappend pending $buffer
+    lassign [lindex $nearest 1] net input
+    set inst [$iterm getInst]
+    if {[dict exists $deep_gates $inst]} {
+      $iterm connect $input
+    } elseif {[is_tree_buffer $inst]} {
+      dict lappend tap_loads $net $iterm
+    } else {
+      $iterm connect $net
+    }
   }
-}
-puts "clock tree: $splits twin buffers split wide leaves"
 
-# leaf buffers
-# A small leaf needs no more than a BUFx4, which takes a third of a BUFx12's
-# internal power. Only leaves of at most 16 sinks within CLOCK_SMALL_LEAF_UM
-# (width plus height) are swapped, since a BUFx4 on a longer leaf gives clock
-# slews above the limit at TT.
-set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
-set leaves 0
-set kept 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|clock_split)_} [$inst getName]]} {
-    continue
+  # ungated leaves behind a stage buffer of their tap
+  dict for {net iterms} $tap_loads {
+    set name clock_stage_[incr stage_count]
+    move_sinks $iterms [clock_buffer $name $::env(CLOCK_LEAF_BUFFER) {*}[centroid $iterms] $net]
+    lappend stage_buffers [$block findInst $name]
   }
-  set sinks [leaf_sinks [[$inst findITerm Y] getNet]]
-  if {[llength $sinks] == 0} {
-    continue
-  }
-  lassign [sink_span $sinks] width height
-  if {[llength $sinks] <= 16 && $width + $height <= $::env(CLOCK_SMALL_LEAF_UM)} {
-    $inst swapMaster $leaf_master
-    incr leaves
-  } else {
-    incr kept
-  }
+  puts [format "clock tree %s: %d taps, %d gates, %d ungated registers on %d leaves" $port [llength $taps] \
+    [expr {[llength $loads] - [llength $ungated_leaves]}] [llength $ungated] [llength $ungated_leaves]]
 }
-puts "clock tree: $leaves leaf buffers are $::env(CLOCK_LEAF_BUFFER), $kept larger leaves keep $::env(CTS_BUFFER)"
+puts "clock tree: [llength $gates] gates, $leaf_count leaves, [llength $stage_buffers] stage buffers"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -170,6 +299,169 @@ proc arrival {pin_name} {
     error "$pin_name has no clock arrival"
   }
   return [expr {[$path arrival] * 1e12}]
+}
+
+# balance
+# The tree is balanced at SS on placement parasitics by sizing its cells,
+# each against the cells that share its driver, so that every level can be
+# sized in the same round. A cell whose registers arrive on average more
+# than CLOCK_BALANCE_PS after the mean of its driver's registers takes the
+# next larger size, and one as far before it the next smaller, as long as
+# the clock slew at its loads stays below CLOCK_SLEW_PS.
+proc sizes {master family} {
+  set suffix [regsub {^[A-Z]+x[0-9A-Za-z]+} $master {}]
+  return [lmap size $family {string cat $size $suffix}]
+}
+
+proc worst_slew {net} {
+  set worst 0.0
+  foreach iterm [sink_pins $net] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [expr {1e12 * [[lindex [[get_pins $name] vertices] 0] slew rise max]}]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+# clock pins of the registers below a tree cell
+proc registers_below {inst} {
+  set registers {}
+  set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
+  foreach iterm [sink_pins [[$inst findITerm $output] getNet]] {
+    set load [$iterm getInst]
+    if {[is_gate $load] || [is_tree_buffer $load]} {
+      set registers [concat $registers [registers_below $load]]
+    } else {
+      lappend registers [$load getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $registers
+}
+
+proc input_pin {inst} {
+  return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc balance {cells rounds} {
+  set below {}
+  set parent_of {}
+  foreach inst $cells {
+    set pins [registers_below $inst]
+    if {[llength $pins]} {
+      dict set below $inst $pins
+      set parent [[clock_driver [[input_pin $inst] getNet]] getInst]
+      dict set parent_of $inst $parent
+      if {![dict exists $below $parent]} {
+        dict set below $parent [registers_below $parent]
+      }
+    }
+  }
+  set steps {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {inst pins} $below {
+      foreach pin $pins {
+        if {![dict exists $arrivals $pin]} {
+          dict set arrivals $pin [arrival $pin]
+        }
+      }
+    }
+    set changed 0
+    dict for {inst parent} $parent_of {
+      set target [mean [lmap pin [dict get $below $parent] {dict get $arrivals $pin}]]
+      set offset [expr {[mean [lmap pin [dict get $below $inst] {dict get $arrivals $pin}]] - $target}]
+      set family [expr {[is_gate $inst] ? $::gate_family : $::buffer_family}]
+      set masters [sizes [[$inst getMaster] getName] $family]
+      set index [lsearch $masters [[$inst getMaster] getName]]
+      set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
+      set slew [worst_slew [[$inst findITerm $output] getNet]]
+      if {$slew > $::env(CLOCK_SLEW_PS) && $index < [llength $masters] - 1} {
+        set step 1
+      } elseif {$offset > $::env(CLOCK_BALANCE_PS) && $index < [llength $masters] - 1} {
+        set step 1
+      } elseif {$offset < -$::env(CLOCK_BALANCE_PS) && $index > 0 && $slew < 0.85 * $::env(CLOCK_SLEW_PS)} {
+        set step -1
+      } else {
+        continue
+      }
+      # a cell that turns back has found its size
+      if {[dict exists $steps $inst] && [dict get $steps $inst] != $step} {
+        dict unset parent_of $inst
+        continue
+      }
+      dict set steps $inst $step
+      $inst swapMaster [[ord::get_db] findMaster [lindex $masters [expr {$index + $step}]]]
+      incr changed
+    }
+    dict for {inst pins} $below {
+      if {[string match clock_root_* [$inst getName]]} {
+        set values [lmap pin $pins {dict get $arrivals $pin}]
+        puts [format "balance round %d, %s: %.1f to %.1f ps" $round [string range [$inst getName] 11 end] \
+          [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      }
+    }
+    puts "balance round $round: $changed cells resized"
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
+proc mean {values} {
+  return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set gate_family {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set buffer_family {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+# A gate or stage buffer on the trunk whose registers still arrive more than
+# half a stage (CLOCK_STAGE_PS / 2) after the clock's mean once the tree is
+# sized moves up to the input of the trunk buffer that feeds it, and the
+# tree is sized again. Sizing alone cannot take out a whole stage, as for
+# the weight unit's gates, whose registers spread over half the core.
+proc hang_earlier {cells} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set by_clock {}
+  set means {}
+  foreach inst $cells {
+    set pins [registers_below $inst]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+    set arrivals [lmap pin $pins {arrival $pin}]
+    dict lappend by_clock $clock {*}$arrivals
+    dict set means $inst [list $clock [mean $arrivals]]
+  }
+  set moved 0
+  dict for {inst entry} $means {
+    lassign $entry clock inst_mean
+    set input [input_pin $inst]
+    set driver [[clock_driver [$input getNet]] getInst]
+    if {$inst_mean - [mean [dict get $by_clock $clock]] > $::env(CLOCK_STAGE_PS) / 2.0
+        && [regexp {^clock_(trunk|tap)_} [$driver getName]]} {
+      move_sinks [list $input] [[$driver findITerm A] getNet]
+      puts [format "%s moves a stage earlier, %.1f ps late" [$inst getName] [expr {$inst_mean - [mean [dict get $by_clock $clock]]}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+set leaves {}
+set trunk {}
+foreach inst [$block getInsts] {
+  if {[string match clock_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  } elseif {[regexp {^clock_(trunk|tap)_} [$inst getName]]} {
+    lappend trunk $inst
+  }
+}
+balance [concat $leaves $gates $stage_buffers $trunk] 8
+if {[hang_earlier [concat $gates $stage_buffers]]} {
+  balance [concat $leaves $gates $stage_buffers $trunk] 12
 }
 
 # registers on paths from the data inputs or to the outputs
@@ -267,15 +559,6 @@ proc clock_domain {net} {
   }
 }
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return [lindex [$net getBTerms] 0]
-}
-
 proc clock_arrivals {pins} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -284,10 +567,6 @@ proc clock_arrivals {pins} {
     dict set arrivals $pin [arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   }
   return $arrivals
-}
-
-proc mean {values} {
-  return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc location {term} {
@@ -583,18 +862,12 @@ dict for {bank members} $banks {
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clkbuf_* $name] || [[$inst getMaster] getName] ne $::env(CTS_BUFFER)} {
-    continue
+  if {[regexp {^clock_(root|trunk|tap)_core_clk} $name]} {
+    lappend candidates [list [arrival $name/Y] [[$inst findITerm Y] getNet]]
   }
-  # trunk buffers of the ungated core clock carry its net's name
-  if {![string match *core_clk $name]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  lappend candidates [list [arrival $name/Y] $net]
 }
 set port_net [[$block findBTerm core_clk] getNet]
-lappend candidates [list [arrival clkbuf_0_core_clk/A] $port_net]
+lappend candidates [list [arrival clock_root_core_clk/A] $port_net]
 proc macro_arrival {iterms} {
   set worst {}
   foreach iterm $iterms {
@@ -613,12 +886,12 @@ proc rank {candidates stages target} {
 
 # The delay of the branch is measured from the root of the tree first, and
 # the nearest taps are then tried.
-set trunk [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]
+set trunk [[[$block findInst clock_root_core_clk] findITerm Y] getNet]
 [$root findITerm A] connect $trunk
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set spread [macro_arrival $macro_pins]
-set stages [expr {([lindex $spread 0] + [lindex $spread 1]) / 2 - [arrival clkbuf_0_core_clk/Y]}]
+set stages [expr {([lindex $spread 0] + [lindex $spread 1]) / 2 - [arrival clock_root_core_clk/Y]}]
 [$root findITerm A] disconnect
 puts [format "macro clock stages: %.1f ps" $stages]
 
@@ -653,7 +926,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_port_budgets
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
 

@@ -13,6 +13,12 @@ estimate_parasitics -global_routing
 read_port_budgets
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+
+# Hold is repaired on wire values fitted to the extraction. The platform's
+# values read hold 18.6 ps better at SS than the extraction on average, and
+# setup 27.5 ps worse, which the setup repair above keeps as its margin.
+source flow/wire_rc.tcl
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement

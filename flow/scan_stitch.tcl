@@ -2,7 +2,6 @@ source flow/load.tcl
 
 read_db [file join $build 5_1_global_place.odb]
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
@@ -15,13 +14,16 @@ proc driver_of {net} {
   return ""
 }
 
-# The clock port that reaches a flop, through clock gates and buffers.
-proc clock_domain {flop} {
+# The clock port at the root of a flop's tree and the nearest clock gate
+# above the flop. An ungated flop takes the port as its gate.
+proc clock_source {flop} {
+  set gate ""
   set net [[$flop findITerm CLK] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        set port [$bterm getName]
+        return [list $port [expr {$gate eq "" ? $port : $gate}]]
       }
     }
     set driver [driver_of $net]
@@ -31,6 +33,9 @@ proc clock_domain {flop} {
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$cell getName]
+      }
       set net [[$cell findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$cell findITerm A] getNet]
@@ -46,6 +51,44 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Columns run north to south, since a scan flop is five rows wide, and their
+# number balances the column runs against the zigzag within them. The
+# serpentine starts at the corner nearest the previous flop.
+proc serpentine {flops from} {
+  set xs [lsort -integer [lmap flop $flops {lindex [centre $flop] 0}]]
+  set ys [lsort -integer [lmap flop $flops {lindex [centre $flop] 1}]]
+  set width [expr {max([lindex $xs end] - [lindex $xs 0], 1)}]
+  set height [expr {max([lindex $ys end] - [lindex $ys 0], 1)}]
+  set columns [expr {max(1, round(sqrt([llength $flops] * $width / (3.0 * $height))))}]
+  set column_width [expr {$width / double($columns)}]
+
+  set best ""
+  foreach flip_columns {0 1} {
+    foreach flip_first {0 1} {
+      set keyed {}
+      foreach flop $flops {
+        lassign [centre $flop] x y
+        set column [expr {min($columns - 1, int(($x - [lindex $xs 0]) / $column_width))}]
+        if {$flip_columns} {
+          set column [expr {$columns - 1 - $column}]
+        }
+        lappend keyed [list $column [expr {($column + $flip_first) % 2 ? -$y : $y}] $flop]
+      }
+      set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+      set gap [distance $from [centre [lindex $ordered 0]]]
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+        set order $ordered
+      }
+    }
+  }
+  return $order
+}
+
 proc output_net {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -55,35 +98,51 @@ proc output_net {iterm name} {
   return $net
 }
 
-# flops by domain
-set domains {}
-set domain_of {}
+# flops by clock gate
+set members {}
+set port_of {}
+set gate_of {}
+set gates_of {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    set domain [clock_domain $inst]
-    dict lappend domains $domain $inst
-    dict set domain_of $inst $domain
+    lassign [clock_source $inst] port gate
+    dict set port_of $inst $port
+    dict set gate_of $inst $gate
+    if {![dict exists $members $gate]} {
+      dict lappend gates_of $port $gate
+    }
+    dict lappend members $gate $inst
   }
 }
 
-# Each domain is ordered along a serpentine of columns, two columns to a
-# chain, so that a chain runs up one column and back down the next and
-# starts and ends near the scan pins on the south edge. The domains follow
-# one another, so only the chains where they meet need a lockup latch.
-set core [$block getCoreArea]
-set column_width [expr {[$core dx] / (2.0 * $chains)}]
+# gate order
+# Neighbours on a chain share a clock gate, and mostly a leaf, to keep the
+# skew between them small. Each clock's gates are taken nearest first, and
+# core_clk comes last so that few chains end on the other clock.
+set shift_clock core_clk
+set ports [dict keys $gates_of]
+set ports [concat [lsearch -all -inline -exact -not $ports $shift_clock] [lsearch -all -inline -exact $ports $shift_clock]]
+set here [centre [$block findBTerm scan_in\[0\]]]
 set order {}
-dict for {domain flops} $domains {
-  set keyed {}
-  foreach flop $flops {
-    lassign [centre $flop] x y
-    set column [expr {int(($x - [$core xMin]) / $column_width)}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+foreach port $ports {
+  set gates [dict get $gates_of $port]
+  while {[llength $gates]} {
+    set nearest ""
+    foreach gate $gates {
+      foreach flop [dict get $members $gate] {
+        set gap [distance $here [centre $flop]]
+        if {$nearest eq "" || $gap < $closest} {
+          set nearest $gate
+          set closest $gap
+        }
+      }
+    }
+    set gates [lsearch -all -inline -exact -not $gates $nearest]
+    set flops [serpentine [dict get $members $nearest] $here]
+    lappend order {*}$flops
+    set here [centre [lindex $flops end]]
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $entry 2]
-  }
-  puts "$domain: [llength $flops] scan flops"
+  puts "$port: [llength [dict get $gates_of $port]] gates, [llength [lsearch -all -exact [dict values $port_of] $port]] scan flops"
 }
 
 # balanced chains
@@ -112,11 +171,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # stitching
-set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
+# A lockup latch is open while its launching clock is low, so the flop after
+# it captures the old bit whichever clock comes first.
+proc add_lockup {name net launching} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LOCKUP_CELL)] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$launching findITerm CLK] getNet]
+  set net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $net
+  lassign [centre $launching] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $net
+}
+
 set tie_cells {}
 set report [open [file join $build scan_chains.txt] w]
 puts $report "chain length lockups first last"
 set lockups 0
+set gate_changes 0
 set chain 0
 foreach flops $chain_flops {
   set scan_in [$block findBTerm scan_in\[$chain\]]
@@ -128,22 +202,23 @@ foreach flops $chain_flops {
   set previous ""
   set chain_lockups 0
   foreach flop $flops {
-    if {$previous ne "" && [dict get $domain_of $previous] ne [dict get $domain_of $flop]} {
-      # The latch is open while the launching clock is low, so the next
-      # domain's flop captures the old bit whichever clock comes first.
-      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain\_$chain_lockups]
-      [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_$chain\_$chain_lockups\_q]
-      [$latch findITerm Q] connect $net
-      lassign [centre $previous] x y
-      $latch setLocation $x $y
-      $latch setPlacementStatus PLACED
+    if {$previous ne "" && [dict get $port_of $previous] ne [dict get $port_of $flop]} {
+      set net [add_lockup scan_lockup_$chain\_$chain_lockups $net $previous]
       incr chain_lockups
+    }
+    if {$previous ne "" && [dict get $gate_of $previous] ne [dict get $gate_of $flop]} {
+      incr gate_changes
     }
     [$flop findITerm SI] connect $net
     set net [output_net [$flop findITerm QN] scan_net_[$flop getId]]
     set previous $flop
+  }
+
+  # The output budget counts from core_clk, which arrives later than
+  # cfg_clk, so a chain ending on cfg_clk gets a lockup latch before scan_out.
+  if {[dict get $port_of $previous] ne $shift_clock} {
+    set net [add_lockup scan_lockup_$chain\_$chain_lockups $net $previous]
+    incr chain_lockups
   }
 
   set scan_out [$block findBTerm scan_out\[$chain\]]
@@ -179,6 +254,6 @@ dict for {name tie} $tie_cells {
   }
 }
 
-puts "scan chains: $chains, $total flops, [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] a chain, $lockups lockup latches"
+puts "scan chains: $chains, $total flops, [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] a chain, $gate_changes changes of clock gate, $lockups lockup latches"
 
 save_design 5_2_scan_stitch.odb

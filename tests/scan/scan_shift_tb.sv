@@ -79,11 +79,16 @@ module scan_shift_tb;
     $display("shift of %0d cycles, cfg_clk %0.1f ns after core_clk, %0d scan flops",
              cycles, cfg_delay_ns, scan_flops);
 
+    // scan_out is strobed a quarter period after the falling edge. A chain
+    // that ends on a lockup latch changes at the falling edge of its clock,
+    // and one that ends on a cfg_clk flop at its rising edge, so for cfg_clk
+    // up to 2 ns early or late the strobe falls between the two.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge core_clk);
-      seen[cycle] = scan_out;
       applied[cycle] = 16'($random(seed));
       scan_in = applied[cycle];
+      #(HALF_NS / 2.0);
+      seen[cycle] = scan_out;
     end
     check();
   end
