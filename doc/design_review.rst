@@ -259,6 +259,61 @@ A count of the output tag beside stage 17, in place of the tag register carried 
      - No change to the design: without a pending commit the new view's slot takes a copy of the other slot. The text now says so.
      - No bench run was checked to hold three views with a commit at the second only, so this case stays open.
 
+Review of the planned clock tree
+--------------------------------
+
+The planned clock tree, the repair margins and the scan order (specification, Clock tree, Repair margins and Test) were reviewed by a reviewer who had only the requirements and the specification. The tree was built in run 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A capture gate drives the row gates of its macro. If stage buffers were added below it by the leaf count, the capture registers would lie one cell deeper than every other register.
+     - High
+     - None needed: the stage-buffer rule counts a gate's own leaves, and a capture gate drives only row gates, so it has none. It hangs on its tap's input and its registers lie at the same depth as the others. The text now says own leaves.
+     - run 17, ``runs/run17_planned_tree.rst`` (register arrivals by gate domain)
+   * - 2
+     - The macro lead is built for 80 ps at SS on placement parasitics. The lead is a difference of cell delays, whose ratio from SS to FF is 0.51 to 0.56, so 80 ps at SS gives about 41 ps at FF, below the 43.5 ps bound. The feed points are a stage (about 40 ps) apart, so the lead cannot be tuned finely by the feed alone.
+     - High
+     - Open in the flow: the feed is still chosen at SS. Run 17 took the root's output for a lead of 68.0 ps at SS on placement parasitics, and the routed layout is judged by ``scripts/clock_tree.sh``.
+     - run 17, ``scripts/clock_tree.sh``
+   * - 3
+     - The skew target was given as a range (43.4 ps, the latest less the earliest register) and the routed repair's window as 6.8 ps inside 10% of the period, so a layout whose registers span 80 ps passed the window and failed the target.
+     - High
+     - The register skew is the latest less the earliest ``core_clk`` register arrival at SS on the extracted layout. The routed repair's window stays at 80 ps, so it balances only layouts worse than release 1.2's, and the target is judged before it.
+     - run 17, ``scripts/clock_survey.sh`` on the filled layout
+   * - 4
+     - Sizes are not monotonic in delay (``BUFx24`` is slower into 20 fF than ``BUFx16f``), steps between sizes reach 11 to 12 ps at the leaf and gate levels, and six sized levels can stack their steps to more than 43.4 ps between two registers.
+     - Medium
+     - Measured: the spread at the tree stage is 64.4 ps on placement parasitics in run 17. A last pass that sized the leaves against the clock's mean widened it (286 to 364 ps, run 16 trial 6) and was dropped. Choosing the size by its computed delay is not done.
+     - ``runs/run16_planned_tree.rst``, ``runs/run17_planned_tree.rst``
+   * - 5
+     - The 13 ps hold margin at global route equals the largest loss seen on run 13 (12.9 ps at SS), on the layout that the wire values were fitted to, which leaves no headroom for a new tree.
+     - Medium
+     - The routed repair raises hold to 8 ps by swaps, and to the capturing register's clock where data swaps are exhausted. The loss is measured again on run 17.
+     - run 17 sign-off hold
+   * - 6
+     - Setup is repaired to 0 ps on the platform's wire values and hold then on the fitted values, which read setup about 27 ps better, so the hold repair can spend that margin.
+     - Medium
+     - Open: a setup margin for the hold repair was not applied, because run 17 had started its global route. Setup after extraction is judged by sign-off and mended by the routed repair's swaps.
+     - run 17 sign-off setup
+   * - 7
+     - A chain that starts on a ``cfg_clk`` flop without a latch is timed only if shift mode relates the two clocks.
+     - Low
+     - None needed: shift mode defines both clocks at the same 10 ns period from the tester in phase, and sign-off times scan_in to the first ``cfg_clk`` flop as a hold path.
+     - sign-off, shift mode
+   * - 8
+     - With the trunk box split four times, the upper taps of ``core_clk`` fall inside the macros, 1.8 to 2.6 um from a channel edge.
+     - Low
+     - None: detailed placement moves them about 2 um to the nearest legal site after the balance, which changes their arms by as much.
+     - run 17 tree stage
+
 Surviving mutants
 -----------------
 

@@ -293,7 +293,7 @@ Both clocks must run during a reset. The lengths hold for a reset alone and for 
 Test
 ----
 
-Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched by location after global placement, with a lockup latch wherever a chain changes clock domain. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers. No chain starts or ends on a synchronizer's first stage.
+Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched after global placement. The flops behind one clock gate follow one another in a serpentine of north-south columns, so that neighbours on a chain mostly share a leaf and see no skew, and the gates are taken nearest first from the scan ports. The ``cfg_clk`` flops come ahead of the ``core_clk`` flops, and a lockup latch clocked by the launching flop's clock lies wherever a chain changes clock domain. The shift budgets of the scan ports count from ``core_clk``, so a chain whose last flop is on ``cfg_clk`` has a lockup latch ahead of its ``scan_out``, which then changes at the falling edge of ``cfg_clk``. A chain may start on a ``cfg_clk`` flop without a latch, because ``cfg_clk`` reaches its flops earlier than the ``core_clk`` register that the budget counts from, which only widens the hold margin at that scan input. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers. No chain starts or ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -318,13 +318,31 @@ Every third M7 track is kept free for the top level's feeds across the block. Th
 Clock tree
 ----------
 
-Both clocks enter at the south edge. The register tree of each is built of ``BUFx12`` cells and is balanced over the flops and clock gates, with its wires on M4 and M5, which is the resistance that the flow assumes for clock wires. A leaf drives at most 16 flops within 40 um, and a branch above the clock gates gathers at most four gates within 60 um.
+Both clocks enter at the south edge, and each is built by the flow to one depth from its port, so that every register lies below the same number of cells. The tree replaces a tree balanced afterwards by delay chains, which in run 13 put 39 delay buffers into ``core_clk`` and left 94.7 ps of register skew at SS on the extracted layout, 78.7 ps of it from the delay chains (run 13 clock survey).
 
-The tree builder stops dividing a region at 15 sinks whatever its size, and the ungated flops are few and spread over the whole logic band, so some ungated leaves reached flops 100 um apart, whose clock slew at TT was above the 60 ps limit. A leaf whose sinks span more than 50 um (width plus height) is therefore split across its longer side, and the halves again until each spans at most 50 um. The leaf buffer keeps one half and moves to its centre, and a twin buffer on the same input net takes the other half, so that no sink moves deeper in the tree. Leaves of at most 16 sinks within 30 um then take a ``BUFx4``, which drives them with a third of the internal power of a ``BUFx12``.
+==============  =====================================================================  ==================================
+Level           Cells                                                                  Place
+==============  =====================================================================  ==================================
+Root            one buffer                                                             at the port
+Trunk           an H-tree: each buffer drives the centres of the two halves of its     centre of its box
+                box, cut across the longer side, so both wires have the same length
+Taps            one buffer for each final box: 16 for ``core_clk`` (four levels),      centre of its box
+                2 for ``cfg_clk`` (one level)
+Clock gates     each gate on the nearest tap                                           centre of the cells it drives
+Stage buffers   in place of a gate for the ungated registers of a tap, and below a     centre of the leaves they drive
+                gate whose own leaves number more than 6 or spread over more than
+                60 um, one for each group of such leaves
+Leaves          one buffer for each cluster of at most 16 registers within 40 um       centre of the cluster
+                (width plus height)
+==============  =====================================================================  ==================================
 
-Port budgets count from the clock arrival of the register nearest the mean arrival of all the block's registers, which the constraints pick when they are read with the tree built, and the port registers must each lie within 5% of the period (43.4 ps) of their own mean arrival. Every stage from the tree on reads these budgets after its parasitics are in, so that it picks the register that sign-off picks on the same layout; read on a layout without parasitics, the pick in run 10 lay 18 ps early on the routed layout, and the repair of the input paths worked against budgets 18 ps looser in setup and tighter in hold than sign-off's. The builder balances the ungated tree against the gated branches with a chain of delay buffers, and ungated port registers far out on it (the stall copies, the fill and output valid flops) arrived 45 to 65 ps after that mean at SS on placement parasitics. A port register more than 25 ps from the mean is therefore moved within its own gating domain, to the tree net within 60 um, or to a new ``BUFx4`` on such a net, that brings it nearest the mean and leaves its clock slew below 60 ps at SS. The candidates are timed on placement parasitics at SS, and the setup and hold repair that follows the tree works on the moved tree.
+The trunk's box is that of the clock gates and the ungated leaves, 234 by 109 um for ``core_clk``, which covers the logic band and the lower part of the four channels between the macros. A gate whose registers lie a stage deeper, because it drives stage buffers or other gates (the capture gates of the view buffer), hangs on the input of its tap, a stage earlier.
 
-Moving whole clock gates along their parent tree in the same way brought the register skew from 119.5 to 91.2 ps at SS on placement parasitics (run 8's placement), but it took away the useful skew of pipeline stages whose gates the builder had left late, and global routing of the first attempt of run 10 then missed setup by 32.4 ps (lane 1, stage 9 to stage 10). The gates stay where the builder puts them, and the register skew at SS (94.7 ps in run 11) is brought within the tree's target of 10% of the period on the routed layout, by flavor swaps of the buffers below the gates (Routed repair).
+Leaves follow from their load and the slew limit. Sixteen ``SDFHx1`` clock pins take 7.4 fF, and the wire of a cluster within 40 um takes about 60 to 90 um at 0.17 fF/um, 10 to 15 fF, so a full leaf drives about 20 fF. At SS with a 20 ps input slew a ``BUFx4`` gives 74 ps of output slew into 23 fF and a ``BUFx6f`` 50 ps, against the sign-off limit of 60 ps at TT. A full leaf therefore takes a ``BUFx6f`` and a smaller one a ``BUFx4`` or less, and no leaf needs a ``BUFx12``. The stage buffers, taps and trunk start as ``BUFx12``.
+
+The tree is then balanced at SS on placement parasitics by sizing. Every cell is compared with the cells that share its driver: one whose registers arrive on average more than 3 ps after the mean of its driver's registers takes the next larger size, and one as far before it the next smaller, while the clock slew at its loads stays below 60 ps at SS. Since each cell is judged against its siblings only, every level is sized in the same round. Buffers range from ``BUFx2`` to ``BUFx24`` and gates from ``ICGx1`` to ``ICGx8DC``. A cell that turns back has found its size. A gate or stage buffer whose registers still arrive more than half a stage (20 ps) after the clock's mean moves up to its tap's input, and the tree is sized again. No useful skew is planned. The register skew of ``core_clk`` is held to 5% of the period (43.4 ps) at SS on the extracted layout before the routed repair.
+
+Port budgets count from the clock arrival of the register nearest the mean arrival of all the block's registers, which the constraints pick when they are read with the tree built, and the port registers must each lie within 5% of the period (43.4 ps) of their own mean arrival. Every stage from the tree on reads these budgets after its parasitics are in, so that it picks the register that sign-off picks on the same layout; read on a layout without parasitics, the pick in run 10 lay 18 ps early on the routed layout. A port register more than 25 ps from the mean is moved within its own gating domain, to the tree net within 60 um, or to a new ``BUFx4`` on such a net, that brings it nearest the mean and leaves its clock slew below 60 ps at SS.
 
 The macros are not sinks of the register tree. The lead ``L`` of their clock is the mean register arrival less the arrival at the SRAM clock pins. Its bounds follow from the ``fakeram_256x128`` view (clock to output 218 ps, setup and hold 50 ps), the clock uncertainties (26 ps for setup, 8 ps for hold), the 5% derates and the paths around the macros. The view exists at the typical corner only and gives the same figures at every corner, so the bounds are estimates.
 
@@ -346,7 +364,12 @@ to the SRAM                             output 30 ps, 28.5 ps with the early der
 
 The read path needs no lead, and the address decode into the macros is the path that limits it from above. A flop clocked earlier than the mean (the write data flops of run 4 were 27 ps early at FF) needs more than the FF bound, and the hold repair gives its path the delay. Since the lead scales with the corner about as the buffers do (0.6 from SS to FF), the tree is built for 80 ps at SS on placement parasitics, which leaves about 45 ps at FF.
 
-The branch to the macros is built of the same buffers as the register tree, so that its delay is mostly cell delay and follows the register tree across corners. A root buffer at the middle of the macro row's lower edge drives one buffer for each bank, and each bank buffer drives the two channels of its bank between facing macros, through one buffer halfway up each channel and one next to the clock pins at its top. No stage drives more than about 70 um of wire. The root is fed from the tree net, or the clock port itself, whose arrival with the branch delay comes nearest the wanted lead. A branch of two stages with 120 um wires, which the first full layout used, was mostly wire delay, and its lead fell from 64.5 ps at SS to 18.0 ps at FF. ``scripts/clock_tree.sh`` reports the lead, the insertion delay, the skew and the worst clock slew of the registers at SS, FF and TT on the final layout, and fails on a lead outside the bounds above.
+The branch to the macros is built of the same buffers as the register tree, so that its delay is mostly cell delay and follows the register tree across corners. A root buffer at the middle of the macro row's lower edge drives one buffer for each bank, and each bank buffer drives the two channels of its bank between facing macros, through one buffer halfway up each channel and one next to the clock pins at its top. No stage drives more than about 70 um of wire. The root is fed from the output of the clock root, a trunk buffer or a tap, or from the clock port itself, whichever arrival with the branch delay comes nearest the wanted lead. A branch of two stages with 120 um wires, which the first full layout used, was mostly wire delay, and its lead fell from 64.5 ps at SS to 18.0 ps at FF. ``scripts/clock_tree.sh`` reports the lead, the insertion delay, the skew and the worst clock slew of the registers at SS, FF and TT on the final layout, and fails on a lead outside the bounds above.
+
+Repair margins
+--------------
+
+The tree stage repairs setup to 0 ps and hold to 0 ps at SS and FF on placement parasitics, so that only plain misses get buffers there. Global route repairs setup to 0 ps on the platform's wire values and then hold on wire values fitted to the extraction. On run 13 the platform's values read hold 18.6 ps better at SS and 9.4 ps better at FF than the extraction on average, and setup 27.5 ps worse. Global routes are 30% longer than the routed wires, mostly in short nets, and the platform's unit capacitance is 4 to 32% above the extraction's on M2 to M6 (run 13 parasitic correlation). The fitted values take both into account, and they leave a mean gap of +0.2 ps at SS and +3.5 ps at FF. Endpoints that the repair leaves at its margin lose at most 7.9 ps at FF and 12.9 ps at SS on extraction, so the hold margin at global route is 13 ps. The setup repair keeps the platform's values, whose pessimism is its margin.
 
 Routed repair
 -------------
