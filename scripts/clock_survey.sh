@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: scripts/clock_survey.sh DATABASE.odb PARASITICS.spef [CORNER]"
+usage="usage: scripts/clock_survey.sh DATABASE.odb PARASITICS.spef|- [CORNER]"
 database=${1:?$usage}
 spef=${2:?$usage}
 corner=${3:-SS}
-for file in "$database" "$spef"; do
+
+# "-" for the parasitics estimates them from the placement
+files=("$database")
+if [ "$spef" != - ]; then
+  files+=("$spef")
+fi
+for file in "${files[@]}"; do
   if [ ! -s "$file" ]; then
     echo "clock_survey: $file is missing or empty" >&2
     exit 2

@@ -16,7 +16,15 @@ foreach lib [concat $libraries $platform/lib/NLDM/$macro_master.lib] {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $::env(CLOCK_SURVEY_SPEF)
+set spef $::env(CLOCK_SURVEY_SPEF)
+if {$spef eq "-"} {
+  # placement parasitics, as the tree stage sees them
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
 
@@ -55,10 +63,16 @@ proc spread {values {digits 1}} {
 
 # Routed length in um, as the sum of the wire segments less their width.
 # report_wire_length stops printing after 1000 nets, so the wire is read here.
+# Without a SPEF the layout may be unrouted, and a net without wire counts
+# the half perimeter of its pins.
 proc wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    error "[$net getName] has no routed wire"
+    if {$::spef ne "-" && [llength [sinks $net]]} {
+      error "[$net getName] has no routed wire"
+    }
+    set box [$net getTermBBox]
+    return [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   }
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -77,7 +91,7 @@ proc wire_length {net} {
 }
 
 proc kind {inst} {
-  if {[regexp {^(clkbuf|delaybuf|clock_split|port_leaf|macro_clock)_} [$inst getName] -> prefix]} {
+  if {[regexp {^(clkbuf|delaybuf|clock_split|clock_(?:root|trunk|tap|stage|leaf)|port_leaf|macro_clock)_} [$inst getName] -> prefix]} {
     return $prefix
   }
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -158,11 +172,20 @@ foreach clock {core_clk cfg_clk} {
     }
   }
 
+  # Gates of the planned tree are told apart by the net that they hang on.
+  set places {clock_root "on trunk" clock_trunk "on trunk" clock_tap "on tap" gate "behind gate"}
   set rows {}
   dict for {name cell} $cells {
     set kind [dict get $cell kind]
+    set label $kind
     if {$kind eq "gate"} {
       set section "2 clock gates"
+      set parent [dict get $cell parent]
+      if {$parent ne "" && [dict exists $places [dict get $cells $parent kind]]} {
+        set label [dict get $places [dict get $cells $parent kind]]
+      }
+    } elseif {$kind in {clock_root clock_trunk clock_tap}} {
+      set section "1 trunk"
     } elseif {[dict get $cell head] ne $clock} {
       set section "3 below a gate"
     } elseif {$kind eq "macro_clock"} {
@@ -172,12 +195,13 @@ foreach clock {core_clk cfg_clk} {
     } else {
       set section "4 ungated tree"
     }
-    dict lappend rows [list $section [dict get $cell depth] $kind] $cell
+    dict lappend rows [list $section [dict get $cell depth] $label] $cell
   }
 
   # level table
   puts "$clock $corner levels: section, depth below its head, kind, cells, masters,\
-    sinks min/mean/max, wire um, stage delay ps (wire and cell), output slew ps"
+    sinks min/mean/max, wire um[expr {$spef eq "-" ? " (half perimeter if unrouted)" : ""}],\
+    stage delay ps (wire and cell), output slew ps"
   foreach key [lsort -index 1 -integer [dict keys $rows]] {
     dict set ordered $key 1
   }
@@ -210,14 +234,22 @@ foreach clock {core_clk cfg_clk} {
       continue
     }
     if {$head eq $clock} {
-      # the ungated tree counts from the end of its delay chain
+      # The ungated tree counts from the end of its delay chain, or from the
+      # input of the cell below the trunk, which stands in a gate's place.
       set gate_in 0.0
+      set below ""
       set parent $driver
       while {$parent ne ""} {
-        if {[dict get $cells $parent kind] eq "delaybuf"} {
+        set parent_kind [dict get $cells $parent kind]
+        if {$parent_kind eq "delaybuf"} {
           set gate_in [dict get $cells $parent arrival]
           break
         }
+        if {$parent_kind in {clock_root clock_trunk clock_tap}} {
+          set gate_in [expr {$below eq "" ? [dict get $cells $parent arrival] : [dict get $cells $below input]}]
+          break
+        }
+        set below $parent
         set parent [dict get $cells $parent parent]
       }
       set gate_out $gate_in
@@ -225,12 +257,24 @@ foreach clock {core_clk cfg_clk} {
       set gate_in [dict get $cells $head input]
       set gate_out [dict get $cells $head arrival]
     }
+
+    # stage buffer of the register's own domain
+    set stage_out $gate_out
+    set parent $driver
+    while {$parent ne "" && $parent ne $head} {
+      if {[dict get $cells $parent kind] eq "clock_stage"} {
+        set stage_out [dict get $cells $parent arrival]
+        break
+      }
+      set parent [dict get $cells $parent parent]
+    }
+
     set leaf_out [expr {$driver eq "" ? 0.0 : [dict get $cells $driver arrival]}]
     set delay_chain [expr {[llength $chain] ? [::tcl::mathop::+ {*}$chain] : 0.0}]
     lappend records [dict create name [$inst getName] master $master head $head time $time \
       trunk [expr {$gate_in - $delay_chain}] chain $delay_chain gate [expr {$gate_out - $gate_in}] \
-      buffers [expr {$leaf_out - $gate_out}] wire [expr {$time - $leaf_out}] slew [slew $iterm] \
-      leaf $driver levels [llength $chain]]
+      stage [expr {$stage_out - $gate_out}] buffers [expr {$leaf_out - $stage_out}] wire [expr {$time - $leaf_out}] \
+      slew [slew $iterm] leaf $driver levels [llength $chain]]
   }
 
   set leaf_sinks {}
@@ -299,15 +343,17 @@ foreach clock {core_clk cfg_clk} {
   foreach record $records {
     dict lappend domains [dict get $record head] $record
   }
-  puts "$clock $corner domains: head, registers, arrival min/mean/max, mean trunk, delay chain, gate, buffers below, leaf wire"
+  puts "$clock $corner domains: head, registers, arrival min/mean/max, mean trunk, delay chain, gate, stage buffer,\
+    buffers below, leaf wire"
+  set fields {trunk chain gate stage buffers wire}
   set lines {}
   dict for {head group} $domains {
     set means {}
-    foreach field {time trunk chain gate buffers wire} {
+    foreach field [concat time $fields] {
       lappend means [lindex [summary [lmap record $group {dict get $record $field}]] 1]
     }
     set label [expr {$head eq $clock ? "ungated" : $head}]
-    lappend lines [list [lindex $means 0] [format "  %-60s %4d %-20s %6.1f %6.1f %6.1f %6.1f %6.1f" $label \
+    lappend lines [list [lindex $means 0] [format "  %-60s %4d %-20s %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f" $label \
       [llength $group] [spread [lmap record $group {dict get $record time}]] {*}[lrange $means 1 end]]]
   }
   foreach line [lsort -real -index 0 $lines] {
@@ -322,7 +368,6 @@ foreach clock {core_clk cfg_clk} {
   set sorted [lsort -real -index 1 [lmap record $records {list $record [dict get $record time]}]]
   set early [lmap entry [lrange $sorted 0 9] {lindex $entry 0}]
   set late [lmap entry [lrange $sorted end-9 end] {lindex $entry 0}]
-  set fields {trunk chain gate buffers wire}
   set variance 0.0
   foreach time $times {
     set variance [expr {$variance + ($time - $mean) ** 2}]
@@ -342,22 +387,23 @@ foreach clock {core_clk cfg_clk} {
       [expr {100.0 * $covariance / $variance}]]
   }
   foreach {label group} [list latest [lreverse $late] earliest $early] {
-    puts "$clock $corner $label registers: arrival, trunk, delay chain, gate, buffers below, leaf wire, clock slew, gate"
+    puts "$clock $corner $label registers: arrival, trunk, delay chain, gate, stage buffer, buffers below, leaf wire,\
+      clock slew, gate"
     foreach record $group {
-      puts [format "  %-58s %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f  %s" [dict get $record name] \
+      puts [format "  %-58s %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f  %s" [dict get $record name] \
         [dict get $record time] {*}[lmap field $fields {dict get $record $field}] [dict get $record slew] \
         [expr {[dict get $record head] eq $clock ? "ungated" : [dict get $record head]}]]
     }
   }
 
   # single sink buffers and uneven leaves
-  puts "$clock $corner tree cells with one sink:"
+  puts "$clock $corner tree cells with one sink or none:"
   dict for {name cell} $cells {
-    if {[dict get $cell sinks] == 1 && [dict get $cell kind] ne "gate"} {
+    if {[dict get $cell sinks] <= 1 && [dict get $cell kind] ne "gate"} {
       set net [[output_of [dict get $cell inst]] getNet]
       set load [lindex [sinks $net] 0]
       puts [format "  %-60s %-14s %5.1f um  %s" $name [regsub {_ASAP7_75t_} [[[dict get $cell inst] getMaster] getName] {_}] \
-        [dict get $cell length] "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        [dict get $cell length] [expr {$load eq "" ? "no sink" : "[[$load getInst] getName]/[[$load getMTerm] getName]"}]]
     }
   }
   set gate_delays {}

@@ -1,10 +1,16 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: scripts/hold_causes.sh DATABASE.odb PARASITICS.spef [CHAINS.tsv]"
+usage="usage: scripts/hold_causes.sh DATABASE.odb PARASITICS.spef|- [CHAINS.tsv]"
 database=${1:?$usage}
 spef=${2:?$usage}
-for file in "$database" "$spef"; do
+
+# "-" for the parasitics estimates them from the placement
+files=("$database")
+if [ "$spef" != - ]; then
+  files+=("$spef")
+fi
+for file in "${files[@]}"; do
   if [ ! -s "$file" ]; then
     echo "hold_causes: $file is missing or empty" >&2
     exit 2

@@ -22,9 +22,16 @@ foreach {corner name} {slow SS fast FF} {
 }
 
 # Parasitics go in before the constraints, so that the port budgets count
-# from the mean register arrival on the extracted layout.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(HOLD_CAUSES_SPEF)
+# from the mean register arrival on the extracted layout, or on the placement
+# estimate without a SPEF.
+if {$::env(HOLD_CAUSES_SPEF) eq "-"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(HOLD_CAUSES_SPEF)
+  }
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
