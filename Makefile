@@ -18,7 +18,7 @@ export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
 export PLACE_DENSITY CTS_BUFFER CLOCK_LEAF_BUFFER CLOCK_TRUNK_LEVELS CLOCK_LEAF_SINKS CLOCK_LEAF_DIAMETER_UM CLOCK_GATE_LEAVES CLOCK_GATE_DIAMETER_UM CLOCK_SLEW_PS CLOCK_BALANCE_PS CLOCK_STAGE_PS PORT_DATA_INPUTS PORT_SKEW_TARGET_PS PORT_TAP_REACH_UM PORT_TAP_SLEW_PS CLOCK_LEAF_DELAY_PS CTS_HOLD_MARGIN_PS HOLD_MARGIN_PS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
 export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS
-export SWAP_VT_FLAVORS SWAP_LEFS ECO_SWAP_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS ECO_SKEW_TARGET_PS
+export SWAP_VT_FLAVORS SWAP_LEFS ECO_SWAP_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS ECO_SKEW_TARGET_PS ECO_MACRO_LEAD_PS MACRO_LEAD_LIMIT_PS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -88,7 +88,7 @@ $(eval $(call stamp,cts,$(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl constrai
 $(eval $(call stamp,global_route,$(BUILD)/6_cts.odb flow/global_route.tcl flow/wire_rc.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(CLOCK_LAYERS)))
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/load.tcl))
 $(eval $(call stamp,fill,$(BUILD)/8_route.odb flow/fill.tcl flow/load.tcl,$(FILL_CELLS) $(RCX_RULES)))
-$(eval $(call stamp,eco,$(BUILD)/9_fill.odb $(BUILD)/9_fill.spef flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(SWAP_LEFS),$(ECO_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(RCX_RULES) $(ECO_ROUTE_ATTEMPTS) $(ROUTED_SLOW_LIBS) $(ROUTED_FAST_LIBS) $(ECO_SWAP_HOLD_MARGIN_PS) $(ECO_SWAP_SETUP_GUARD_PS) $(ECO_SWAP_ROUNDS) $(ECO_SKEW_TARGET_PS) $(PORT_TAP_SLEW_PS)))
+$(eval $(call stamp,eco,$(BUILD)/9_fill.odb $(BUILD)/9_fill.spef flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl $(SWAP_LEFS),$(ECO_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(FILL_CELLS) $(RCX_RULES) $(ECO_ROUTE_ATTEMPTS) $(ROUTED_SLOW_LIBS) $(ROUTED_FAST_LIBS) $(ECO_SWAP_HOLD_MARGIN_PS) $(ECO_SWAP_SETUP_GUARD_PS) $(ECO_SWAP_ROUNDS) $(ECO_SKEW_TARGET_PS) $(ECO_MACRO_LEAD_PS) $(MACRO_LEAD_LIMIT_PS) $(PORT_TAP_SLEW_PS)))
 $(eval $(call stamp,final,$(BUILD)/10_eco.odb flow/final.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PHYSICAL_CELLS) $(ROUTED_SLOW_LIBS) $(ROUTED_FAST_LIBS)))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc constraints/common.tcl,$(ROUTED_SLOW_LIBS) $(ROUTED_FAST_LIBS)))
 $(eval $(call stamp,gds,$(BUILD)/final.def $(CELL_GDS)))

@@ -246,6 +246,62 @@ if {$last - $first > $skew_target} {
     $skew_swaps [expr {$last - $first}] $first $last [elapsed]]
 }
 
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+}
+
+# macro lead
+# The lead of the SRAM clock falls from SS to FF by the ratio of cell delays
+# (0.53 in runs 13 and 17), so a lead of ECO_MACRO_LEAD_PS at SS keeps the FF
+# bound. Below it, the macro branch takes the SLVT flavor a level at a time
+# from its root, while the lead stays within its SS bound (specification,
+# Clock tree) and neither check of the block falls below its guard.
+proc macro_lead {} {
+  sta::worst_slack_cmd max
+  set registers {}
+  dict for {pin chain} $::chains {
+    lappend registers [clock_arrival [get_pins $pin]]
+  }
+  set macros {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [$pin instance] ref_name] eq $::env(MACRO_MASTER)} {
+      lappend macros [clock_arrival $pin]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - [tcl::mathop::+ {*}$macros] / [llength $macros]}]
+}
+
+set lead [macro_lead]
+puts [format "eco: macro lead at SS %.1f ps, target %.1f" $lead $::env(ECO_MACRO_LEAD_PS)]
+foreach level {root bank rise channel} {
+  if {$lead >= $::env(ECO_MACRO_LEAD_PS)} {
+    break
+  }
+  set setup_floor [expr {min([sta::worst_slack -corner slow -max], $::env(ECO_SWAP_SETUP_GUARD_PS))}]
+  set hold_floor [expr {min([worst_hold], $::env(ECO_HOLD_MARGIN_PS))}]
+  set cells {}
+  foreach cell [get_cells macro_clock_${level}*] {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(.*)_L$} $master -> stem]} {
+      replace_cell $cell ${stem}_SL
+      lappend cells [list $cell $master ${stem}_SL]
+    }
+  }
+  set after [macro_lead]
+  if {$after > $::env(MACRO_LEAD_LIMIT_PS) || [sta::worst_slack -corner slow -max] < $setup_floor || [worst_hold] < $hold_floor} {
+    foreach entry $cells {
+      replace_cell [lindex $entry 0] [lindex $entry 1]
+    }
+    puts [format "eco: macro branch %s kept, lead would be %.1f ps" $level $after]
+    break
+  }
+  foreach entry $cells {
+    dict lappend swapped [get_full_name [lindex $entry 0]] [lindex $entry 2]
+  }
+  set lead $after
+  puts [format "eco: macro branch %s to SLVT (%d cells), lead at SS %.1f ps" $level [llength $cells] $lead]
+}
+
 set swap_refused [dict create]
 set hold_margin $::env(ECO_SWAP_HOLD_MARGIN_PS)
 set setup_guard $::env(ECO_SWAP_SETUP_GUARD_PS)
@@ -267,10 +323,6 @@ report_slack "after swaps"
 # that its clock arrives earlier, as long as no register below them leaves
 # the register window, their output slew stays within the limit, setup keeps
 # its guard and the worst hold of the block rises.
-proc worst_hold {} {
-  return [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
-}
-
 set clock_hold_swaps 0
 if {[worst_hold] < $::env(ECO_HOLD_MARGIN_PS)} {
   lassign [skew_window] first last
