@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-The layout of record is that of run 13 (commit ``e903e5d``, release 1.2), which replaces run 11 (release 1.1). Run 13 keeps run 11's placement, clock tree, wires and power grid and differs from it only by 51 cells swapped to another threshold flavor of the same footprint in the routed repair, so figures of the floorplan, pins, macros, grid and scan are those of run 11, and the timing and power figures are those of run 13. Its RTL was last changed in ``f0b116d``. Sign-off of run 13 passes every check. The block is not signed off, because the partial-load power (83.5% of full load against at most 65%) misses the project's own target. It is listed under Open items with the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
+The layout of record is that of run 17 (commit ``7e5c9c8``, release 1.3), which replaces run 13 (release 1.2). Run 17 was built from an empty build folder with the planned clock tree, the scan order by clock gate and the hold repair on fitted wire values of the *Rebinner specification* (Clock tree, Repair margins and Test). Its floorplan, pins, macros, M7 reservation and power grid are the same as in run 11 and run 13, while its placement, clock trees, scan chains and wires are new. Its RTL was last changed in ``2ba2166``, which restored the RTL of release 1.2. Sign-off of run 17 passes every check. The block is not signed off, because the partial-load power (83.9% of full load in run 17 against at most 65%) misses the project's own target. It is listed under Open items with the two targets of the clock tree and the hold repair that run 17 misses and the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
 
 Hand-off views
 --------------
@@ -24,20 +24,20 @@ File                            Content
 ``rebinner_scan_chains.txt``    the 16 scan chains with their lengths, lockup latches, first and last flops
 ==============================  ==========================================================================
 
-The netlist and the GDS use ASAP7 cells of three threshold flavors, LVT for almost every cell and RVT and SLVT for the cells that the routed repair swapped (51 in run 13), so the chip's flow must read the LEF, Liberty and GDS of all three.
+The netlist and the GDS use ASAP7 cells of three threshold flavors, so the chip's flow must read the LEF, Liberty and GDS of all three. In run 17 the netlist holds 62,700 LVT cells, one RVT cell and seven SLVT cells. The RVT cell is a scan input buffer and the SLVT cells are the buffers of the SRAM clock branch, all swapped by the routed repair.
 
 Both SDC files also read the port budget procedures of the sign-off installation (``/opt/signoff/sdc.tcl``), which place each budget at the mean clock arrival of the block's registers. That file is not part of the hand-off, and ``contents.txt`` gives its MD5 sum.
 
 Abstract
 --------
 
-The block's origin is the lower left corner of its die, and the abstract (class ``BLOCK``) has no offset. The macro row lies along the north edge and the logic band below it. The core is inset by 2.16 um on every side. Only the placement R0 has been checked against the abstract.
+The block's origin is the lower left corner of its die, and the abstract (class ``BLOCK``) has no offset. The abstract of run 17 is the same as that of run 13. The macro row lies along the north edge and the logic band below it. The core is inset by 2.16 um on every side. Only the placement R0 has been checked against the abstract.
 
 ==================  ==============================  =======================================
-Quantity            Run 11                          Note
+Quantity            Run 17                          Note
 ==================  ==============================  =======================================
 Die                 238.896 x 162.000 um            from the origin (0, 0)
-Core                2.160 to 236.736 um (x),        core utilization 53.2% routed
+Core                2.160 to 236.736 um (x),        core utilization 52.6% routed
                     2.160 to 159.840 um (y)
 Logic band          2.160 to 73.680 um (y)          below the macro row and its halo
 Macro row           75.840 to 159.840 um (y)        eight macros of 16.72 x 84 um
@@ -50,7 +50,7 @@ Pins
 Signal pins are 0.024 x 0.084 um rectangles on M4 at the west and east edges and on M5 at the south edge, at least two tracks apart. Their spans, measured from the block origin along the edge, are these.
 
 =====================  ===============================================  ======  =====  ==================
-Interface              Ports                                            Edge    Layer  Span (run 11)
+Interface              Ports                                            Edge    Layer  Span (run 17)
 =====================  ===============================================  ======  =====  ==================
 Direct fill stream     ``dfill_valid``, ``_ready``, ``_data``,          west    M4     y 46.800 to 70.416
                        ``_addr``, ``_half``
@@ -71,7 +71,7 @@ Macros
 ~~~~~~
 
 ============================================  ==========  ===========
-Instance                                      x (run 11)  Orientation
+Instance                                      x (run 17)  Orientation
 ============================================  ==========  ===========
 ``u_direct_bank.u_half0_even.u_macro``        2.160       MY
 ``u_direct_bank.u_half1_even.u_macro``        44.084      R0
@@ -91,11 +91,11 @@ Layers and obstructions
 The block routes signals on M2 to M7 and its clock trees on M4 and M5. M8 and M9 carry only the power grid. The abstract obstructs the layers as follows.
 
 ===========  ==========================================  ===============================================
-Layer        Block use (run 11)                          Abstract
+Layer        Block use (run 17)                          Abstract
 ===========  ==========================================  ===============================================
 M1 to M6     rails, signals, clock trees, M5 and M6      obstructed over the whole block
              supply straps, pins on M4 and M5
-M7           126.3 um of signal wire, supply pairs on    obstructed except the reserved tracks
+M7           204.3 um of signal wire, supply pairs on    obstructed except the reserved tracks
              the two tracks between reserved ones
 M8           supply straps at 16.2 um                    obstructed over the whole block
 M9           supply pins                                 obstructed except the supply pin columns
@@ -107,7 +107,7 @@ Free M7 tracks
 M7 is vertical. One track in three is kept free of every shape of the block, so that the chip level can route across the block on it from the south edge to the north edge. The obstruction leaves each reserved track open over the whole block height (0 to 162.000 um), with the M7 spacing clear on both sides of a wire of the minimum width.
 
 =========================  ======================================
-Quantity                   Run 11
+Quantity                   Run 17
 =========================  ======================================
 Reserved track centres     x = 0.016 + 0.192 k um, k = 0 to 1244
 Reserved tracks            1,245 of 3,733
@@ -117,7 +117,7 @@ Open column                x = 0.016 + 0.192 k ± 0.048 um
 Obstructed between them    x = 0.064 + 0.192 k to 0.160 + 0.192 k um
 =========================  ======================================
 
-The positions are from the block origin. They meet the chip's M7 track grid when the block's origin lies on a multiple of the 0.064 um track pitch, since the kit's grid starts at 0.016 um in both. ``flow/abstract.tcl`` writes the abstract and then reads it back: it shows that every reserved track is free of M7 obstruction over the whole block height, and that every M7 wire, supply shape and via shape of the final layout lies under an M7 obstruction, and does the same for the M9 supply columns. It keeps the abstract only when both hold. On run 11 it found 1,245 open columns, none obstructed, and 3,677 M7 shapes, none outside an obstruction, and 30 open M9 columns. ``make handoff-check-fail`` shows the check failing on two damaged copies, one with the whole block obstructed on M7 and one without M7 obstructions.
+The positions are from the block origin. They meet the chip's M7 track grid when the block's origin lies on a multiple of the 0.064 um track pitch, since the kit's grid starts at 0.016 um in both. ``flow/abstract.tcl`` writes the abstract and then reads it back: it shows that every reserved track is free of M7 obstruction over the whole block height, and that every M7 wire, supply shape and via shape of the final layout lies under an M7 obstruction, and does the same for the M9 supply columns. It keeps the abstract only when both hold. On run 17 it found 1,245 open columns, none obstructed, and 3,794 M7 shapes, none outside an obstruction, and 30 open M9 columns. ``make handoff-check-fail`` shows the check failing on two damaged copies, one with the whole block obstructed on M7 and one without M7 obstructions.
 
 Power
 -----
@@ -125,7 +125,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9.
 
 =======  =====================================  ========================================
-Pin      Stripes (run 11)                       Position from the block origin
+Pin      Stripes (run 17)                       Position from the block origin
 =======  =====================================  ========================================
 ``VSS``  15, 1.6 um wide, y 2.151 to 159.849    x from 3.360 + 16.128 k um, k = 0 to 14
 ``VDD``  15, 1.6 um wide, y 2.151 to 159.849    x from 6.560 + 16.128 k um, k = 0 to 14
@@ -136,30 +136,52 @@ The chip's M9 straps connect to the block by running over these stripes, with th
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (79.42 mW in run 13, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
+The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (77.98 mW in run 17, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
 
 ====  ==================  ===================  =======================================
 Net   Drop in the block   Limit per rail       Left for the chip above the M9 pins
 ====  ==================  ===================  =======================================
-VDD   1.20% (8.39 mV)     2% (14.0 mV)         0.80% (5.61 mV)
-VSS   1.34% (9.37 mV)     2% (14.0 mV)         0.66% (4.63 mV)
+VDD   1.59% (11.1 mV)     2% (14.0 mV)         0.41% (2.9 mV)
+VSS   1.49% (10.4 mV)     2% (14.0 mV)         0.51% (3.6 mV)
 ====  ==================  ===================  =======================================
 
-The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 13, equal to run 11's).
+The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 17). The worst drop lies at a tap buffer of the clock tree in the channel between the conjugate bank's macros, at (139.3, 78.0) um, and is 0.39% above run 13's on ``VDD``.
+
+Power
+~~~~~
+
+The standard cells take 20.693 mW with the sustained workload, 17.356 mW with the two-row kernel (83.9%) and 1.332 mW idle (6.4%), at TT on the final netlist of run 17 with its SPEF (``make power-figures``, windows and activity sources in *Power, clock gating and Vt measurement*). The eight SRAMs add an estimated 25.878 mW at full load from their typical-only view.
 
 Clocks and resets
 -----------------
 
 The block has two clocks, which are asynchronous to each other. Every crossing between them goes through a synchronizer in the block, so the chip needs no phase relation and no timing between them. In scan shift both run at 100 MHz in phase from the tester.
 
-============  ===========  ======  ============================  ============================
-Clock         Functional   Shift   Insertion at SS, min to max   Insertion at FF, min to max
-============  ===========  ======  ============================  ============================
-``core_clk``  868 ps       10 ns   184.9 to 322.8 ps             119.3 to 197.1 ps
-``cfg_clk``   5.0 ns       10 ns   154.8 to 186.0 ps             94.8 to 112.8 ps
-============  ===========  ======  ============================  ============================
+============  ===========  ======
+Clock         Functional   Shift
+============  ===========  ======
+``core_clk``  868 ps       10 ns
+``cfg_clk``   5.0 ns       10 ns
+============  ===========  ======
 
-The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run 13, from the clock pin to the block's clocked pins, written under the functional constraints. The mean arrival at the registers, at which the port budgets are placed, is 322.7 ps at SS and 187.0 ps at FF for ``core_clk``, and 206.6 ps and 118.7 ps for ``cfg_clk`` (sign-off of run 13). The SRAM clock pins are fed by their own branch of ``core_clk``, which leads the mean register arrival by 96.8 ps at SS and 51.1 ps at FF in run 13. Both are within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
+Each clock pin drives only the root buffer of its tree, a ``BUFx12`` placed at the port.
+
+===================================  ===================  ===================
+Figure (run 17)                      ``core_clk``         ``cfg_clk``
+===================================  ===================  ===================
+Pin capacitance at SS                1.51 fF              1.46 fF
+Pin capacitance at FF                1.74 fF              1.69 fF
+Insertion at SS, min to max          190.8 to 313.4 ps    152.9 to 184.6 ps
+Insertion at FF, min to max          125.3 to 194.3 ps    92.5 to 112.1 ps
+Mean register arrival at SS          288.7 ps             170.8 ps
+Mean register arrival at FF          174.7 ps             102.0 ps
+Register skew at SS                  62.0 ps              22.8 ps
+Register skew at FF                  45.9 ps              16.7 ps
+===================================  ===================  ===================
+
+The pin capacitances and insertion delays are those of the Liberty views of run 17. The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` from the clock pin to the block's clocked pins, written under the functional constraints. The mean register arrival is the one at which the port budgets are placed (sign-off of run 17). The register skew is the latest less the earliest late-derated register arrival on the final layout with its extracted parasitics (``scripts/clock_tree.sh``). That of ``core_clk`` at SS is above the 43.4 ps held by the *Rebinner specification* (Clock tree) and is listed under Open items.
+
+The SRAM clock pins are fed by their own branch of ``core_clk``, taken from the output of the clock root. In run 17 it leads the mean register arrival by 97.4 ps at SS and 47.9 ps at FF, within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. Because the lead falls from SS to FF about as the cell delays do, the routed repair takes the branch's buffers to the SLVT flavor, a level at a time from its root, while the lead at SS is below 95 ps. On the filled layout of run 17 all seven were swapped, which raised the lead from 77.8 ps at SS and 40.9 ps at FF without changing a wire. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
 
 Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run while either reset is low. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
 
@@ -198,26 +220,49 @@ The block's timing assumed a ``BUFx2_ASAP7_75t_L`` driving every input and a loa
 Test
 ----
 
-Scan is full on 16 chains, stitched by placement. Every flop except the four reset synchronizer flops is on a chain. The chains' lengths in run 11 are these.
+Scan is full on 16 chains, stitched after global placement so that the flops behind one clock gate follow one another. The ``cfg_clk`` flops come first, on chain 0 and the start of chain 1, and the ``core_clk`` flops after them. Every flop except the four reset synchronizer flops is on a chain. The chains of run 17 are these.
 
-=============================  =======  ====================  ==============
-Chains                         Flops    ``scan_out``          Lockup latches
-=============================  =======  ====================  ==============
-0, 2, 4, 6, 9, 11, 13          351      inverted              0
-1, 3, 5, 7, 8, 10, 12, 15      352      true                  0
-14                             352      true                  1
-=============================  =======  ====================  ==============
+==========================  =====  ============  ===================================  ===========================
+Chains                      Flops  ``scan_out``  Clock                                Lockup latches
+==========================  =====  ============  ===================================  ===========================
+0                           351    inverted      ``cfg_clk``                          1, ahead of ``scan_out[0]``
+1                           352    true          ``cfg_clk`` (66 flops), then         1, after the 66th flop
+                                                 ``core_clk`` (286 flops)
+2, 4, 6, 9, 11, 13          351    inverted      ``core_clk``                         0
+3, 5, 7, 8, 10, 12, 14, 15  352    true          ``core_clk``                         0
+==========================  =====  ============  ===================================  ===========================
 
-The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Chain 14 passes from ``core_clk`` flops to ``cfg_clk`` flops through a lockup latch, which holds its bit for the later of the two clocks. The scan shift simulation of run 11's final netlist passes with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late.
+=====  =================================================================  =======================================================
+Chain  First flop                                                         Last flop
+=====  =================================================================  =======================================================
+0      ``u_config_regs.u_reciprocal.constant_1[14]$_DFF_P_``              ``u_config_regs.product_sum[8]$_DFF_P_``
+1      ``u_config_regs.product_carry[9]$_DFF_P_``                         ``u_address.view_origin[15]$_SDFF_PN0_``
+2      ``u_address.view_partial[0]$_SDFF_PN0_``                           ``u_weight_unit.g_tap[7].total_carry_7[16]$_DFF_P_``
+3      ``u_weight_unit.g_tap[7].total_carry_7[17]$_DFF_P_``               ``u_weight_unit.g_tap[6].inner_carry_6[8]$_DFF_P_``
+4      ``u_weight_unit.g_tap[6].inner_carry_6[7]$_DFF_P_``                ``u_weight_unit.g_tap[6].argument_5[6]$_DFF_P_``
+5      ``u_weight_unit.g_tap[6].argument_5[5]$_DFF_P_``                   ``g_lane[1].u_lane.weight_sum_9[3]$_DFF_P_``
+6      ``g_lane[1].u_lane.weight_carry_9[4]$_DFF_P_``                     ``g_lane[1].u_lane.g_tap[6].sample_8[7]$_DFF_P_``
+7      ``g_lane[1].u_lane.g_tap[6].sample_8[8]$_DFF_P_``                  ``g_lane[0].u_lane.g_tap[7].sum_9[19]$_DFF_P_``
+8      ``g_lane[0].u_lane.g_tap[7].carry_9[20]$_DFF_P_``                  ``first_row[92]$_DFF_P_``
+9      ``first_row[94]$_DFF_P_``                                          ``g_lane[0].u_lane.scaled_12[1]$_SDFF_PP0_``
+10     ``g_lane[0].u_lane.scaled_12[4]$_SDFF_PP0_``                       ``g_lane[1].u_lane.u_reciprocal.constant_1[7]$_DFF_P_``
+11     ``g_lane[1].u_lane.u_reciprocal.square_coefficient_1[8]$_DFF_P_``  ``g_lane[0].u_lane.sample_direct[10]$_DFF_P_``
+12     ``g_lane[1].u_lane.sample_direct[58]$_DFF_P_``                     ``g_lane[1].u_lane.g_tap[0].sample_8[3]$_DFF_P_``
+13     ``g_lane[1].u_lane.g_tap[0].sample_8[5]$_DFF_P_``                  ``capture_odd_conjugate[13]$_DFF_P_``
+14     ``g_lane[1].u_lane.quotient_16[1]$_DFF_P_``                        ``conjugate_write_data[55]$_DFF_P_``
+15     ``conjugate_write_data[40]$_DFF_P_``                               ``direct_write_data[113]$_DFF_P_``
+=====  =================================================================  =======================================================
+
+The 5,625 scan flops are ASAP7 ``SDFH`` cells, which invert, so a chain of odd length gives ``scan_in`` back inverted at ``scan_out``. Each lockup latch is a ``DLLx1`` clocked by ``cfg_clk``, the clock of the flop that launches into it, and holds its bit for the later of the two clocks. Chain 1 passes from ``cfg_clk`` to ``core_clk`` through its latch. Chain 0 ends on a ``cfg_clk`` flop, and the shift budgets of the scan ports count from ``core_clk``, so its latch lies ahead of ``scan_out[0]``, which then changes at the falling edge of ``cfg_clk``. That output still meets the shift output budget, with 1.95 ns to spare at SS in run 17. Chains 0 and 1 start on ``cfg_clk`` flops without a latch, because ``cfg_clk`` reaches its flops earlier than the ``core_clk`` register from which the ``scan_in`` budget counts. The scan shift simulation of run 17's final netlist passes with ``cfg_clk`` in phase with ``core_clk`` and 2 ns early or late.
 
 ``scan_en`` selects the scan input of every flop and is the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` bypasses the reset synchronizers, so that ``core_rst_n`` and ``cfg_rst_n`` drive the flops behind them directly. It must stay at 1 through the whole test, and the tester holds both resets still through shift. Both clocks shift at 100 MHz, in phase, with the budgets of the shift column above.
 
-In shift the constraints cut hold between the clocks on the data (``D``) pins of every flop that the other clock feeds, because shift never samples those pins. A chain flop takes its scan input, and a synchronizer first stage is read only by its second stage, which is on a chain. Scan inputs and the lockup latch keep both checks, so the scan path between the domains is timed in full. Setup between the clocks is kept everywhere.
+In shift the constraints cut hold between the clocks on the data (``D``) pins of every flop that the other clock feeds, because shift never samples those pins. A chain flop takes its scan input, and a synchronizer first stage is read only by its second stage, which is on a chain. Scan inputs and the lockup latches keep both checks, so the scan path between the domains is timed in full. Setup between the clocks is kept everywhere.
 
 Open items
 ----------
 
-The following rest on estimates, miss a target or were not checked, as of run 13.
+The following rest on estimates, miss a target or were not checked, as of run 17.
 
 ====================================  ======================================================================
 Item                                  State
@@ -225,10 +270,15 @@ Item                                  State
 SRAM views                            ``fakeram_256x128`` has a typical-only timing view and no layout. Every
                                       path through an SRAM, the SRAM power, the IR drop and the SRAMs in the
                                       GDS (empty cells) are estimates or unchecked.
-Partial-load power                    83.5% of full load against at most 65%.
-Routed repair                         mends timing and register skew by threshold-flavor swaps, which
-                                      change no wire. Repairs that need new cells and routing were not
-                                      needed in run 13, and their routing is unproven on this block.
+Partial-load power                    83.9% of full load in run 17 against at most 65%.
+Register skew of ``core_clk``         62.0 ps at SS on the extracted layout before the routed repair in
+                                      run 17, against at most 43.4 ps.
+Hold buffers                          1,992 in run 17 (1,071 from the tree stage and 921 from global
+                                      route), against at most 1,500.
+Routed repair                         mends timing, register skew and the SRAM clock lead by
+                                      threshold-flavor swaps, which change no wire. Repairs that need new
+                                      cells and routing were not needed in run 17, and their routing is
+                                      unproven on this block.
 Shift-mode timing view                none, only the functional mode has Liberty views.
 Abstract placement                    checked in R0 only.
 ====================================  ======================================================================
