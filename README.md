@@ -19,9 +19,9 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
 | | |
 |---|---|
-| Commit | RELEASE-COMMIT, tagged `v1.3`; the layout was built from `6c853a8` with the routed repair of `7e5c9c8`, and later commits change documents and the sign-off record |
+| Commit | `234b2c7`, on which `signoff run --release` ran, and the next commit, which adds only this verdict to the README, is tagged `v1.3`; the layout was built from `6c853a8` with the routed repair of `7e5c9c8`, and the commits between change documents and the sign-off record |
 | Run | run 17, `make signoff THREADS=12` in a clean clone of `6c853a8` with an empty build folder, stopped during its own scripts; the routed repair and the stages after it were redone at `7e5c9c8`, and `make signoff` again at `32f4a3c` (every stage kept its stamp) ran sign-off and the own scripts (`runs/run17_planned_tree.rst`) |
-| Verdict | first sign-off at `6c853a8`: SIGNOFF FAIL on the record alone (28 passed, cell area 8,111.1 against 8,308.6 um2); `signoff run --record` after the routed repair: SIGNOFF PASS (28 passed); `make signoff` at `32f4a3c`: SIGNOFF PASS (29 passed, record 19 of 19); `signoff run --release` at RELEASE-COMMIT: RELEASE-VERDICT |
+| Verdict | first sign-off at `6c853a8`: SIGNOFF FAIL on the record alone (28 passed, cell area 8,111.1 against 8,308.6 um2); `signoff run --record` after the routed repair: SIGNOFF PASS (28 passed); `make signoff` at `32f4a3c`: SIGNOFF PASS (29 passed, record 19 of 19); `signoff run --release` at `234b2c7`: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
 | Changed from run 13 | a clock tree built to one depth from each port, with an H-tree trunk, gates at the centre of their leaves, leaves sized to their load and the tree balanced by sizing (545 tree buffers against 877, no delay buffers); scan chains ordered by clock gate (gate changes between neighbours 1,674 to 148) with a lockup latch ahead of `scan_out[0]`; hold repair at global route on wire values fitted to the extraction, 13 ps margin; the routed repair takes the macro clock branch to SLVT to keep the lead at FF (7 cells) |
 | Open | partial-load power (83.9%), register skew (62.0 ps), clock tree buffer power (3.723 mW), hold buffers (1,992); the routing of the repair's buffer part, which this run did not need |
 
