@@ -284,6 +284,16 @@ foreach {port levels} $::env(CLOCK_TRUNK_LEVELS) {
     move_sinks $iterms [clock_buffer $name $::env(CLOCK_LEAF_BUFFER) {*}[centroid $iterms] $net]
     lappend stage_buffers [$block findInst $name]
   }
+
+  # a tap with no load nearest to it goes
+  foreach tap $taps {
+    set net [lindex $tap 0]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [[clock_driver $net] getInst]
+      odb::dbNet_destroy $net
+      set taps [lsearch -all -inline -not -exact $taps $tap]
+    }
+  }
   puts [format "clock tree %s: %d taps, %d gates, %d ungated registers on %d leaves" $port [llength $taps] \
     [expr {[llength $loads] - [llength $ungated_leaves]}] [llength $ungated] [llength $ungated_leaves]]
 }
@@ -926,7 +936,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_port_budgets
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+# The hold repair may use the library's delay cells, which the synthesis
+# keeps out with the other weak cells. An HB4xp67 gives twice the delay of a
+# BUFx2 at 1.4 times its area.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 

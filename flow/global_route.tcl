@@ -19,7 +19,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_
 # setup 27.5 ps worse, which the setup repair above keeps as its margin.
 source flow/wire_rc.tcl
 estimate_parasitics -global_routing
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build reports 7_congestion_repair.rpt]
