@@ -425,11 +425,12 @@ proc mean {values} {
 
 set gate_family {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set buffer_family {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-# A gate or stage buffer on the trunk whose registers still arrive more than
-# half a stage (CLOCK_STAGE_PS / 2) after the clock's mean once the tree is
-# sized moves up to the input of the trunk buffer that feeds it, and the
-# tree is sized again. Sizing alone cannot take out a whole stage, as for
-# the weight unit's gates, whose registers spread over half the core.
+# A gate or stage buffer on the trunk whose registers still arrive later
+# than the clock's mean by more than half the delay of the trunk buffer that
+# feeds it, once the tree is sized, moves up to that buffer's input, and the
+# tree is sized again. Sizing alone cannot take out a whole stage, as for the
+# weight unit's gates, whose registers spread over half the core. A move by
+# less than half the stage would leave the gate as far early as it was late.
 proc hang_earlier {cells} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -450,10 +451,14 @@ proc hang_earlier {cells} {
     lassign $entry clock inst_mean
     set input [input_pin $inst]
     set driver [[clock_driver [$input getNet]] getInst]
-    if {$inst_mean - [mean [dict get $by_clock $clock]] > $::env(CLOCK_STAGE_PS) / 2.0
-        && [regexp {^clock_(trunk|tap)_} [$driver getName]]} {
+    if {![regexp {^clock_(trunk|tap)_} [$driver getName]]} {
+      continue
+    }
+    set stage [expr {[arrival [$driver getName]/Y] - [arrival [$driver getName]/A]}]
+    if {$inst_mean - [mean [dict get $by_clock $clock]] > $stage / 2.0} {
       move_sinks [list $input] [[$driver findITerm A] getNet]
-      puts [format "%s moves a stage earlier, %.1f ps late" [$inst getName] [expr {$inst_mean - [mean [dict get $by_clock $clock]]}]]
+      puts [format "%s moves a stage earlier, %.1f ps late, stage %.1f ps" [$inst getName] \
+        [expr {$inst_mean - [mean [dict get $by_clock $clock]]}] $stage]
       incr moved
     }
   }
@@ -470,8 +475,10 @@ foreach inst [$block getInsts] {
   }
 }
 balance [concat $leaves $gates $stage_buffers $trunk] 8
-if {[hang_earlier [concat $gates $stage_buffers]]} {
-  balance [concat $leaves $gates $stage_buffers $trunk] 12
+foreach pass {0 1} {
+  if {[hang_earlier [concat $gates $stage_buffers]]} {
+    balance [concat $leaves $gates $stage_buffers $trunk] 12
+  }
 }
 
 # registers on paths from the data inputs or to the outputs
