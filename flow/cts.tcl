@@ -284,6 +284,16 @@ foreach {port levels} $::env(CLOCK_TRUNK_LEVELS) {
     move_sinks $iterms [clock_buffer $name $::env(CLOCK_LEAF_BUFFER) {*}[centroid $iterms] $net]
     lappend stage_buffers [$block findInst $name]
   }
+
+  # a tap with no load nearest to it goes
+  foreach tap $taps {
+    set net [lindex $tap 0]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [[clock_driver $net] getInst]
+      odb::dbNet_destroy $net
+      set taps [lsearch -all -inline -not -exact $taps $tap]
+    }
+  }
   puts [format "clock tree %s: %d taps, %d gates, %d ungated registers on %d leaves" $port [llength $taps] \
     [expr {[llength $loads] - [llength $ungated_leaves]}] [llength $ungated] [llength $ungated_leaves]]
 }
@@ -415,11 +425,12 @@ proc mean {values} {
 
 set gate_family {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set buffer_family {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-# A gate or stage buffer on the trunk whose registers still arrive more than
-# half a stage (CLOCK_STAGE_PS / 2) after the clock's mean once the tree is
-# sized moves up to the input of the trunk buffer that feeds it, and the
-# tree is sized again. Sizing alone cannot take out a whole stage, as for
-# the weight unit's gates, whose registers spread over half the core.
+# A gate or stage buffer on the trunk whose registers still arrive later
+# than the clock's mean by more than half the delay of the trunk buffer that
+# feeds it, once the tree is sized, moves up to that buffer's input, and the
+# tree is sized again. Sizing alone cannot take out a whole stage, as for the
+# weight unit's gates, whose registers spread over half the core. A move by
+# less than half the stage would leave the gate as far early as it was late.
 proc hang_earlier {cells} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -440,10 +451,14 @@ proc hang_earlier {cells} {
     lassign $entry clock inst_mean
     set input [input_pin $inst]
     set driver [[clock_driver [$input getNet]] getInst]
-    if {$inst_mean - [mean [dict get $by_clock $clock]] > $::env(CLOCK_STAGE_PS) / 2.0
-        && [regexp {^clock_(trunk|tap)_} [$driver getName]]} {
+    if {![regexp {^clock_(trunk|tap)_} [$driver getName]]} {
+      continue
+    }
+    set stage [expr {[arrival [$driver getName]/Y] - [arrival [$driver getName]/A]}]
+    if {$inst_mean - [mean [dict get $by_clock $clock]] > $stage / 2.0} {
       move_sinks [list $input] [[$driver findITerm A] getNet]
-      puts [format "%s moves a stage earlier, %.1f ps late" [$inst getName] [expr {$inst_mean - [mean [dict get $by_clock $clock]]}]]
+      puts [format "%s moves a stage earlier, %.1f ps late, stage %.1f ps" [$inst getName] \
+        [expr {$inst_mean - [mean [dict get $by_clock $clock]]}] $stage]
       incr moved
     }
   }
@@ -460,8 +475,10 @@ foreach inst [$block getInsts] {
   }
 }
 balance [concat $leaves $gates $stage_buffers $trunk] 8
-if {[hang_earlier [concat $gates $stage_buffers]]} {
-  balance [concat $leaves $gates $stage_buffers $trunk] 12
+foreach pass {0 1} {
+  if {[hang_earlier [concat $gates $stage_buffers]]} {
+    balance [concat $leaves $gates $stage_buffers $trunk] 12
+  }
 }
 
 # registers on paths from the data inputs or to the outputs
@@ -926,7 +943,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_port_budgets
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+# The hold repair may use the library's delay cells, which the synthesis
+# keeps out with the other weak cells. An HB4xp67 gives twice the delay of a
+# BUFx2 at 1.4 times its area.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 
