@@ -336,11 +336,11 @@ Leaves          one buffer for each cluster of at most 16 registers within 40 um
                 (width plus height)
 ==============  =====================================================================  ==================================
 
-The trunk's box is that of the clock gates and the ungated leaves, 234 by 109 um for ``core_clk``, which covers the logic band and the lower part of the four channels between the macros. A gate whose registers lie a stage deeper, because it drives stage buffers or other gates (the capture gates of the view buffer), hangs on the input of its tap, a stage earlier.
+A tap that no load lies nearest to is removed. The trunk's box is that of the clock gates and the ungated leaves, 234 by 109 um for ``core_clk``, which covers the logic band and the lower part of the four channels between the macros. A gate whose registers lie a stage deeper, because it drives stage buffers or other gates (the capture gates of the view buffer), hangs on the input of its tap, a stage earlier.
 
 Leaves follow from their load and the slew limit. Sixteen ``SDFHx1`` clock pins take 7.4 fF, and the wire of a cluster within 40 um takes about 60 to 90 um at 0.17 fF/um, 10 to 15 fF, so a full leaf drives about 20 fF. At SS with a 20 ps input slew a ``BUFx4`` gives 74 ps of output slew into 23 fF and a ``BUFx6f`` 50 ps, against the sign-off limit of 60 ps at TT. A full leaf therefore takes a ``BUFx6f`` and a smaller one a ``BUFx4`` or less, and no leaf needs a ``BUFx12``. The stage buffers, taps and trunk start as ``BUFx12``.
 
-The tree is then balanced at SS on placement parasitics by sizing. Every cell is compared with the cells that share its driver: one whose registers arrive on average more than 3 ps after the mean of its driver's registers takes the next larger size, and one as far before it the next smaller, while the clock slew at its loads stays below 60 ps at SS. Since each cell is judged against its siblings only, every level is sized in the same round. Buffers range from ``BUFx2`` to ``BUFx24`` and gates from ``ICGx1`` to ``ICGx8DC``. A cell that turns back has found its size. A gate or stage buffer whose registers still arrive more than half a stage (20 ps) after the clock's mean moves up to its tap's input, and the tree is sized again. No useful skew is planned. The register skew of ``core_clk`` is held to 5% of the period (43.4 ps) at SS on the extracted layout before the routed repair.
+The tree is then balanced at SS on placement parasitics by sizing. Every cell is compared with the cells that share its driver: one whose registers arrive on average more than 3 ps after the mean of its driver's registers takes the next larger size, and one as far before it the next smaller, while the clock slew at its loads stays below 60 ps at SS. Since each cell is judged against its siblings only, every level is sized in the same round. Buffers range from ``BUFx2`` to ``BUFx24`` and gates from ``ICGx1`` to ``ICGx8DC``. A cell that turns back has found its size. A gate or stage buffer on the trunk whose registers still arrive later than the clock's mean by more than half the delay of the trunk buffer that feeds it, measured on the tree, moves up to that buffer's input, and the tree is sized again. This is done twice. A move by a fixed half stage (20 ps) left run 17's earliest registers behind a gate that had been 21.9 ps late and skipped a stage of about 45 ps. No useful skew is planned. The register skew of ``core_clk`` is held to 5% of the period (43.4 ps) at SS on the extracted layout before the routed repair.
 
 Port budgets count from the clock arrival of the register nearest the mean arrival of all the block's registers, which the constraints pick when they are read with the tree built, and the port registers must each lie within 5% of the period (43.4 ps) of their own mean arrival. Every stage from the tree on reads these budgets after its parasitics are in, so that it picks the register that sign-off picks on the same layout; read on a layout without parasitics, the pick in run 10 lay 18 ps early on the routed layout. A port register more than 25 ps from the mean is moved within its own gating domain, to the tree net within 60 um, or to a new ``BUFx4`` on such a net, that brings it nearest the mean and leaves its clock slew below 60 ps at SS.
 
@@ -369,7 +369,7 @@ The branch to the macros is built of the same buffers as the register tree, so t
 Repair margins
 --------------
 
-The tree stage repairs setup to 0 ps and hold to 0 ps at SS and FF on placement parasitics, so that only plain misses get buffers there. Global route repairs setup to 0 ps on the platform's wire values and then hold on wire values fitted to the extraction. On run 13 the platform's values read hold 18.6 ps better at SS and 9.4 ps better at FF than the extraction on average, and setup 27.5 ps worse. Global routes are 30% longer than the routed wires, mostly in short nets, and the platform's unit capacitance is 4 to 32% above the extraction's on M2 to M6 (run 13 parasitic correlation). The fitted values take both into account, and they leave a mean gap of +0.2 ps at SS and +3.5 ps at FF. Endpoints that the repair leaves at its margin lose at most 7.9 ps at FF and 12.9 ps at SS on extraction, so the hold margin at global route is 13 ps. The setup repair keeps the platform's values, whose pessimism is its margin.
+The tree stage repairs setup to 0 ps and hold to 0 ps at SS and FF on placement parasitics, so that only plain misses get buffers there. The hold repair at both stages may use the library's delay cells (``HB1xp67`` to ``HB4xp67``), which the synthesis keeps out with the other weak cells. An ``HB4xp67`` gives twice the delay of a ``BUFx2`` at 1.4 times its area, so a hold path needs about half as many cells (1,116 hold buffers in run 18 against 1,992 in run 17 on the same placement). Global route repairs setup to 0 ps on the platform's wire values and then hold on wire values fitted to the extraction. On run 13 the platform's values read hold 18.6 ps better at SS and 9.4 ps better at FF than the extraction on average, and setup 27.5 ps worse. Global routes are 30% longer than the routed wires, mostly in short nets, and the platform's unit capacitance is 4 to 32% above the extraction's on M2 to M6 (run 13 parasitic correlation). The fitted values take both into account, and they leave a mean gap of +0.2 ps at SS and +3.5 ps at FF. Endpoints that the repair leaves at its margin lose at most 7.9 ps at FF and 12.9 ps at SS on extraction, so the hold margin at global route is 13 ps. The setup repair keeps the platform's values, whose pessimism is its margin.
 
 Routed repair
 -------------
