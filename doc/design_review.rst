@@ -291,8 +291,8 @@ The planned clock tree, the repair margins and the scan order (specification, Cl
    * - 4
      - Sizes are not monotonic in delay (``BUFx24`` is slower into 20 fF than ``BUFx16f``), steps between sizes reach 11 to 12 ps at the leaf and gate levels, and six sized levels can stack their steps to more than 43.4 ps between two registers.
      - Medium
-     - Measured: the spread at the tree stage is 64.4 ps on placement parasitics in run 17. A last pass that sized the leaves against the clock's mean widened it (286 to 364 ps, run 16 trial 6) and was dropped. Choosing the size by its computed delay is not done.
-     - ``runs/run16_planned_tree.rst``, ``runs/run17_planned_tree.rst``
+     - Measured: the spread at the tree stage is 64.4 ps on placement parasitics in run 17. A last pass that sized the leaves against the clock's mean widened it (286 to 364 ps, run 16 trial 6) and was dropped. Moves up the trunk by the measured stage delay took the extracted skew from 62.0 to 51.9 ps (run 18). Choosing the size by its computed delay is not done, and the skew target stays missed.
+     - ``runs/run16_planned_tree.rst``, ``runs/run17_planned_tree.rst``, ``runs/run18_delay_cells.rst``
    * - 5
      - The 13 ps hold margin at global route equals the largest loss seen on run 13 (12.9 ps at SS), on the layout that the wire values were fitted to, which leaves no headroom for a new tree.
      - Medium

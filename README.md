@@ -9,9 +9,9 @@ The routed layout of run 17, metal M2 to M7: the macro row along the north edge 
 **The block is not signed off**, because project targets are missed, although the sign-off command passes. Release 1.3 is the layout of run 17, built by `make signoff` from an empty build folder with the planned clock tree, in which sign-off gives SIGNOFF PASS with every check passed and every own script passes but the power ratio. The missed targets stay in `signoff/pending` with their figures and causes:
 
 - partial-load power, 83.9% of full load against at most 65%, which three changes of the design have missed and which needs a change of the architecture;
-- register skew of `core_clk` at SS before the routed repair, 62.0 ps against at most 43.4 ps;
+- register skew of `core_clk` at SS before the routed repair, 62.0 ps against at most 43.4 ps (51.9 ps with the flow after the release, run 18);
 - clock tree buffer power at full load, 3.723 mW against at most 3.6 mW;
-- hold buffers, 1,992 against at most 1,500.
+- hold buffers, 1,992 against at most 1,500, which the flow after the release meets (1,116, run 18).
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze).
 
@@ -66,7 +66,7 @@ Figures are from run 17 unless the source says otherwise.
 
 Run 13's survey (`runs/run13_clock_survey.rst`) found that 78.7 ps of its 94.7 ps register skew came from the delay chains that balanced the ungated tree against the gated branches, and that of its 4,031 hold buffers 1,550 served paths within the 15 ps margin, 1,192 scan paths across gate domains and 909 port budgets. Its parasitic correlation (`runs/run13_rc_correlation.rst`) found that the global-route estimate read hold 18.6 ps better at SS than the extraction, because global routes are 30% longer than the routed wires and the platform's unit capacitance is high, and fitted wire values that leave a 13 ps margin. The clock tree is now built to a plan (specification, Clock tree): run 16 judged it in eight trials at the tree and at global route (`runs/run16_planned_tree.rst`), and run 17 built it from an empty build folder. The tree has no delay buffer, the skew at SS fell from 94.7 to 62.0 ps, the tree buffers from 877 to 545 and their power from 5.208 to 3.723 mW, the hold buffers from 4,031 to 1,992, and detailed routing from 72 to 26 minutes. The macro lead fell to 40.9 ps at FF on the routed layout, below its bound, and the routed repair now keeps it by the SLVT flavor of the macro branch.
 
-Three of the figures asked of the tree are still missed, each after its first attempt on a routed layout. Two further changes were judged at global route on run 17's placement and are not in this release: hold repair with the library's delay cells (1,076 hold buffers, run 16 trial 7) and moves up the trunk by the measured stage delay (59.6 ps at the tree stage against 64.4 ps, run 16 trial 8). The partial-load power stays missed. The design review table (`doc/design_review.rst`) holds the findings of the review of the planned tree, of which two stay open, and of the earlier reviews. Misses that swaps cannot mend still get new cells and routing in a new router session, which has not converged on this block (`runs/run14_tag_count.rst`).
+Three of the figures asked of the tree are missed in release 1.3, each after its first attempt on a routed layout. After the release, two changes were merged (`765ec6a`): hold repair with the library's delay cells, and moves up the trunk by the measured stage delay. Run 18 routed them on run 17's placement, and `make signoff` gave SIGNOFF PASS (29 passed, record 19 of 19) with setup +18.1 ps and hold +11.4 ps, 1,116 hold buffers, which meets that target, and a register skew of 51.9 ps at SS before the routed repair, which misses its target after the second attempt (`runs/run18_delay_cells.rst`). Run 18 is not built from an empty build folder and is not a release. Its tree's buffers take 3.700 mW at full load, still above 3.6 mW. A third change for that figure, leaves of up to 24 registers (340 leaves against 450), was judged at the tree and at global route only, since its run was stopped in detailed routing. The partial-load power stays missed. The design review table (`doc/design_review.rst`) holds the findings of the review of the planned tree, of which two stay open, and of the earlier reviews. Misses that swaps cannot mend still get new cells and routing in a new router session, which has not converged on this block (`runs/run14_tag_count.rst`).
 
 ## Use
 
