@@ -1,8 +1,12 @@
 # hand-off views
 # Every view is copied out of the final layout into one folder, with a list
-# of the files and of the run and commit that made them.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_RUN ?= $(notdir $(BUILD))
+# of the files and of the run and commit that made them. The views are those
+# of metal revision 1, and the base's are written with
+# HANDOFF_BUILD=$(BUILD).
+HANDOFF_BUILD ?= build/$(DESIGN)-eco
+HANDOFF_REVISION := $(if $(filter build/$(DESIGN)-eco,$(HANDOFF_BUILD)),1,0)
+HANDOFF := $(HANDOFF_BUILD)/handoff
+HANDOFF_RUN ?= $(notdir $(HANDOFF_BUILD))
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_CORNER_CHOICE := slow or fast
@@ -10,7 +14,7 @@ HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_
 HANDOFF_SDC := $(addsuffix .sdc,$(HANDOFF_MODES) $(HANDOFF_CASES))
 HANDOFF_COPIES := $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(DESIGN).lef $(HANDOFF_COPIES) $(HANDOFF_SDC))
-HANDOFF_REPORTS := $(BUILD)/reports/handoff_sdc
+HANDOFF_REPORTS := $(HANDOFF_BUILD)/reports/handoff_sdc
 HANDOFF_CHECKS := $(HANDOFF_CASES:%=$(HANDOFF_REPORTS)/%_check.txt)
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 handoff_mode = $(word 1,$(subst _, ,$(1)))
@@ -29,7 +33,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 	done
 	@{ \
 	  echo "design: $(DESIGN)"; \
-	  echo "run: $(HANDOFF_RUN), layout from $(BUILD)"; \
+	  echo "run: $(HANDOFF_RUN), layout from $(HANDOFF_BUILD)"; \
+	  echo "metal revision: $(HANDOFF_REVISION) (ID reads 32'h5242_00$(HANDOFF_REVISION)2)$(if $(filter 1,$(HANDOFF_REVISION)), made by eco/saturation.tcl on the base layout of $(BUILD) with eco/saturation.patch)"; \
 	  echo "commit: $$(git rev-parse HEAD) ($$(git describe --always --dirty))"; \
 	  changed=$$(git status --porcelain --untracked-files=no | wc -l); \
 	  if [ "$$changed" -eq 0 ]; then echo "tree: clean"; else echo "tree: dirty, $$changed tracked files differ from the commit"; fi; \
@@ -46,24 +51,43 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 
 # The abstract script checks its own LEF and keeps it only when the check
 # passes.
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb flow/abstract.tcl flow/load.tcl
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_BUILD)/final.odb flow/abstract.tcl flow/load.tcl
 	@mkdir -p $(@D)
-	$(call run,abstract,env ABSTRACT_LEF=$@ $(OPENROAD) flow/abstract.tcl)
+	$(call run,abstract,env BUILD=$(HANDOFF_BUILD) ABSTRACT_LEF=$@ $(OPENROAD) flow/abstract.tcl)
 	@grep -E '^(M7|M9|reserved M7 tracks|abstract check)' $(LOGS)/abstract.log
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
-$(HANDOFF)/$(DESIGN).spef: $(BUILD)/final.spef
-$(HANDOFF)/$(DESIGN)_slow.lib: $(BUILD)/$(DESIGN)_slow.lib
-$(HANDOFF)/$(DESIGN)_fast.lib: $(BUILD)/$(DESIGN)_fast.lib
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_BUILD)/final.gds
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_BUILD)/final.v
+$(HANDOFF)/$(DESIGN).spef: $(HANDOFF_BUILD)/final.spef
+$(HANDOFF)/$(DESIGN)_slow.lib: $(HANDOFF_BUILD)/$(DESIGN)_slow.lib
+$(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF_BUILD)/$(DESIGN)_fast.lib
 $(addprefix $(HANDOFF)/,$(filter-out $(DESIGN)_scan_chains.txt,$(HANDOFF_COPIES))):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The chain list is written by scan stitching, which has no target of its own.
+# The chain list is written by scan stitching, which has no target of its
+# own. A metal revision leaves the chains as they are.
 $(HANDOFF)/$(DESIGN)_scan_chains.txt: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/scan_chains.txt $@
+
+# shift-mode Liberty
+# Shift holds SE of every clock gate at 1, and the kit's Liberty then lets no
+# rising edge through the gate in OpenSTA, which leaves the gated registers
+# and most ports untimed. The shift sessions read the kit's sequential files
+# with the condition taken off the gates' open clock arc, as sign-off does.
+SHIFT_LIB_DIR := $(BUILD)/lib_shift
+shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+SHIFT_SLOW_LIBS := $(call shift_libs,$(ROUTED_SLOW_LIBS))
+SHIFT_FAST_LIBS := $(call shift_libs,$(ROUTED_FAST_LIBS))
+SHIFT_SEQ_LIBS := $(filter $(SHIFT_LIB_DIR)/%,$(SHIFT_SLOW_LIBS) $(SHIFT_FAST_LIBS))
+SHIFT_CASES := $(filter shift_%,$(HANDOFF_CASES))
+SHIFT := env SLOW_LIBS='$(SHIFT_SLOW_LIBS)' FAST_LIBS='$(SHIFT_FAST_LIBS)'
+handoff_libs = $(if $(filter shift,$(call handoff_mode,$(1))),$(SHIFT),$(ROUTED))
+
+$(SHIFT_SEQ_LIBS): $(SHIFT_LIB_DIR)/%: $(LIB_DIR)/% flow/shift_liberty.tcl
+	@mkdir -p $(@D)
+	tclsh flow/shift_liberty.tcl $< $@
 
 # SDC
 # The flow's constraints place the port budgets with procedures of the
@@ -71,12 +95,14 @@ $(HANDOFF)/$(DESIGN)_scan_chains.txt: $(BUILD)/final.odb
 # therefore read on the final layout at each corner and written out as
 # evaluated, with every budget counted from the register that the
 # procedures picked. The flow's own port slacks are kept for the check.
-$(HANDOFF_CASES:%=$(HANDOFF)/%.sdc): $(HANDOFF)/%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef \
+$(HANDOFF_CASES:%=$(HANDOFF)/%.sdc): $(HANDOFF)/%.sdc: $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.spef \
   flow/handoff_sdc.tcl flow/handoff_ports.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 	@mkdir -p $(@D) $(HANDOFF_REPORTS)
-	$(call run,handoff_$*,$(ROUTED) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	$(call run,handoff_$*,$(call handoff_libs,$*) BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_SDC=$@ FLOW_SLACKS=$(HANDOFF_REPORTS)/$*_flow.txt $(OPENROAD) flow/handoff_sdc.tcl)
 	@grep 'budgets count from' $(LOGS)/handoff_$*.log
+
+$(SHIFT_CASES:%=$(HANDOFF)/%.sdc): $(SHIFT_SEQ_LIBS)
 
 # The reference register of a budget is a different one at each corner, so
 # func.sdc and shift.sdc take the corner from a variable and read its file.
@@ -93,16 +119,18 @@ $(HANDOFF_MODES:%=$(HANDOFF)/%.sdc): $(HANDOFF)/%.sdc: $(foreach corner,$(HANDOF
 
 # SDC check
 # A fresh OpenSTA session reads the hand-off netlist, SPEF and SDC of one
-# mode at one corner, with the kit's Liberty, and compares every port's
-# setup and hold slack with the flow's on the final layout. It fails on a
-# difference above 0.1 ps, on a missing port and on any file read from
-# outside the folder.
+# mode at one corner, with the Liberty of that mode, and compares every
+# port's setup and hold slack with the flow's on the final layout. It fails
+# on a difference above 0.1 ps, on a missing port, on any file read from
+# outside the folder and, in shift, on a scan port without a timed path.
 $(HANDOFF_CHECKS): $(HANDOFF_REPORTS)/%_check.txt: $(HANDOFF)/%.sdc $(HANDOFF_MODES:%=$(HANDOFF)/%.sdc) \
   $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef flow/handoff_sdc_check.tcl flow/handoff_ports.tcl
-	$(call run,handoff_check_$*,$(ROUTED) CHECK_DIR=$(HANDOFF) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	$(call run,handoff_check_$*,$(call handoff_libs,$*) CHECK_DIR=$(HANDOFF) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  FLOW_SLACKS=$(HANDOFF_REPORTS)/$*_flow.txt HANDOFF_SLACKS=$(HANDOFF_REPORTS)/$*_handoff.txt CHECK_RESULT=$@ \
 	  $(STA) flow/handoff_sdc_check.tcl)
 	@grep 'hand-off SDC check' $(LOGS)/handoff_check_$*.log
+
+$(SHIFT_CASES:%=$(HANDOFF_REPORTS)/%_check.txt): $(SHIFT_SEQ_LIBS)
 
 handoff-sdc-check: $(HANDOFF_CHECKS)
 	@cat $^
@@ -111,7 +139,7 @@ handoff-sdc-check: $(HANDOFF_CHECKS)
 # with the stock whole-block M7 obstruction, which covers every reserved
 # track, and one without any M7 obstruction, which leaves the block's M7
 # wires and supply shapes bare. The SDC check's failures below run with it.
-HANDOFF_DAMAGE := $(BUILD)/handoff-damage
+HANDOFF_DAMAGE := $(HANDOFF_BUILD)/handoff-damage
 handoff-check-fail: $(HANDOFF)/$(DESIGN).lef handoff-sdc-check-fail
 	@mkdir -p $(HANDOFF_DAMAGE)
 	awk '/^ *SIZE/ { width = $$2; height = $$4 } \
@@ -122,9 +150,9 @@ handoff-check-fail: $(HANDOFF)/$(DESIGN).lef handoff-sdc-check-fail
 	awk '/^ *OBS/ { obs = 1 } \
 	  obs && /^ *LAYER/ { skip = ($$2 == "M7") } \
 	  skip { next } { print }' $< > $(HANDOFF_DAMAGE)/m7_bare.lef
-	! env CHECK_LEF=$(HANDOFF_DAMAGE)/m7_whole.lef $(OPENROAD) flow/abstract.tcl > $(HANDOFF_DAMAGE)/m7_whole.log 2>&1
+	! env BUILD=$(HANDOFF_BUILD) CHECK_LEF=$(HANDOFF_DAMAGE)/m7_whole.lef $(OPENROAD) flow/abstract.tcl > $(HANDOFF_DAMAGE)/m7_whole.log 2>&1
 	grep -q 'open M7 columns are obstructed' $(HANDOFF_DAMAGE)/m7_whole.log
-	! env CHECK_LEF=$(HANDOFF_DAMAGE)/m7_bare.lef $(OPENROAD) flow/abstract.tcl > $(HANDOFF_DAMAGE)/m7_bare.log 2>&1
+	! env BUILD=$(HANDOFF_BUILD) CHECK_LEF=$(HANDOFF_DAMAGE)/m7_bare.lef $(OPENROAD) flow/abstract.tcl > $(HANDOFF_DAMAGE)/m7_bare.log 2>&1
 	grep -q 'M7 shapes lie outside every obstruction' $(HANDOFF_DAMAGE)/m7_bare.log
 	@grep -h 'abstract check: FAIL' $(HANDOFF_DAMAGE)/m7_whole.log $(HANDOFF_DAMAGE)/m7_bare.log
 	@echo "abstract check failed on both damaged abstracts, as it must"
@@ -133,9 +161,13 @@ handoff-check-fail: $(HANDOFF)/$(DESIGN).lef handoff-sdc-check-fail
 # SDC at the slow corner: one that sources the common.tcl of earlier
 # hand-offs, which the folder no longer holds, one that sources the flow's
 # common.tcl from the checkout, which reads the sign-off installation, and
-# one whose slow file holds the budgets of the fast corner.
+# one whose slow file holds the budgets of the fast corner. The shift check
+# at the slow corner is seen to fail on the kit's own sequential Liberty,
+# which leaves the scan ports untimed, and on a shift Liberty that was never
+# made.
 HANDOFF_SDC_DAMAGE := missing outside corner
-handoff-sdc-check-fail: $(HANDOFF)/func.sdc $(HANDOFF)/func_slow.sdc $(HANDOFF)/func_fast.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
+handoff-sdc-check-fail: $(HANDOFF)/func.sdc $(HANDOFF)/func_slow.sdc $(HANDOFF)/func_fast.sdc $(HANDOFF)/shift.sdc \
+  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
 	for damage in $(HANDOFF_SDC_DAMAGE); do \
 	  rm -rf $(HANDOFF_DAMAGE)/sdc_$$damage && mkdir -p $(HANDOFF_DAMAGE)/sdc_$$damage && \
 	  cp $(HANDOFF)/func.sdc $(HANDOFF)/func_slow.sdc $(HANDOFF_DAMAGE)/sdc_$$damage/ && \
@@ -155,3 +187,17 @@ handoff-sdc-check-fail: $(HANDOFF)/func.sdc $(HANDOFF)/func_slow.sdc $(HANDOFF)/
 	grep -q 'FAIL func slow: [0-9]* of [0-9]* port slacks differ by more than 0.1 ps' $(HANDOFF_DAMAGE)/sdc_corner.log
 	@grep -h 'hand-off SDC check: FAIL' $(HANDOFF_SDC_DAMAGE:%=$(HANDOFF_DAMAGE)/sdc_%.log)
 	@echo "hand-off SDC check failed on every damaged copy, as it must"
+	rm -rf $(HANDOFF_DAMAGE)/shift_kit $(HANDOFF_DAMAGE)/shift_unmade && mkdir -p $(HANDOFF_DAMAGE)/shift_kit $(HANDOFF_DAMAGE)/shift_unmade
+	! $(ROUTED) CHECK_DIR=$(HANDOFF) HANDOFF_MODE=shift HANDOFF_CORNER=slow \
+	  FLOW_SLACKS=$(HANDOFF_REPORTS)/shift_slow_flow.txt HANDOFF_SLACKS=$(HANDOFF_DAMAGE)/shift_kit/slacks.txt \
+	  CHECK_RESULT=$(HANDOFF_DAMAGE)/shift_kit/check.txt \
+	  $(STA) flow/handoff_sdc_check.tcl > $(HANDOFF_DAMAGE)/shift_kit.log 2>&1
+	! env SLOW_LIBS='$(SHIFT_SLOW_LIBS:$(SHIFT_LIB_DIR)/%=$(HANDOFF_DAMAGE)/shift_unmade/%)' FAST_LIBS='$(SHIFT_FAST_LIBS)' \
+	  CHECK_DIR=$(HANDOFF) HANDOFF_MODE=shift HANDOFF_CORNER=slow \
+	  FLOW_SLACKS=$(HANDOFF_REPORTS)/shift_slow_flow.txt HANDOFF_SLACKS=$(HANDOFF_DAMAGE)/shift_unmade/slacks.txt \
+	  CHECK_RESULT=$(HANDOFF_DAMAGE)/shift_unmade/check.txt \
+	  $(STA) flow/handoff_sdc_check.tcl > $(HANDOFF_DAMAGE)/shift_unmade.log 2>&1
+	grep -q 'FAIL shift slow: [0-9]* scan port checks have no timed path' $(HANDOFF_DAMAGE)/shift_kit.log
+	grep -q 'FAIL shift slow: no Liberty .*/shift_unmade/asap7sc7p5t_SEQ_' $(HANDOFF_DAMAGE)/shift_unmade.log
+	@grep -h 'hand-off SDC check: FAIL' $(HANDOFF_DAMAGE)/shift_kit.log $(HANDOFF_DAMAGE)/shift_unmade.log
+	@echo "hand-off SDC check failed in shift on the kit's Liberty and without the shift Liberty, as it must"

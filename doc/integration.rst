@@ -38,24 +38,33 @@ Run 24          ``core_clk`` budgets count from                   ``cfg_clk`` bu
 ==============  ================================================  ==============================================
 Functional, SS  ``capture_odd_conjugate[79]$_DFF_P_``             ``u_config_regs.reciprocal_sum[25]$_DFF_P_``
 Functional, FF  ``u_weight_unit.g_tap[5].argument_5[4]$_DFF_P_``  ``u_config_regs.product_sum[31]$_DFF_P_``
-Shift, SS       ``u_direct_fill.expected_addr[4]$_SDFF_PN0_``     ``u_config_regs.core_reset_n_sync$_DFF_P_``
-Shift, FF       ``valid[4]$_SDFFE_PN0N_``                         ``u_config_regs.core_reset_n_sync$_DFF_P_``
 ==============  ================================================  ==============================================
 
-``make handoff`` also runs the constraints check (``make handoff-sdc-check``). For each mode and corner, a fresh OpenSTA session reads the hand-off netlist, SPEF and SDC alone, with the kit's Liberty of the three flavors and the SRAM's, and compares the setup and hold slack of every signal port with the slacks that the block's own constraints give on the final layout. It fails on a difference above 0.1 ps, on a port missing from either report and on any file that the SDC reads from outside the folder. ``make handoff-sdc-check-fail`` shows it failing on three damaged copies of the functional SDC at SS: one reads a file that the folder does not hold, one reads the block's own ``common.tcl``, and one holds the FF file in place of the SS file.
+``make handoff`` also runs the constraints check (``make handoff-sdc-check``). For each mode and corner, a fresh OpenSTA session reads the hand-off netlist, SPEF and SDC alone, with the Liberty of the three flavors and the SRAM's (the kit's own in the functional mode, the shift Liberty described below in the shift mode), and compares the setup and hold slack of every signal port with the slacks that the block's own constraints give on the final layout. It fails on a difference above 0.1 ps, on a port missing from either report, on any file that the SDC reads from outside the folder and on a Liberty file that it cannot read. In the shift mode it also fails when a ``scan_in`` or ``scan_out`` port has no timed setup or hold path. ``make handoff-sdc-check-fail`` shows it failing on three damaged copies of the functional SDC at SS: one reads a file that the folder does not hold, one reads the block's own ``common.tcl``, and one holds the FF file in place of the SS file. It also shows the shift check at SS failing with the kit's own sequential Liberty, which leaves all 32 scan ports without a timed path, and with the shift Liberty missing.
 
 ==========  ======  =====  =======  ==================
 Run 24      Corner  Ports  Slacks   Largest difference
 ==========  ======  =====  =======  ==================
 Functional  SS      448    896      0.0001 ps
 Functional  FF      448    896      0.0001 ps
-Shift       SS      448    896      none
-Shift       FF      448    896      none
 ==========  ======  =====  =======  ==================
 
-An infinite slack (no timed path) matches only an infinite slack. In the functional mode the nine constant outputs (``out_tag[0]`` and eight bits of ``reg_rdata``) have none. In the shift mode, read with the kit's Liberty, 385 of the 448 ports have no timed setup path and 387 no timed hold path in both reports of run 24, so there the check compares the remaining ports only.
+An infinite slack (no timed path) matches only an infinite slack. In the functional mode the nine constant outputs (``out_tag[0]`` and eight bits of ``reg_rdata``) have none. In the shift mode the same nine have none, and the two resets have no hold slack, because hold is cut on them. In the functional mode the reference registers are the ones that sign-off picked for run 24.
 
-In the functional mode the reference registers are the ones that sign-off picked for run 24. In the shift mode they differ, because sign-off reads the kit's sequential Liberty with the ``when`` condition taken off the falling arc of the clock gates, while the flow, the check and the views read the kit's own. Read with sign-off's Liberty, the shift files of run 17 gave port slacks within 15.9 ps at SS and 10.1 ps at FF of sign-off's, against shift budgets of 3 ns. This comparison was not made again on run 24.
+The shift mode must be timed with a copy of the kit's sequential Liberty (the ``SEQ`` files of the three flavors) in which the ``when`` condition is taken off one clock arc of every ``ICG`` cell. An ICG cell passes ``CLK`` to ``GCLK`` on three arcs: a rising arc without a condition, a falling arc for the open gate (``when : "(ENA) + (!ENA * SE)"``) and a falling arc for the closed gate (``when : "(!ENA * !SE)"``). OpenSTA disables an arc without a condition whenever another arc between the same pins has a condition that evaluates to 1. The shift constraints hold ``SE`` at 1, so the open gate's condition is true, the rising arc is disabled and no rising edge reaches a register behind a clock gate. With the condition taken off the open gate's falling arc, the rising arc stays in force. Sign-off reads its sequential Liberty with the same change. The functional mode reads the kit's own files, because there ``ENA`` is not constant and neither condition evaluates to 1. ``make handoff`` writes the copy into ``lib_shift`` in the build folder (``flow/shift_liberty.tcl``) and reads it in the shift sessions of both the SDC and the check. The hand-off folder does not contain it, so the chip's flow must make the same change.
+
+The figures below are from ``make handoff-sdc-check`` on a copy of the final layout of the release 1.5 base, once with the hand-off scripts that read the kit's Liberty in both shift reports and once with the shift Liberty. A port counts when its slack is finite.
+
+=================  ======  =======================  ======================  ==================
+Release 1.5 base   Corner  Ports with setup slack   Ports with hold slack   Largest difference
+=================  ======  =======================  ======================  ==================
+Kit's Liberty      SS      63 of 448                61 of 448               none
+Kit's Liberty      FF      63 of 448                61 of 448               none
+Shift Liberty      SS      439 of 448               437 of 448              none
+Shift Liberty      FF      439 of 448               437 of 448              none
+=================  ======  =======================  ======================  ==================
+
+With the kit's Liberty every ``scan_in`` and every ``scan_out`` but ``scan_out[0]`` had no timed path. With the shift Liberty the shift budgets count from the same registers as the functional ones at each corner, and these are the registers that sign-off of the release 1.5 base picked in the shift mode. The 92 outputs that have a timed path match sign-off's shift setup and hold slacks within 0.001 ps at both corners. The inputs were not compared, because sign-off's report gives the worst path of each endpoint only. These registers lie behind clock gates, so the shift files read with the kit's own Liberty leave 444 of the 448 ports without a setup slack. The functional files and slacks are the same with either set of scripts.
 
 Abstract
 --------
@@ -375,8 +384,9 @@ ECO rehearsal, M1                     the rehearsal's M1 differs from the releas
                                       0.0005 um2 in all, the M1 enclosures of two V1 vias that were taken up
                                       and of one that was added. They lie below the first routing via, so
                                       ``scripts/mask_diff.py`` fails.
-Shift-mode SDC                        not compared with sign-off's Liberty on run 24. With the kit's
-                                      Liberty, 385 of the 448 ports have no timed setup path (Constraints).
+Shift-mode SDC                        must be read with the shift Liberty, which the hand-off does not
+                                      contain (Constraints). Checked on the release 1.5 base, not on run 24.
+                                      Input slacks not compared with sign-off's.
 Shift-mode timing view                none, only the functional mode has Liberty views.
 Abstract placement                    checked in R0 only.
 ====================================  ======================================================================

@@ -11,9 +11,13 @@ proc fail {message} {
   exit 1
 }
 
-# hand-off netlist and parasitics on the kit's Liberty
+# hand-off netlist and parasitics on the kit's Liberty, in shift on the
+# copy without the clock gates' open-arc condition
 suppress_msg 1212
 foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIB)] {
+  if {![file readable $lib]} {
+    fail "no Liberty $lib"
+  }
   read_liberty $lib
 }
 read_verilog [file join $folder $::env(DESIGN).v]
@@ -72,6 +76,27 @@ proc read_slacks {file} {
 }
 set flow [read_slacks $::env(FLOW_SLACKS)]
 set handoff [read_slacks $::env(HANDOFF_SLACKS)]
+
+# A scan port without a timed path in shift means that the clock gates passed
+# no edge, which the comparison alone misses when both sides read the same
+# Liberty.
+proc timed {slack} {
+  expr {[string is double -strict $slack] && abs($slack) < 1e30}
+}
+if {$mode eq "shift"} {
+  set untimed {}
+  dict for {key slack} $handoff {
+    if {[string match scan_in* $key] || [string match scan_out* $key]} {
+      if {![timed $slack]} {
+        lappend untimed $key
+      }
+    }
+  }
+  if {[llength $untimed]} {
+    fail "[llength $untimed] scan port checks have no timed path: [join [lrange [lsort -dictionary $untimed] 0 7] {, }]"
+  }
+}
+
 set limit [sta::time_sta_ui 0.1e-12]
 set faults {}
 set largest 0.0
@@ -113,6 +138,15 @@ if {$largest_at eq "none"} {
   append summary "all equal"
 } else {
   append summary "largest difference [format %.4f $largest] [sta::unit_scale_abbrev_suffix time] ($largest_at)"
+}
+if {$mode eq "shift"} {
+  set timed_ports {setup 0 hold 0}
+  dict for {key slack} $handoff {
+    if {[timed $slack]} {
+      dict incr timed_ports [lindex $key 1]
+    }
+  }
+  append summary ", [dict get $timed_ports setup] ports timed in setup and [dict get $timed_ports hold] in hold"
 }
 set stream [open $result w]
 puts $stream $summary
