@@ -314,6 +314,71 @@ The planned clock tree, the repair margins and the scan order (specification, Cl
      - None: detailed placement moves them about 2 um to the nearest legal site after the balance, which changes their arms by as much.
      - run 17 tree stage
 
+Review of the saturation flags (metal revision 1)
+-------------------------------------------------
+
+The saturation flags of metal revision 1 (interface, Metal revisions; specification, Saturation flags) were reviewed twice, each time by a reviewer who had no part in the change. The first had the requirements, the interface, the specification, the register and lane RTL, the model and the planned change, and found that the snapshot and clear rule, the stall case, the synchronous clear of flops without reset and the reachability of saturation at pitch 1.5 hold. Its four findings (1 to 4) were worked into the change before it was built. The second had the requirements, the changed interface and specification and the patch (findings 5 to 10). It found that the clear rule, the stall, each reset with the clocks running, the crossing, the two-bit clamp test over the reachable range and the spare gate forms hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The revision's sign-off read the frozen design: the common part of the configuration named the design file, so the bench, gate simulation, mutants and crossings would have run revision 0, and equivalence would have compared against a netlist synthesized with every revision bit low.
+     - High
+     - Each configuration names its own design file. The revision's names the patched copy, and its reference netlist is synthesized from that copy with the revision's own synthesis view, in which bit 0 comes from the high tie.
+     - revision 1 sign-off (``rtl``, ``bench``, ``gatesim``, ``equiv``)
+   * - 2
+     - A flag flop on a gated leaf. Behind a lane's stage gate a sticky flag keeps its value through a core reset, and a clear taken while the lane is idle is lost. A register-side copy on the read gate's leaf captures only on reads.
+     - High
+     - The sticky flags take the ungated leaf of the core's fill error flags, and the copies the leaves of the snapshot gates of each side.
+     - bench ``test=saturation`` (core reset and clear while the lanes are idle)
+   * - 3
+     - The cheap gate form against the wording. ``quotient_16[17]`` XOR ``quotient_16[15]`` flags every reachable clamp, since bits 17 and 16 are equal there, but equivalence leaves register values free, and for 18'h10000 the wording says clamped and the gate says not.
+     - Medium
+     - The patched RTL states the flag as the gates build it, with the range argument in the specification (Saturation flags) and in the model's tests.
+     - revision 1 ``equiv``; model test of the clamp bits
+   * - 4
+     - A saturation in the cycle of the snapshot request cannot be placed by the bench, since the capture cycle depends on the synchronizer's phase, so a mutant that drops the kept-after-clear term survives.
+     - Medium
+     - The bench sweeps a clearing snapshot request across a saturating sample one core cycle at a time. Each saturation shows in that snapshot or, after the clear, in the next one. The RTL run counts the steps that hit the capture cycle with an internal check.
+     - bench ``test=saturation_sweep``; ``scripts/bench_internal.sh``
+   * - 5
+     - The patch held no bench change, so the revision's bench failed on ``ID`` (bits 7:4 read 1) and no test read ``SATURATION``.
+     - High
+     - The bench change is part of the patch: ``ID`` 32'h5242_0012, the read of 0x028, and the saturation runs.
+     - ``make eco-bench``
+   * - 6
+     - The interface said that a sample sets its flag when it enters the output register. It does so one stage earlier, when the saturation stage takes it, so a snapshot followed by a core reset can report a sample whose beat never left.
+     - Low
+     - The interface states the stage and the case.
+     - interface, Metal revisions
+   * - 7
+     - A configuration reset while a snapshot with the clear is in flight: the core clears its flags and the register side drops the snapshot, so the flags set before the request are lost. The fill error flags behave the same.
+     - Low
+     - None in the design. The interface lists the case under Concurrent requests.
+     - interface, Concurrent requests
+   * - 8
+     - With ``core_clk`` stopped through both resets and an odd number of earlier snapshots, the first snapshot after the restart returns the stale core copy, so ``SATURATION`` reads a flag that no sample set. ``VIEWS`` and ``FILL_ERRORS`` do the same.
+     - Low
+     - None in the design: both clocks must run during a reset. The interface no longer promises more than that and states the case.
+     - interface, Resets
+   * - 9
+     - Revision 1 is not full scan: its six flops are spare flops without a scan input, and the Test section named only the reset synchronizer flops as off the chains.
+     - Low
+     - None possible in metal. The Test section and the hazards of the metal change name the six flops and the logic that scan does not observe.
+     - ``scripts/scan_shift.sh`` on revision 1
+   * - 10
+     - A build with a third lane would drop lane 2's flag, since ``SATURATION`` has two bits.
+     - Low
+     - None: two lanes are planned and signed off. The specification says so.
+     - specification, Saturation flags
+
 Surviving mutants
 -----------------
 

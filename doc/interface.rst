@@ -76,18 +76,19 @@ Registers
 Offset   Name             Access  Fields
 =======  ===============  ======  ==============================================================
 0x000    ``ID``           RO      31:16 ``RB`` (16'h5242), 15:8 zero, 7:4 metal revision, 3:0
-                                  lanes (2). Bits 7:4 are 0 in this release and change only in a
-                                  metal revision of the layout, so ``ID`` reads 32'h5242_0002.
+                                  lanes (2), see Metal revisions
 0x004    ``ORIGIN``       RW      19:0 signed Q10.10, shadow
 0x008    ``PITCH``        RW      11:0 unsigned Q2.10, shadow
 0x00C    ``SLOPE``        RW      11:0 signed, shadow
 0x010    ``COMMIT``       WO      write any value: commit the shadow set
 0x014    ``STATUS``       R/W1C   see below
 0x018    ``KSCALE``       RO      12:0 ``KSCALE`` of the holding set, 16 ``PARTIAL``
-0x01C    ``SNAPSHOT``     WO      bit 0: request a snapshot, bit 1: clear the fill error flags
-                                  with it
+0x01C    ``SNAPSHOT``     WO      bit 0: request a snapshot, bit 1: clear the fill error flags,
+                                  and in revision 1 the saturation flags, with it
 0x020    ``VIEWS``        RO      15:0 views completed, from the last snapshot
 0x024    ``FILL_ERRORS``  RO      bit 0 direct, bit 1 conjugate, from the last snapshot
+0x028    ``SATURATION``   RO      revision 1 only: bit 0 lane 0, bit 1 lane 1, from the last
+                                  snapshot
 =======  ===============  ======  ==============================================================
 
 ``STATUS`` fields:
@@ -103,6 +104,23 @@ Bit    Name                    Access  Meaning
 =====  ======================  ======  ======================================================================
 
 ``PARAMS_LOST`` is set after power-up too, since both resets are then applied, whichever ends first. A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+A metal revision changes the wiring layers and no cell. Its number stands in ``ID`` bits 7:4.
+
+========  ================  ==============================================================================
+Revision  ``ID``            Change
+========  ================  ==============================================================================
+0         32'h5242_0002     base layout. 0x028 names no register and reads 0.
+1         32'h5242_0012     per-lane saturation flags, read in ``SATURATION`` and cleared by ``SNAPSHOT``
+                            bit 1
+========  ================  ==============================================================================
+
+Each lane has a sticky saturation flag in the core. It is set by every output sample of that lane that the saturation stage clamps, that is, whose rounded quotient lies above 32767 or below -32768. A sample that equals 32767 or -32768 without being clamped leaves it unchanged. A sample counts when the saturation stage takes it, one stage ahead of the output register, so a held beat sets the flag once, and a sample that a core reset drops before its beat leaves may already be in a snapshot. The flags cross to the register side with the same snapshot as ``VIEWS`` and ``FILL_ERRORS``, and follow the fill error flags' rule for a clear and for the resets (Concurrent requests, Resets). ``SATURATION`` bits 31:2 read 0.
+
+Normalized values outside the 16-bit range occur with legal settings. At pitch 1.5 (``PITCH`` = 1536) with full-scale samples, the weight sums of some positions give rounded quotients of 32768 or -32769, which are clamped.
 
 Concurrent requests
 -------------------
@@ -121,6 +139,10 @@ first view after a core reset, no commit yet                  waits, fills proce
                                                               are full
 snapshot while one is pending                                 ignored (the pending one returns)
 snapshot request and a fill error in the same core cycle      the error is in this snapshot, and kept if cleared
+snapshot request and a clamped sample in the same core cycle  the saturation is in this snapshot, and kept if cleared
+configuration reset while a snapshot with the clear is in     the core may have cleared its fill error and saturation
+flight                                                        flags while the register side drops the snapshot, so
+                                                              their values are lost
 fill beat to a full half                                      not possible: ready is low
 fill beat to the wrong half, duplicate or skipped address     discarded, error flag set (see Fill streams)
 output beat refused                                           held, pipeline holds from the next cycle
@@ -134,13 +156,16 @@ Each reset is asserted asynchronously and released on its own clock through a sy
 ==========================  ==================================================================================
 Event                       Outcome
 ==========================  ==================================================================================
-``core_rst_n`` alone        fills, chunks and the pipeline are dropped, parameter sets cleared, first view waits
-                            for a commit, ``PARAMS_LOST`` set, pending commit cleared, the register side keeps
-                            its shadow and holding sets, ``KSCALE``, ``VIEWS`` and ``FILL_ERRORS``
-``cfg_rst_n`` alone         shadow and holding sets cleared, pending commit lost, status, ``VIEWS`` and
-                            ``FILL_ERRORS`` cleared, the core keeps
-                            running on its parameters and views go on
+``core_rst_n`` alone        fills, chunks and the pipeline are dropped, the core's fill error and saturation
+                            flags cleared, parameter sets cleared, first view waits for a commit,
+                            ``PARAMS_LOST`` set, pending commit cleared, the register side keeps its shadow
+                            and holding sets, ``KSCALE``, ``VIEWS``, ``FILL_ERRORS`` and ``SATURATION``
+``cfg_rst_n`` alone         shadow and holding sets cleared, pending commit lost, status, ``VIEWS``,
+                            ``FILL_ERRORS`` and ``SATURATION`` cleared, the core keeps running on its
+                            parameters and its flags, and views go on
 both                        as after power-up
 ==========================  ==================================================================================
 
 Minimum lengths: ``core_rst_n`` 24 ``core_clk`` and 4 ``cfg_clk`` cycles, ``cfg_rst_n`` 6 ``cfg_clk`` cycles, with both clocks running. The derivation is in the specification.
+
+The resets clear every register at a clock edge, through the reset synchronizer of its domain, which is why both clocks must run. In revision 1 this holds for the saturation flags too. A domain whose clock is stopped through a reset keeps its values until the clock runs again, and its synchronizer then holds it in reset for two more edges, which clear the core's flags before any transfer is accepted. The first snapshot after such a restart may still return the values of the last snapshot before the reset, for the fill error flags and the saturation flags alike.

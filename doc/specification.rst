@@ -293,7 +293,7 @@ Both clocks must run during a reset. The lengths hold for a reset alone and for 
 Test
 ----
 
-Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched after global placement. The flops behind one clock gate follow one another in a serpentine of north-south columns, so that neighbours on a chain mostly share a leaf and see no skew, and the gates are taken nearest first from the scan ports. The ``cfg_clk`` flops come ahead of the ``core_clk`` flops, and a lockup latch clocked by the launching flop's clock lies wherever a chain changes clock domain. The shift budgets of the scan ports count from ``core_clk``, so a chain whose last flop is on ``cfg_clk`` has a lockup latch ahead of its ``scan_out``, which then changes at the falling edge of ``cfg_clk``. A chain may start on a ``cfg_clk`` flop without a latch, because ``cfg_clk`` reaches its flops earlier than the ``core_clk`` register that the budget counts from, which only widens the hold margin at that scan input. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers. No chain starts or ends on a synchronizer's first stage.
+Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched after global placement. The flops behind one clock gate follow one another in a serpentine of north-south columns, so that neighbours on a chain mostly share a leaf and see no skew, and the gates are taken nearest first from the scan ports. The ``cfg_clk`` flops come ahead of the ``core_clk`` flops, and a lockup latch clocked by the launching flop's clock lies wherever a chain changes clock domain. The shift budgets of the scan ports count from ``core_clk``, so a chain whose last flop is on ``cfg_clk`` has a lockup latch ahead of its ``scan_out``, which then changes at the falling edge of ``cfg_clk``. A chain may start on a ``cfg_clk`` flop without a latch, because ``cfg_clk`` reaches its flops earlier than the ``core_clk`` register that the budget counts from, which only widens the hold margin at that scan input. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers, and in revision 1 the six flops of the saturation flags, which are spare flops without a scan input (Saturation flags, Hazards of the metal change). No chain starts or ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -420,12 +420,49 @@ The groups are placed after global placement on a square grid of 28 um over the 
 
 A spare flop has its clock and data inputs on its group's tie, so it never toggles and loads no clock tree. A change that uses one connects its clock pin to the nearest leaf buffer of the domain it joins. Spare flops are left off the scan chains, since they hold no state of the design, a chain through them would have to be stitched again at each change, and a tied clock would stop the shift. Every other spare cell, the group's tie cell and its tie net are marked as not to be touched, so that no repair sizes, moves or removes them. The flops are not marked, because a marked flop stops the clock tree builder.
 
-The own scripts count spares as follows. The gated-share script leaves the spare flops out, since their clock is tied. The Vt mix counts every spare as an LVT standard cell. The power script keeps them in every load and gives their share, which is leakage alone. The scan script reports the spare flops and finds them off the chains, since they have no scan input.
+The own scripts count spares as follows. A spare cell is in use when any of its pins is on a net other than its group's tie net, and left otherwise. The power scripts take the tie cells with the cells left, and the other scripts count them apart. The gated-share script counts every spare flop in use as a register, gated or ungated by the source of its clock, and leaves the other spare flops out, since their clock is tied. The Vt mix counts every spare as an LVT standard cell, in use or not. The spare cell script gives the cells in use and left for each group and in all, also in the map, and only a group with a cell left counts in the reach of a register. The power scripts keep every spare in each load and give the share of the cells in use next to that of the others, which is leakage alone. The scan script reports the spare flops in use and left, and finds them off the chains, since they have no scan input and none of them drives one.
 
 Metal revision
 ~~~~~~~~~~~~~~
 
-Bits 7:4 of the ``ID`` register hold the metal revision, which reads 0 in release 1.4. Each bit is a ``TIELOx1`` that drives the read multiplexer, with a ``TIEHIx1`` placed beside it whose output is left open. Synthesis instantiates the pair for each bit from its own view of ``metal_revision`` and keeps it, and the layout marks both cells and their nets as not to be touched, so tie repair neither merges nor moves them. A later revision sets a bit by moving the bit's net from the low tie to the high tie beside it, which changes the wires on the lowest metal layers and no cell.
+Bits 7:4 of the ``ID`` register hold the metal revision, which reads 0 on the base layout and 1 in revision 1. Each bit is a ``TIELOx1`` that drives the read multiplexer, with a ``TIEHIx1`` placed beside it whose output is left open. Synthesis instantiates the pair for each bit from its own view of ``metal_revision`` and keeps it, and the layout marks both cells and their nets as not to be touched, so tie repair neither merges nor moves them. A later revision sets a bit by moving the bit's net from the low tie to the high tie beside it, which changes the wires on the lowest metal layers and no cell.
+
+Saturation flags (metal revision 1)
+-----------------------------------
+
+Revision 1 adds the per-lane saturation flags and the ``SATURATION`` register of the interface, made in metal alone on the base layout of release 1.5. Its RTL, model and testbench are those of the base with ``eco/saturation.patch`` applied, and ``make`` builds them in a copy. The layout change is ``eco/saturation.tcl``, a script on the base's final database. It takes spare cells and the revision's tie pair only, so no cell is added, moved or resized, and the nets whose pins change are routed again with the routed repair's scratch window.
+
+Logic
+~~~~~
+
+Stage 17 of lane l takes a sample when ``valid_16`` is high and the pipeline is not stalled, which is the enable of the lane's stage 17 clock gate. The flag logic reads that enable and two bits of the rounded quotient.
+
+=====================================  ======================================================================
+Signal                                 Function
+=====================================  ======================================================================
+``saturated[l]``                       stage 17 enable AND (``quotient_16[17]`` XOR ``quotient_16[15]``)
+``saturation[l]`` (core, sticky)       0 in core reset, ``saturated`` at a snapshot capture with the clear,
+                                       else ``saturation OR saturated``
+``snapshot_saturation[l]`` (core)      ``saturation OR saturated`` at a snapshot capture, no reset
+``saturation[l]`` (register side)      0 in configuration reset, ``snapshot_saturation`` at the register
+                                       side's snapshot capture
+``SATURATION`` read                    word 10 selects ``saturation`` into ``reg_rdata[1:0]``
+=====================================  ======================================================================
+
+These are the fill error flags' forms, so the clear and both resets act on the saturation flags exactly as on the fill error flags. ``SATURATION`` has the two bits of the planned two lanes, and a build with a third lane would not report it. The clamp test of the saturation stage compares the whole 18-bit quotient with the 16-bit range. The flag reads two bits only, because the gates of a spare group hold one XOR. The rounded quotient of any reachable position is a weighted mean of 16-bit samples scaled by the weight-sum reciprocal, whose relative error is far below 1, so it lies within -65,536 to 65,535 and bits 17 and 16 are equal. Over that range the quotient is outside the 16-bit range exactly when bit 17 differs from bit 15. The patched RTL states the flag in this form, so that equivalence compares like with like. A quotient of 18'h10000 would be clamped without setting the flag, and no position reaches it.
+
+Hazards of the metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops have no reset and no scan. Every flop of the design that a reset clears is cleared synchronously, from its domain's reset synchronizer, so a spare flop with the reset in its data logic behaves as the flop it mirrors. The clocks must run during a reset (Minimum reset lengths), and if one is stopped through a reset, the synchronizer keeps the domain in reset for two edges after it restarts, which clear the flags before any transfer is accepted.
+
+Each new flop is clocked as the flop that it mirrors. The sticky flags take the ungated ``core_clk`` leaf of the core's fill error flags, because behind a lane's stage gate a reset or a clear taken while the lane is idle would be lost. The core copy takes the leaf of the core's snapshot gate and the register-side copy the leaf of the register side's snapshot gate, exactly as ``snapshot_errors`` and ``FILL_ERRORS`` do.
+
+The new flops are off the scan chains, so revision 1 is not full scan. The stuck-at faults of the flag logic (six flops and the gates of their data and of the read select) are not observed by scan, and the flops start a scan test in an unknown state. Shift mode still times them, since every leaf that they join runs in shift mode.
+
+The core copy crosses to the register side with the snapshot handshake, and the register side takes it only at the synchronized acknowledge, so sign-off's crossing check takes it as qualified data, as it takes ``snapshot_errors``. The clear is the register side's ``snapshot_clear``, which the core reads only in the capture cycle.
+
+The change reaches the base's layout as follows. Each lane's flag test is built in the spare group nearest to its stage 17 clock gate, and the flags in the groups nearest to the core's fill error flags. A lane whose gate lies more than 40 um from them drives the flag test through a spare buffer. The register side's flops, the read select of word 10 and the merge into ``reg_rdata[1:0]`` take the groups nearest to the register side's fill error flags. A NOR2 or NAND2 may be taken from an AOI21 or OAI21 with its two A inputs on one net. The revision's bit 0 moves from its ``TIELOx1`` to the ``TIEHIx1`` beside it, so ``ID`` reads 32'h5242_0012.
 
 RTL freeze
 ----------
