@@ -5,7 +5,6 @@ include flow/settings.mk
 include checks.mk
 include handoff.mk
 include power.mk
-include eco.mk
 
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
 SYNTH_LIBS := $(addprefix $(BUILD)/lib/,$(notdir $(SLOW_LIBS:.gz=)))
@@ -177,3 +176,5 @@ stage-%: FORCE
 # picture of the routed layout for the README
 routed-picture: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/routed_picture.py $(BUILD)/final.gds runs/final.png
+
+include eco.mk

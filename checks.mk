@@ -7,7 +7,7 @@ PYTHON ?= /usr/bin/python3
 ci:
 	$(MAKE) -j3 ci-parts
 
-ci-parts: model model-test function bench-internal ci-flow checks early-placed check-scripts-fail
+ci-parts: model model-test function bench-internal eco-bench ci-flow checks early-placed check-scripts-fail
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -51,16 +51,19 @@ check-scripts-fail: $(BUILD)/4_pdn.odb | fourstate
 
 # sign-off
 # The command's own run, then the project's scripts on the final layout,
-# every one of them even when an earlier one fails.
+# every one of them even when an earlier one fails, and the same for metal
+# revision 1.
 .PHONY: signoff signoff-scripts final-floorplan final-m7 final-gated final-vt final-spares final-power final-clock-tree
 FINAL_DB := $(BUILD)/final.odb
 FINAL_SPEF := $(BUILD)/final.spef
 FINAL_NETLIST := $(BUILD)/final.v
 
-signoff: $(BUILD)/final.gds $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib handoff
+signoff: $(BUILD)/final.gds $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib eco-layout handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k eco-scripts eco-faults || status=1; \
 	exit $$status
 
 signoff-scripts: check-floorplan final-floorplan final-m7 final-gated final-vt final-spares final-power final-clock-tree scan-shift fourstate-netlist netlist-checks-fail final-scripts-fail handoff-check-fail power-breakdown-fail

@@ -18,6 +18,11 @@ proc reroute_box_intersects {box boxes} {
   return 0
 }
 
+proc reroute_box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {double($x1 - $x0) * ($y1 - $y0)}]
+}
+
 proc reroute_rect {rect} {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
@@ -114,8 +119,11 @@ proc reroute_def_wiring {file names} {
       break
     }
     if {[regexp {^- (\S+)} $line -> name]} {
-      # DEF escapes brackets and slashes in names
-      set name [string map {\\[ [ \\] ] \\/ /} $name]
+      # DEF escapes brackets and slashes in names, which the database keeps
+      # escaped only inside a flattened hierarchical name
+      if {![dict exists $wanted $name]} {
+        set name [string map {\\[ [ \\] ] \\/ /} $name]
+      }
       set current [expr {[dict exists $wanted $name] ? $name : {}}]
       if {$current ne {}} {
         dict set routes $current {}
@@ -271,12 +279,30 @@ proc reroute_peak_memory {} {
 # edge of each tile's shape window, where a net is only partly loaded, so a
 # marker that stands before a change and after it is not counted (run 20).
 proc reroute_markers {boxes file} {
-  # many windows are checked as one box around them all
-  if {[llength $boxes] > 16} {
-    set boxes [list [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
-      [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
-      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
-      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]]
+  # Two windows are checked as one box around them where that box is no
+  # larger than the two apart. One box around every window of a change with
+  # long nets took half the block and over 25 GB (run 29).
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      set index 0
+      foreach kept $result {
+        set union [list [expr {min([lindex $box 0], [lindex $kept 0])}] [expr {min([lindex $box 1], [lindex $kept 1])}] \
+          [expr {max([lindex $box 2], [lindex $kept 2])}] [expr {max([lindex $box 3], [lindex $kept 3])}]]
+        if {[reroute_box_area $union] <= [reroute_box_area $box] + [reroute_box_area $kept]} {
+          lset result $index $union
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $result]} {
+        lappend result $box
+      }
+    }
+    set boxes $result
   }
   set markers {}
   set index 0
@@ -432,6 +458,16 @@ proc reroute_nets {changed args} {
       }
     }
     if {$violations > 0 || $new_markers ne {}} {
+      # A marker that names only the routed nets is routed again in a window
+      # wider by the margin, which gives the router other room (a wire by a
+      # port pin at the die edge in run 29).
+      if {$more eq {} && $new_markers ne {} && $violations == 0} {
+        set margin [expr {$margin + round([dict get $options -margin] * $dbu)}]
+        set boxes [lmap name $routed {reroute_net_window [$block findNet $name] $margin}]
+        set boxes [lsearch -all -inline -not -exact $boxes {}]
+        puts "reroute: markers on the routed nets alone, window margin widened to [expr {$margin / double($dbu)}] um"
+        continue
+      }
       if {$more eq {}} {
         error "reroute: faults that no neighbour causes, see [file join $folder scratch_drc.rpt]"
       }

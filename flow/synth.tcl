@@ -10,9 +10,11 @@ foreach lib [concat $libs $::env(MACRO_LIB)] {
 }
 
 # elaboration
-# The metal revision ties are instantiated cells here, and kept.
+# The metal revision ties are instantiated cells here, and kept. The view
+# lies in flow/ beside the rtl/ folder that the design's files come from, so
+# that a patched copy brings its own revision.
 set rtl_files [lmap file $::env(RTL_FILES) {
-  expr {[file tail $file] eq "metal_revision.sv" ? "flow/metal_revision.sv" : $file}
+  regsub {(^|/)rtl/metal_revision\.sv$} $file {\1flow/metal_revision.sv}
 }]
 read_slang --top $top --ignore-assertions {*}$rtl_files
 setattr -unset init

@@ -1,15 +1,33 @@
 include = "signoff/rebinner.common.toml"
+design = "$build/source/design.json"
 
 [vars]
 build = "build/rebinner-eco"
-release = "build/rebinner"
+base = "build/rebinner"
 
 [files]
-synth = "$release/1_synth.v"
+synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
 [frozen]
-start = "$release/final.odb"
+start = "$base/final.odb"
 keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only change on the release's base layers: a spare buffer is inserted on one net and only the touched nets are routed again; no wiring layer is frozen, because the cell pins lie on M1 and every new connection to them adds a V1 via, which this check counts as a change on M1; the M1 mask is compared on the GDS by the mask check"
+reason = "metal revision 1 on the base layout: the saturation flags are built from spare cells and the revision's tie pair, and only the nets whose pins change are routed again; no wiring layer is frozen, because every new connection to a cell pin adds a V1 via, which this check counts as a change on M1, and M1 is a metal mask of the revision; the layers below M1 are compared on the GDS by the mask check"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snapshot_saturation_n_*"]
+reason = "the core's copy of the saturation flags is held stable from before the snapshot toggle that the register side synchronizes until its acknowledge, as the fill error copy is"

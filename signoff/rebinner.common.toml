@@ -1,5 +1,4 @@
 include = "signoff/rebinner.limits.toml"
-design = "design.json"
 patience = 6
 
 [[macro]]

@@ -1,4 +1,5 @@
 include = "signoff/rebinner.common.toml"
+design = "design.json"
 
 [vars]
 build = "build/rebinner"
