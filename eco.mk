@@ -3,7 +3,7 @@
 # folder of its own. The RTL, model and bench of revision 1 are the base's
 # with eco/saturation.patch applied, in a copy in that folder, and the
 # design file there names the copies.
-ECO_BUILD := build/$(DESIGN)-eco
+ECO_BUILD ?= build/$(DESIGN)-eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCH := eco/saturation.patch
 ECO_COPIED := $(sort $(shell find rtl model tb tests/cases -type f -not -name '*.pyc' 2>/dev/null)) design.json flow/metal_revision.sv
