@@ -56,23 +56,40 @@ proc clock_source {net} {
   return $source_of($name)
 }
 
+# A spare is in use when one of its pins is on a net other than its group's tie
+# net. Spare flops in use count as registers, the others are left out, since
+# their clock is tied low.
+proc spare_used {cell} {
+  regexp {^(spare_[0-9]+)_} [get_full_name $cell] -> group
+  foreach pin [get_pins -of_objects $cell] {
+    # an open pin gives the string NULL
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [get_full_name $net] ne "${group}_tie_lo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # flops of the standard-cell library, macros left out
-# Spare flops have their clock tied low until an ECO connects them, so they
-# are counted apart.
 set flops 0
 set gated 0
-set spares 0
+set spares_used 0
+set spares_gated 0
+set spares_left 0
 set ungated_by_net [dict create]
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $clock_pin]
   if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
     continue
   }
-  if {[string match spare_* [get_full_name $cell]]} {
-    incr spares
+  set spare [string match spare_* [get_full_name $cell]]
+  if {$spare && ![spare_used $cell]} {
+    incr spares_left
     continue
   }
   incr flops
+  incr spares_used $spare
   set net [get_nets -quiet -of_objects $clock_pin]
   if {[llength $net] == 0} {
     error "clock pin [get_full_name $clock_pin] is unconnected"
@@ -80,6 +97,7 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
   lassign [clock_source $net] kind source
   if {$kind eq "gated"} {
     incr gated
+    incr spares_gated $spare
   } else {
     dict incr ungated_by_net $source
   }
@@ -92,7 +110,7 @@ if {$flops == 0} {
 set share [expr {double($gated) / $flops}]
 puts [format "gated_share: %s: %d of %d flip-flops are clocked through an ICG (%.1f%%), target at least %.0f%%" \
   $input $gated $flops [expr {100.0 * $share}] [expr {100.0 * $target}]]
-puts "gated_share:   $spares spare flip-flops left out, their clock tied low"
+puts "gated_share:   $spares_used spare flip-flops in use are counted ($spares_gated of them gated), $spares_left unused ones left out"
 foreach source [lsort [dict keys $ungated_by_net]] {
   puts [format "gated_share:   %6d ungated on %s" [dict get $ungated_by_net $source] $source]
 }

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: scripts/power_breakdown.sh ACTIVITY_FOLDER [PARASITICS.spef]"
+usage="usage: [DESIGN_JSON=FILE] scripts/power_breakdown.sh ACTIVITY_FOLDER [PARASITICS.spef]"
 activity=${1:?$usage}
 spef=${2:-}
 fail() {
@@ -13,15 +13,17 @@ fail() {
 activity=$(realpath "$activity")
 spef_path=${spef:+$(realpath "$spef")}
 ratio_table=${POWER_RATIO_TABLE:+$(realpath "$POWER_RATIO_TABLE")}
+design_path=${DESIGN_JSON:+$(realpath -m "$DESIGN_JSON")}
 build=${BREAKDOWN_BUILD:-$activity/breakdown}
 mkdir -p "$build"
 build=$(realpath "$build")
 cd "$(dirname "$0")/.."
 
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
+design=${design_path:-design.json}
 loads="full partial idle"
 sram_assumed_mw=4
-for file in design.json constraints/func.sdc "$activity/netlist.v"; do
+for file in "$design" constraints/func.sdc "$activity/netlist.v"; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 for load in $loads; do
@@ -32,8 +34,8 @@ done
 trap 'kill $(jobs -p) 2>/dev/null || true' EXIT
 
 # one analysis per load, all three at a time
-export PLATFORM_DIR=$platform DESIGN=$(jq -r '.top' design.json) POWER_NETLIST=$activity/netlist.v
-export POWER_SDC=constraints/func.sdc POWER_SPEF=$spef_path POWER_SCOPE=TOP/$(jq -r '.bench.top' design.json)/dut
+export PLATFORM_DIR=$platform DESIGN=$(jq -r '.top' "$design") POWER_NETLIST=$activity/netlist.v
+export POWER_SDC=constraints/func.sdc POWER_SPEF=$spef_path POWER_SCOPE=TOP/$(jq -r '.bench.top' "$design")/dut
 declare -A process
 for load in $loads; do
   reference=$(awk '/^POWER std_cell_mw/ {print $3}' "$activity/$load.power.log")
@@ -59,10 +61,12 @@ for load in $loads; do
     /^CLASS / { if (NF != 4 || $4 !~ /^[0-9.]+$/) bad("unparsed class line"); classes += $4 }
     /^UNIT / { if (NF != 7 || $5 !~ /^[0-9.]+$/) bad("unparsed unit line"); units += $5 }
     /^MACRO / { if (NF != 6 || $6 !~ /^[0-9.]+$/) bad("unparsed macro line"); macros++ }
+    /^SPARE / { if (NF != 6 || $3 !~ /^(used|left)$/ || $5 !~ /^[0-9.]+$/) bad("unparsed spare line"); spares++ }
     /^TOTAL / { total = $4; reference = $8 }
     END {
       if (failed) exit 2
       if (macros != 8) bad(macros + 0 " macros instead of 8")
+      if (spares != 2) bad(spares + 0 " spare lines instead of 2")
       if (total + 0 <= 0) bad("no total")
       if (reference + 0 <= 0) bad("no power ratio figure")
       for (i = 1; i <= 3; i++) {
@@ -110,6 +114,24 @@ done
       }
     }' "$build"/{full,partial,idle}.breakdown.log
   echo
+  awk '
+    /^SPARE / { cells[$3] = $4; power[$3, $2] = $5 }
+    /^TOTAL / { total[$2] = $4 }
+    END {
+      split("full partial idle", loads, " ")
+      label["used"] = "in use"
+      label["left"] = "left, tie cells included"
+      printf "%-28s %6s", "spare cells", "cells"
+      for (l = 1; l <= 3; l++) printf " %10s %6s", loads[l] "_mw", "share"
+      printf "\n"
+      split("used left", states, " ")
+      for (s = 1; s <= 2; s++) {
+        printf "%-28s %6d", label[states[s]], cells[states[s]]
+        for (l = 1; l <= 3; l++) printf " %10.4f %5.2f%%", power[states[s], loads[l]], 100 * power[states[s], loads[l]] / total[loads[l]]
+        printf "\n"
+      }
+    }' "$build"/{full,partial,idle}.breakdown.log
+  echo
   echo "SRAM estimate from the typical-only fakeram_256x128 view, 8 macros, against the $sram_assumed_mw mW per macro of the IR-drop analysis"
   awk -v assumed="$sram_assumed_mw" '
     /^MACRO / {
@@ -137,7 +159,7 @@ done
   printf '%-8s %-24s %-22s %7s %7s %7s %12s %9s %14s %14s\n' \
     load run window_ns cycles beats fills std_cell_mw of_full sram_est_mw sram_assumed_mw
   for load in $loads; do
-    run=$(awk -v load="$load" '$1 == "load" && $2 == "run" { header = 1; next } header && $1 == load { print $2 }' "$ratio_table")
+    run=$(awk -v load="$load" '$1 == "load" && $2 == "run" { header = 1; next } header && $1 == load { print $2; exit }' "$ratio_table")
     [ -n "$run" ] || fail "no run for $load in $ratio_table"
     read -r _ _ from to _ _ cycles _ beats _ fills _ < <(grep '^ACTIVITY window' "$activity/$load.log") ||
       fail "no window summary in $activity/$load.log"

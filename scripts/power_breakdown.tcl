@@ -201,8 +201,10 @@ while {[llength $queue] > 0} {
       if {[sta::is_clock $pin]} {
         continue
       }
+      # A spare group's tie feeds the spares left as well, which stay unattributed.
       set driver [driver_instance $pin]
-      if {$driver eq "" || [info exists function($driver)] || $class($driver) eq "clock"} {
+      if {$driver eq "" || [info exists function($driver)] || $class($driver) eq "clock" ||
+          [regexp {^spare_[0-9]+_tie$} $by_name($driver)]} {
         continue
       }
       if {$name_unit_of($driver) ne "" && $name_unit_of($driver) ni $buffer_units} {
@@ -217,7 +219,17 @@ while {[llength $queue] > 0} {
 }
 
 # logic that feeds no register takes the unit of its drivers
-set queue [array names function]
+# The queue starts in netlist order, because the order of the array's names
+# changes from run to run and a cell between two units would change with it.
+set queue {}
+foreach instance [concat $macros $instances] {
+  if {[info exists function($instance)]} {
+    lappend queue $instance
+  }
+}
+if {[llength $queue] != [array size function]} {
+  error "[array size function] cells have a unit, [llength $queue] of them in the netlist"
+}
 while {[llength $queue] > 0} {
   set next {}
   foreach instance $queue {
@@ -330,6 +342,32 @@ foreach instance $instances {
 }
 close $detail
 
+# spare cells in use and left
+# A spare is in use when one of its pins is on a net other than its group's tie
+# net. The others, tie cells included, have every pin on the tie net.
+foreach state {used left} {
+  set spare_cells($state) 0
+  set spare_total($state) 0.0
+  set spare_leakage($state) 0.0
+}
+foreach instance $instances {
+  if {![regexp {^(spare_[0-9]+)_} $by_name($instance) -> group]} {
+    continue
+  }
+  set state left
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set net [[$pins next] net]
+    if {$net ne "NULL" && [get_full_name $net] ne "${group}_tie_lo"} {
+      set state used
+    }
+  }
+  $pins finish
+  incr spare_cells($state)
+  set spare_total($state) [expr {$spare_total($state) + [lindex $power($instance) 3]}]
+  set spare_leakage($state) [expr {$spare_leakage($state) + [lindex $power($instance) 2]}]
+}
+
 # totals against the design figure and the power ratio run
 set design_mw [expr {1e3 * ([lindex $design 3] - [lindex $design 19] - [lindex $design 23])}]
 set total_mw [expr {1e3 * $total}]
@@ -360,6 +398,10 @@ foreach group {clock sequential combinational leakage} {
 foreach unit [lsort [array names cells]] {
   puts [format "UNIT %s %-28s %6d %9.4f %9.4f %9.4f" $load [string map {" " _} $unit] $cells($unit) \
     [expr {1e3 * $by_unit($unit,total)}] [expr {1e3 * $by_unit($unit,clock)}] [expr {1e3 * $by_unit($unit,leakage)}]]
+}
+foreach state {used left} {
+  puts [format "SPARE %s %-4s %6d %9.4f %9.4f" $load $state $spare_cells($state) \
+    [expr {1e3 * $spare_total($state)}] [expr {1e3 * $spare_leakage($state)}]]
 }
 foreach instance $macros {
   lassign $power($instance) internal switching leakage sum

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: scripts/power_ratio.sh NETLIST.v [PARASITICS.spef]"
+usage="usage: [DESIGN_JSON=FILE] scripts/power_ratio.sh NETLIST.v [PARASITICS.spef]"
 netlist=${1:?$usage}
 spef=${2:-}
 fail() {
@@ -12,12 +12,17 @@ fail() {
 [ -z "$spef" ] || [ -s "$spef" ] || fail "$spef is missing or empty"
 netlist_source=$(realpath "$netlist")
 spef_path=${spef:+$(realpath "$spef")}
+design_path=${DESIGN_JSON:+$(realpath -m "$DESIGN_JSON")}
 cd "$(dirname "$0")/.."
+
+# A metal revision runs the bench of its patched copy, whose design file names
+# the copy's bench, since the base's bench checks the revision in ID.
+design=${design_path:-design.json}
 
 build=${POWER_BUILD:-build/power}
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 export TMPDIR=/tmp
-for file in design.json constraints/func.sdc tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+for file in "$design" constraints/func.sdc tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
   tests/power/activity.cpp tests/power/activity.vlt; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
@@ -40,11 +45,11 @@ partial test=partial,seed=2 loaded 0.65
 idle test=idle,seed=10 idle 0.15
 "
 
-# bench and packages from design.json
-bench_files=$(jq -er '.bench.files[]' design.json) || fail "design.json lists no bench files"
-packages=$(jq -er '.files[]' design.json | xargs grep -l -E '^\s*package\b' || true)
-timescale=$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
-period_ns=$(jq -er '.clocks[0].period_ns' design.json) || fail "design.json gives no clock period"
+# bench and packages from the design file
+bench_files=$(jq -er '.bench.files[]' "$design") || fail "$design lists no bench files"
+packages=$(jq -er '.files[]' "$design" | xargs grep -l -E '^\s*package\b' || true)
+timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design")
+period_ns=$(jq -er '.clocks[0].period_ns' "$design") || fail "$design gives no clock period"
 
 # cell models from the typical Liberty, which leaves out the clock gates
 libraries=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT,RVT}_TT_nldm_2*.lib*)
@@ -64,7 +69,7 @@ done
 echo "power_ratio: building the gate-level bench on $netlist"
 verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 3 \
   --x-assign fast --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-  --timescale "$timescale" --top-module "$(jq -r '.bench.top' design.json)" \
+  --timescale "$timescale" --top-module "$(jq -r '.bench.top' "$design")" \
   -Mdir "$build/model" -o activity \
   tests/power/activity.vlt "$build/cells.v" "$build/clock_gates.sv" \
   tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
@@ -75,8 +80,8 @@ verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 3 \
 while read -r load name kind limit; do
   [ -n "$load" ] || continue
   plusargs=$(jq -er --arg name "$name" \
-    '.bench.plusargs[] | select((ltrimstr("+") | gsub(" +\\+"; ",")) == $name)' design.json) ||
-    fail "design.json has no bench run named $name"
+    '.bench.plusargs[] | select((ltrimstr("+") | gsub(" +\\+"; ",")) == $name)' "$design") ||
+    fail "$design has no bench run named $name"
   "$build/model/activity" $plusargs +period_ns="$period_ns" +activity_saif="$build/$load.saif" \
     > "$build/$load.log" 2>&1 &
   process[$load]=$!
@@ -101,8 +106,8 @@ while read -r load name kind limit; do
 done <<< "$runs"
 
 # standard-cell power of each run at the typical corner
-export PLATFORM_DIR=$platform DESIGN=$(jq -r '.top' design.json) POWER_NETLIST=$netlist_path
-export POWER_SDC=constraints/func.sdc POWER_SPEF=$spef_path POWER_SCOPE=TOP/$(jq -r '.bench.top' design.json)/dut
+export PLATFORM_DIR=$platform DESIGN=$(jq -r '.top' "$design") POWER_NETLIST=$netlist_path
+export POWER_SDC=constraints/func.sdc POWER_SPEF=$spef_path POWER_SCOPE=TOP/$(jq -r '.bench.top' "$design")/dut
 while read -r load name kind limit; do
   [ -n "$load" ] || continue
   POWER_SAIF=$build/$load.saif sta -no_init -no_splash -threads 1 -exit scripts/power_ratio.tcl \
@@ -113,7 +118,8 @@ while read -r load name kind limit; do
   [ -n "$load" ] || continue
   wait "${process[$load]}" || fail "power analysis of $load failed, see $build/$load.power.log"
   grep -q '^POWER std_cell_mw' "$build/$load.power.log" || fail "no power figure in $build/$load.power.log"
-  grep -q '^SPARES cells' "$build/$load.power.log" || fail "no spare cell figure in $build/$load.power.log"
+  grep -q -E '^SPARES cells [0-9]+ mw [0-9.]+ used [0-9]+ used_mw [0-9.]+ left [0-9]+ left_mw [0-9.]+$' "$build/$load.power.log" ||
+    fail "no spare cell figures in $build/$load.power.log"
 done <<< "$runs"
 
 # table
@@ -140,6 +146,16 @@ while read -r load name kind limit; do
   printf '%-8s %-22s %-20s %6d %6d %6d %-22s %11.3f %6s  %s\n' \
     "$load" "$name" "$window" "$cycles" "$beats" "$fills" "$build/$load.saif" "$mw" "$ratio" "$verdict"
 done <<< "$runs"
-awk '/^SPARES/ { printf "power_ratio: %d spare cells, %.4f mW at full load, counted in std_cell_mw of every load\n", $3, $5 }' \
-  "$build/full.power.log"
+
+# Spare lines begin with the script's name, since the breakdown reads the rows
+# of the table above by their first word.
+while read -r load name kind limit; do
+  [ -n "$load" ] || continue
+  awk -v load="$load" '/^POWER/ { total = $3 } /^SPARES/ { split($0, spares) }
+    END {
+      printf "power_ratio: spare cells at %s load, %d in use with %.4f mW (%.2f%%), %d left (tie cells included) with %.4f mW of leakage (%.2f%%)\n",
+        load, spares[7], spares[9], 100 * spares[9] / total, spares[11], spares[13], 100 * spares[13] / total
+    }' "$build/$load.power.log"
+done <<< "$runs"
+echo "power_ratio: the spare cells are counted in std_cell_mw of every load"
 exit $status

@@ -52,11 +52,33 @@ puts [format "POWER std_cell_mw %.4f total_mw %.4f macro_mw %.4f leakage_mw %.4f
   [expr {1e3 * ([lindex $total 2] - [lindex $macro 2] - [lindex $pad 2])}] \
   $annotated $pins [join $clock_pins ,]]
 
-# Spare cells have their inputs tied, so they leak and never switch. They
-# stay in every load.
-set spare_cells [get_cells -quiet spare_*]
-set spare_mw 0.0
-foreach cell $spare_cells {
-  set spare_mw [expr {$spare_mw + 1e3 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+# spare cells in use and left
+# A spare is in use when one of its pins is on a net other than its group's tie
+# net. The others, tie cells included, have every pin on the tie net, so they
+# leak and never switch. Both stay in every load.
+set spares [dict create used 0 left 0]
+set spare_mw [dict create used 0.0 left 0.0]
+set left_dynamic_mw 0.0
+foreach cell [get_cells -quiet spare_*] {
+  regexp {^(spare_[0-9]+)_} [get_full_name $cell] -> group
+  set state left
+  foreach pin [get_pins -of_objects $cell] {
+    # an open pin gives the string NULL
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [get_full_name $net] ne "${group}_tie_lo"} {
+      set state used
+    }
+  }
+  set power [sta::instance_power $cell [sta::cmd_scene]]
+  dict incr spares $state
+  dict set spare_mw $state [expr {[dict get $spare_mw $state] + 1e3 * [lindex $power 3]}]
+  if {$state eq "left"} {
+    set left_dynamic_mw [expr {$left_dynamic_mw + 1e3 * ([lindex $power 0] + [lindex $power 1])}]
+  }
 }
-puts [format "SPARES cells %d mw %.4f" [llength $spare_cells] $spare_mw]
+if {$left_dynamic_mw > 1e-6} {
+  error [format "spare cells on their tie nets switch, %.6f mW" $left_dynamic_mw]
+}
+puts [format "SPARES cells %d mw %.4f used %d used_mw %.4f left %d left_mw %.4f" \
+  [tcl::mathop::+ {*}[dict values $spares]] [expr {[dict get $spare_mw used] + [dict get $spare_mw left]}] \
+  [dict get $spares used] [dict get $spare_mw used] [dict get $spares left] [dict get $spare_mw left]]

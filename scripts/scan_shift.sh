@@ -39,9 +39,44 @@ grep -q '^module rebinner\b' "$netlist" || fail "$design gives no module rebinne
 scan_flops=$(grep -c -E '^ +SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" || true)
 lockups=$(grep -c -E '^ +DLLx[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" || true)
 [ "$scan_flops" -gt 0 ] || fail "$design has no scan flop"
-spare_flops=$(grep -c -E '^ +DFF[HL]QNx[0-9]+_ASAP7_75t_[A-Z]+ +\\?spare_' "$netlist" || true)
 echo "scan_shift: $design, $scan_flops scan flops, $lockups lockup latches"
-echo "scan_shift: $spare_flops spare flip-flops, which have no scan input and are off the chains"
+
+# A spare flop is in use when one of its pins is on a net other than its
+# group's tie net. It has no scan input either way, and its output must reach
+# no scan input, so that it stays off the chains.
+read -r spare_used spare_left spare_on_chain < <(awk '
+  /\.SI\(/ {
+    match($0, /\.SI\([^()]*\)/)
+    net = substr($0, RSTART + 4, RLENGTH - 5)
+    gsub(/ /, "", net)
+    scan_input[net] = 1
+  }
+  statement == "" && !/^ +DFF[HL]QNx[0-9]+_ASAP7_75t_[A-Z]+ +\\?spare_[0-9]+_/ { next }
+  {
+    statement = statement $0
+    if (statement !~ /\) *; *$/) next
+    match(statement, /spare_[0-9]+_/)
+    tie = substr(statement, RSTART, RLENGTH) "tie_lo"
+    state = "left"
+    while (match(statement, /\.[A-Za-z0-9_]+\([^()]*\)/)) {
+      pin = substr(statement, RSTART + 1, RLENGTH - 2)
+      statement = substr(statement, RSTART + RLENGTH)
+      net = substr(pin, index(pin, "(") + 1)
+      pin = substr(pin, 1, index(pin, "(") - 1)
+      gsub(/ /, "", net)
+      if (net != "" && net != tie) state = "used"
+      if (pin == "QN" && net != "") output[net] = 1
+    }
+    count[state]++
+    statement = ""
+  }
+  END {
+    for (net in output) if (net in scan_input) on_chain++
+    print count["used"] + 0, count["left"] + 0, on_chain + 0
+  }' "$netlist")
+[ -n "$spare_on_chain" ] || fail "cannot read the spare flops of $design"
+[ "$spare_on_chain" -eq 0 ] || fail "$spare_on_chain spare flip-flops in use drive a scan input"
+echo "scan_shift: $((spare_used + spare_left)) spare flip-flops, $spare_used in use and $spare_left left, which have no scan input and drive none, so they are off the chains"
 
 # cell models and compile
 scripts/cell_models.sh "$netlist" "$work/models" || fail "no cell models for $design"

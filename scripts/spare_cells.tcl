@@ -24,7 +24,16 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
       error "[$inst getName] is not placed"
     }
-    dict lappend groups $group [list [$master getName] $x $y]
+    # A spare is in use when one of its pins is on a net other than its group's
+    # tie net. The tie cell is counted apart.
+    set state [expr {[string match *_tie [$inst getName]] ? "tie" : "left"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$state eq "left" && [$iterm getSigType] ni {POWER GROUND} && $net ne "NULL" && [$net getName] ne "${group}_tie_lo"} {
+        set state used
+      }
+    }
+    dict lappend groups $group [list [$master getName] $x $y $state]
   } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
     lappend registers [list [$inst getName] $x $y]
   }
@@ -33,17 +42,23 @@ if {[dict size $groups] == 0} {
   error "no spare cells in $input"
 }
 
-# centre and contents of each group
+# centre, contents and use of each group
+# A group serves while it has a cell left, so only those groups reach registers.
 set centres {}
 set lines {}
+set totals [dict create used 0 left 0 tie 0]
+set spent {}
 dict for {group cells} $groups {
   set kinds [dict create]
+  set states [dict create used 0 left 0 tie 0]
   set sum_x 0.0
   set sum_y 0.0
   set spread 0.0
   foreach cell $cells {
-    lassign $cell master x y
+    lassign $cell master x y state
     dict incr kinds [regsub {_ASAP7_75t_.*$} $master {}]
+    dict incr states $state
+    dict incr totals $state
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
@@ -52,12 +67,19 @@ dict for {group cells} $groups {
   foreach cell $cells {
     set spread [expr {max($spread, hypot([lindex $cell 1] - $centre_x, [lindex $cell 2] - $centre_y))}]
   }
-  lappend centres [list $group $centre_x $centre_y]
+  if {[dict get $states left] > 0} {
+    lappend centres [list $group $centre_x $centre_y]
+  } else {
+    lappend spent $group
+  }
   set contents {}
   foreach kind [lsort [dict keys $kinds]] {
     lappend contents "[dict get $kinds $kind] $kind"
   }
-  lappend lines [list $group $centre_x $centre_y $spread [join $contents {, }]]
+  lappend lines [list $group $centre_x $centre_y $spread [dict get $states used] [dict get $states left] [join $contents {, }]]
+}
+if {[llength $centres] == 0} {
+  error "no spare group in $input has a cell left"
 }
 
 # reach of every register
@@ -86,16 +108,24 @@ dict for {group cells} $groups {
 
 # map for the integration notes
 set file [open $map w]
-puts $file "Group   Centre x, y (um)   Spread (um)   Cells"
+puts $file "Group   Centre x, y (um)   Spread (um)   Used   Left   Cells"
 foreach line [lsort -index 0 $lines] {
-  lassign $line group x y spread contents
-  puts $file [format "%-7s %7.1f, %7.1f   %11.1f   %s" $group $x $y $spread $contents]
+  lassign $line group x y spread used left contents
+  puts $file [format "%-7s %7.1f, %7.1f   %11.1f   %4d   %4d   %s" $group $x $y $spread $used $left $contents]
 }
+puts $file [format "%-7s %31s   %4d   %4d   %d tie cells" total "" [dict get $totals used] [dict get $totals left] [dict get $totals tie]]
 close $file
 
 puts [format "spare_cells: %s: %d groups, %d cells, %.2f%% of %d placed cells" \
   $input [dict size $groups] $spares [expr {100.0 * $spares / $placed}] $placed]
-puts [format "spare_cells: %d registers, farthest %.1f um from a group centre (%s), reach %.1f um" \
+puts [format "spare_cells: %d in use, %d left and %d tie cells, groups with no cell left: %s" \
+  [dict get $totals used] [dict get $totals left] [dict get $totals tie] \
+  [expr {[llength $spent] > 0 ? [join [lsort $spent] {, }] : "none"}]]
+foreach line [lsort -index 0 $lines] {
+  lassign $line group x y spread used left
+  puts [format "spare_cells:   %s %2d in use, %2d left" $group $used $left]
+}
+puts [format "spare_cells: %d registers, farthest %.1f um from a group centre with cells left (%s), reach %.1f um" \
   [llength $registers] $farthest $worst $reach]
 puts "spare_cells: map in $map"
 if {$beyond > 0} {

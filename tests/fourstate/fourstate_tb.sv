@@ -8,6 +8,7 @@ module fourstate_tb;
   localparam int  RUN_CORE       = 800;
   localparam int  HALF_WORDS     = 512;
   localparam logic [31:0] ID     = 32'h5242_0002;
+  localparam int  LAST_REVISION  = 1;
 
   logic         core_clk = 1'b0;
   logic         cfg_clk  = 1'b0;
@@ -49,6 +50,7 @@ module fourstate_tb;
   int           output_beats = 0;
   int           register_reads = 0;
   logic [31:0]  id_read = 'x;
+  logic [31:0]  saturation_read = 'x;
   logic         registers_done = 1'b0;
   logic         stitched = 1'b0;
 
@@ -189,6 +191,8 @@ module fourstate_tb;
 
     access(1'b0, 12'h000, '0, id_read);
     register_reads++;
+    access(1'b0, 12'h028, '0, saturation_read);
+    register_reads++;
     access(1'b1, 12'h004, 32'(20'sd16384), data);
     access(1'b1, 12'h008, 32'd1024, data);
     access(1'b1, 12'h00C, 32'(12'sd100), data);
@@ -212,17 +216,38 @@ module fourstate_tb;
     end
   endtask
 
+  // The metal revision in ID bits 7:4 may be any up to the last, or the one
+  // given by +metal_revision.
+  function automatic logic id_matches(input logic [31:0] value);
+    int wanted;
+    if ($isunknown(value) || {value[31:8], value[3:0]} !== {ID[31:8], ID[3:0]}) begin
+      return 1'b0;
+    end
+    if ($value$plusargs("metal_revision=%d", wanted)) begin
+      return int'(value[7:4]) == wanted;
+    end
+    return int'(value[7:4]) <= LAST_REVISION;
+  endfunction
+
   task automatic finish();
     int problems = 0;
 
-    $display("fill beats %0d direct, %0d conjugate; output beats %0d; register reads %0d, ID %h",
-             direct_beats, conjugate_beats, output_beats, register_reads, id_read);
+    $display("fill beats %0d direct, %0d conjugate; output beats %0d; register reads %0d, ID %h, SATURATION %h",
+             direct_beats, conjugate_beats, output_beats, register_reads, id_read, saturation_read);
     if (unknown_count != 0) begin
       $display("FOURSTATE FAIL: control output unknown in %0d samples after reset", unknown_count);
       problems++;
     end
-    if (!registers_done || id_read !== ID) begin
-      $display("FOURSTATE FAIL: register reads did not complete with ID %h", ID);
+    if (!registers_done || !id_matches(id_read)) begin
+      $display("FOURSTATE FAIL: register reads did not complete with ID %h and a known metal revision", ID);
+      problems++;
+    end
+    // SATURATION reads 0 in revision 0, and its flags are clear after reset in revision 1.
+    if (registers_done && $isunknown(saturation_read)) begin
+      $display("FOURSTATE FAIL: SATURATION read %b after reset, with unknown bits", saturation_read);
+      problems++;
+    end else if (registers_done && saturation_read !== '0) begin
+      $display("FOURSTATE FAIL: SATURATION read %h after reset instead of 0", saturation_read);
       problems++;
     end
     if (direct_beats != HALF_WORDS || conjugate_beats != HALF_WORDS) begin
