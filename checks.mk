@@ -29,7 +29,7 @@ check-m7: $(BUILD)/5_2_scan_stitch.odb
 	DATABASE=$(BUILD)/5_2_scan_stitch.odb $(OR_CHECK) scripts/m7_tracks.tcl
 
 fourstate:
-	scripts/fourstate.sh design.json
+	scripts/fourstate.sh design.json +metal_revision=0
 
 early-placed: $(BUILD)/5_2_scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN)-early
@@ -100,7 +100,7 @@ scan-shift:
 	scripts/scan_shift.sh $(netlist_input)
 
 fourstate-netlist:
-	scripts/fourstate.sh $(netlist_input)
+	scripts/fourstate.sh $(netlist_input) +metal_revision=0
 
 # a flop taken off chain 11, and an unknown register request at gate level
 netlist-checks-fail: $(BUILD)/5_2_scan_stitch.odb
@@ -129,4 +129,8 @@ final-scripts-fail: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_NETLIST)
 	! SPARE_INPUT=build/checks/spare_group_removed.odb SPARE_REACH_UM=$(SPARE_REACH_UM) SPARE_MAP=build/checks/spare_map.txt \
 	  $(OR_CHECK) scripts/spare_cells.tcl > build/checks/spare_group_removed.log
 	grep -q 'spare_cells: FAIL' build/checks/spare_group_removed.log
+	SOURCE=$(FINAL_DB) TARGET=build/checks/spare_group_spent.odb $(OR_CHECK) tests/cases/spare_group_spent.tcl >> build/checks/clock_damage.log
+	! SPARE_INPUT=build/checks/spare_group_spent.odb SPARE_REACH_UM=$(SPARE_REACH_UM) SPARE_MAP=build/checks/spare_map_spent.txt \
+	  $(OR_CHECK) scripts/spare_cells.tcl > build/checks/spare_group_spent.log
+	grep -q 'spare_cells: FAIL' build/checks/spare_group_spent.log
 	@echo "final-layout scripts failed on every damaged input, as they must"

@@ -18,7 +18,7 @@ ECO_HOLD_BUFFERS := 4
 ECO_LOWEST_LAYER := M1
 ECO_FAULTS := moved new_cell
 
-.PHONY: eco-source eco-synth eco-layout eco-signoff eco-scripts eco-faults eco-bench
+.PHONY: eco-source eco-synth eco-layout eco-signoff eco-scripts eco-scripts-fail eco-faults eco-bench
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -103,10 +103,22 @@ eco-scripts: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.v
 	  $(OR_CHECK) scripts/spare_cells.tcl || status=1; \
 	scripts/clock_tree.sh $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef || status=1; \
 	mkdir -p $(ECO_POWER); \
-	POWER_BUILD=$(ECO_POWER) scripts/power_ratio.sh $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef | tee $(ECO_POWER)/ratio.txt; \
+	DESIGN_JSON=$(ECO_SOURCE)/design.json POWER_BUILD=$(ECO_POWER) \
+	  scripts/power_ratio.sh $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef | tee $(ECO_POWER)/ratio.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	POWER_RATIO_TABLE=$(ECO_POWER)/ratio.txt BREAKDOWN_BUILD=$(ECO_POWER) \
+	DESIGN_JSON=$(ECO_SOURCE)/design.json POWER_RATIO_TABLE=$(ECO_POWER)/ratio.txt BREAKDOWN_BUILD=$(ECO_POWER) \
 	  scripts/power_breakdown.sh $(ECO_POWER) $(ECO_BUILD)/final.spef || status=1; \
 	scripts/scan_shift.sh $(ECO_BUILD)/final.odb || status=1; \
 	scripts/fourstate.sh $(ECO_BUILD)/final.odb +metal_revision=1 || status=1; \
+	$(MAKE) eco-scripts-fail || status=1; \
 	exit $$status
+
+# The four-state check is seen to fail on a copy of revision 1 in which the
+# register-side flag flop of lane 0 takes its data from a spare flop that is
+# never clocked.
+eco-scripts-fail: $(ECO_BUILD)/final.odb $(ECO_SOURCE)/design.json
+	@mkdir -p build/checks
+	SOURCE=$(ECO_BUILD)/final.odb TARGET=build/checks/saturation_unreset.odb $(OR_CHECK) tests/cases/saturation_unreset.tcl > build/checks/saturation_damage.log
+	! scripts/fourstate.sh build/checks/saturation_unreset.odb +metal_revision=1 > build/checks/saturation_unreset.log 2>&1
+	grep -q 'SATURATION read .* with unknown bits' build/checks/saturation_unreset.log
+	@echo "four-state check failed on revision 1 with an unclocked flag source, as it must"

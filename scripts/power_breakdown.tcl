@@ -210,8 +210,11 @@ while {[llength $queue] > 0} {
       if {$name_unit_of($driver) ne "" && $name_unit_of($driver) ni $buffer_units} {
         continue
       }
+      # a register keeps its own clock gate, as a spare flop in use without a unit does
       set function($driver) $function($instance)
-      set gate_of($driver) $gate_of($instance)
+      if {$class($driver) ne "sequential"} {
+        set gate_of($driver) $gate_of($instance)
+      }
       lappend next $driver
     }
   }
@@ -240,7 +243,9 @@ while {[llength $queue] > 0} {
           continue
         }
         set function($receiver) $function($instance)
-        set gate_of($receiver) $gate_of($instance)
+        if {$class($receiver) ne "sequential"} {
+          set gate_of($receiver) $gate_of($instance)
+        }
         lappend next $receiver
       }
     }
