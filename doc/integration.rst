@@ -3,12 +3,12 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-The layout of record is that of run 24 (commit ``8f961d5``, release 1.4), which replaces run 17 (commit ``7e5c9c8``, release 1.3). Run 24 is ``make signoff`` in a clean clone of ``8f961d5`` with an empty build folder. Release 1.4 adds spare cells and a metal revision field in bits 7:4 of ``ID``, hold repair with the library's delay cells, trunk moves by the measured stage delay, a hand-off SDC that reads no file outside the hand-off folder, and a routed repair that routes the nets of its new cells in a scratch window (*Rebinner specification*, Spare cells, Clock tree, Repair margins and Routed repair). Its outline, macros, M7 reservation and power grid are those of run 17, while its placement, part of its signal pins, clock trees, scan chains and wires are new. Its RTL was last changed in ``1e87078``, which adds the metal revision field. The hold repair inserted 1,059 buffers (340 at the tree stage and 719 at global route), which meets the target of at most 1,500 that run 17 missed. Sign-off of run 24 gives SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and faults do not apply), and every own script passes except the power ratio. The block is not signed off, because the partial-load power (83.9% of full load in run 24 against at most 65%) misses the project's own target. It is listed under Open items with the two targets of the clock tree that run 24 misses and the rest of what remains open. Each table names its run, so that the figures can be replaced from a later run.
+The layout of record is release 1.5, built by ``make signoff`` in a clean clone of ``8f056a9`` with an empty build folder (run 30). It is metal revision 1 on a new base. The base is the flow merged after release 1.4, with tree sizes chosen by their computed delay and leaves of up to 24 registers (*Rebinner specification*, Clock tree). It keeps release 1.4's floorplan, placement, pins, macros, power grid, scan chains and spare groups, and has a new clock tree, hold repair and wiring. Metal revision 1 adds the per-lane saturation flags of the *Rebinner interface* (Metal revisions) in metal alone, from spare cells and the revision's tie pair (*Rebinner specification*, Saturation flags). Sign-off gives SIGNOFF PASS on the base and on revision 1, and every own script passes except the power ratio. The block is not signed off, because the partial-load power (84.0% of full load against at most 65%) misses the project's own target, which is listed under Open items. The tables that name run 24 describe what the base keeps from release 1.4 unchanged, and the others name their run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final layout into ``build/rebinner/handoff``, with ``contents.txt``, which names the run, the commit of the checkout (with its state, clean or dirty) and the last RTL commit, gives the result of the constraints check, and lists each file with its size and MD5 sum.
+``make handoff`` writes every view of metal revision 1 from its final layout into ``build/rebinner-eco/handoff``, and ``make handoff HANDOFF_BUILD=build/rebinner`` those of the base into ``build/rebinner/handoff``. Each folder holds ``contents.txt``, which names the run, the metal revision, the commit of the checkout (with its state, clean or dirty) and the last RTL commit, gives the result of the constraints check, and lists each file with its size and MD5 sum.
 
 ========================================  ==========================================================================
 File                                      Content
@@ -26,7 +26,7 @@ File                                      Content
 ``rebinner_scan_chains.txt``              the 16 scan chains with their lengths, lockup latches, first and last flops
 ========================================  ==========================================================================
 
-The netlist and the GDS use ASAP7 cells of three threshold flavors, so the chip's flow must read the LEF, Liberty and GDS of all three. In run 24 the block holds 62,390 standard cells, of which 62,386 are LVT, one is RVT and three are SLVT. The RVT cell is the input buffer of ``scan_in[4]``, and the SLVT cells are the root and the two bank buffers of the SRAM clock branch, all swapped by the routed repair.
+The netlist and the GDS use ASAP7 cells of three threshold flavors, so the chip's flow must read the LEF, Liberty and GDS of all three. In run 30 the block holds 62,362 standard cells, of which 62,361 are LVT and one is SLVT, the root buffer of the SRAM clock branch, swapped by the routed repair (from 88.4 to 97.0 ps of lead at SS). Metal revision 1 changes no cell, so its counts are the same.
 
 Constraints
 ~~~~~~~~~~~
@@ -174,21 +174,21 @@ The chip's M9 straps connect to the block by running over these stripes, with th
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (77.67 mW in run 24, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
+The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the sustained workload on the final netlist (77.45 mW on the base of run 30, of which the SRAMs take 57.95 mW, an estimate from their Liberty). That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes.
 
 ====  ==================  ===================  =======================================
 Net   Drop in the block   Limit per rail       Left for the chip above the M9 pins
 ====  ==================  ===================  =======================================
-VDD   1.61% (11.3 mV)     2% (14.0 mV)         0.39% (2.7 mV)
-VSS   1.42% (9.9 mV)      2% (14.0 mV)         0.58% (4.1 mV)
+VDD   1.71% (12.0 mV)     2% (14.0 mV)         0.29% (2.0 mV)
+VSS   1.40% (9.8 mV)      2% (14.0 mV)         0.60% (4.2 mV)
 ====  ==================  ===================  =======================================
 
-The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of run 24). The worst drop of each net lies at a tap buffer of the clock tree in a channel of the conjugate bank, on ``VDD`` between its even macros at (158.7, 81.3) um and on ``VSS`` between its odd macros at (197.7, 81.0) um.
+The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of the base of run 30). The worst drop of each net lies at a tap buffer of the clock tree in a channel of the conjugate bank, on ``VDD`` between its even macros at (158.5, 81.3) um and on ``VSS`` between its odd macros at (197.7, 81.0) um.
 
 Power
 ~~~~~
 
-The standard cells take 20.412 mW with the sustained workload, 17.116 mW with the two-row kernel (83.9%) and 1.311 mW idle (6.4%), at TT on the final netlist of run 24 with its SPEF (``make power-figures``, windows and activity sources in *Power, clock gating and Vt measurement*). The figures include the 651 spare cells. The eight SRAMs add an estimated 25.878 mW at full load (3.235 mW each) from their typical-only view.
+On the base the standard cells take 20.128 mW with the sustained workload, 16.908 mW with the two-row kernel (84.0%) and 1.325 mW idle (6.6%), at TT on the final netlist of run 30 with its SPEF (``make power-figures``, windows and activity sources in *Power, clock gating and Vt measurement*). Metal revision 1 takes 20.136, 16.916 (84.0%) and 1.329 mW (6.6%), of which its 44 used spare cells take 0.0034 mW at every load. The figures include the 651 spare cells. The eight SRAMs add an estimated 25.878 mW at full load (3.235 mW each) from their typical-only view.
 
 Clocks and resets
 -----------------
@@ -205,21 +205,21 @@ Clock         Functional   Shift
 Each clock pin drives only the root buffer of its tree, a ``BUFx12`` placed at the port.
 
 ===================================  ===================  ===================
-Figure (run 24)                      ``core_clk``         ``cfg_clk``
+Figure (run 30, revision 1)          ``core_clk``         ``cfg_clk``
 ===================================  ===================  ===================
 Pin capacitance at SS                1.50 fF              1.46 fF
 Pin capacitance at FF                1.73 fF              1.69 fF
-Insertion at SS, min to max          195.0 to 320.5 ps    139.9 to 172.8 ps
-Insertion at FF, min to max          126.6 to 200.3 ps    82.0 to 106.4 ps
-Mean register arrival at SS          292.2 ps             162.4 ps
-Mean register arrival at FF          175.9 ps             98.2 ps
-Register skew at SS                  63.9 ps              26.3 ps
-Register skew at FF                  48.2 ps              21.8 ps
+Insertion at SS, min to max          210.8 to 322.1 ps    154.5 to 186.5 ps
+Insertion at FF, min to max          137.6 to 205.2 ps    96.5 to 113.5 ps
+Mean register arrival at SS          307.7 ps         178.3 ps
+Mean register arrival at FF          190.3 ps         107.5 ps
+Register skew at SS                  34.0 ps      25.8 ps
+Register skew at FF                  31.3 ps      13.5 ps
 ===================================  ===================  ===================
 
-The pin capacitances and insertion delays are those of the Liberty views of run 24. The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` from the clock pin to the block's clocked pins, written under the functional constraints. The mean register arrival is the one at which the port budgets are placed (sign-off of run 24). The register skew is the latest less the earliest late-derated register arrival on the final layout with its extracted parasitics (``scripts/clock_tree.sh``). That of ``core_clk`` at SS is above the 43.4 ps held by the *Rebinner specification* (Clock tree) and is listed under Open items.
+The pin capacitances and insertion delays are those of the Liberty views of revision 1 in run 30. The base's views differ from them by less than 0.1 fF and 0.1 ps, except the latest ``cfg_clk`` insertion, which revision 1's register-side flags raise from 182.2 to 186.5 ps at SS and from 110.7 to 113.5 ps at FF. The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` from the clock pin to the block's clocked pins, written under the functional constraints. The mean register arrival is the one at which the port budgets are placed (sign-off of run 30). The register skew is the latest less the earliest late-derated register arrival on the final layout with its extracted parasitics (``scripts/clock_tree.sh``). The register skew that the *Rebinner specification* (Clock tree) bounds at 43.4 ps is measured before the routed repair, 37.5 ps on the base of run 30.
 
-The SRAM clock pins are fed by their own branch of ``core_clk``, taken from the output of the clock root. In run 24 it leads the mean register arrival by 96.2 ps at SS and 47.9 ps at FF, within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. Because the lead falls from SS to FF about as the cell delays do, the routed repair takes the branch's buffers to the SLVT flavor, a level at a time from its root, while the lead at SS is below 95 ps. On the filled layout of run 24 the root buffer and the two bank buffers were swapped, three of the branch's eleven buffers, which raised the lead at SS from 82.2 to 96.2 ps without changing a wire. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
+The SRAM clock pins are fed by their own branch of ``core_clk``, taken from the output of the clock root. In run 30 it leads the mean register arrival by 97.0 ps at SS and 52.4 ps at FF, within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. Because the lead falls from SS to FF about as the cell delays do, the routed repair takes the branch's buffers to the SLVT flavor, a level at a time from its root, while the lead at SS is below 95 ps. On the filled layout of run 30's base only the branch's root buffer was swapped, which raised the lead at SS from 88.4 to 97.0 ps without changing a wire. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
 
 Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run while either reset is low. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
 
@@ -256,15 +256,15 @@ The resets are bounded from the port to every flop that they reach and are not c
 The block's timing assumed a ``BUFx2_ASAP7_75t_L`` driving every input and a load of 5 fF on every output. The Liberty views are written without these drivers, so that the chip's own drivers and loads apply to the views' pin capacitances and output tables. The input setup and hold values of the views are single numbers, which do not follow the slew of the chip's driver. A chip driver much weaker than ``BUFx2`` or a load much above 5 fF takes from the budgets above. The views give these input pin capacitances.
 
 ==================================  ================  ================
-Inputs (run 24)                     SS                FF
+Inputs (run 30, revision 1)         SS                FF
 ==================================  ================  ================
-``dfill_*``, ``cfill_*``            0.94 to 1.67 fF   1.08 to 1.81 fF
+``dfill_*``, ``cfill_*``            0.91 to 2.79 fF   1.05 to 3.24 fF
 ``out_ready``                       0.92 fF           1.06 fF
-``reg_*``                           0.80 to 1.39 fF   0.88 to 1.46 fF
-``core_rst_n``, ``cfg_rst_n``       0.93, 0.90 fF     1.00, 0.98 fF
-``scan_in``                         0.97 to 1.30 fF   1.05 to 1.39 fF
+``reg_*``                           0.80 to 1.28 fF   0.87 to 1.41 fF
+``core_rst_n``, ``cfg_rst_n``       0.97, 0.90 fF     1.04, 0.97 fF
+``scan_in``                         0.80 to 1.40 fF   0.88 to 1.48 fF
 ``scan_en``                         5.97 fF           6.57 fF
-``scan_mode``                       3.57 fF           4.12 fF
+``scan_mode``                       3.56 fF           4.12 fF
 ==================================  ================  ================
 
 The 14 register port inputs that the block does not read (``reg_addr[1:0]`` and ``reg_wdata[31:20]``) drive no cell and have no capacitance in the views.
@@ -316,7 +316,7 @@ Spare cells and metal changes
 
 The block carries spare cells for late changes in metal alone, in groups of 21 that are tied low by their own ``TIELOx1``. A group holds two ``DFFHQNx1`` flops, three ``NAND2x1``, three ``NOR2x1``, four ``INVx1``, two ``AOI21x1``, two ``OAI21x1``, an ``AO22x1`` (a 2:1 multiplexer with one of the inverters, since the library has no multiplexer cell), an ``XOR2x1`` and two ``BUFx2``. The groups are placed on a 28 um grid where they serve registers (*Rebinner specification*, Spare cells), so that a change of about 8 flops and 40 gates draws on the four groups around it. In run 24, 24 groups stand on the grid in the logic band, six in the channels between the macros and one (``spare_30``) near the east edge by the output stage. The 31 groups hold 651 cells, 1.04% of the 62,390 placed cells, and every register lies within 25 um of a group's centre, the farthest (``out_data[13]``) at 22.9 um. The spare flops have their clock and data pins tied low, are off the scan chains and load no clock tree. A change that uses one connects its clock pin to the nearest leaf buffer of its domain, and the chains stay as listed under Test. The other spares, the tie cells and the tie nets are marked as not to be touched in the layout database. Spare cell names begin with ``spare_NN_`` (the group) and their tie nets are ``spare_NN_tie_lo``.
 
-The map gives the centre of each group, the mean of its cells' centres, from the block origin. ``scripts/spare_cells.tcl`` reads the final layout, checks the reach of every register and writes the map, with each group's spread and contents, to ``spare_map.txt`` in the build folder. ``make signoff`` runs it with the other own scripts.
+The map gives the centre of each group, the mean of its cells' centres, from the block origin. ``scripts/spare_cells.tcl`` reads the final layout, checks the reach of every register from the groups that have a cell left and writes the map, with each group's spread, contents and cells in use and left, to ``spare_map.txt`` in the build folder. ``make signoff`` runs it with the other own scripts.
 
 ==============  ========  ========
 Group (run 24)  x (um)    y (um)
@@ -354,14 +354,34 @@ Group (run 24)  x (um)    y (um)
 ``spare_30``    231.2     57.4
 ==============  ========  ========
 
-Bits 7:4 of the ``ID`` register are the metal revision, 0 in release 1.4. Each bit is a ``TIELOx1`` named ``u_config_regs.u_metal_revision.bits[N].low`` that drives the read multiplexer, with a ``TIEHIx1`` named ``...bits[N].high`` beside it whose output is open, where ``bits[0]`` is bit 4 of ``ID`` and ``bits[3]`` bit 7. Both ties and the bit's net (``u_config_regs.id_value[4]`` to ``[7]``) are marked as not to be touched. A metal revision sets bit N by moving the bit's net from the low tie's output to the high tie's output. The four-state simulation of run 24's final netlist reads ``ID`` as ``0x52420002``, with the field at 0.
+Bits 7:4 of the ``ID`` register are the metal revision. Each bit is a ``TIELOx1`` named ``u_config_regs.u_metal_revision.bits[N].low`` with a ``TIEHIx1`` named ``...bits[N].high`` beside it, where ``bits[0]`` is bit 4 of ``ID`` and ``bits[3]`` bit 7. Both ties and the bit's net (``u_config_regs.id_value[4]`` to ``[7]``) are marked as not to be touched. A metal revision sets bit N by moving the bit's net from the low tie's output to the high tie's output.
 
-``make eco-rehearsal`` shows the path for such a change on the released layout. It takes a copy of the final database, moves a spare ``BUFx2`` of the nearest group off its tie and onto a named net ahead of every load, routes only the touched nets again with every other wire held (``flow/reroute.tcl``), and streams the GDS. ``signoff/rebinner-eco.toml`` signs it off with the release's base layers, pins and outline frozen, and ``scripts/mask_diff.py`` lists the GDS layers that differ from the release's. On run 24's layout the rehearsal put ``spare_03_buf_1``, 13.7 um from the loads, ahead of the three loads of ``u_config_regs.commit_ack_sync`` and routed three nets again with no violation. The block's worst slacks on the flow's extraction stayed at +14.4 ps for setup at SS and +10.1 ps for hold at FF. The masks of M1 to M6 and V1 to V5 differ from the release's, and that of M1 misses the aim of a change above the first routing via (Open items).
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+The register map of each revision is that of the *Rebinner interface* (Registers, Metal revisions). Revision 0, the base, reads ``ID`` as 32'h5242_0002 and 0 at 0x028. Revision 1 reads ``ID`` as 32'h5242_0012 and the per-lane saturation flags in ``SATURATION`` at 0x028, which ``SNAPSHOT`` bit 1 clears with the fill error flags. No port, pin or timing budget changes. The four-state simulation of run 30 reads ``ID`` as ``0x52420012`` and ``SATURATION`` as 0 after reset on revision 1's final netlist, and ``0x52420002`` and 0 on the base's.
+
+``eco/saturation.tcl`` made revision 1 on the base's final layout with 44 spare cells of seven groups and the tie pair of ``bits[0]``, and routed the 77 nets whose pins changed again, every other wire held. No cell was placed, moved or resized, and the GDS differs from the base's on M1 to M6 and V1 to V5 only. The six new flops are off the scan chains (Test).
+
+==============  ======  ======  ===============================================================
+Group (run 30)  In use  Left    Use in revision 1
+==============  ======  ======  ===============================================================
+``spare_00``    2       18      hold delay of lane 1's core snapshot copy
+``spare_03``    13      7       core snapshot copies, their data and hold delay, register-side
+                                data, read merge
+``spare_04``    2       18      read merge
+``spare_05``    10      10      sticky flags and their data, clear of the snapshot
+``spare_07``    11      9       register-side copies, select of word 10
+``spare_27``    3       17      lane 0's clamp test and its buffer to the flags
+``spare_30``    3       17      lane 1's clamp test and its buffer to the flags
+==============  ======  ======  ===============================================================
+
+The other 24 groups keep all 20 of their cells and their tie. The flops load three clock leaves: the ungated ``core_clk`` leaf of the core's fill error flags (10 to 12 loads, 6.44 to 7.29 fF at SS), the leaf of the core's snapshot gate (18 to 20 loads, 9.64 to 10.68 fF) and the leaf of the register side's snapshot gate (18 to 20 loads, 8.61 to 12.75 fF). The ``core_clk`` register skew on the final layout is 34.0 ps at SS against 37.5 ps on the base, and the ``cfg_clk`` one 25.8 ps against 21.2 ps (``scripts/clock_tree.sh``, run 30).
 
 Open items
 ----------
 
-The following rest on estimates, miss a target or were not checked, as of run 24.
+The following rest on estimates, miss a target or were not checked, as of run 30.
 
 ====================================  ======================================================================
 Item                                  State
@@ -369,21 +389,16 @@ Item                                  State
 SRAM views                            ``fakeram_256x128`` has a typical-only timing view and no layout. Every
                                       path through an SRAM, the SRAM power, the IR drop and the SRAMs in the
                                       GDS (empty cells) are estimates or unchecked.
-Partial-load power                    83.9% of full load in run 24 (17.116 of 20.412 mW) against at most
-                                      65%.
-Register skew of ``core_clk``         63.9 ps at SS on the extracted layout before the routed repair in
-                                      run 24, against at most 43.4 ps.
-Clock tree buffer power               3.671 mW at full load in run 24 against at most 3.6 mW (breakdown
-                                      unit ``clock tree``, *Power, clock gating and Vt measurement*).
+Partial-load power                    84.0% of full load in run 30 (16.908 of 20.128 mW on the base)
+                                      against at most 65%.
+Scan of metal revision 1              the six flops of the saturation flags are spare flops without a scan
+                                      input, so revision 1 is not full scan, and the faults of the flag
+                                      logic are not observed by scan.
 Routed repair                         mends timing, register skew and the SRAM clock lead by
                                       threshold-flavor swaps, which change no wire, and routes the nets of
-                                      any new cells in a scratch window (``flow/reroute.tcl``). Run 24
-                                      needed four swaps and no new cell, so that routing was used on this
-                                      layout only by the ECO rehearsal.
-ECO rehearsal, M1                     the rehearsal's M1 differs from the release's by three shapes,
-                                      0.0005 um2 in all, the M1 enclosures of two V1 vias that were taken up
-                                      and of one that was added. They lie below the first routing via, so
-                                      ``scripts/mask_diff.py`` fails.
+                                      any new cells in a scratch window (``flow/reroute.tcl``). Run 30's
+                                      base needed one swap and no new cell, so that routing was used on
+                                      this layout only by metal revision 1.
 Shift-mode SDC                        must be read with the shift Liberty, which the hand-off does not
                                       contain (Constraints). Checked on the release 1.5 base, not on run 24.
                                       Input slacks not compared with sign-off's.

@@ -51,19 +51,19 @@ Verilator counts a toggle for each bit that is high when a SAIF file opens. The 
 Results
 ~~~~~~~
 
-The figures of record come from run 24 (release 1.4), its final netlist and the SPEF of its routed layout, through the power scripts that ``make signoff`` runs. Run 24 carries the planned clock tree of run 17 (specification, Clock tree) and 651 spare cells, whose inputs are tied and which take 0.0006 mW at full load.
+The figures of record come from run 30 (release 1.5), the final netlists and the SPEF of its two routed layouts, the base and metal revision 1, through the power scripts that ``make signoff`` runs. The base carries the clock tree of runs 26 and 27, tree sizes chosen by their computed delay and leaves of up to 24 registers (specification, Clock tree), and 651 spare cells. On the base every spare is left, with its inputs tied, and they take 0.0006 mW at full load. Revision 1 uses 44 of them for its saturation flags.
 
-=======  =============================  ============  =======================  ================  ==============
-Load     Bench run and window           Cycles        Std-cell, run 24 (mW)    Of full load      Target
-=======  =============================  ============  =======================  ================  ==============
-Full     ``workload``, seed 1           12,288        20.412                   1.000
-Partial  ``partial``, seed 2            12,288        17.116                   0.839             at most 0.65
-Idle     ``idle``, seed 10              12,288        1.311                    0.064             at most 0.15
-=======  =============================  ============  =======================  ================  ==============
+=======  =============================  ============  ===============  ===============  ================  ==============
+Load     Bench run and window           Cycles        Base (mW)        Revision 1 (mW)  Of full load      Target
+=======  =============================  ============  ===============  ===============  ================  ==============
+Full     ``workload``, seed 1           12,288        20.128           20.136         1.000
+Partial  ``partial``, seed 2            12,288        16.908           16.916         0.840, 0.840     at most 0.65
+Idle     ``idle``, seed 10              12,288        1.325            1.329         0.066, 0.066     at most 0.15
+=======  =============================  ============  ===============  ===============  ================  ==============
 
-The idle target is met and the partial-load target is missed. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. The eight SRAMs take an estimated 25.878 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.
+The idle target is met and the partial-load target is missed on both. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. Revision 1's power runs use its own bench, which the patch brings. Its 44 used spares take 0.0034 mW at every load, the flags' own share, and its full load is 0.008 mW above the base's, the rest of it in the loads that the flags add to clock leaves and to the nets that they tap. The eight SRAMs take an estimated 25.878 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.
 
-The clock tree's own buffers, the breakdown unit ``clock tree``, take 3.671 mW at full load, 3.054 mW at partial load and 0.988 mW idle in run 24, against 3.723, 3.027 and 1.006 mW in run 17 and 5.208, 4.247 and 1.238 mW in run 13. In run 17 the 450 leaves took 2.513 mW of the 3.723 mW, 1.699 mW of it the switching of the registers' clock pins and the leaf wire that they drive, and the stage buffers, taps, trunk, roots and macro branch the rest (0.361, 0.330, 0.256, 0.015 and 0.247 mW); that split was not measured again. The target for the tree's buffers is at most 3.6 mW at full load, which run 24 misses. With leaves of up to 24 registers, merged after the release, the tree took 3.382 mW on run 24's placement (run 27).
+The clock tree's own buffers, the breakdown unit ``clock tree``, take 3.382 mW at full load on the base of run 30, against 3.671 mW in run 24 (release 1.4), 3.723 mW in run 17 and 5.208 mW in run 13. The target for the tree's buffers is at most 3.6 mW at full load, which the base meets. In run 17 the 450 leaves took 2.513 mW of the 3.723 mW, 1.699 mW of it the switching of the registers' clock pins and the leaf wire that they drive. Leaves of up to 24 registers, 326 in all, took the tree below the target (run 27), and run 28 and run 30 built them from an empty build folder with the same figure.
 
 Attempts at the partial-load target
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,7 +112,7 @@ Clock leaves as ``BUFx6f``                                     1.68 / 2.04      
 All of these                                                   3.14 / 3.46               0.700
 =============================================================  ========================  ==============
 
-The target stays in ``signoff/pending`` with run 24's figure (0.839), as one that three changes of the design have missed. Meeting it would need an architecture whose work per output sample shrinks with the kernel. In this one every sample passes through the same lane back end, windows, address generator and clock tree at one beat a cycle, whatever the pitch.
+The target stays in ``signoff/pending`` with run 30's figure (0.840), as one that three changes of the design have missed. Meeting it would need an architecture whose work per output sample shrinks with the kernel. In this one every sample passes through the same lane back end, windows, address generator and clock tree at one beat a cycle, whatever the pitch.
 
 Power breakdown
 ---------------

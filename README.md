@@ -2,79 +2,75 @@
 
 The rebinner is the helical z-filter of a CT reconstruction accelerator. It takes projection data that has been rebinned in-plane to parallel geometry, reads the detector rows around each output position in the direct view and in the conjugate view half a rotation away, weights them with a slice-sensitivity kernel scaled by the helical pitch, and sends two normalized 16-bit samples a cycle to the backprojectors. It is hardened flat on ASAP7 at 1.152 GHz (868 ps) with eight `fakeram_256x128` view-buffer macros, fine-grained clock gating and operand isolation.
 
-![routed layout of run 24](runs/final.png)
+![routed layout of metal revision 1, run 30](runs/final.png)
 
-The routed layout of run 24 (release 1.4), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below. `make routed-picture` gives the file from a built layout.
+The routed layout of release 1.5 (metal revision 1, run 30), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below. `make routed-picture` gives the file from a built layout.
 
-**The block is not signed off**, because project targets are missed, although the sign-off command passes. Release 1.4 is the layout of run 24, built by `make signoff` from an empty build folder at one commit, in which sign-off gives SIGNOFF PASS and every own script passes but the power ratio. The missed targets stay in `signoff/pending` with their figures and causes:
+**The block is not signed off**, because one project target is missed, although the sign-off command passes on the base and on metal revision 1. Release 1.5 is metal revision 1 on a new base layout, both built by `make signoff` from an empty build folder at one commit (run 30). The partial-load power, 84.0% of full load against at most 65%, stays in `signoff/pending` with its figure and cause: three changes of the design have missed it, and it needs a change of the architecture.
 
-- partial-load power, 83.9% of full load against at most 65%, which three changes of the design have missed and which needs a change of the architecture;
-- register skew of `core_clk` at SS before the routed repair, 63.9 ps against at most 43.4 ps (37.5 ps with the flow after the release, run 27, which one run does not show to hold);
-- clock tree buffer power at full load, 3.671 mW against at most 3.6 mW (3.382 mW with the flow after the release, run 27).
+The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The base changes it only by the metal revision field of the `ID` register (`1e87078`). Metal revision 1 adds per-lane saturation flags, read in `SATURATION` at 0x028 (interface, Metal revisions), as a patch that make applies to a copy (`eco/saturation.patch`) and a script on the base's final layout (`eco/saturation.tcl`).
 
-The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). Release 1.4 changes it only by the metal revision field of the `ID` register (`1e87078`).
-
-## Release 1.4
+## Release 1.5
 
 | | |
 |---|---|
-| Commit | `8f961d5`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 24); `signoff run --record` on the same build, which left `runs/signoff.csv` as run 22 had written it, then `signoff run --release` at `51c8987`, which changes only documents, the pending list and the ECO sign-off configuration, none of which a stage reads; the next commit, which adds these verdicts and the ECO rehearsal's sign-off record, is tagged `v1.4` |
-| Verdict | `make signoff`: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), every own script passed but the power ratio; `signoff run --record`: SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record); `signoff run --release`: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
-| Changed from release 1.3 | spare cells, 31 groups of 21 (651 cells, 1.04% of placed cells, every register within 22.9 um of a group); a metal revision field in `ID` bits 7:4 from kept tie pairs; hold repair with the library's delay cells and trunk moves by the measured stage delay (merged after release 1.3); the hold repair at global route keeps 35 ps of setup slack; the routed repair's buffer part routes its new cells' nets in a scratch window; a hand-off SDC that reads nothing outside the hand-off folder |
-| ECO path | `make eco-rehearsal` puts a spare buffer on a named net of the released layout and routes only the touched nets (run 25): `signoff run signoff/rebinner-eco.toml --record` gives SIGNOFF PASS (29 passed, `frozen` among them) with base layers, pins and outline frozen, and a run at `9d90865` that compares the committed record gives SIGNOFF PASS (30 passed) (0 cells added or moved, 3 nets rerouted); the masks V1 to V5 and M2 to M6 differ, and M1 by three V1 via enclosures (0.0005 um2 in all), which misses the aim of no change below the first routing via |
-| Open | partial-load power, register skew, clock tree buffer power; the M1 change of the ECO rehearsal |
+| Commit | `8f056a9`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 30): the base, then metal revision 1 on it; `signoff run --record` and `signoff run --release` of each configuration on the same build, at the commits named under Verdict, which change only documents, the pending list and the run record; the commit that adds these verdicts is tagged `v1.5` |
+| Verdict | RELEASE_VERDICT |
+| Base | the flow merged after release 1.4: tree sizes chosen by their computed delay and leaves of up to 24 registers; register skew 37.5 ps before the routed repair and clock tree buffer power 3.382 mW, which meet their targets (runs 28 and 30) |
+| Metal revision 1 | `ID` 32'h5242_0012 and `SATURATION` at 0x028; 44 spare cells of 7 groups and the revision's tie pair, 0 cells placed, moved or resized, 77 nets rerouted; masks M1 to M6 and V1 to V5 differ, none below M1 |
+| Hand-off | the views of metal revision 1 (`make handoff`); the shift-mode constraints are now checked at every port with a timed path, read with the clock gates' open arc made unconditional as sign-off reads it |
+| Open | partial-load power; revision 1's six flops are off the scan chains |
 
-Release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`) gave SIGNOFF PASS with `--record` and `--release` and is replaced by release 1.4. Release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record.
+Release 1.4 (run 24, commit `51c8987`, tagged `v1.4`), release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`), release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record. Release 1.5 replaces them.
 
 ## Targets and results
 
-Figures are from run 24 (release 1.4) unless the source says otherwise.
+Figures are from run 30 (release 1.5): the base unless the row names revision 1, whose timing, power and clock figures are given where they differ.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | +15.0 ps | sign-off, run 24 |
-| Hold at SS and FF, functional mode | slack at least 0 | +14.4 ps at SS, +11.0 ps at FF | sign-off, run 24 |
-| Shift mode at 100 MHz | setup and hold met | setup +1.96 ns, hold +11.0 ps | sign-off, run 24 |
-| Clock slew at TT | at most 60 ps | 39.5 ps | sign-off, run 24 |
-| Port skew at port registers | at most 43.4 ps | 16.7 ps | sign-off, run 24 |
-| DRC, LVS, routing | no marker, no open or short | 0, pass, 0 | sign-off, run 24 |
-| Static IR drop | at most 2% per rail | 1.61% on the worse rail | sign-off, run 24 |
-| Equivalence, gate simulation, crossings | pass | pass | sign-off, run 24 |
-| Throughput | 46,080 cycles a view | 46,080 | bench `test=workload`, run 24 |
-| Latency | at most 22 cycles | 18 | bench `test=workload`, run 24 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches | sign-off, run 24 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off, run 24 |
-| Cells | about 50,000 placed | 62,390 placed, 61,385 synthesized | sign-off, run 24 |
-| Outline | 1.5:1 at 52%, die at most 38,702 um2 | core 234.58 x 157.68 um (1.488:1), die 238.90 x 162.00 um (38,701 um2) | sign-off and floorplan check, run 24 |
-| Utilization | 52% at the floorplan | 52.00% at the floorplan, 52.72% routed with repair buffers | `scripts/check_floorplan.tcl`, run 24 |
-| M7 use | at most two-thirds of tracks | 2.9% of tracks with shapes (107 of 3,733), one track in three reserved | `scripts/m7_tracks.tcl`, run 24 |
-| Flops behind clock gates | at least 90% | 97.6% (5,496 of 5,629; the 62 spare flops are left out) | `scripts/gated_share.sh`, run 24 |
-| SLVT share | at most 25% | 0.005% (3 SLVT, 1 RVT, the rest LVT, of 62,390 cells) | `scripts/vt_mix.sh`, run 24 |
-| Idle power | at most 15% of full load | 6.4% (1.311 of 20.412 mW) | `make power-figures`, run 24 |
-| Partial-load power | at most 65% of full load | 83.9% (17.116 of 20.412 mW, missed) | `make power-figures`, run 24 |
-| SRAM power, estimate | 4 mW per SRAM assumed for IR drop | 3.235 mW per SRAM from the typical-only view | `make power-figures`, run 24 |
-| Macro clock lead | at most 110 ps at SS, at least 43.5 ps at FF | 96.2 ps at SS, 47.9 ps at FF | `scripts/clock_tree.sh`, run 24 |
-| Register skew, final layout | at most 10% of the period | 63.9 ps at SS, 53.4 ps at TT, 48.2 ps at FF | `scripts/clock_tree.sh`, run 24 |
-| Register skew before the routed repair | at most 5% of the period (43.4 ps) | 63.9 ps at SS (missed; run 17 62.0 ps, run 13 94.7 ps; 45.4 ps in run 26 and 37.5 ps in run 27 with the flow after the release) | routed repair's log on the filled layout, run 24 |
-| Clock tree buffer power | at most 3.6 mW at full load | 3.671 mW (missed; run 17 3.723 mW, run 13 5.208 mW; 3.382 mW in run 27 with the flow after the release) | `make power-figures`, breakdown unit clock tree, run 24 |
-| Hold buffers | at most 1,500 | 1,059 (340 at the tree, 719 at global route, none at the routed repair; run 17 1,992) | flow reports, run 24 |
-| Spare cells | about 1% of placed cells, every register within about 25 um of a group | 651 cells in 31 groups (1.04% of placed cells), farthest register 22.9 um from a group centre | `scripts/spare_cells.tcl`, run 24 |
-| Scan shift, 16 chains | every chain shifts, lengths within one flop | pass, 16 chains of 351 to 352 flops, 5,625 in all, two lockup latches; the 62 spare flops are off the chains | `scripts/scan_shift.sh`, run 24 |
-| Four-state reset | no unknown control output | pass on RTL and on the final netlist | `scripts/fourstate.sh`, run 24 |
-| Hand-off SDC read alone | same port slacks as the flow's SDC | 448 ports, 896 slacks in each mode and corner, largest difference 0.0001 ps | `make handoff-sdc-check`, run 24 |
-| ECO rehearsal | SIGNOFF PASS with the base layers frozen, no GDS layer below the first via changed | SIGNOFF PASS with base layers, pins and outline frozen, 0 cells added or moved, 3 nets rerouted; M1 differs by three via enclosures (missed) | `make eco-rehearsal`, run 25 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | base +19.3 ps, revision 1 +22.1 ps | sign-off, run 30 |
+| Hold at SS and FF, functional mode | slack at least 0 | base +21.9 ps at SS and +8.7 ps at FF, revision 1 +8.7 ps at FF | sign-off, run 30 |
+| Shift mode at 100 MHz | setup and hold met | setup +1.95 ns, hold +8.7 ps | sign-off, run 30 |
+| Clock slew at TT | at most 60 ps | 44.2 ps, revision 1 44.2 ps | sign-off, run 30 |
+| Port skew at port registers | at most 43.4 ps | 18.0 ps, revision 1 15.6 ps | sign-off, run 30 |
+| DRC, LVS, routing | no marker, no open or short | 0, pass, 0 on both | sign-off, run 30 |
+| Static IR drop | at most 2% per rail | 1.71% on the worse rail | sign-off, run 30 |
+| Equivalence, gate simulation, crossings | pass | pass on both; revision 1 against the patched RTL's netlist | sign-off, run 30 |
+| Frozen base layers, pins, outline | no change in revision 1 | 0 changes; the check counts the revision's high tie as a cell added and its low tie as one removed | sign-off of revision 1, run 30 |
+| Masks of revision 1 | no change below M1 | M1 to M6 and V1 to V5 differ, none below M1 | `scripts/mask_diff.py`, run 30 |
+| Throughput | 46,080 cycles a view | 46,080 | bench `test=workload`, run 30 |
+| Latency | at most 22 cycles | 18 | bench `test=workload`, run 30 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches (base) | sign-off, run 30 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (base) | sign-off, run 30 |
+| Cells | about 50,000 placed | 62,362 placed, 61,385 synthesized | sign-off, run 30 |
+| Outline | 1.5:1 at 52%, die at most 38,702 um2 | core 234.58 x 157.68 um (1.488:1), die 238.90 x 162.00 um (38,701 um2) | sign-off and floorplan check, run 30 |
+| Utilization | 52% at the floorplan | 52.00% at the floorplan, 52.72% routed with repair buffers | `scripts/check_floorplan.tcl`, run 30 |
+| M7 use | at most two-thirds of tracks | REV_M7, one track in three reserved | `scripts/m7_tracks.tcl`, run 30 |
+| Flops behind clock gates | at least 90% | 97.6% (base 5,496 of 5,629; revision 1 5,500 of 5,635, its six flag flops counted) | `scripts/gated_share.sh`, run 30 |
+| SLVT share | at most 25% | 0.002% (1 SLVT, the rest LVT, of 62,362 cells) | `scripts/vt_mix.sh`, run 30 |
+| Idle power | at most 15% of full load | base 6.6% (1.325 of 20.128 mW), revision 1 6.6% (1.329 of 20.136 mW) | `make power-figures`, run 30 |
+| Partial-load power | at most 65% of full load | base 84.0% (16.908 of 20.128 mW), revision 1 84.0% (16.916 of 20.136 mW) (missed) | `make power-figures`, run 30 |
+| SRAM power, estimate | 4 mW per SRAM assumed for IR drop | 3.235 mW per SRAM from the typical-only view | `make power-figures`, run 30 |
+| Macro clock lead | at most 110 ps at SS, at least 43.5 ps at FF | 97.0 ps at SS, 52.4 ps at FF | `scripts/clock_tree.sh`, run 30 |
+| Register skew, final layout | at most 10% of the period | base 37.5 ps at SS, 33.2 ps at TT, 32.6 ps at FF; revision 1 34.0 ps at SS, 30.8 ps at TT, 31.3 ps at FF | `scripts/clock_tree.sh`, run 30 |
+| Register skew before the routed repair | at most 5% of the period (43.4 ps) | 37.5 ps at SS (release 1.4 63.9 ps) | routed repair's log on the filled layout, run 30 |
+| Clock tree buffer power | at most 3.6 mW at full load | 3.382 mW (release 1.4 3.671 mW) | `make power-figures`, breakdown unit clock tree, run 30 |
+| Hold buffers | at most 1,500 | 1,166 (322 at the tree, 844 at global route, none at the routed repair) | flow reports, run 30 |
+| Spare cells | about 1% of placed cells, every register within about 25 um of a group | 651 cells in 31 groups (1.04% of placed cells), farthest register 22.9 um from a group centre; revision 1 uses 44 and leaves 576 | `scripts/spare_cells.tcl`, run 30 |
+| Scan shift, 16 chains | every chain shifts, lengths within one flop | pass, 16 chains of 351 to 352 flops, 5,625 in all, two lockup latches; the spare flops, six of them used in revision 1, are off the chains | `scripts/scan_shift.sh`, run 30 |
+| Four-state reset | no unknown control output, `SATURATION` known | pass on RTL and on both final netlists, `SATURATION` reads 0 after reset | `scripts/fourstate.sh`, run 30 |
+| Hand-off SDC read alone | same port slacks as the flow's SDC | functional: 448 ports, 896 slacks in each corner; shift: 439 ports with a setup and 437 with a hold path at each corner; largest difference 0.0001 ps in the functional mode, none in shift | `make handoff-sdc-check`, run 30 |
 
 ## Closed and open
 
-Run 13's survey (`runs/run13_clock_survey.rst`) found that 78.7 ps of its 94.7 ps register skew came from the delay chains that balanced the ungated tree against the gated branches, and that of its 4,031 hold buffers 1,550 served paths within the 15 ps margin, 1,192 scan paths across gate domains and 909 port budgets. Its parasitic correlation (`runs/run13_rc_correlation.rst`) found that the global-route estimate read hold 18.6 ps better at SS than the extraction, because global routes are 30% longer than the routed wires and the platform's unit capacitance is high, and fitted wire values that leave a 13 ps margin. The clock tree is now built to a plan (specification, Clock tree): run 16 judged it in eight trials at the tree and at global route (`runs/run16_planned_tree.rst`), and run 17 built it from an empty build folder. The tree has no delay buffer, the skew at SS fell from 94.7 to 62.0 ps, the tree buffers from 877 to 545 and their power from 5.208 to 3.723 mW, the hold buffers from 4,031 to 1,992, and detailed routing from 72 to 26 minutes. The macro lead fell to 40.9 ps at FF on the routed layout, below its bound, and the routed repair now keeps it by the SLVT flavor of the macro branch.
+Run 13's survey (`runs/run13_clock_survey.rst`) found that most of its register skew came from delay chains that balanced the ungated tree against the gated branches, and its parasitic correlation (`runs/run13_rc_correlation.rst`) fitted the wire values on which the flow judges hold. The clock tree is built to a plan (specification, Clock tree), first in run 17 (`runs/run17_planned_tree.rst`). After release 1.4 the tree's sizes were chosen by their computed delay (run 26, `runs/run26_skew_sizing.rst`) and its leaves took up to 24 registers (run 27, `runs/run27_leaf24.rst`). Run 28 (`runs/run28_base_1_5.rst`) built that flow from an empty build folder and gave run 27's layout figure for figure: a register skew of 37.5 ps before the routed repair and a clock tree buffer power of 3.382 mW, which meet their targets after three attempts each, and 1,166 hold buffers.
 
-After release 1.3, hold repair with the library's delay cells and moves up the trunk by the measured stage delay were merged (`765ec6a`, run 18, `runs/run18_delay_cells.rst`). Release 1.4 (run 24, `runs/run24_release_1_4.rst`) carries them and meets the hold-buffer target (1,059 against 1,992). Its hold repair at global route keeps 35 ps of setup slack on the fitted wire values, which closes finding 6 of the clock-tree review.
+Metal revision 1 adds per-lane saturation flags in metal alone (specification, Saturation flags). Its interface, specification and model were reviewed before it was built, twice and each time by a reviewer with no part in it (`doc/design_review.rst`). `eco/saturation.patch` holds the RTL, model and bench of the revision, and `eco/saturation.tcl` builds it from 44 spare cells and the revision's tie pair on the base's final layout and routes the 77 nets whose pins change in a scratch window (`flow/reroute.tcl`). Run 29 (`runs/run29_saturation_eco.rst`) developed it on run 28's layout: a window check over the whole change that took 25 GB, an escaped name, a new end-of-line marker where the word select tapped the address bits past the port pins, and a clock slew of 62.3 ps where the snapshot copies stood far from their leaf were each traced and fixed. Release 1.4's aim of no change to M1 is withdrawn, since M1 is a metal mask of the revision. The frozen check counts the tie swap as one cell added and one removed, while no cell is placed, moved or resized.
 
-A new router session on a routed layout reported hundreds of markers on an unchanged layout (557 on run 11's). Run 20 (`runs/run20_router_session.rst`) traced them to the router's rule check, whose tile windows load nets only in part at their edges, so that the check sees line ends in continuous metal. `flow/reroute.tcl` routes changed nets in a scratch window in which every other net is held as special wiring, and splices their wiring back. On an unchanged net it reroutes nothing the second time, and the routed repair's buffer part, run on release 1.3's layout with a larger hold margin, routed its five new cells with no violation (12 nets, 658 s, 5.66 GB). Release 1.4 needed no new cell.
+The hand-off's shift-mode check read only 63 of 448 ports in release 1.4. The kit's clock-gate Liberty has a conditional open-gate arc whose condition holds at a test enable of 1, and OpenSTA then disables the gate's unconditional rising arc, so no rising edge passes a clock gate in shift mode. The shift sessions of the hand-off now read a copy of the kit's sequential Liberty with that condition taken off, derived in the build folder as sign-off derives its own, and the check compares every port with a timed path (integration notes, Constraints).
 
-Release 1.4 carries spare cells (specification, Spare cells) and a metal revision field in the `ID` register (specification, Metal revision). The ECO rehearsal of run 25 (`runs/run25_eco_rehearsal.rst`) uses a spare buffer on the released layout and signs it off with the base layers, pins and outline frozen. The masks that differ are V1 to V5, M2 to M6, and M1 by three via enclosures, so the aim of no change below the first routing via is missed. The hand-off SDC now reads nothing outside the hand-off folder and gives the flow's port slacks in a session of its own (integration notes, Constraints). Review case 5 (three views with a commit at the second only) has a bench run, `test=three_views`.
-
-Three figures stay missed. The partial-load power needs a change of the architecture. The register skew missed after two attempts in release 1.4 (63.9 ps). A third attempt, sizes chosen by their computed delay (`runs/run26_skew_sizing.rst`), took it to 45.4 ps on run 24's placement. The clock tree buffer power is 3.671 mW. Its third attempt, leaves of up to 24 registers (`runs/run27_leaf24.rst`), built with the sizing of run 26 on the same placement, gave 3.382 mW, which meets its target, and a register skew of 37.5 ps. Both changes are merged after the release. The skew figure came from a different routed trunk rather than from the change, so both rows stay in `signoff/pending` until a release built from an empty build folder carries them. The design review table (`doc/design_review.rst`) holds the findings of the reviews.
+One target stays missed. The partial-load power needs a change of the architecture. Revision 1's six flops are spare flops without a scan input, so it is not full scan: the faults of the flag logic are not observed by scan (specification, Test). Sign-off's own figure for the bench's simulation time (`rtl_simulation_s`) is 18.7 s for the base and 26.3 s for revision 1 (runs 28 and 29), under the 40 s guidance. The 41 to 51 s listed for release 1.4 was a wall time and not that figure. The wire-path walk that appears twice in `flow/reroute.tcl` is left as it is.
 
 ## Use
 
@@ -82,13 +78,13 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks, takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
+which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks, runs the bench of metal revision 1 on its patched RTL with its RTL-only checks (`make eco-bench`), takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-`make signoff` rebuilds the block from synthesis to GDS, the timing views and the hand-off views, runs the whole `signoff run signoff/rebinner.toml`, and then the project's own scripts on the final layout: floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each. Run 24 took 50 minutes on 8 threads to the timing and hand-off views, 15 of them in detailed routing, then 11 minutes of sign-off and 24 minutes of own scripts. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes metal revision 1 on it and writes the revision's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for revision 1: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the revision's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. RUN30_TIMES The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
 
-`make handoff` writes the hand-off views into `build/rebinner/handoff`: GDS, the LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (written one corner a session and without input drivers), netlist, SPEF, the SDC of each mode, the scan chain list and `contents.txt` with the run, the commit and each file's MD5 sum. The SDC of each mode and corner (`func_slow.sdc` and the like) holds the port budgets as numbers, and `func.sdc` and `shift.sdc` pick the corner by the variable `rebinner_corner`. `make handoff-sdc-check` times the final layout once with the flow's SDC and once with only the hand-off files, and compares every port slack.
+`make handoff` writes the hand-off views of metal revision 1 into `build/rebinner-eco/handoff`, and `make handoff HANDOFF_BUILD=build/rebinner` those of the base into `build/rebinner/handoff`: GDS, the LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (written one corner a session and without input drivers), netlist, SPEF, the SDC of each mode, the scan chain list and `contents.txt` with the run, the metal revision, the commit and each file's MD5 sum. The SDC of each mode and corner (`func_slow.sdc` and the like) holds the port budgets as numbers, and `func.sdc` and `shift.sdc` pick the corner by the variable `rebinner_corner`. `make handoff-sdc-check` times the final layout once with the flow's SDC and once with only the hand-off files, and compares every port slack.
 
-`make eco-rehearsal` takes a copy of the final layout into `build/rebinner-eco`, puts a spare buffer on the net `ECO_NET`, routes the touched nets again with every other wire held (`flow/reroute.tcl`), streams the GDS, lists the masks that differ (`scripts/mask_diff.py`) and signs the copy off with `signoff/rebinner-eco.toml`, whose `[frozen]` table keeps the release's base layers, pins and outline. `make eco-faults` shows the frozen check failing on a copy with a moved cell and on one with a new cell in place of a spare. `make power-figures` writes the idle, partial-load and full-load figures with their activity sources into `build/rebinner/power`. SRAM power and every path through an SRAM rest on the typical-only `fakeram_256x128` view and are estimates. `doc/integration.rst` is the reference for the chip team.
+`make eco-layout` applies `eco/saturation.patch` to a copy of the RTL, model and bench in `build/rebinner-eco/source`, and `eco/saturation.tcl` makes metal revision 1 on a copy of the base's final layout in `build/rebinner-eco`: it takes spare cells and the revision's tie pair, routes the nets whose pins change again with every other wire held (`flow/reroute.tcl`), streams the GDS and writes the timing views. `make eco-signoff` lists the masks that differ from the base (`scripts/mask_diff.py`) and signs the revision off with `signoff/rebinner-eco.toml`, whose design file is the patched copy's, whose reference netlist is synthesized from it (`make eco-synth`) and whose `[frozen]` table keeps the base's layers, pins and outline. `make eco-scripts` runs the own scripts on the revision's layout, and `make eco-faults` shows the frozen check failing on a copy with a moved cell and on one with a new cell, and the mask check on the moved one. `make power-figures` writes the idle, partial-load and full-load figures with their activity sources into `build/rebinner/power`. SRAM power and every path through an SRAM rest on the typical-only `fakeram_256x128` view and are estimates. `doc/integration.rst` is the reference for the chip team.
 
 ## Tools
 
@@ -103,9 +99,9 @@ The project needs the installed `signoff` command, which is its sign-off, and Yo
 | `model/` | bit-exact reference model and the table generator |
 | `tb/` | top-level testbench and its reference package; `tb/models/` holds simulation models of the macro and the clock gate |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings; `reroute.tcl` routes changed nets of a routed layout in a scratch window, `spare_cells.tcl` places the spare groups, `metal_revision.sv` is the synthesis view of the metal revision field |
-| `eco/` | the ECO rehearsal on the released layout (`make eco-rehearsal`, `eco.mk`) |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings; `reroute.tcl` routes changed nets of a routed layout in a scratch window, `spare_cells.tcl` places the spare groups, `metal_revision.sv` is the synthesis view of the metal revision field, `shift_liberty.tcl` derives the shift-mode view of the clock gates |
+| `eco/` | metal revision 1: the patch of its RTL, model and bench, and the script that makes it on the base's layout (`eco.mk`) |
 | `scripts/` | own checks: floorplan, M7 tracks, clock gating, Vt mix, spare cells, power ratios and breakdown, clock tree, scan shift, four-state reset, RTL-only bench checks, GDS mask comparison, layout pictures |
-| `signoff/` | sign-off configuration of the block and of the ECO rehearsal, their common part, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of the base and of metal revision 1, their common part, the locked limits and the pending list |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
 | `tests/` | test inputs written by the project (`cases/`) and harnesses |
