@@ -308,10 +308,12 @@ foreach lane $lanes {
   set kept [gate oai21 core eco_saturation.kept_$lane [list A1 $flag_n A2 $clear_taken B $saturated_n]]
   set kept_n [inverter core eco_saturation.kept_n_$lane $kept]
   set flag_d [nor2 core eco_saturation.flag_d_$lane $core_reset_net $kept_n]
-  # The copy and its data gate stand by the core's snapshot of the fill
-  # errors, 44 um from the flags in run 28, so that the snapshot gate's leaf
-  # does not reach up to the flags (its clock slew was 62.3 ps at TT, run 29).
-  set flag_next [nand2 core_snapshot eco_saturation.flag_next_$lane $flag_n $saturated_n]
+  # The copy stands by the core's snapshot of the fill errors, 44 um from the
+  # flags in run 28, so that the snapshot gate's leaf does not reach up to the
+  # flags (its clock slew was 62.3 ps at TT, run 29). Its data gate stays by
+  # the flags, so that the long net from the lane ends there (with the gate
+  # by the copy, its slew was 0.63 ns at SS, run 30).
+  set flag_next [nand2 core eco_saturation.flag_next_$lane $flag_n $saturated_n]
   set new_flop(flag_$lane) [flop core $signal(flag_clock) $flag_d $flag_n]
   set new_flop(snapshot_$lane) [flop core_snapshot $signal(core_snapshot_clock) $flag_next $snapshot_n]
   set snapshot_nets($lane) $snapshot_n
