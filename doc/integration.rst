@@ -361,22 +361,23 @@ Metal revision 1
 
 The register map of each revision is that of the *Rebinner interface* (Registers, Metal revisions). Revision 0, the base, reads ``ID`` as 32'h5242_0002 and 0 at 0x028. Revision 1 reads ``ID`` as 32'h5242_0012 and the per-lane saturation flags in ``SATURATION`` at 0x028, which ``SNAPSHOT`` bit 1 clears with the fill error flags. No port, pin or timing budget changes. The four-state simulation of run 30 reads ``ID`` as ``0x52420012`` and ``SATURATION`` as 0 after reset on revision 1's final netlist, and ``0x52420002`` and 0 on the base's.
 
-``eco/saturation.tcl`` made revision 1 on the base's final layout with 44 spare cells of seven groups and the tie pair of ``bits[0]``, and routed the 77 nets whose pins changed again, every other wire held. No cell was placed, moved or resized, and the GDS differs from the base's on M1 to M6 and V1 to V5 only. The six new flops are off the scan chains (Test).
+``eco/saturation.tcl`` made revision 1 on the base's final layout with 44 spare cells of eight groups and the tie pair of ``bits[0]``, and routed the 78 nets whose pins changed again, every other wire held. No cell was placed, moved or resized, and the GDS differs from the base's on M1 to M6 and V1 to V5 only. The six new flops are off the scan chains (Test).
 
 ==============  ======  ======  ===============================================================
 Group (run 30)  In use  Left    Use in revision 1
 ==============  ======  ======  ===============================================================
 ``spare_00``    2       18      hold delay of lane 1's core snapshot copy
-``spare_03``    13      7       core snapshot copies, their data and hold delay, register-side
-                                data, read merge
+``spare_03``    11      9       core snapshot copies and lane 0's hold delay, register-side
+                                data, read merge, part of the select of word 10
 ``spare_04``    2       18      read merge
-``spare_05``    10      10      sticky flags and their data, clear of the snapshot
+``spare_05``    11      9       sticky flags, their data and clear, lane 0's copy data
 ``spare_07``    11      9       register-side copies, select of word 10
+``spare_09``    1       19      lane 1's copy data
 ``spare_27``    3       17      lane 0's clamp test and its buffer to the flags
 ``spare_30``    3       17      lane 1's clamp test and its buffer to the flags
 ==============  ======  ======  ===============================================================
 
-The other 24 groups keep all 20 of their cells and their tie. The flops load three clock leaves: the ungated ``core_clk`` leaf of the core's fill error flags (10 to 12 loads, 6.44 to 7.29 fF at SS), the leaf of the core's snapshot gate (18 to 20 loads, 9.64 to 10.68 fF) and the leaf of the register side's snapshot gate (18 to 20 loads, 8.61 to 12.75 fF). The ``core_clk`` register skew on the final layout is 34.0 ps at SS against 37.5 ps on the base, and the ``cfg_clk`` one 25.8 ps against 21.2 ps (``scripts/clock_tree.sh``, run 30).
+The other 23 groups keep all 20 of their cells and their tie. The flops load three clock leaves: the ungated ``core_clk`` leaf of the core's fill error flags (10 to 12 loads, 6.44 to 7.47 fF at SS), the leaf of the core's snapshot gate (18 to 20 loads, 9.64 to 10.65 fF) and the leaf of the register side's snapshot gate (18 to 20 loads, 8.61 to 12.60 fF). The ``core_clk`` register skew on the final layout is 34.0 ps at SS against 37.5 ps on the base, and the ``cfg_clk`` one 25.8 ps against 21.2 ps (``scripts/clock_tree.sh``, run 30).
 
 Open items
 ----------

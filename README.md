@@ -6,7 +6,7 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The routed layout of release 1.5 (metal revision 1, run 30), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below. `make routed-picture` gives the file from a built layout.
 
-**The block is not signed off**, because one project target is missed, although the sign-off command passes on the base and on metal revision 1. Release 1.5 is metal revision 1 on a new base layout, both built by `make signoff` from an empty build folder at one commit (run 30). The partial-load power, 84.0% of full load against at most 65%, stays in `signoff/pending` with its figure and cause: three changes of the design have missed it, and it needs a change of the architecture.
+**The block is not signed off**, because one project target is missed, although the sign-off command passes on the base and on metal revision 1. Release 1.5 is metal revision 1 on a new base layout, both built by `make signoff` from an empty build folder (run 30), the revision made again after a script fix in the same build folder (Release 1.5 below). The partial-load power, 84.0% of full load against at most 65%, stays in `signoff/pending` with its figure and cause: three changes of the design have missed it, and it needs a change of the architecture.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The base changes it only by the metal revision field of the `ID` register (`1e87078`). Metal revision 1 adds per-lane saturation flags, read in `SATURATION` at 0x028 (interface, Metal revisions), as a patch that make applies to a copy (`eco/saturation.patch`) and a script on the base's final layout (`eco/saturation.tcl`).
 
@@ -14,10 +14,10 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The b
 
 | | |
 |---|---|
-| Commit | `8f056a9`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 30): the base, then metal revision 1 on it; `signoff run --record` and `signoff run --release` of each configuration on the same build, at the commits named under Verdict, which change only documents, the pending list and the run record; the commit that adds these verdicts is tagged `v1.5` |
+| Commit | `8f056a9`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 30): the base, then metal revision 1 on it. Revision 1's first sign-off failed on the slew of one long net, so `ac87a77`, which changes only `eco/saturation.tcl`, was pulled into the same clone while `make signoff` ran, and make made revision 1 again on the same base; the base itself is `8f056a9`'s. `signoff run --record` and `signoff run --release` of each configuration ran on the same build, at the commits named under Verdict, which change only documents, the pending list and the run record; the commit that adds these verdicts is tagged `v1.5` |
 | Verdict | RELEASE_VERDICT |
 | Base | the flow merged after release 1.4: tree sizes chosen by their computed delay and leaves of up to 24 registers; register skew 37.5 ps before the routed repair and clock tree buffer power 3.382 mW, which meet their targets (runs 28 and 30) |
-| Metal revision 1 | `ID` 32'h5242_0012 and `SATURATION` at 0x028; 44 spare cells of 7 groups and the revision's tie pair, 0 cells placed, moved or resized, 77 nets rerouted; masks M1 to M6 and V1 to V5 differ, none below M1 |
+| Metal revision 1 | `ID` 32'h5242_0012 and `SATURATION` at 0x028; 44 spare cells of 8 groups and the revision's tie pair, 0 cells placed, moved or resized, 78 nets rerouted; masks M1 to M6 and V1 to V5 differ, none below M1 |
 | Hand-off | the views of metal revision 1 (`make handoff`); the shift-mode constraints are now checked at every port with a timed path, read with the clock gates' open arc made unconditional as sign-off reads it |
 | Open | partial-load power; revision 1's six flops are off the scan chains |
 
@@ -29,7 +29,7 @@ Figures are from run 30 (release 1.5): the base unless the row names revision 1,
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | base +19.3 ps, revision 1 +22.1 ps | sign-off, run 30 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 at 868 ps | base +19.3 ps, revision 1 +22.0 ps | sign-off, run 30 |
 | Hold at SS and FF, functional mode | slack at least 0 | base +21.9 ps at SS and +8.7 ps at FF, revision 1 +8.7 ps at FF | sign-off, run 30 |
 | Shift mode at 100 MHz | setup and hold met | setup +1.95 ns, hold +8.7 ps | sign-off, run 30 |
 | Clock slew at TT | at most 60 ps | 44.2 ps, revision 1 44.2 ps | sign-off, run 30 |
@@ -66,7 +66,7 @@ Figures are from run 30 (release 1.5): the base unless the row names revision 1,
 
 Run 13's survey (`runs/run13_clock_survey.rst`) found that most of its register skew came from delay chains that balanced the ungated tree against the gated branches, and its parasitic correlation (`runs/run13_rc_correlation.rst`) fitted the wire values on which the flow judges hold. The clock tree is built to a plan (specification, Clock tree), first in run 17 (`runs/run17_planned_tree.rst`). After release 1.4 the tree's sizes were chosen by their computed delay (run 26, `runs/run26_skew_sizing.rst`) and its leaves took up to 24 registers (run 27, `runs/run27_leaf24.rst`). Run 28 (`runs/run28_base_1_5.rst`) built that flow from an empty build folder and gave run 27's layout figure for figure: a register skew of 37.5 ps before the routed repair and a clock tree buffer power of 3.382 mW, which meet their targets after three attempts each, and 1,166 hold buffers.
 
-Metal revision 1 adds per-lane saturation flags in metal alone (specification, Saturation flags). Its interface, specification and model were reviewed before it was built, twice and each time by a reviewer with no part in it (`doc/design_review.rst`). `eco/saturation.patch` holds the RTL, model and bench of the revision, and `eco/saturation.tcl` builds it from 44 spare cells and the revision's tie pair on the base's final layout and routes the 77 nets whose pins change in a scratch window (`flow/reroute.tcl`). Run 29 (`runs/run29_saturation_eco.rst`) developed it on run 28's layout: a window check over the whole change that took 25 GB, an escaped name, a new end-of-line marker where the word select tapped the address bits past the port pins, and a clock slew of 62.3 ps where the snapshot copies stood far from their leaf were each traced and fixed. Release 1.4's aim of no change to M1 is withdrawn, since M1 is a metal mask of the revision. The frozen check counts the tie swap as one cell added and one removed, while no cell is placed, moved or resized.
+Metal revision 1 adds per-lane saturation flags in metal alone (specification, Saturation flags). Its interface, specification and model were reviewed before it was built, twice and each time by a reviewer with no part in it (`doc/design_review.rst`). `eco/saturation.patch` holds the RTL, model and bench of the revision, and `eco/saturation.tcl` builds it from 44 spare cells and the revision's tie pair on the base's final layout and routes the 78 nets whose pins change in a scratch window (`flow/reroute.tcl`). Run 29 (`runs/run29_saturation_eco.rst`) developed it on run 28's layout: a window check over the whole change that took 25 GB, an escaped name, a new end-of-line marker where the word select tapped the address bits past the port pins, and a clock slew of 62.3 ps where the snapshot copies stood far from their leaf were each traced and fixed, and in run 30 a slew of 0.63 ns on the long net from a lane, which had been taken on to the copies' data gates. Release 1.4's aim of no change to M1 is withdrawn, since M1 is a metal mask of the revision. The frozen check counts the tie swap as one cell added and one removed, while no cell is placed, moved or resized.
 
 The hand-off's shift-mode check read only 63 of 448 ports in release 1.4. The kit's clock-gate Liberty has a conditional open-gate arc whose condition holds at a test enable of 1, and OpenSTA then disables the gate's unconditional rising arc, so no rising edge passes a clock gate in shift mode. The shift sessions of the hand-off now read a copy of the kit's sequential Liberty with that condition taken off, derived in the build folder as sign-off derives its own, and the check compares every port with a timed path (integration notes, Constraints).
 
