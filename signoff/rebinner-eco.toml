@@ -1,8 +1,10 @@
 include = "signoff/rebinner.common.toml"
-design = "$build/source/design.json"
+design = "$source/design.json"
 
 [vars]
 build = "build/rebinner-eco"
+# the patched copy, which the faulty copies of the layout share
+source = "build/rebinner-eco/source"
 base = "build/rebinner"
 
 [files]
