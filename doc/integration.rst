@@ -188,7 +188,7 @@ The limit is shared between the levels because their drops add, so the drop from
 Power
 ~~~~~
 
-On the base the standard cells take 20.128 mW with the sustained workload, 16.908 mW with the two-row kernel (84.0%) and 1.325 mW idle (6.6%), at TT on the final netlist of run 30 with its SPEF (``make power-figures``, windows and activity sources in *Power, clock gating and Vt measurement*). Metal revision 1 takes 20.136, 16.916 (84.0%) and 1.329 mW (6.6%), of which its 44 used spare cells take 0.0034 mW at every load. The figures include the 651 spare cells. The eight SRAMs add an estimated 25.878 mW at full load (3.235 mW each) from their typical-only view.
+On the base the standard cells take 20.128 mW with the sustained workload, 16.908 mW with the two-row kernel (84.0%) and 1.325 mW idle (6.6%), at TT on the final netlist of run 30 with its SPEF (``make power-figures``, windows and activity sources in *Power, clock gating and Vt measurement*). Metal revision 1 takes 20.136, 16.915 (84.0%) and 1.330 mW (6.6%), of which its 44 used spare cells take 0.0034 mW at every load. The figures include the 651 spare cells. The eight SRAMs add an estimated 25.878 mW at full load (3.235 mW each) from their typical-only view.
 
 Clocks and resets
 -----------------
@@ -209,15 +209,15 @@ Figure (run 30, revision 1)          ``core_clk``         ``cfg_clk``
 ===================================  ===================  ===================
 Pin capacitance at SS                1.50 fF              1.46 fF
 Pin capacitance at FF                1.73 fF              1.69 fF
-Insertion at SS, min to max          210.8 to 322.1 ps    154.5 to 186.5 ps
-Insertion at FF, min to max          137.6 to 205.2 ps    96.5 to 113.5 ps
-Mean register arrival at SS          307.7 ps         178.3 ps
-Mean register arrival at FF          190.3 ps         107.5 ps
-Register skew at SS                  34.0 ps      25.8 ps
-Register skew at FF                  31.3 ps      13.5 ps
+Insertion at SS, min to max          211.0 to 322.1 ps    154.4 to 186.2 ps
+Insertion at FF, min to max          137.7 to 205.2 ps    96.4 to 113.3 ps
+Mean register arrival at SS          307.7 ps             178.3 ps
+Mean register arrival at FF          190.3 ps             107.5 ps
+Register skew at SS                  33.3 ps              25.5 ps
+Register skew at FF                  31.3 ps              13.3 ps
 ===================================  ===================  ===================
 
-The pin capacitances and insertion delays are those of the Liberty views of revision 1 in run 30. The base's views differ from them by less than 0.1 fF and 0.1 ps, except the latest ``cfg_clk`` insertion, which revision 1's register-side flags raise from 182.2 to 186.5 ps at SS and from 110.7 to 113.5 ps at FF. The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` from the clock pin to the block's clocked pins, written under the functional constraints. The mean register arrival is the one at which the port budgets are placed (sign-off of run 30). The register skew is the latest less the earliest late-derated register arrival on the final layout with its extracted parasitics (``scripts/clock_tree.sh``). The register skew that the *Rebinner specification* (Clock tree) bounds at 43.4 ps is measured before the routed repair, 37.5 ps on the base of run 30.
+The pin capacitances and insertion delays are those of the Liberty views of revision 1 in run 30. The base's views differ from them by less than 0.1 fF and 0.1 ps, except the latest ``cfg_clk`` insertion, which revision 1's register-side flags raise from 182.2 to 186.2 ps at SS and from 110.7 to 113.3 ps at FF. The insertion delays are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` from the clock pin to the block's clocked pins, written under the functional constraints. The mean register arrival is the one at which the port budgets are placed (sign-off of run 30). The register skew is the latest less the earliest late-derated register arrival on the final layout with its extracted parasitics (``scripts/clock_tree.sh``). The register skew that the *Rebinner specification* (Clock tree) bounds at 43.4 ps is measured before the routed repair, 37.5 ps on the base of run 30.
 
 The SRAM clock pins are fed by their own branch of ``core_clk``, taken from the output of the clock root. In run 30 it leads the mean register arrival by 97.0 ps at SS and 52.4 ps at FF, within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. Because the lead falls from SS to FF about as the cell delays do, the routed repair takes the branch's buffers to the SLVT flavor, a level at a time from its root, while the lead at SS is below 95 ps. On the filled layout of run 30's base only the branch's root buffer was swapped, which raised the lead at SS from 88.4 to 97.0 ps without changing a wire. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
 
@@ -377,7 +377,7 @@ Group (run 30)  In use  Left    Use in revision 1
 ``spare_30``    3       17      lane 1's clamp test and its buffer to the flags
 ==============  ======  ======  ===============================================================
 
-The other 23 groups keep all 20 of their cells and their tie. The flops load three clock leaves: the ungated ``core_clk`` leaf of the core's fill error flags (10 to 12 loads, 6.44 to 7.47 fF at SS), the leaf of the core's snapshot gate (18 to 20 loads, 9.64 to 10.65 fF) and the leaf of the register side's snapshot gate (18 to 20 loads, 8.61 to 12.60 fF). The ``core_clk`` register skew on the final layout is 34.0 ps at SS against 37.5 ps on the base, and the ``cfg_clk`` one 25.8 ps against 21.2 ps (``scripts/clock_tree.sh``, run 30).
+The other 23 groups keep all 20 of their cells and their tie. The flops load three clock leaves: the ungated ``core_clk`` leaf of the core's fill error flags (10 to 12 loads, 6.44 to 7.47 fF at SS), the leaf of the core's snapshot gate (18 to 20 loads, 9.64 to 10.65 fF) and the leaf of the register side's snapshot gate (18 to 20 loads, 8.61 to 12.60 fF). The ``core_clk`` register skew on the final layout is 33.3 ps at SS against 37.5 ps on the base, and the ``cfg_clk`` one 25.5 ps against 21.2 ps (``scripts/clock_tree.sh``, run 30).
 
 Open items
 ----------

@@ -56,9 +56,9 @@ The figures of record come from run 30 (release 1.5), the final netlists and the
 =======  =============================  ============  ===============  ===============  ================  ==============
 Load     Bench run and window           Cycles        Base (mW)        Revision 1 (mW)  Of full load      Target
 =======  =============================  ============  ===============  ===============  ================  ==============
-Full     ``workload``, seed 1           12,288        20.128           20.136         1.000
-Partial  ``partial``, seed 2            12,288        16.908           16.916         0.840, 0.840     at most 0.65
-Idle     ``idle``, seed 10              12,288        1.325            1.329         0.066, 0.066     at most 0.15
+Full     ``workload``, seed 1           12,288        20.128           20.136           1.000, 1.000
+Partial  ``partial``, seed 2            12,288        16.908           16.915           0.840, 0.840      at most 0.65
+Idle     ``idle``, seed 10              12,288        1.325            1.330            0.066, 0.066      at most 0.15
 =======  =============================  ============  ===============  ===============  ================  ==============
 
 The idle target is met and the partial-load target is missed on both. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. Revision 1's power runs use its own bench, which the patch brings. Its 44 used spares take 0.0034 mW at every load, the flags' own share, and its full load is 0.008 mW above the base's, the rest of it in the loads that the flags add to clock leaves and to the nets that they tap. The eight SRAMs take an estimated 25.878 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.

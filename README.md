@@ -15,11 +15,11 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The b
 | | |
 |---|---|
 | Commit | `8f056a9`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 30): the base, then metal revision 1 on it. Revision 1's first sign-off failed on the slew of one long net, so `ac87a77`, which changes only `eco/saturation.tcl`, was pulled into the same clone while `make signoff` ran, and make made revision 1 again on the same base; the base itself is `8f056a9`'s. `signoff run --record` and `signoff run --release` of each configuration ran on the same build, at the commits named under Verdict, which change only documents, the pending list and the run record; the commit that adds these verdicts is tagged `v1.5` |
-| Verdict | RELEASE_VERDICT |
+| Verdict | Base: `make signoff`'s run SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and faults not applicable), every own script passed but the power ratio; `--record` SIGNOFF PASS (28 passed); `--release` at `c9712f8` SIGNOFF PASS (29 passed). Revision 1: `--record` SIGNOFF PASS (29 passed), `--release` at `c9712f8` SIGNOFF PASS (30 passed; antenna, rebuilt, levels and faults not applicable); mask check PASS; `make signoff`'s own plain run of it was killed by the out-of-memory handler while three sign-off runs shared the machine, and was not repeated; the own scripts on revision 1 passed but the power ratio, and the frozen and mask checks failed on the faulty copies as they must,, the faults at `22f2e52` (`make eco-faults` in the same clone), which names the patched copy's design file apart from the layout's folder, since at `ac87a77` both faulty copies stopped on a missing design file instead of failing `frozen` |
 | Base | the flow merged after release 1.4: tree sizes chosen by their computed delay and leaves of up to 24 registers; register skew 37.5 ps before the routed repair and clock tree buffer power 3.382 mW, which meet their targets (runs 28 and 30) |
 | Metal revision 1 | `ID` 32'h5242_0012 and `SATURATION` at 0x028; 44 spare cells of 8 groups and the revision's tie pair, 0 cells placed, moved or resized, 78 nets rerouted; masks M1 to M6 and V1 to V5 differ, none below M1 |
 | Hand-off | the views of metal revision 1 (`make handoff`); the shift-mode constraints are now checked at every port with a timed path, read with the clock gates' open arc made unconditional as sign-off reads it |
-| Open | partial-load power; revision 1's six flops are off the scan chains |
+| Open | partial-load power; revision 1's six flops are off the scan chains; `make signoff` was not one uninterrupted run of one commit (see Commit and Verdict) |
 
 Release 1.4 (run 24, commit `51c8987`, tagged `v1.4`), release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`), release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record. Release 1.5 replaces them.
 
@@ -46,14 +46,14 @@ Figures are from run 30 (release 1.5): the base unless the row names revision 1,
 | Cells | about 50,000 placed | 62,362 placed, 61,385 synthesized | sign-off, run 30 |
 | Outline | 1.5:1 at 52%, die at most 38,702 um2 | core 234.58 x 157.68 um (1.488:1), die 238.90 x 162.00 um (38,701 um2) | sign-off and floorplan check, run 30 |
 | Utilization | 52% at the floorplan | 52.00% at the floorplan, 52.72% routed with repair buffers | `scripts/check_floorplan.tcl`, run 30 |
-| M7 use | at most two-thirds of tracks | REV_M7, one track in three reserved | `scripts/m7_tracks.tcl`, run 30 |
+| M7 use | at most two-thirds of tracks | 2.9% of tracks with shapes (109 of 3,733) on the base and on revision 1, one track in three reserved | `scripts/m7_tracks.tcl`, run 30 |
 | Flops behind clock gates | at least 90% | 97.6% (base 5,496 of 5,629; revision 1 5,500 of 5,635, its six flag flops counted) | `scripts/gated_share.sh`, run 30 |
 | SLVT share | at most 25% | 0.002% (1 SLVT, the rest LVT, of 62,362 cells) | `scripts/vt_mix.sh`, run 30 |
-| Idle power | at most 15% of full load | base 6.6% (1.325 of 20.128 mW), revision 1 6.6% (1.329 of 20.136 mW) | `make power-figures`, run 30 |
-| Partial-load power | at most 65% of full load | base 84.0% (16.908 of 20.128 mW), revision 1 84.0% (16.916 of 20.136 mW) (missed) | `make power-figures`, run 30 |
+| Idle power | at most 15% of full load | base 6.6% (1.325 of 20.128 mW), revision 1 6.6% (1.330 of 20.136 mW) | `make power-figures`, run 30 |
+| Partial-load power | at most 65% of full load | base 84.0% (16.908 of 20.128 mW), revision 1 84.0% (16.915 of 20.136 mW) (missed) | `make power-figures`, run 30 |
 | SRAM power, estimate | 4 mW per SRAM assumed for IR drop | 3.235 mW per SRAM from the typical-only view | `make power-figures`, run 30 |
 | Macro clock lead | at most 110 ps at SS, at least 43.5 ps at FF | 97.0 ps at SS, 52.4 ps at FF | `scripts/clock_tree.sh`, run 30 |
-| Register skew, final layout | at most 10% of the period | base 37.5 ps at SS, 33.2 ps at TT, 32.6 ps at FF; revision 1 34.0 ps at SS, 30.8 ps at TT, 31.3 ps at FF | `scripts/clock_tree.sh`, run 30 |
+| Register skew, final layout | at most 10% of the period | base 37.5 ps at SS, 33.2 ps at TT, 32.6 ps at FF; revision 1 33.3 ps at SS, 30.6 ps at TT, 31.3 ps at FF | `scripts/clock_tree.sh`, run 30 |
 | Register skew before the routed repair | at most 5% of the period (43.4 ps) | 37.5 ps at SS (release 1.4 63.9 ps) | routed repair's log on the filled layout, run 30 |
 | Clock tree buffer power | at most 3.6 mW at full load | 3.382 mW (release 1.4 3.671 mW) | `make power-figures`, breakdown unit clock tree, run 30 |
 | Hold buffers | at most 1,500 | 1,166 (322 at the tree, 844 at global route, none at the routed repair) | flow reports, run 30 |
@@ -80,7 +80,7 @@ The test command is
 
 which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks, runs the bench of metal revision 1 on its patched RTL with its RTL-only checks (`make eco-bench`), takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes metal revision 1 on it and writes the revision's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for revision 1: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the revision's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. RUN30_TIMES The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes metal revision 1 on it and writes the revision's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for revision 1: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the revision's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. Run 30 took 58 minutes on 8 threads to the base's timing views, 20 of them in detailed routing, and 9 minutes for revision 1's layout. Its sign-off runs took 20 to 35 minutes each while several shared the machine. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
 
 `make handoff` writes the hand-off views of metal revision 1 into `build/rebinner-eco/handoff`, and `make handoff HANDOFF_BUILD=build/rebinner` those of the base into `build/rebinner/handoff`: GDS, the LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (written one corner a session and without input drivers), netlist, SPEF, the SDC of each mode, the scan chain list and `contents.txt` with the run, the metal revision, the commit and each file's MD5 sum. The SDC of each mode and corner (`func_slow.sdc` and the like) holds the port budgets as numbers, and `func.sdc` and `shift.sdc` pick the corner by the variable `rebinner_corner`. `make handoff-sdc-check` times the final layout once with the flow's SDC and once with only the hand-off files, and compares every port slack.
 
