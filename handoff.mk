@@ -13,7 +13,7 @@ HANDOFF_CORNER_CHOICE := slow or fast
 HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_SDC := $(addsuffix .sdc,$(HANDOFF_MODES) $(HANDOFF_CASES))
 HANDOFF_COPIES := $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(DESIGN).lef $(HANDOFF_COPIES) $(HANDOFF_SDC))
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(DESIGN).lef $(HANDOFF_COPIES) $(HANDOFF_SDC) shift_liberty.tcl)
 HANDOFF_REPORTS := $(HANDOFF_BUILD)/reports/handoff_sdc
 HANDOFF_CHECKS := $(HANDOFF_CASES:%=$(HANDOFF_REPORTS)/%_check.txt)
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
@@ -40,6 +40,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 	  if [ "$$changed" -eq 0 ]; then echo "tree: clean"; else echo "tree: dirty, $$changed tracked files differ from the commit"; fi; \
 	  echo "rtl: last changed in $$(git log -1 --format=%h -- rtl)"; \
 	  echo "sdc: func.sdc and shift.sdc read the file of the corner set in $(DESIGN)_corner, $(HANDOFF_CORNER_CHOICE)"; \
+	  echo "shift mode: time it with the ICG cells' open-gate fall arc made unconditional, or no rising edge passes a clock gate with SE at 1;"; \
+	  echo "shift mode: run 'tclsh shift_liberty.tcl KIT_SEQ.lib SHIFT_SEQ.lib' on each asap7sc7p5t_SEQ Liberty of the corner and read the outputs in place of the kit's"; \
 	  sed 's/^/sdc check: /' $(HANDOFF_CHECKS); \
 	  echo; \
 	  printf '%-28s %12s  %s\n' file bytes md5; \
@@ -88,6 +90,12 @@ handoff_libs = $(if $(filter shift,$(call handoff_mode,$(1))),$(SHIFT),$(ROUTED)
 $(SHIFT_SEQ_LIBS): $(SHIFT_LIB_DIR)/%: $(LIB_DIR)/% flow/shift_liberty.tcl
 	@mkdir -p $(@D)
 	tclsh flow/shift_liberty.tcl $< $@
+
+# The chip team derives its own shift view from the kit's Liberty with the
+# same script.
+$(HANDOFF)/shift_liberty.tcl: flow/shift_liberty.tcl
+	@mkdir -p $(@D)
+	cp $< $@
 
 # SDC
 # The flow's constraints place the port budgets with procedures of the

@@ -24,6 +24,7 @@ File                                      Content
 ``func_slow.sdc``, ``func_fast.sdc``      functional constraints at SS and at FF
 ``shift_slow.sdc``, ``shift_fast.sdc``    scan shift constraints at SS and at FF
 ``rebinner_scan_chains.txt``              the 16 scan chains with their lengths, lockup latches, first and last flops
+``shift_liberty.tcl``                     script that derives the shift-mode sequential Liberty from the kit's
 ========================================  ==========================================================================
 
 The netlist and the GDS use ASAP7 cells of three threshold flavors, so the chip's flow must read the LEF, Liberty and GDS of all three. In run 30 the block holds 62,362 standard cells, of which 62,361 are LVT and one is SLVT, the root buffer of the SRAM clock branch, swapped by the routed repair (from 88.4 to 97.0 ps of lead at SS). Metal revision 1 changes no cell, so its counts are the same.
@@ -51,7 +52,7 @@ Functional  FF      448    896      0.0001 ps
 
 An infinite slack (no timed path) matches only an infinite slack. In the functional mode the nine constant outputs (``out_tag[0]`` and eight bits of ``reg_rdata``) have none. In the shift mode the same nine have none, and the two resets have no hold slack, because hold is cut on them. In the functional mode the reference registers are the ones that sign-off picked for run 24.
 
-The shift mode must be timed with a copy of the kit's sequential Liberty (the ``SEQ`` files of the three flavors) in which the ``when`` condition is taken off one clock arc of every ``ICG`` cell. An ICG cell passes ``CLK`` to ``GCLK`` on three arcs: a rising arc without a condition, a falling arc for the open gate (``when : "(ENA) + (!ENA * SE)"``) and a falling arc for the closed gate (``when : "(!ENA * !SE)"``). OpenSTA disables an arc without a condition whenever another arc between the same pins has a condition that evaluates to 1. The shift constraints hold ``SE`` at 1, so the open gate's condition is true, the rising arc is disabled and no rising edge reaches a register behind a clock gate. With the condition taken off the open gate's falling arc, the rising arc stays in force. Sign-off reads its sequential Liberty with the same change. The functional mode reads the kit's own files, because there ``ENA`` is not constant and neither condition evaluates to 1. ``make handoff`` writes the copy into ``lib_shift`` in the build folder (``flow/shift_liberty.tcl``) and reads it in the shift sessions of both the SDC and the check. The hand-off folder does not contain it, so the chip's flow must make the same change.
+The shift mode must be timed with a copy of the kit's sequential Liberty (the ``SEQ`` files of the three flavors) in which the ``when`` condition is taken off one clock arc of every ``ICG`` cell. An ICG cell passes ``CLK`` to ``GCLK`` on three arcs: a rising arc without a condition, a falling arc for the open gate (``when : "(ENA) + (!ENA * SE)"``) and a falling arc for the closed gate (``when : "(!ENA * !SE)"``). OpenSTA disables an arc without a condition whenever another arc between the same pins has a condition that evaluates to 1. The shift constraints hold ``SE`` at 1, so the open gate's condition is true, the rising arc is disabled and no rising edge reaches a register behind a clock gate. With the condition taken off the open gate's falling arc, the rising arc stays in force. Sign-off reads its sequential Liberty with the same change. The functional mode reads the kit's own files, because there ``ENA`` is not constant and neither condition evaluates to 1. ``make handoff`` writes the copy into ``lib_shift`` in the build folder (``flow/shift_liberty.tcl``) and reads it in the shift sessions of both the SDC and the check. The hand-off folder does not contain the derived files, because they are copies of the kit's. It contains the script, ``shift_liberty.tcl``, and ``contents.txt`` says how to run it. The chip's flow runs it on each ``asap7sc7p5t_SEQ`` Liberty file of the corner, as ``tclsh shift_liberty.tcl KIT_FILE SHIFT_FILE``, and reads the outputs in place of the kit's files in its shift-mode sessions. The script stops with an error when the number of edited arcs differs from the number of ICG cells in the file.
 
 The figures below are from ``make handoff-sdc-check`` on a copy of the final layout of the release 1.5 base, once with the hand-off scripts that read the kit's Liberty in both shift reports and once with the shift Liberty. A port counts when its slack is finite.
 
@@ -400,8 +401,9 @@ Routed repair                         mends timing, register skew and the SRAM c
                                       any new cells in a scratch window (``flow/reroute.tcl``). Run 30's
                                       base needed one swap and no new cell, so that routing was used on
                                       this layout only by metal revision 1.
-Shift-mode SDC                        must be read with the shift Liberty, which the hand-off does not
-                                      contain (Constraints). Checked on the release 1.5 base, not on run 24.
+Shift-mode SDC                        must be read with the shift Liberty, which the chip's flow derives
+                                      with the hand-off's ``shift_liberty.tcl`` (Constraints). Checked on
+                                      the release 1.5 base, not on run 24.
                                       Input slacks not compared with sign-off's.
 Shift-mode timing view                none, only the functional mode has Liberty views.
 Abstract placement                    checked in R0 only.

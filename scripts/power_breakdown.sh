@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: [DESIGN_JSON=FILE] scripts/power_breakdown.sh ACTIVITY_FOLDER [PARASITICS.spef]"
+usage="usage: [DESIGN_JSON=FILE] [BREAKDOWN_ROLES=FILE] scripts/power_breakdown.sh ACTIVITY_FOLDER [PARASITICS.spef]"
 activity=${1:?$usage}
 spef=${2:-}
 fail() {
@@ -14,6 +14,7 @@ activity=$(realpath "$activity")
 spef_path=${spef:+$(realpath "$spef")}
 ratio_table=${POWER_RATIO_TABLE:+$(realpath "$POWER_RATIO_TABLE")}
 design_path=${DESIGN_JSON:+$(realpath -m "$DESIGN_JSON")}
+roles_path=${BREAKDOWN_ROLES:+$(realpath -m "$BREAKDOWN_ROLES")}
 build=${BREAKDOWN_BUILD:-$activity/breakdown}
 mkdir -p "$build"
 build=$(realpath "$build")
@@ -21,9 +22,10 @@ cd "$(dirname "$0")/.."
 
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 design=${design_path:-design.json}
+roles=${roles_path:-scripts/power_roles.txt}
 loads="full partial idle"
 sram_assumed_mw=4
-for file in "$design" constraints/func.sdc "$activity/netlist.v"; do
+for file in "$design" "$roles" constraints/func.sdc "$activity/netlist.v"; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 for load in $loads; do
@@ -36,6 +38,7 @@ trap 'kill $(jobs -p) 2>/dev/null || true' EXIT
 # one analysis per load, all three at a time
 export PLATFORM_DIR=$platform DESIGN=$(jq -r '.top' "$design") POWER_NETLIST=$activity/netlist.v
 export POWER_SDC=constraints/func.sdc POWER_SPEF=$spef_path POWER_SCOPE=TOP/$(jq -r '.bench.top' "$design")/dut
+export BREAKDOWN_ROLES=$roles
 declare -A process
 for load in $loads; do
   reference=$(awk '/^POWER std_cell_mw/ {print $3}' "$activity/$load.power.log")
@@ -54,7 +57,8 @@ for load in $loads; do
   fi
 done
 
-# Every line of a summary must parse, and the classes and units must each add up to the total.
+# Every line of a summary must parse, the classes, units and roles must each add up to the
+# total, and the roles must hold every cell.
 for load in $loads; do
   awk -v load="$load" '
     function bad(message) { print "power_breakdown: " message " in " FILENAME > "/dev/stderr"; failed = 1; exit 2 }
@@ -62,17 +66,25 @@ for load in $loads; do
     /^UNIT / { if (NF != 7 || $5 !~ /^[0-9.]+$/) bad("unparsed unit line"); units += $5 }
     /^MACRO / { if (NF != 6 || $6 !~ /^[0-9.]+$/) bad("unparsed macro line"); macros++ }
     /^SPARE / { if (NF != 6 || $3 !~ /^(used|left)$/ || $5 !~ /^[0-9.]+$/) bad("unparsed spare line"); spares++ }
-    /^TOTAL / { total = $4; reference = $8 }
+    /^ROLE / {
+      if (NF != 7 || $3 !~ /^(position|tap|sample|shared)$/ || $5 !~ /^[0-9]+$/ || $7 !~ /^[0-9.]+$/) bad("unparsed role line")
+      roles += $7; role_cells += $5
+    }
+    /^TAPS / { if (NF != 3 || $3 !~ /^[0-9]+$/) bad("unparsed tap count"); taps = $3 }
+    /^TOTAL / { total = $4; reference = $8; cells = $12 }
     END {
       if (failed) exit 2
       if (macros != 8) bad(macros + 0 " macros instead of 8")
       if (spares != 2) bad(spares + 0 " spare lines instead of 2")
       if (total + 0 <= 0) bad("no total")
       if (reference + 0 <= 0) bad("no power ratio figure")
-      for (i = 1; i <= 3; i++) {
-        sum = i == 1 ? classes : i == 2 ? units : total
+      if (taps + 0 <= 0) bad("no tap count")
+      if (role_cells != cells) bad(sprintf("the roles hold %d of %d cells", role_cells, cells))
+      for (i = 1; i <= 4; i++) {
+        sum = i == 1 ? classes : i == 2 ? units : i == 3 ? roles : total
+        name = i == 1 ? "classes" : i == 2 ? "units" : i == 3 ? "roles" : "cells"
         if (sum - reference > 0.005 * reference || reference - sum > 0.005 * reference) {
-          bad(sprintf("a sum of %.4f mW against the power ratio figure of %.4f mW", sum, reference))
+          bad(sprintf("a sum over %s of %.4f mW against the power ratio figure of %.4f mW", name, sum, reference))
         }
       }
     }' "$build/$load.breakdown.log" || exit 2
@@ -112,6 +124,70 @@ done
         for (l = 1; l <= 3; l++) printf " %10.3f %5.1f%%", unit[units_order[u], loads[l]], 100 * unit[units_order[u], loads[l]] / total[loads[l]]
         printf "\n"
       }
+    }' "$build"/{full,partial,idle}.breakdown.log
+  echo
+  awk '
+    /^ROLE / {
+      if (!seen[$4]++) order[++roles] = $4
+      group[$4] = $3; cells[$4] = $5; registers[$4] = $6; power[$4, $2] = $7
+    }
+    /^TAPS / { taps = $3 }
+    /^TOTAL / { total[$2] = $4 }
+    function row(label, cell_count, register_count, values) {
+      printf "%-30s %6d %9d", label, cell_count, register_count
+      for (l = 1; l <= 3; l++) printf " %10.3f %5.1f%%", values[loads[l]], 100 * values[loads[l]] / total[loads[l]]
+      printf "\n"
+    }
+    function subtotal(g) {
+      for (l = 1; l <= 3; l++) values[loads[l]] = group_power[g, loads[l]]
+      row("  all of them", group_cells[g], group_registers[g], values)
+    }
+    END {
+      split("full partial idle", loads, " ")
+      heading["position"] = "each position"
+      heading["tap"] = "each tap, " taps " taps"
+      heading["sample"] = "each output sample"
+      heading["shared"] = "neither"
+      printf "%-30s %6s %9s", "role", "cells", "registers"
+      for (l = 1; l <= 3; l++) printf " %10s %6s", loads[l] "_mw", "share"
+      printf "\n"
+      for (r = 1; r <= roles; r++) {
+        role = order[r]
+        g = group[role]
+        if (g != last) {
+          if (last != "") subtotal(last)
+          print heading[g]
+          last = g
+        }
+        label = role
+        gsub("_", " ", label)
+        for (l = 1; l <= 3; l++) {
+          values[loads[l]] = power[role, loads[l]]
+          group_power[g, loads[l]] += power[role, loads[l]]
+          sum[loads[l]] += power[role, loads[l]]
+        }
+        group_cells[g] += cells[role]
+        group_registers[g] += registers[role]
+        row("  " label, cells[role], registers[role], values)
+        all_cells += cells[role]
+        all_registers += registers[role]
+      }
+      subtotal(last)
+      row("total", all_cells, all_registers, sum)
+
+      printf "\n%-30s %9s %10s %10s %10s\n", "per tap, of " taps " taps", "registers", "full_mw", "partial_mw", "idle_mw"
+      for (r = 1; r <= roles; r++) {
+        role = order[r]
+        if (group[role] != "tap") continue
+        label = role
+        gsub("_", " ", label)
+        printf "%-30s %9.2f", label, registers[role] / taps
+        for (l = 1; l <= 3; l++) printf " %10.4f", power[role, loads[l]] / taps
+        printf "\n"
+      }
+      printf "%-30s %9.2f", "all tap roles", group_registers["tap"] / taps
+      for (l = 1; l <= 3; l++) printf " %10.4f", group_power["tap", loads[l]] / taps
+      printf "\n"
     }' "$build"/{full,partial,idle}.breakdown.log
   echo
   awk '

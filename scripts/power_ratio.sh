@@ -35,15 +35,23 @@ netlist_path=$build/netlist.v
 cp "$netlist_source" "$netlist_path"
 
 # The bench marks each window by content (activity_window), 12,288 cycles in every run.
-# full: beats of chunks 12 to 19 of the workload's first view, pitch 0.8
+# full: beats of chunks 12 to 19 of the first view at the highest measured four-row load, pitch 1.098
 # partial: beats of chunks 4 to 11 of the partial run's third view, pitch 0.4375
 # idle: after the idle run's only chunk, both halves free and the fill streams quiet
 # load, run as signoff names it, kind of window, highest share of full load
 runs="
-full test=workload,seed=1 loaded -
+full test=load_point,seed=14,pitch=1124,origin=70912,slope=0 loaded -
 partial test=partial,seed=2 loaded 0.65
 idle test=idle,seed=10 idle 0.15
 "
+
+# A list of other points may replace these (POWER_RUNS, same columns, the
+# first row full).
+if [ -n "${POWER_RUNS:-}" ]; then
+  [ -s "$POWER_RUNS" ] || fail "$POWER_RUNS is missing or empty"
+  runs=$(grep -v -E '^\s*(#|$)' "$POWER_RUNS")
+  [ "$(head -n 1 <<< "$runs" | cut -d' ' -f1)" = full ] || fail "the first row of $POWER_RUNS is not the full load"
+fi
 
 # bench and packages from the design file
 bench_files=$(jq -er '.bench.files[]' "$design") || fail "$design lists no bench files"
@@ -76,12 +84,10 @@ verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 3 \
   "$netlist_path" $packages $bench_files tests/power/activity.cpp \
   > "$build/model.log" 2>&1 || fail "the gate-level build failed, see $build/model.log"
 
-# one run of the bench for each load, three at a time
+# one run of the bench for each load, all at once
 while read -r load name kind limit; do
   [ -n "$load" ] || continue
-  plusargs=$(jq -er --arg name "$name" \
-    '.bench.plusargs[] | select((ltrimstr("+") | gsub(" +\\+"; ",")) == $name)' "$design") ||
-    fail "$design has no bench run named $name"
+  plusargs="+${name//,/ +}"
   "$build/model/activity" $plusargs +period_ns="$period_ns" +activity_saif="$build/$load.saif" \
     > "$build/$load.log" 2>&1 &
   process[$load]=$!

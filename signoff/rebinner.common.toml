@@ -61,3 +61,10 @@ reason = "the holding set is stable while the commit request is pending, and the
 scheme = "qualified"
 from = ["snapshot_views", "snapshot_errors", "snapshot_clear"]
 reason = "snapshot data and its clear are held stable from before the toggle that the other side synchronizes until its acknowledge"
+
+# Power and IR drop at full load, the highest measured with the four-row
+# kernel (specification, Power), over the bench's content window.
+[power]
+workload = "+test=load_point +seed=14 +pitch=1124 +origin=70912 +slope=0"
+from_ns = "activity_from_ns"
+to_ns = "activity_to_ns"

@@ -331,6 +331,7 @@ module rebinner_tb;
   // figures and scenario settings
   longint figure_latency = 0;
   longint view_first_beat_edge [int];
+  int view_stalls [int];
   int boundary_offsets [5] = '{PIPELINE_DEPTH, 12, 7, 3, 0};
   int nonzero_view = -1;
 
@@ -587,6 +588,7 @@ module rebinner_tb;
     end
     views.delete();
     view_first_beat_edge.delete();
+    view_stalls.delete();
     for (int b = 0; b < 2; b++) begin
       fill_half[b] = 0;
       for (int h = 0; h < 2; h++) begin
@@ -641,6 +643,14 @@ module rebinner_tb;
     int a;
     int b;
     stalls++;
+
+    // the refused beat is still at the output, and the stall delays every later beat by one cycle
+    if (expected.size() > 0) begin
+      if (!view_stalls.exists(expected[0].view)) begin
+        view_stalls[expected[0].view] = 0;
+      end
+      view_stalls[expected[0].view]++;
+    end
     if (stage[5].valid && stage[4].valid) begin
       a = expected_index(stage[5].number);
       b = expected_index(stage[4].number);
@@ -1824,38 +1834,51 @@ module rebinner_tb;
     injections[bank].insert(place, injection);
   endfunction
 
-  task automatic test_workload();
-    geometry_t geometry [2];
-    longint full_at;
+  // the fill beat that completes the first chunk in the later bank
+  function automatic longint first_chunk_full_edge();
+    return full_edge[0][0] > full_edge[1][0] ? full_edge[0][0] : full_edge[1][0];
+  endfunction
+
+  // latency of a run's first beat, whose chunk found the pipeline idle
+  function automatic longint first_beat_latency();
+    return view_first_beat_edge[0] - first_chunk_full_edge() - FIRST_ISSUE_AFTER_FULL;
+  endfunction
+
+  // One whole view at full rate and the first chunks of the next, with the loaded window in chunks 12 to
+  // 19. The next view gets a commit of its own, a random full-load set or the same one again, so that the
+  // register port carries the same transfers at every geometry.
+  task automatic full_rate_views(geometry_t geometry, bit random_next);
+    geometry_t next;
     watchdog_ns = 90000.0;
     pattern_percent = 0;
     check_vectors();
     power_up();
     check_status("after power-up");
     check_id("after power-up");
-    geometry[0] = fixed_geometry(FULL_LOAD_ORIGIN, FULL_LOAD_PITCH, FULL_LOAD_SLOPE);
-    geometry[1] = random_geometry(820, 2400, 1);
-    commit_geometry(geometry[0]);
+    if (random_next) begin
+      next = random_geometry(820, 2400, 1);
+    end else begin
+      next = geometry;
+    end
+    commit_geometry(geometry);
     wait_commit_settled();
 
-    // one whole view at full rate and the first chunks of the next, full-load window in chunks 12 to 19
     set_fill_chunks(CHUNKS_PER_VIEW + 2);
     window_from_beat = 12 * POSITIONS_PER_CHUNK;
     window_to_beat = 20 * POSITIONS_PER_CHUNK;
 
     // latency from the fill beat that completes the first chunk, pipeline idle
     wait_beats(1);
-    full_at = full_edge[0][0] > full_edge[1][0] ? full_edge[0][0] : full_edge[1][0];
-    figure_latency = view_first_beat_edge[0] - full_at - FIRST_ISSUE_AFTER_FULL;
+    figure_latency = first_beat_latency();
 
     wait_positions(POSITIONS_PER_VIEW / 3);
-    commit_geometry(geometry[1]);
+    commit_geometry(next);
     drain(200);
     if (!view_first_beat_edge.exists(1)) begin
       fail("the second view produced no beat");
     end
     if (windows_closed != 1) begin
-      fail("the full-load window did not close");
+      fail($sformatf("%0d loaded windows closed, expected one", windows_closed));
     end
     $display("FIGURE latency_cycles %0d", figure_latency);
     $display("FIGURE view_cycles %0d", view_first_beat_edge[1] - view_first_beat_edge[0]);
@@ -1863,9 +1886,114 @@ module rebinner_tb;
     check_status("after the workload");
   endtask
 
+  task automatic test_workload();
+    full_rate_views(fixed_geometry(FULL_LOAD_ORIGIN, FULL_LOAD_PITCH, FULL_LOAD_SLOPE), 1'b1);
+  endtask
+
+  // a signed decimal plusarg: 0 missing, 1 read, 2 not a decimal integer
+  function automatic int decimal_plusarg(string name, output longint value);
+    string text;
+    int first;
+    value = 0;
+    if (!$value$plusargs({name, "=%s"}, text)) begin
+      return 0;
+    end
+    first = text.len() > 0 && text[0] == "-";
+    if (text.len() == first || text.len() > first + 18) begin
+      return 2;
+    end
+    for (int i = first; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") begin
+        return 2;
+      end
+      value = value * 10 + (text[i] - "0");
+    end
+    if (first) begin
+      value = -value;
+    end
+    return 1;
+  endfunction
+
+  // The loaded window at any geometry, in register units. Origin and slope are signed and go into their
+  // fields in two's complement.
+  task automatic test_load_point();
+    string names [3] = '{"pitch", "origin", "slope"};
+    longint low [3] = '{0, -(longint'(1) << 19), -(longint'(1) << 11)};
+    longint high [3] = '{(longint'(1) << 12) - 1, (longint'(1) << 19) - 1, (longint'(1) << 11) - 1};
+    longint value [3];
+    int status;
+    for (int i = 0; i < 3; i++) begin
+      status = decimal_plusarg(names[i], value[i]);
+      if (status == 0) begin
+        fail($sformatf("+%s is missing, load_point needs +pitch=N +origin=N +slope=N in register units", names[i]));
+        return;
+      end
+      if (status == 2) begin
+        fail($sformatf("+%s is not a decimal integer", names[i]));
+        return;
+      end
+      if (value[i] < low[i] || value[i] > high[i]) begin
+        fail($sformatf("+%s=%0d is outside its field, %0d to %0d", names[i], value[i], low[i], high[i]));
+        return;
+      end
+    end
+    $display("FIGURE load_point_pitch %0d", value[0]);
+    $display("FIGURE load_point_origin %0d", value[1]);
+    $display("FIGURE load_point_slope %0d", value[2]);
+    full_rate_views(fixed_geometry(int'(value[1]), int'(value[0]), int'(value[2])), 1'b0);
+  endtask
+
+  // Cycles from each view's first beat to the next view's, less the stalls on the view's own beats, at
+  // one position a cycle. A refused beat holds every later beat for one cycle, the next view's first beat
+  // too, so a refusal of the last beat of a view counts for that view.
+  function automatic void check_view_cycles();
+    bit partial [int];
+    bit change;
+    longint raw;
+    longint stalled;
+    longint corrected;
+    longint worst_partial;
+    longint worst_change;
+    worst_partial = -1;
+    worst_change = -1;
+    foreach (views[v]) begin
+      if (views[v].chosen < 0) begin
+        fail($sformatf("scenario error: the parameter set of view %0d is still open", v));
+        return;
+      end
+      partial[v] = views[v].candidate[views[v].chosen].partial;
+    end
+    for (int v = 0; view_first_beat_edge.exists(v) && view_first_beat_edge.exists(v + 1); v++) begin
+      raw = view_first_beat_edge[v + 1] - view_first_beat_edge[v];
+      stalled = view_stalls.exists(v) ? view_stalls[v] : 0;
+      corrected = raw - stalled;
+      change = partial[v] != partial[v + 1] || (v > 0 && partial[v - 1] != partial[v]);
+      $display("view %0d, %0s kernel%0s: %0d cycles to the next view's first beat with %0d stall cycles, %0d without them",
+               v, partial[v] ? "two-row" : "four-row", change ? " at a change" : "", raw, stalled, corrected);
+      if (corrected != POSITIONS_PER_VIEW) begin
+        fail($sformatf("view %0d takes %0d cycles without its %0d stall cycles, expected %0d", v, corrected,
+                       stalled, POSITIONS_PER_VIEW));
+        return;
+      end
+      if (partial[v] && corrected > worst_partial) begin
+        worst_partial = corrected;
+      end
+      if (change && corrected > worst_change) begin
+        worst_change = corrected;
+      end
+    end
+    if (worst_partial < 0 || worst_change < 0) begin
+      fail("scenario error: no complete view with the two-row kernel or at a change of kernel");
+      return;
+    end
+    $display("FIGURE view_cycles_partial %0d", worst_partial);
+    $display("FIGURE view_cycles_change %0d", worst_change);
+  endfunction
+
   task automatic test_partial();
     geometry_t low;
     geometry_t later [2];
+    longint latency;
     watchdog_ns = 130000.0;
     power_up();
 
@@ -1891,6 +2019,14 @@ module rebinner_tb;
         refuse_once(view_end(v) - 1 - boundary_offsets[i]);
       end
     end
+
+    // the first chunk finds the pipeline idle, unless the commit held its start
+    wait_beats(1);
+    if (views[0].start_edge != first_chunk_full_edge() + FIRST_ISSUE_AFTER_FULL) begin
+      fail("scenario error: the first view did not start on its last fill beat");
+    end
+    latency = first_beat_latency();
+
     for (int v = 0; v < 2; v++) begin
       wait_positions(view_end(v) - POSITIONS_PER_VIEW / 2);
       commit_geometry(later[v]);
@@ -1899,6 +2035,8 @@ module rebinner_tb;
     if (windows_closed != 1) begin
       fail("the partial-load window did not close");
     end
+    check_view_cycles();
+    $display("FIGURE latency_cycles_partial %0d", latency);
 
     // a core reset, then a partial chunk on outer registers left from full load
     nonzero_view = -1;
@@ -2476,6 +2614,7 @@ module rebinner_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
+      "load_point": test_load_point();
       "partial": test_partial();
       "idle": test_idle();
       "backpressure": test_backpressure();
