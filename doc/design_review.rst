@@ -379,6 +379,71 @@ The saturation flags of metal revision 1 (interface, Metal revisions; specificat
      - None: two lanes are planned and signed off. The specification says so.
      - specification, Saturation flags
 
+Review of the full load and the packed two-row mode
+---------------------------------------------------
+
+The measurement of full load and an architecture for the partial-load target, a packed two-row mode that puts four output rows in each position at half the issue rate with the two-row kernel, were reviewed before any work by a reviewer who had the requirements, the specification, the power notes, the interface and the reference model. Short runs of the model confirmed that every outer weight is 0 at ``PITCH`` 820, the tap counts per position, that a packed position needs rows ``n`` to ``n + 2 x LANES`` (at most seven, one read per macro), that its rows share their weights, that ``96 / (2 x LANES)`` is whole for one to three lanes, and that the beat order, one beat a cycle and 46,080 cycles a view hold if issue counts slots. The estimate of the packed mode missed the target, so the mode was not built (power notes, Study of a packed two-row mode). Findings 2 to 5 concern the mode as it would have been built, and the rows say what stands in its place. The estimate was then reviewed by a second reviewer with no part in it, who had the requirements, the power notes, the RTL, the specification and run 30's instance, netlist and SAIF files, and who traced each role's registers, muxes and repair buffers (findings 6 to 10). It found the address generator, the weight unit, the taps, the back end, the clock root and trunk, the full-load side and the arithmetic of the tables sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Full load ranked by multiplier work alone. ``PITCH`` 1536 ranks first by taps with a non-zero weight, but it has 10.7 taps on the detector against 14.4 at 820, and every tap on the detector clocks its registers whatever its weight. Nothing showed that any pitch draws more power than 820.
+     - High
+     - Full load is the highest measured power with the four-row kernel, and partial load the highest with the two-row kernel (specification, Power). Geometries are ranked by a measure calibrated from the breakdown by role (clocked taps, capture rows, set bits of the weights), and ``PITCH`` 820, 1024 and the two best-ranked points of each kernel are measured.
+     - run 31, gate-level power at nine points on one layout (power notes, Full and partial load)
+   * - 2
+     - View cycles and latency were measured at full load only. A sequencer that loses one slot at each chunk boundary gives 46,110 cycles at partial load, which no beat check and no power window would catch.
+     - High
+     - ``test=partial`` checks that every complete view takes 46,080 cycles less its stall cycles, at the two-row kernel and across each change of kernel, and reports ``view_cycles_partial``, ``view_cycles_change`` and ``latency_cycles_partial``. A copy of the bench that expects one cycle more fails. An RTL copy that drops a slot at each chunk boundary is caught earlier, by the bench's beat check at the first boundary. Without the packed mode each position has one beat, so there is no second beat to time.
+     - bench ``test=partial`` (46,080 and 18 cycles)
+   * - 3
+     - A new layout would fail the outline goal. The core is sized from the netlist at 52%, release 1.5's die is 38,701.2 um2 against a goal of 38,702 um2, and a few more cells round the width up one site to 38,709.9 um2.
+     - High
+     - The die stays at release 1.5's outline, with starting utilization up to the floorplan check's 53%. The packed mode was budgeted at about 150 um2 against the 370 um2 that this leaves. It was not built, so the layout keeps release 1.5's netlist and outline.
+     - floorplan check and sign-off's die area goal, run 32
+   * - 4
+     - The ECO path and the one-run release would break once the flags moved into the RTL, since ``eco/saturation.patch`` could no longer apply and the ECO rehearsal no longer existed.
+     - High
+     - The flags stay a metal revision of release 1.5's base, since the packed mode was not built. ``make signoff`` applies the patch and signs off revision 1 with its own configuration, as before. The README lists the configurations that ``--record`` and ``--release`` cover.
+     - CI (``eco-bench``), run 32 (``make signoff``, ``make eco-faults``)
+   * - 5
+     - An all-layer ID of ``32'h5242_0102`` would show metal revision 0, which on release 1.5's base means no ``SATURATION`` register.
+     - High
+     - No all-layer revision was made, so the IDs stay ``32'h5242_0002`` (base) and ``32'h5242_0012`` (revision 1), and the interface is unchanged.
+     - bench ``check_id`` on both, run 32
+   * - 6
+     - The estimate took the windows as the samples that they deliver (1.12 mW packed). The role is the window registers and their row muxes, and the muxes (0.70 mW) switch once a position, so packing halves most of it.
+     - Medium
+     - Windows 0.75 mW packed. The estimate moves from 0.715 to 0.70, still above 0.65.
+     - run 31 estimate (power notes, Study of a packed two-row mode)
+   * - 7
+     - The macro reads and captures were halved too far (0.51 mW). The write-data drivers follow the fill rate, a capture row costs 0.055 mW a cycle with its gate and leaf and not 0.0215 mW, and reads rise from 1.25 to 1.5 a position.
+     - Medium
+     - 0.72 mW packed.
+     - run 31 estimate
+   * - 8
+     - The repair buffers' best case assumed that half of them serve per-position nets. Traced, 0.54 mW serve the fill write path and 0.31 mW per-position nets.
+     - Low
+     - 0.13 mW off the repair buffers. The sequencer, tags, weight unit and address generator were set closer (0.032, 0.693, 0.571 and 0.320 mW).
+     - run 31 estimate
+   * - 9
+     - Holding the weights, weight sums and reciprocals along a channel would reach about 0.63 if done with the two-row kernel only, which would keep a saving away from full load to pass the ratio.
+     - Low
+     - Not a candidate. Done at both loads it takes about 3.2 mW off full load as well, and the ratio rises to about 0.74.
+     - power notes, Study of a packed two-row mode
+   * - 10
+     - A packed design would have its own highest two-row geometry, which the estimate on today's partial run does not cover and which can only raise partial load.
+     - Low
+     - Stated with the estimate. It does not change the outcome, since the estimate already misses.
+     - power notes, Study of a packed two-row mode
+
 Surviving mutants
 -----------------
 

@@ -31,39 +31,79 @@ The activity comes from a gate-level simulation of the netlist that is measured.
 
 Each window is found by content. The testbench raises ``activity_window`` at a chunk boundary that it sees at the output port and lowers it 12,288 cycles (eight chunks) later, and the harness opens the SAIF file on the rise and closes it on the fall. The windows therefore cannot drift with the bench's timing, and every load is averaged over the same length. The geometries and the definition of idle are given in the specification (Stall, clock gating and isolation).
 
-=======  =============================  ===============================================================  ===============================
-Load     Run                            Window                                                           Geometry
-=======  =============================  ===============================================================  ===============================
-Full     ``+test=workload +seed=1``     taken beat of position 0 of chunk 12 of the first view to that   ``PITCH`` 820, ``ORIGIN``
-                                        of chunk 20                                                      37,376, ``SLOPE`` 16
-Partial  ``+test=partial +seed=2``      taken beat of position 0 of chunk 4 of the third view to that    ``PITCH`` 448, ``ORIGIN``
-                                        of chunk 12                                                      30,208, ``SLOPE`` 16
-Idle     ``+test=idle +seed=10``        about 100 cycles after the last beat of the run's only chunk,    as full load
-                                        for 12,288 cycles
-=======  =============================  ===============================================================  ===============================
+=======  ===============================================  ========================================================  ===============================
+Load     Run                                              Window                                                    Geometry
+=======  ===============================================  ========================================================  ===============================
+Full     ``+test=load_point +seed=14 +pitch=1124          taken beat of position 0 of chunk 12 of the first view    ``PITCH`` 1124, ``ORIGIN``
+         +origin=70912 +slope=0``                         to that of chunk 20                                       70,912, ``SLOPE`` 0
+Partial  ``+test=partial +seed=2``                        taken beat of position 0 of chunk 4 of the third view     ``PITCH`` 448, ``ORIGIN``
+                                                          to that of chunk 12                                       30,208, ``SLOPE`` 16
+Idle     ``+test=idle +seed=10``                          about 100 cycles after the last beat of the run's only    ``PITCH`` 820, ``ORIGIN``
+                                                          chunk, for 12,288 cycles                                  37,376, ``SLOPE`` 16
+=======  ===============================================  ========================================================  ===============================
 
-Full load is the sustained workload run, which also measures the throughput. At ``PITCH`` 820, the lowest pitch above the partial-load threshold, every multiplier is enabled, and at this geometry 90% of the taps lie on the detector and 76% of the positions use all sixteen multipliers. No geometry at this pitch puts more than 90.1% of the taps on the detector, since the direct and conjugate windows are 51.25 rows apart. In the partial-load window every inner tap lies on the detector. Both loaded windows carry random samples at one beat per cycle, with each bank filling its next half alongside the reads. The script fails when a window never opens or never closes, when the windows differ in length, unless a loaded window carries a beat in at least 99% of its cycles and an idle window no beat and no fill word, and unless the SAIF file annotates at least 95% of the netlist's pins. A gated clock pin takes its toggles from the run and an ungated one those of its clock.
+Full load and partial load are the highest standard-cell power measured with each kernel (Full and partial load below). Both loaded windows carry random samples at one beat per cycle, with each bank filling its next half alongside the reads. The full-load run is not one of the sign-off bench's runs, which the sign-off command limits to twelve. Sign-off runs it as its power workload over the same window (``[power]`` in ``signoff/rebinner.common.toml``), so its power and static IR drop are taken at full load as well. The script fails when a window never opens or never closes, when the windows differ in length, unless a loaded window carries a beat in at least 99% of its cycles and an idle window no beat and no fill word, and unless the SAIF file annotates at least 95% of the netlist's pins. A gated clock pin takes its toggles from the run and an ungated one those of its clock. The environment variable ``POWER_RUNS`` may name a file of other runs, in the same columns with the full load first, and ``make power-points`` measures those of ``tests/cases/power_points.txt`` in ``$(BUILD)/power-points``.
 
 Up to run 4 the windows were fixed times in other runs (the first view of ``test=registers`` for full load, 12.43 of 16 taps in use, and the wait for the first commit in ``test=core_reset`` for idle). On run 4's final netlist and SPEF the content windows give full 23.715 mW, partial 19.752 mW (0.833) and idle 1.487 mW (0.063), where the fixed windows gave 24.19, 17.67 (0.730) and 2.20 mW (0.091). The partial window now keeps every inner tap busy on random data, and the full window is held to the 90% of taps that the detector allows.
 
 Verilator counts a toggle for each bit that is high when a SAIF file opens. The harness therefore writes a zero-length file at the same instant and subtracts its counts. OpenSTA carries no activity through the SRAMs' clock-to-output arcs, so the cell inputs fed by SRAM read data get no input-pin internal power. Their cells' output power is counted, and the input-pin part is below 0.1% of a cell's energy in the ASAP7 Liberty.
 
+Full and partial load
+~~~~~~~~~~~~~~~~~~~~~
+
+Up to run 30 full load was measured at ``PITCH`` 820 (``test=workload``, seed 1), the lowest pitch of the four-row kernel. There the kernel's half-width is 1.001 rows, so the outer taps get weight 0 at every fraction, and that window did less multiplier work than the partial-load window. Every tap on the detector still clocks its operand and product registers. At higher pitches the multipliers work more but fewer taps lie on the detector, so the geometry of highest power had to be found by measurement. Run 31 did this on the final netlist and SPEF of release 1.5's base (run 30), with the power ratio script.
+
+The candidates were first ranked by a measure of the work that changes with the geometry, per position of the window (chunks 12 to 19, every fourth channel, both views and both lanes). Its terms are the clocked taps (taps on the detector that the kernel uses), the capture rows, the taps with a non-zero weight and the set bits of those weights. ``model/load_points.py`` computes them with the reference model's ``geometry``, ``tap_weights`` and ``tap_use``. Its coefficients come from the breakdown by role of run 30's two loaded windows (Breakdown by role below):
+
+=====================  ==================  ==================  ===============================================
+Term                   ``PITCH`` 820       ``PITCH`` 448       Coefficient
+=====================  ==================  ==================  ===============================================
+Clocked taps           14.42               8.00                0.183 mW each
+Set bits of weights    35.88               39.38               0.069 mW each
+Capture rows           9.02                6.00                0.0215 mW each
+Non-zero taps          7.15                8.00                none
+=====================  ==================  ==================  ===============================================
+
+The tap roles took 5.113 mW at ``PITCH`` 820 and 4.181 mW at ``PITCH`` 448, and the two equations in clocked taps and set bits give the first two coefficients. The capture role took 0.998 and 0.933 mW, 0.065 mW for 3.02 rows. Non-zero taps carry 5.0 and 4.9 set bits each at the two geometries, so these windows cannot tell them apart from the set bits, and they get no coefficient of their own. The search took pitches from 820 in steps of 64 for the four-row kernel and from 32 to 800 in steps of 32 for the two-row kernel, eight slopes from -1,024 to 1,024, and origins every two rows from -8 to 70 rows at eight fractions, and then refined the 20 best points in pitch, slope and origin. ``runs/run31_rank_full.txt`` and ``runs/run31_rank_partial.txt`` hold the twelve best pairs of pitch and slope, each at its best origin, and the named points. Measured were ``PITCH`` 820, a middle pitch of 1024, and the two best-ranked points of each kernel, each in ``test=load_point`` with seed 14 beside the runs of record. The list is ``tests/cases/power_points.txt`` and ``make power-points`` repeats it.
+
+==========  ====================================  ===========  ============  =====================  ==================
+Kernel      Run and geometry                      Measure      Measured      Of the new full load   Of ``PITCH`` 820
+                                                  (mW)         (mW)                                 (workload)
+==========  ====================================  ===========  ============  =====================  ==================
+Four-row    ``workload``, seed 1, 820, 37,376,    5.308        20.128        0.933                  1.000
+            16
+Four-row    ``load_point``, 820, 37,376, 16       5.308        20.116        0.933                  0.999
+Four-row    ``load_point``, 1024, 37,376, 16      5.055        19.865        0.921                  0.987
+Four-row    ``load_point``, 1148, 35,712, 0       6.875        21.542        0.999                  1.070
+Four-row    ``load_point``, 1124, 70,912, 0       6.788        **21.567**    1.000                  1.071
+Two-row     ``partial``, seed 2, 448, 30,208,     4.310        **16.908**    0.784                  0.840
+            16
+Two-row     ``load_point``, 448, 30,208, 16       4.310        16.810        0.779                  0.835
+Two-row     ``load_point``, 384, 28,800, -1,024   4.387        16.798        0.779                  0.835
+Two-row     ``load_point``, 352, 24,576, 16       4.383        16.390        0.760                  0.814
+Idle        ``idle``, seed 10                     —            1.325         0.061                  0.066
+==========  ====================================  ===========  ============  =====================  ==================
+
+Geometries are given as ``PITCH``, ``ORIGIN`` and ``SLOPE``. Full load is therefore 21.567 mW at ``PITCH`` 1124, ``ORIGIN`` 70,912 and ``SLOPE`` 0, 7.1% above the workload's window. The two best-ranked points lie within 0.025 mW of each other, and the measure's differences between ``PITCH`` 820, 1024 and 1148 (-0.25 and +1.57 mW) came within about 0.14 mW of the measured ones (-0.25 and +1.43 mW). With ``SLOPE`` 0 every position of the view has the same row fractions, which the search chose for weights with many set bits. For the two-row kernel the measure spreads the points by 0.08 mW, and it did not rank them: ``PITCH`` 352 measured 0.42 mW below ``PITCH`` 448. The highest partial load is the partial run of record, 0.10 mW above ``load_point`` at its own geometry, whose window lies in the first view on other random samples. Partial load stays that run. This is a characterization of the workload, not a change of the design, and the netlist, SPEF and every other window are those of run 30.
+
 Results
 ~~~~~~~
 
-The figures of record come from run 30 (release 1.5), the final netlists and the SPEF of its two routed layouts, the base and metal revision 1, through the power scripts that ``make signoff`` runs. The base carries the clock tree of runs 26 and 27, tree sizes chosen by their computed delay and leaves of up to 24 registers (specification, Clock tree), and 651 spare cells. On the base every spare is left, with its inputs tied, and they take 0.0006 mW at full load. Revision 1 uses 44 of them for its saturation flags.
+The figures of record come from run 31, the power scripts on the final netlist and SPEF of release 1.5's base (run 30) with the windows of record. The base carries the clock tree of runs 26 and 27, tree sizes chosen by their computed delay and leaves of up to 24 registers (specification, Clock tree), and 651 spare cells. On the base every spare is left, with its inputs tied, and they take 0.0006 mW at full load. Metal revision 1 uses 44 of them for its saturation flags. Its figures below are those of run 30, with full load at ``PITCH`` 820.
 
-=======  =============================  ============  ===============  ===============  ================  ==============
-Load     Bench run and window           Cycles        Base (mW)        Revision 1 (mW)  Of full load      Target
-=======  =============================  ============  ===============  ===============  ================  ==============
-Full     ``workload``, seed 1           12,288        20.128           20.136           1.000, 1.000
-Partial  ``partial``, seed 2            12,288        16.908           16.915           0.840, 0.840      at most 0.65
-Idle     ``idle``, seed 10              12,288        1.325            1.330            0.066, 0.066      at most 0.15
-=======  =============================  ============  ===============  ===============  ================  ==============
+=======  ===========================================  ============  ===============  ===================  ================  ==============
+Load     Bench run and window                         Cycles        Base (mW)        Of full load         Base, run 30      Target
+                                                                                                          (``PITCH`` 820)
+=======  ===========================================  ============  ===============  ===================  ================  ==============
+Full     ``load_point``, seed 14, ``PITCH`` 1124,     12,288        21.567           1.000                20.128
+         ``ORIGIN`` 70,912, ``SLOPE`` 0
+Partial  ``partial``, seed 2                          12,288        16.908           0.784                16.908 (0.840)    at most 0.65
+Idle     ``idle``, seed 10                            12,288        1.325            0.061                1.325 (0.066)     at most 0.15
+=======  ===========================================  ============  ===============  ===================  ================  ==============
 
-The idle target is met and the partial-load target is missed on both. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. Revision 1's power runs use its own bench, which the patch brings. Its 44 used spares take 0.0034 mW at every load, the flags' own share, and its full load is 0.008 mW above the base's, the rest of it in the loads that the flags add to clock leaves and to the nets that they tap. The eight SRAMs take an estimated 25.878 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.
+The idle target is met and the partial-load target is missed. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. In run 30, with full load at ``PITCH`` 820, revision 1 took 20.136, 16.915 (0.840) and 1.330 mW (0.066). Its power runs use its own bench, which the patch brings. Its 44 used spares take 0.0034 mW at every load, the flags' own share. The eight SRAMs take an estimated 25.876 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.
 
-The clock tree's own buffers, the breakdown unit ``clock tree``, take 3.382 mW at full load on the base of run 30, against 3.671 mW in run 24 (release 1.4), 3.723 mW in run 17 and 5.208 mW in run 13. The target for the tree's buffers is at most 3.6 mW at full load, which the base meets. In run 17 the 450 leaves took 2.513 mW of the 3.723 mW, 1.699 mW of it the switching of the registers' clock pins and the leaf wire that they drive. Leaves of up to 24 registers, 326 in all, took the tree below the target (run 27), and run 28 and run 30 built them from an empty build folder with the same figure.
+The clock tree's own buffers, the breakdown unit ``clock tree``, take 3.312 mW at full load on the base (run 31), and took 3.382 mW in run 30's window at ``PITCH`` 820, against 3.671 mW in run 24 (release 1.4), 3.723 mW in run 17 and 5.208 mW in run 13. The target for the tree's buffers is at most 3.6 mW at full load, which the base meets. In run 17 the 450 leaves took 2.513 mW of the 3.723 mW, 1.699 mW of it the switching of the registers' clock pins and the leaf wire that they drive. Leaves of up to 24 registers, 326 in all, took the tree below the target (run 27), and run 28 and run 30 built them from an empty build folder with the same figure.
 
 Attempts at the partial-load target
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,9 +120,13 @@ Bounded clock leaves as ``BUFx4`` (run 8), with     run 4 to run 8,  23.72 to 22
 Output tag counted beside stage 17 in place of the  run 13 to        22.233 to 21.620       18.564 to 18.044       0.835 to 0.835
 tag carried through every stage (RTL ``4915469``,   run 14, routed
 taken back)
+Full load measured where it is highest (measurement run 30 to        20.128 to 21.567       16.908                 0.840 to 0.784
+at ``PITCH`` 1124, no design change)                run 31, routed
+Four rows a position at half rate with the two-row  estimate on      21.567 to 21.67        16.908 to 15.18        0.784 to 0.70
+kernel (estimate, not built)                        run 31
 ==================================================  ===============  =====================  =====================  ==============
 
-The first change stopped the capture rows and the outer adder tree that partial load does not use. The second row is not a change of the design. With the old windows, full load had only 12.4 of 16 taps in use, and the partial window held many masked rows, so the ratio looked better than it is. The third change took 1.7 mW off every load, 1.3 mW of it at partial load, and left the ratio where it was. The fourth took out the 17-bit tag register of stages 1 to 17, which every load paid alike. It lowered both loads by 2.8% and left the ratio at 0.835, and its layout missed shift-mode hold at a scan output, so it was taken back (``runs/run14_tag_count.rst``). Three changes of the design have now missed the target.
+The first change stopped the capture rows and the outer adder tree that partial load does not use. The second row is not a change of the design. With the old windows, full load had only 12.4 of 16 taps in use, and the partial window held many masked rows, so the ratio looked better than it is. The third change took 1.7 mW off every load, 1.3 mW of it at partial load, and left the ratio where it was. The fourth took out the 17-bit tag register of stages 1 to 17, which every load paid alike. It lowered both loads by 2.8% and left the ratio at 0.835, and its layout missed shift-mode hold at a scan output, so it was taken back (``runs/run14_tag_count.rst``). Three changes of the design have now missed the target. The fifth row measures full load where it is highest (Full and partial load), and the sixth is the study of a packed two-row mode below.
 
 Run 13's breakdown shows what limits the ratio. Its cells are split below by the clock gate of their nearest register: a tap's operand and product gates, the inner and outer gates of the kernel evaluations and the window registers, and the rest.
 
@@ -112,7 +156,61 @@ Clock leaves as ``BUFx6f``                                     1.68 / 2.04      
 All of these                                                   3.14 / 3.46               0.700
 =============================================================  ========================  ==============
 
-The target stays in ``signoff/pending`` with run 30's figure (0.840), as one that three changes of the design have missed. Meeting it would need an architecture whose work per output sample shrinks with the kernel. In this one every sample passes through the same lane back end, windows, address generator and clock tree at one beat a cycle, whatever the pitch.
+After run 30 three changes of the design had missed the target. Meeting it was taken to need an architecture whose work per output sample shrinks with the kernel, since every sample passed through the same lane back end, windows, address generator and clock tree at one beat a cycle, whatever the pitch. Run 31 estimated such an architecture from the breakdown by role (Study of a packed two-row mode below). The estimate misses the target, so the candidate was not built, and the target stays in ``signoff/pending`` with the figure of the measured full load (0.784), as one that four attempts have missed.
+
+Study of a packed two-row mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the two-row kernel half of each lane's multipliers are idle. In the packed mode a lane's eight multipliers serve two output rows, four inner taps each: lane ``l`` takes rows ``r0 + l`` and ``r0 + l + LANES``, and a position covers ``2 x LANES`` rows in two issue slots. It needs rows ``n`` to ``n + 2 x LANES`` of each view, which one read per macro still gives. The per-position work runs in one cycle of two, and its clock gates close in the other. The two rows' sums share the lane's back end, the second one cycle later, so each beat still takes one sample from each lane in the same order at one beat a cycle. The weights are shared between the rows, and the masks and weight sums are kept per row.
+
+The estimate below scales each role of run 30's partial-load breakdown by what the packed mode does to it. Partial load is the partial run of record (16.908 mW) and full load the measured one (21.567 mW). The factors were checked against the instance files, the netlist and the SAIF files of run 30, by tracing each role's registers, gates, muxes and repair buffers to what they serve and counting their clock pulses.
+
+==========================  ============  ===========  ==============================================================================
+Role                        Partial now   Packed       Basis
+                            (mW)          (mW)
+==========================  ============  ===========  ==============================================================================
+sequencer                   0.052         0.032        the issue register clocks once a position, and only a slot bit every cycle
+address generator           0.633         0.320        one position in two cycles, every register gated by the position's valid;
+                                                       the idle share (0.006 mW) stays
+weight unit                 1.115         0.571        one evaluation serves both rows of a position; the idle share stays
+macro reads and captures    0.933         0.72         the write-data drivers (0.167 mW) follow the fill rate; a capture row costs
+                                                       0.055 mW a cycle with its gate and leaf, and 6 rows a cycle become 5; reads
+                                                       rise from 1.25 to 1.5 a position, so the read parts scale by 0.6
+windows                     1.023         0.75         the row muxes (0.704 mW) switch once a position; 5 rows a view are clocked in
+                                                       one cycle of two (80 flops a cycle against 96) and six muxes switch in one
+                                                       cycle of two
+tags                        1.022         0.693        stages 1 to 9 (64.6% of the role) run at half rate, stages 10 to 17 and the
+                                                       ungated valid flops at the beat rate
+operands, multiplier,       4.181         4.181        the same taps, weights and samples for each output sample, 8 products a cycle
+product, tree input                                    either way
+adder tree, weight sum,     4.832         4.922        the same work for each output sample; the waiting row's sum, weight sum and
+reciprocal, normalize,                                 mask add 0.03 to 0.16 mW, taken as 0.09 mW
+round, output stage
+neither                     3.116         2.986        the repair buffers on per-position nets (0.31 mW) halve less their fixed part;
+                                                       fill, register side, clock root and trunk, ports and hold buffers stay
+total                       16.908        15.175
+==========================  ============  ===========  ==============================================================================
+
+Full load gains the wider row selects (0.10 mW) and the idle waiting row's leakage, about 21.67 mW, so the packed mode gives 15.18 of 21.67 mW, 0.70 of full load. The further savings that packing allows, the later tag stages clocked once a position, the unused row mux isolated, the products held in place of the waiting row's flops and one weight register for both rows, give 14.81 mW and 0.68 at best. The target needs 14.09 mW or less. The packed mode would also need its own search for the highest two-row load, which can only raise partial load. The weights, weight sums and reciprocals are constant along a channel with either kernel, and holding them would reach about 0.63 only if it were done with the two-row kernel alone. Done at both loads, it takes about 3.2 mW off full load as well, and the ratio rises to about 0.74. The packing logic itself, about 96 flops with their selects and a second weight sum per lane, is near 150 um2 and fits the 370 um2 that the outline leaves, so the area is not what stops it.
+
+The other candidates do not reach the target either:
+
+==========================================================  ==================================================================  ==========
+Candidate                                                   Basis                                                               Ratio
+==========================================================  ==================================================================  ==========
+Packed two-row mode                                         the table above                                                     0.70
+Less of what every load pays                                the ratio needs 8.25 mW off both loads; the roles that no load      at best
+                                                            shares out take 3.12 mW at partial load, clock root and trunk       0.75
+                                                            and fill among them
+Packed mode and less of what every load pays                with packing, 3.1 mW off both loads; the cuts weighed before        about
+                                                            (leakage by RVT, hold buffers off the scan paths) take under 0.2    0.70
+                                                            mW
+Weights from a table at the two-row kernel, which does not  a table of 1,024 fractions by two taps of 10 bits is far above the   at best
+depend on pitch below 0.8                                   area left; even with the whole weight unit gone at partial load    0.732
+                                                            (1.115 mW)
+==========================================================  ==================================================================  ==========
+
+No candidate or combination reaches 0.65 by estimate, so none was built. The packed mode is listed as the fourth attempt at the target and the first at the architecture. What stops it is that the work for each output sample (taps 4.18 mW and back end 4.83 mW at partial load) is more than half of partial load, and no architecture at one beat a cycle can shrink it with the kernel.
 
 Power breakdown
 ---------------
@@ -168,6 +266,66 @@ leakage        leakage of every standard cell
 OpenSTA gives a flip-flop's internal power as one figure. The clock-pin share is taken as the drop in that figure when the clock pin alone is given no toggles, which removes the energy that the Liberty charges to the clock pin and keeps the output arcs, since they follow the output's own toggles. The share is therefore the Liberty's clock-pin energy at the annotated clock toggles, not a scaled estimate.
 
 The script fails unless the cells, the classes and the units each add up to OpenSTA's total for the standard cells, the clock-network cells match the ``Clock`` group of ``report_power``, and that total lies within 0.5% of the power ratio figure in the same folder. It also fails on a missing input file and on any summary line that it cannot parse. ``make power-breakdown-fail`` gives the script a copy of the activity folder in which the full-load power ratio figure is lowered by 2%, and requires the script to stop with the message that the design total and the power ratio figure differ by more than 0.5%. On the activity of run 4 it stops with ``the design total (24.1917 mW) and the power ratio figure (23.7174 mW) differ by more than 0.5%``.
+
+Roles
+~~~~~
+
+The roles class every cell by what it serves, so that a change of architecture can be estimated from what each one does per position, per tap and per output sample. ``scripts/power_roles.txt`` holds the rules, and ``BREAKDOWN_ROLES`` may name another table. A register takes the role of its clock gate, or of its own name where one gate clocks registers of two roles (stages 9, 10, 11 and 14 of a lane). Logic takes the role of the nearest register in its fanout, as for the units, so a multiplier is the logic in front of its product register. The weight unit ends in an add and clamp that feeds the lanes' operand registers directly, and that logic stays with the weight unit. A clock buffer or clock gate takes the role of the registers that it clocks when they all have one role, and is counted as clock root and trunk when they have several or it reaches a macro. Cells that the flow inserted, spare cells and the register side go to the roles of the last group by name.
+
+=====================  ==========================================================================================
+Group                  Roles
+=====================  ==========================================================================================
+each position          sequencer, address generator, weight unit, macro reads and captures, windows, tags (the
+                       stage tags and every pipeline valid flop)
+each tap               operands, multiplier, product, tree input (the per-tap masks in front of the adder tree)
+each output sample     adder tree, weight sum, reciprocal, normalize, round (with saturation), output stage (with
+                       the stall copies)
+neither                fill, register side, core reset, clock root and trunk, ports, repair buffers, hold
+                       buffers, spares, scan lockups, ties
+=====================  ==========================================================================================
+
+The breakdown also gives each tap role per tap (of 16), and writes the role of each cell into the ``role`` column of the instance files. It fails when a cell matches no rule, when a rule names a role that the table does not declare, and when the roles do not add up to the total. ``make power-breakdown-fail`` also gives it a copy of the table without the product gates' rule, and requires it to stop with 11,424 cells that match no rule.
+
+Breakdown by role
+~~~~~~~~~~~~~~~~~
+
+The figures below come from run 31, on the final netlist and SPEF of release 1.5's base (run 30), with the windows of record (Power ratios). Power is at the typical corner (TT, 0.7 V, 25 C).
+
+============================  ======  =========  ==========  =====  ============  =====  =========
+Role                          Cells   Registers  Full (mW)   Share  Partial (mW)  Share  Idle (mW)
+============================  ======  =========  ==========  =====  ============  =====  =========
+sequencer                     99      22         0.052       0.2%   0.052         0.3%   0.006
+address generator             3,011   241        0.642       3.0%   0.633         3.7%   0.006
+weight unit                   14,121  893        2.014       9.3%   1.115         6.6%   0.026
+macro reads and captures      2,451   600        0.908       4.2%   0.933         5.5%   0.024
+windows                       2,652   160        1.183       5.5%   1.023         6.0%   0.005
+tags                          880     385        1.021       4.7%   1.022         6.0%   0.074
+**each position**             23,214  2,301      5.821       27.0%  4.779         28.3%  0.143
+operands                      641     416        1.348       6.3%   0.839         5.0%   0.008
+multiplier                    10,684  0          2.743       12.7%  2.044         12.1%  0.015
+product                       808     736        1.591       7.4%   1.095         6.5%   0.011
+tree input                    1,033   16         0.236       1.1%   0.204         1.2%   0.001
+**each tap (16)**             13,166  1,168      5.918       27.4%  4.181         24.7%  0.035
+adder tree                    3,655   170        1.799       8.3%   1.379         8.2%   0.006
+weight sum                    820     70         0.138       0.6%   0.113         0.7%   0.001
+reciprocal                    4,742   360        0.873       4.0%   0.720         4.3%   0.010
+normalize                     5,910   358        3.271       15.2%  2.046         12.1%  0.011
+round                         634     68         0.400       1.9%   0.383         2.3%   0.003
+output stage                  314     106        0.191       0.9%   0.191         1.1%   0.019
+**each output sample**        16,075  1,132      6.672       30.9%  4.832         28.6%  0.051
+fill                          748     443        0.551       2.6%   0.556         3.3%   0.068
+register side                 4,852   583        0.060       0.3%   0.060         0.4%   0.060
+core reset                    6       2          0.003       0.0%   0.003         0.0%   0.003
+clock root and trunk          83      0          1.093       5.1%   1.093         6.5%   0.952
+ports                         421     0          0.105       0.5%   0.121         0.7%   0.005
+repair buffers                1,969   0          1.217       5.6%   1.151         6.8%   0.006
+hold buffers                  1,166   0          0.126       0.6%   0.132         0.8%   0.001
+spares, scan lockups, ties    662     64         0.001       0.0%   0.001         0.0%   0.001
+**neither**                   9,907   1,092      3.156       14.6%  3.116         18.4%  1.096
+total                         62,362  5,693      21.567      100%   16.908        100%   1.325
+============================  ======  =========  ==========  =====  ============  =====  =========
+
+Per tap, the tap roles take 0.370 mW at full load and 0.261 mW at partial load. At partial load the outer taps' operands, multipliers and products take 0.06 mW, so the masked taps hold as designed. The work for each output sample and each tap, 9.01 mW at partial load, is what the packed two-row mode cannot shrink (Study of a packed two-row mode). At the full load of run 30's window (``PITCH`` 820) the roles were the same but for the taps and the back end: the tap roles took 5.113 mW, the output-sample roles 5.918 mW and the weight unit 2.006 mW, against 5.918, 6.672 and 2.014 mW at ``PITCH`` 1124.
 
 Breakdown of run 4
 ~~~~~~~~~~~~~~~~~~

@@ -230,20 +230,20 @@ Every data register bank of the pipeline sits behind a ``clock_gate`` whose enab
 
 A multiplier's operands are its own gated registers (stage 8). An idle or masked tap holds its operands and its product is ANDed off before the adder tree, which keeps isolation logic out of the multiplier's input path. In partial load the outer taps' kernel evaluations, operand registers, multipliers, tree inputs and weight-sum inputs, and the outer window registers, are all held. The adder tree of stage 10 is built as an inner tree (taps 1, 2, 5 and 6 and the offset row) and an outer tree (taps 0, 3, 4 and 7), joined by a four-row compressor in the same stage, so the outer tree stands still while its taps are masked. Macro reads that no unmasked tap needs are skipped, and capture rows that no unmasked tap needs are not clocked. When idle every stage valid is low and the macros see no ``ce_in``. What stays clocked is the ungated flops (the stage valid bits, the stall copies, the sequencer and the address generator's control), the register side, the clock gates' clock pins with the tree above them, and the macro clock branch with the SRAMs' clock pins. The clock gates' test enable is ``scan_en``.
 
-The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel. Each load is measured on the netlist with the activity of one testbench window of 12,288 core cycles (eight chunks). The testbench marks the window by content, raising its ``activity_window`` bit at one core cycle and lowering it 12,288 cycles later. Power is analysed at the typical corner (TT, 0.7 V, 25 C) on the routed netlist with its extracted parasitics, with the bench runs and seeds of the table below.
+The standard-cell power targets are at most 15% of full load when idle and at most 65% of full load with the two-row kernel. Full load is the highest measured standard-cell power with the four-row kernel (``PITCH`` at least 820), at one beat a cycle, on random full-scale samples, with both banks filling. Partial load is the highest measured with the two-row kernel. Below a pitch of 0.8 that kernel does not depend on pitch, but the geometry does. Each load is measured on the netlist with the activity of one testbench window of 12,288 core cycles (eight chunks). The testbench marks the window by content, raising its ``activity_window`` bit at one core cycle and lowering it 12,288 cycles later. Power is analysed at the typical corner (TT, 0.7 V, 25 C) on the routed netlist with its extracted parasitics, with the bench runs and seeds of the table below.
 
-=========  ==================  =================================================================  ==========================================
-Load       Run                 Window                                                             Geometry
-=========  ==================  =================================================================  ==========================================
-Full       ``test=workload``   from the taken beat of position 0 of chunk 12 of the first view    ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
-                               to that of chunk 20
-Partial    ``test=partial``    from the taken beat of position 0 of chunk 4 of the third view     ``PITCH`` 448, ``ORIGIN`` 30,208, ``SLOPE`` 16
-                               to that of chunk 12
-Idle       ``test=idle``       from about 100 cycles after the last beat of the run's only        ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
-                               chunk, for 12,288 cycles
-=========  ==================  =================================================================  ==========================================
+=========  ========================================  ==================================================================  ==========================================
+Load       Run                                       Window                                                              Geometry
+=========  ========================================  ==================================================================  ==========================================
+Full       ``test=load_point``, seed 14, with the    from the taken beat of position 0 of chunk 12 of the first view     ``PITCH`` 1124, ``ORIGIN`` 70,912,
+           geometry as plusargs                      to that of chunk 20                                                 ``SLOPE`` 0
+Partial    ``test=partial``                          from the taken beat of position 0 of chunk 4 of the third view      ``PITCH`` 448, ``ORIGIN`` 30,208, ``SLOPE`` 16
+                                                     to that of chunk 12
+Idle       ``test=idle``                             from about 100 cycles after the last beat of the run's only         ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
+                                                     chunk, for 12,288 cycles
+=========  ========================================  ==================================================================  ==========================================
 
-The loaded windows run at one beat per cycle on random samples, with each bank filling its next half alongside the reads (512 words in every chunk of 1,536 cycles). ``PITCH`` 820 is the lowest pitch above the partial-load threshold, so every multiplier of both lanes is enabled. The direct and conjugate windows of a position are then 51.25 rows apart, so with 96 output rows they cannot both lie on the 128 detector rows for every position. At the full-load geometry 90% of the taps lie on the detector and 76% of the positions use all sixteen multipliers, and no geometry at this pitch puts more than 90.1% of the taps on the detector. At the partial-load geometry every inner tap lies on the detector.
+The loaded windows run at one beat per cycle on random samples, with each bank filling its next half alongside the reads (512 words in every chunk of 1,536 cycles). ``test=load_point`` runs the full-load scenario of ``test=workload`` at the geometry given by ``+pitch``, ``+origin`` and ``+slope``. The geometries of record were chosen by measurement (*Power, clock gating and Vt measurement*, Full and partial load). Every tap on the detector clocks its operand and product registers whatever its weight, and a multiplier switches with the set bits of its weight, so the highest load needs many taps on the detector and large weights. At ``PITCH`` 820 the kernel's half-width is 1.001 rows and every outer weight is 0. At the full-load geometry the direct and conjugate windows are 70.25 rows apart, 80% of the taps lie on the detector and 60% carry a non-zero weight. With ``SLOPE`` 0 every position of a view has the same row fractions, here 0.25 in the direct view and 0 in the conjugate view, whose weights (20, 942, 438 and 0, and 175, 1,023, 175 and 0) have many set bits. At the partial-load geometry every inner tap lies on the detector.
 
 Idle is a configured rebinner without work: a committed parameter set, both clocks running, both fill streams quiet with their data held, every half of both banks free, no position in flight and ``out_ready`` high.
 

@@ -35,7 +35,7 @@ Figures are from run 30 (release 1.5): the base unless the row names revision 1,
 | Clock slew at TT | at most 60 ps | 44.2 ps, revision 1 44.2 ps | sign-off, run 30 |
 | Port skew at port registers | at most 43.4 ps | 18.0 ps, revision 1 15.6 ps | sign-off, run 30 |
 | DRC, LVS, routing | no marker, no open or short | 0, pass, 0 on both | sign-off, run 30 |
-| Static IR drop | at most 2% per rail | 1.71% on the worse rail | sign-off, run 30 |
+| Static IR drop | at most 2% per rail | 1.85% on the worse rail at the full-load window (1.71% over run 30's workload run) | sign-off, run 31 |
 | Equivalence, gate simulation, crossings | pass | pass on both; revision 1 against the patched RTL's netlist | sign-off, run 30 |
 | Frozen base layers, pins, outline | no change in revision 1 | 0 changes; the check counts the revision's high tie as a cell added and its low tie as one removed | sign-off of revision 1, run 30 |
 | Masks of revision 1 | no change below M1 | M1 to M6 and V1 to V5 differ, none below M1 | `scripts/mask_diff.py`, run 30 |
@@ -49,13 +49,14 @@ Figures are from run 30 (release 1.5): the base unless the row names revision 1,
 | M7 use | at most two-thirds of tracks | 2.9% of tracks with shapes (109 of 3,733) on the base and on revision 1, one track in three reserved | `scripts/m7_tracks.tcl`, run 30 |
 | Flops behind clock gates | at least 90% | 97.6% (base 5,496 of 5,629; revision 1 5,500 of 5,635, its six flag flops counted) | `scripts/gated_share.sh`, run 30 |
 | SLVT share | at most 25% | 0.002% (1 SLVT, the rest LVT, of 62,362 cells) | `scripts/vt_mix.sh`, run 30 |
-| Idle power | at most 15% of full load | base 6.6% (1.325 of 20.128 mW), revision 1 6.6% (1.330 of 20.136 mW) | `make power-figures`, run 30 |
-| Partial-load power | at most 65% of full load | base 84.0% (16.908 of 20.128 mW), revision 1 84.0% (16.915 of 20.136 mW) (missed) | `make power-figures`, run 30 |
+| Full load | the highest measured power with the four-row kernel | 21.567 mW at `PITCH` 1124, `ORIGIN` 70,912, `SLOPE` 0, the highest of five measured points (20.128 mW at `PITCH` 820) | `make power-points`, run 31 |
+| Idle power | at most 15% of full load | 6.1% (1.325 of 21.567 mW) | `make power-figures`, run 31 |
+| Partial-load power | at most 65% of full load | 78.4% (16.908 of 21.567 mW) (missed) | `make power-figures`, run 31 |
 | SRAM power, estimate | 4 mW per SRAM assumed for IR drop | 3.235 mW per SRAM from the typical-only view | `make power-figures`, run 30 |
 | Macro clock lead | at most 110 ps at SS, at least 43.5 ps at FF | 97.0 ps at SS, 52.4 ps at FF | `scripts/clock_tree.sh`, run 30 |
 | Register skew, final layout | at most 10% of the period | base 37.5 ps at SS, 33.2 ps at TT, 32.6 ps at FF; revision 1 33.3 ps at SS, 30.6 ps at TT, 31.3 ps at FF | `scripts/clock_tree.sh`, run 30 |
 | Register skew before the routed repair | at most 5% of the period (43.4 ps) | 37.5 ps at SS (release 1.4 63.9 ps) | routed repair's log on the filled layout, run 30 |
-| Clock tree buffer power | at most 3.6 mW at full load | 3.382 mW (release 1.4 3.671 mW) | `make power-figures`, breakdown unit clock tree, run 30 |
+| Clock tree buffer power | at most 3.6 mW at full load | 3.312 mW at the measured full load, 3.382 mW at `PITCH` 820 (release 1.4 3.671 mW) | `make power-figures`, breakdown unit clock tree, runs 30 and 31 |
 | Hold buffers | at most 1,500 | 1,166 (322 at the tree, 844 at global route, none at the routed repair) | flow reports, run 30 |
 | Spare cells | about 1% of placed cells, every register within about 25 um of a group | 651 cells in 31 groups (1.04% of placed cells), farthest register 22.9 um from a group centre; revision 1 uses 44 and leaves 576 | `scripts/spare_cells.tcl`, run 30 |
 | Scan shift, 16 chains | every chain shifts, lengths within one flop | pass, 16 chains of 351 to 352 flops, 5,625 in all, two lockup latches; the spare flops, six of them used in revision 1, are off the chains | `scripts/scan_shift.sh`, run 30 |
@@ -70,7 +71,7 @@ Metal revision 1 adds per-lane saturation flags in metal alone (specification, S
 
 The hand-off's shift-mode check read only 63 of 448 ports in release 1.4. The kit's clock-gate Liberty has a conditional open-gate arc whose condition holds at a test enable of 1, and OpenSTA then disables the gate's unconditional rising arc, so no rising edge passes a clock gate in shift mode. The shift sessions of the hand-off now read a copy of the kit's sequential Liberty with that condition taken off, derived in the build folder as sign-off derives its own, and the check compares every port with a timed path (integration notes, Constraints).
 
-One target stays missed. The partial-load power needs a change of the architecture. Revision 1's six flops are spare flops without a scan input, so it is not full scan: the faults of the flag logic are not observed by scan (specification, Test). Sign-off's own figure for the bench's simulation time (`rtl_simulation_s`) is 18.7 s for the base and 26.3 s for revision 1 (runs 28 and 29), under the 40 s guidance. The 41 to 51 s listed for release 1.4 was a wall time and not that figure. The wire-path walk that appears twice in `flow/reroute.tcl` is left as it is.
+One target stays missed. Full load was measured at `PITCH` 820 up to release 1.5, where every outer weight is 0. Run 31 (`runs/run31_full_load.rst`) ranked geometries by a measure calibrated from a breakdown of power by role and measured the best: full load is 7.1% higher at `PITCH` 1124, and the partial-load ratio is 78.4%. A packed two-row mode, four output rows a position at half the issue rate, was estimated role by role at 70% and not built, since the work for each tap and each output sample, more than half of partial load, does not shrink with the kernel at one beat a cycle (power notes, Study of a packed two-row mode). Revision 1's six flops are spare flops without a scan input, so it is not full scan: the faults of the flag logic are not observed by scan (specification, Test). Sign-off's own figure for the bench's simulation time (`rtl_simulation_s`) is 18.7 s for the base and 26.3 s for revision 1 (runs 28 and 29), under the 40 s guidance. The 41 to 51 s listed for release 1.4 was a wall time and not that figure. The wire-path walk that appears twice in `flow/reroute.tcl` is left as it is.
 
 ## Use
 
@@ -84,7 +85,7 @@ which `.ci/run` calls. It checks the generated coefficient tables against the mo
 
 `make handoff` writes the hand-off views of metal revision 1 into `build/rebinner-eco/handoff`, and `make handoff HANDOFF_BUILD=build/rebinner` those of the base into `build/rebinner/handoff`: GDS, the LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (written one corner a session and without input drivers), netlist, SPEF, the SDC of each mode, the scan chain list and `contents.txt` with the run, the metal revision, the commit and each file's MD5 sum. The SDC of each mode and corner (`func_slow.sdc` and the like) holds the port budgets as numbers, and `func.sdc` and `shift.sdc` pick the corner by the variable `rebinner_corner`. `make handoff-sdc-check` times the final layout once with the flow's SDC and once with only the hand-off files, and compares every port slack.
 
-`make eco-layout` applies `eco/saturation.patch` to a copy of the RTL, model and bench in `build/rebinner-eco/source`, and `eco/saturation.tcl` makes metal revision 1 on a copy of the base's final layout in `build/rebinner-eco`: it takes spare cells and the revision's tie pair, routes the nets whose pins change again with every other wire held (`flow/reroute.tcl`), streams the GDS and writes the timing views. `make eco-signoff` lists the masks that differ from the base (`scripts/mask_diff.py`) and signs the revision off with `signoff/rebinner-eco.toml`, whose design file is the patched copy's, whose reference netlist is synthesized from it (`make eco-synth`) and whose `[frozen]` table keeps the base's layers, pins and outline. `make eco-scripts` runs the own scripts on the revision's layout, and `make eco-faults` shows the frozen check failing on a copy with a moved cell and on one with a new cell, and the mask check on the moved one. `make power-figures` writes the idle, partial-load and full-load figures with their activity sources into `build/rebinner/power`. SRAM power and every path through an SRAM rest on the typical-only `fakeram_256x128` view and are estimates. `doc/integration.rst` is the reference for the chip team.
+`make eco-layout` applies `eco/saturation.patch` to a copy of the RTL, model and bench in `build/rebinner-eco/source`, and `eco/saturation.tcl` makes metal revision 1 on a copy of the base's final layout in `build/rebinner-eco`: it takes spare cells and the revision's tie pair, routes the nets whose pins change again with every other wire held (`flow/reroute.tcl`), streams the GDS and writes the timing views. `make eco-signoff` lists the masks that differ from the base (`scripts/mask_diff.py`) and signs the revision off with `signoff/rebinner-eco.toml`, whose design file is the patched copy's, whose reference netlist is synthesized from it (`make eco-synth`) and whose `[frozen]` table keeps the base's layers, pins and outline. `make eco-scripts` runs the own scripts on the revision's layout, and `make eco-faults` shows the frozen check failing on a copy with a moved cell and on one with a new cell, and the mask check on the moved one. `make power-figures` writes the idle, partial-load and full-load figures with their activity sources and the breakdown by role into `build/rebinner/power`, and `make power-points` measures the geometries of `tests/cases/power_points.txt` into `build/rebinner/power-points`. SRAM power and every path through an SRAM rest on the typical-only `fakeram_256x128` view and are estimates. `doc/integration.rst` is the reference for the chip team.
 
 ## Tools
 
