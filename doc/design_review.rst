@@ -396,7 +396,7 @@ The measurement of full load and an architecture for the partial-load target, a 
    * - 1
      - Full load ranked by multiplier work alone. ``PITCH`` 1536 ranks first by taps with a non-zero weight, but it has 10.7 taps on the detector against 14.4 at 820, and every tap on the detector clocks its registers whatever its weight. Nothing showed that any pitch draws more power than 820.
      - High
-     - Full load is the highest measured power with the four-row kernel, and partial load the highest with the two-row kernel (specification, Power). Geometries are ranked by a measure calibrated from the breakdown by role (clocked taps, capture rows, set bits of the weights), and ``PITCH`` 820, 1024 and the two best-ranked points of each kernel are measured.
+     - Full load is the highest measured power with the four-row kernel, and partial load the highest with the two-row kernel (specification, Power). Geometries are ranked by a measure calibrated from the breakdown by role (clocked taps, capture rows, set bits of the weights), and ``PITCH`` 820, 1024 and the two best-ranked points of each kernel are measured. The bench gains ``test=load_point``, the full-load scenario at a geometry given as plusargs, whose window is found by content, and ``test=workload`` calls the same steps with the same random draws and figures.
      - run 31, gate-level power at nine points on one layout (power notes, Full and partial load)
    * - 2
      - View cycles and latency were measured at full load only. A sequencer that loses one slot at each chunk boundary gives 46,110 cycles at partial load, which no beat check and no power window would catch.

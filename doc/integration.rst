@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-The layout of record is release 1.5, built by ``make signoff`` in a clean clone of ``8f056a9`` with an empty build folder (run 30). It is metal revision 1 on a new base. The base is the flow merged after release 1.4, with tree sizes chosen by their computed delay and leaves of up to 24 registers (*Rebinner specification*, Clock tree). It keeps release 1.4's floorplan, placement, pins, macros, power grid, scan chains and spare groups, and has a new clock tree, hold repair and wiring. Metal revision 1 adds the per-lane saturation flags of the *Rebinner interface* (Metal revisions) in metal alone, from spare cells and the revision's tie pair (*Rebinner specification*, Saturation flags). Sign-off gives SIGNOFF PASS on the base and on revision 1, and every own script passes except the power ratio. The block is not signed off, because the partial-load power (84.0% of full load against at most 65%) misses the project's own target, which is listed under Open items. The tables that name run 24 describe what the base keeps from release 1.4 unchanged, and the others name their run.
+The layout of record is release 1.6, built by one ``make signoff`` in a clean clone of ``7931314`` with an empty build folder (run 32). Its layouts are release 1.5's (run 30) byte for byte, and it differs from release 1.5 in how full load is measured and in the hand-off's shift-mode script. It is metal revision 1 on the base of release 1.5. The base is the flow merged after release 1.4, with tree sizes chosen by their computed delay and leaves of up to 24 registers (*Rebinner specification*, Clock tree). It keeps release 1.4's floorplan, placement, pins, macros, power grid, scan chains and spare groups, and has a new clock tree, hold repair and wiring. Metal revision 1 adds the per-lane saturation flags of the *Rebinner interface* (Metal revisions) in metal alone, from spare cells and the revision's tie pair (*Rebinner specification*, Saturation flags). Sign-off gives SIGNOFF PASS on the base and on revision 1, and every own script passes except the power ratio. The block is not signed off, because the partial-load power (78.4% of the measured full load against at most 65%) misses the project's own target, which is listed under Open items. The tables that name run 24 describe what the base keeps from release 1.4 unchanged, and the others name their run.
 
 Hand-off views
 --------------
@@ -175,7 +175,7 @@ The chip's M9 straps connect to the block by running over these stripes, with th
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the full-load window on the final netlist (*Power, clock gating and Vt measurement*, Full and partial load). On release 1.5's base that is 79.52 mW (run 31), of which the SRAMs take 57.95 mW, an estimate from their Liberty. That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes. Up to run 30 the drop was taken over the whole workload run at ``PITCH`` 820 (77.45 mW), and gave 1.71% on ``VDD`` and 1.40% on ``VSS``.
+The sign-off measures the static drop with each net fed ideally at its 15 M9 pin stripes, at TT (0.7 V), at the power of the full-load window on the final netlist (*Power, clock gating and Vt measurement*, Full and partial load). On the base that is 79.52 mW (runs 31 and 32), of which the SRAMs take 57.95 mW, an estimate from their Liberty. That is about 7.2 mW for each SRAM, above the 4 mW per SRAM that the specification assumes. Up to run 30 the drop was taken over the whole workload run at ``PITCH`` 820 (77.45 mW), and gave 1.71% on ``VDD`` and 1.40% on ``VSS``.
 
 ====  ==================  ===================  =======================================
 Net   Drop in the block   Limit per rail       Left for the chip above the M9 pins
@@ -184,12 +184,12 @@ VDD   1.85% (12.9 mV)     2% (14.0 mV)         0.15% (1.1 mV)
 VSS   1.46% (10.2 mV)     2% (14.0 mV)         0.54% (3.8 mV)
 ====  ==================  ===================  =======================================
 
-The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of the base in run 31). The worst drop of each net lies at a tap buffer of the clock tree in a channel of the conjugate bank, on ``VDD`` between its even macros at (158.5, 81.3) um and on ``VSS`` between its odd macros at (197.7, 81.0) um.
+The limit is shared between the levels because their drops add, so the drop from the chip's supply to the block's M9 pins must stay within the last column (figures of the base in run 32, the same for revision 1). The worst drop of each net lies at a tap buffer of the clock tree in a channel of the conjugate bank, on ``VDD`` between its even macros at (158.5, 81.3) um and on ``VSS`` between its odd macros at (197.7, 81.0) um.
 
 Power
 ~~~~~
 
-On the base the standard cells take 21.567 mW at full load, the highest measured with the four-row kernel (``PITCH`` 1124, ``ORIGIN`` 70,912, ``SLOPE`` 0), 16.908 mW with the two-row kernel (78.4%) and 1.325 mW idle (6.1%), at TT on the final netlist of release 1.5's base with its SPEF (run 31, ``make power-figures``, windows and activity sources in *Power, clock gating and Vt measurement*). At ``PITCH`` 820, the full load of earlier releases, the base takes 20.128 mW. Metal revision 1 took 20.136, 16.915 (84.0%) and 1.330 mW (6.6%) at ``PITCH`` 820 in run 30, of which its 44 used spare cells take 0.0034 mW at every load. The figures include the 651 spare cells. The eight SRAMs add an estimated 25.876 mW at full load (3.235 mW each) from their typical-only view.
+On the base the standard cells take 21.567 mW at full load, the highest measured with the four-row kernel (``PITCH`` 1124, ``ORIGIN`` 70,912, ``SLOPE`` 0), 16.908 mW with the two-row kernel (78.4%) and 1.325 mW idle (6.1%), at TT on the final netlist of the base with its SPEF (run 32, ``make power-figures``, windows and activity sources in *Power, clock gating and Vt measurement*). At ``PITCH`` 820, the full load of earlier releases, the base takes 20.128 mW. Metal revision 1 takes 21.574, 16.915 (78.4%) and 1.330 mW (6.2%), of which its 44 used spare cells take 0.0034 mW at every load. The figures include the 651 spare cells. The eight SRAMs add an estimated 25.876 mW at full load (3.235 mW each) from their typical-only view.
 
 Clocks and resets
 -----------------
@@ -391,7 +391,7 @@ Item                                  State
 SRAM views                            ``fakeram_256x128`` has a typical-only timing view and no layout. Every
                                       path through an SRAM, the SRAM power, the IR drop and the SRAMs in the
                                       GDS (empty cells) are estimates or unchecked.
-Partial-load power                    78.4% of full load in run 31 (16.908 of 21.567 mW on the base)
+Partial-load power                    78.4% of full load in run 32 (16.908 of 21.567 mW on the base)
                                       against at most 65%.
 Scan of metal revision 1              the six flops of the saturation flags are spare flops without a scan
                                       input, so revision 1 is not full scan, and the faults of the flag
