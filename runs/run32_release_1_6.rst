@@ -43,7 +43,7 @@ The hand-off of revision 1 holds ``shift_liberty.tcl``, and ``contents.txt`` say
 Memory
 ------
 
-The runs were scheduled by their measured peaks. ``make signoff`` ran alone, with a largest process of 18.0 GB (the ECO's main session) and 23.7 GB in use on the machine at most. The ``--record`` runs of run 31 on the same layouts had largest processes of 8.1 GB (base) and 9.3 GB (revision 1). The ``--record`` run of the base started when revision 1's sign-off had ended, beside the revision's scripts and faulty copies (at most 22.1 GB in use), then revision 1's ``--record`` ran, and the two ``--release`` runs ran side by side. No run was killed.
+The runs were scheduled by their measured peaks. ``make signoff`` ran alone, with a largest process of 18.0 GB (the ECO's main session) and 23.7 GB in use on the machine at most. The ``--record`` runs of run 31 on the same layouts had largest processes of 8.1 GB (base) and 9.3 GB (revision 1). The ``--record`` run of the base started when revision 1's sign-off had ended, beside the revision's scripts and faulty copies (at most 22.1 GB in use), then revision 1's ``--record`` ran, and the two ``--release`` runs ran side by side (largest processes 7.5 and 7.8 GB) beside a run of CI on the same commit, with at most 39.6 GB in use. No run was killed.
 
 Verdicts
 --------
@@ -55,6 +55,6 @@ Run                                    Verdict
 ``make signoff``, revision 1           SIGNOFF PASS, 30 passed, the record among them
 ``--record``, base                     SIGNOFF PASS, 28 passed, ``runs/signoff.csv`` unchanged
 ``--record``, revision 1               SIGNOFF PASS, 29 passed, ``runs/signoff.csv`` unchanged
-``--release``, base                    RELEASE_BASE
-``--release``, revision 1              RELEASE_ECO
+``--release`` at ``be08577``, base     SIGNOFF PASS, 29 passed, the record among them
+``--release`` at ``be08577``, rev. 1   SIGNOFF PASS, 30 passed, the record among them
 =====================================  ==========================================================

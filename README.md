@@ -14,9 +14,9 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The b
 
 | | |
 |---|---|
-| Commit | `7931314`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 32), one uninterrupted run of that commit: the base, then metal revision 1 on it, each signed off with its own configuration and followed by the own scripts. `signoff run --record` of each configuration ran on the same build at `7931314`, and `signoff run --release` at `RELEASE_COMMIT`, which changes only documents and the run record; the commit that adds these verdicts is tagged `v1.6` |
+| Commit | `7931314`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 32), one uninterrupted run of that commit: the base, then metal revision 1 on it, each signed off with its own configuration and followed by the own scripts. `signoff run --record` of each configuration ran on the same build at `7931314`, and `signoff run --release` at `be08577`, which changes only documents and the run record; the commit that adds these verdicts is tagged `v1.6` |
 | Configurations | `signoff/rebinner.toml` (the base) and `signoff/rebinner-eco.toml` (metal revision 1, with the base's layers, pins and outline frozen); `--record` and `--release` cover both |
-| Verdict | Base: `make signoff`'s run SIGNOFF PASS (29 passed, the record among them), `--record` SIGNOFF PASS (28 passed), `--release` RELEASE_BASE. Revision 1: `make signoff`'s run SIGNOFF PASS (30 passed), `--record` SIGNOFF PASS (29 passed), `--release` RELEASE_ECO; mask check PASS. The own scripts passed on both layouts but the partial-load ratio, and every damaged-input case failed as it must |
+| Verdict | Base: `make signoff`'s run SIGNOFF PASS (29 passed, the record among them), `--record` SIGNOFF PASS (28 passed), `--release` at `be08577` SIGNOFF PASS (29 passed). Revision 1: `make signoff`'s run SIGNOFF PASS (30 passed), `--record` SIGNOFF PASS (29 passed), `--release` at `be08577` SIGNOFF PASS (30 passed); mask check PASS. The own scripts passed on both layouts but the partial-load ratio, and every damaged-input case failed as it must |
 | Full load | the highest measured power with the four-row kernel, 21.567 mW at `PITCH` 1124, `ORIGIN` 70,912, `SLOPE` 0, chosen from five measured points by a ranking calibrated from the breakdown by role (run 31); sign-off's power and IR drop are taken over the same window |
 | Layouts | release 1.5's: the routed databases of both configurations have the same MD5 sums as run 30's |
 | Hand-off | the views of metal revision 1 (`make handoff`), with `shift_liberty.tcl`, which derives the shift-mode Liberty from the kit's, and `contents.txt` says how to run it |
