@@ -444,6 +444,112 @@ The measurement of full load and an architecture for the partial-load target, a 
      - Stated with the estimate. It does not change the outcome, since the estimate already misses.
      - power notes, Study of a packed two-row mode
 
+Review of all-layer revision 1
+------------------------------
+
+All-layer revision 1 takes the saturation flags of metal revision 1 into the RTL, with a reset and a scan chain for every flag flop, and gives ``ID`` an all-layer revision field (32'h5242_0102). The changed specification and interface were reviewed before the RTL was written, by a reviewer who had no part in them and had the requirements, the specification, the interface, the model and the diff. The reviewer ran each case in a register-level simulation of ``config_regs`` and ``config_sync`` with the flags. It found that these hold: the ID and the rule for ``SATURATION`` on the three IDs, the core reset alone in mid-traffic (sticky flags clear at the first edge, no sample from before the reset sets a flag after it, the first read after the reset returns the last snapshot), the configuration reset alone (the register-side flags clear, the first read returns 0, the core keeps its flags), a clear in the same cycle as a new clamp (reported and kept), scan control and observation of all six flops, and the agreement of the two clamp forms over the reachable range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The metal revision 1 build would break. With the flags in the RTL every RTL hunk of ``eco/saturation.patch`` is refused as already applied, so ``make eco-source``, CI, ``make signoff`` and the one-run release would fail.
+     - High
+     - Metal revision 1 is no longer built from this tree. Its patch and script stay with release 1.6, which builds it from its own tag. The ECO rehearsal comes back on the new base, with its faulty copies, and is signed off with ``signoff/rebinner-eco.toml``.
+     - CI; ``make signoff`` of run 34 (rehearsal sign-off and ``make eco-faults``)
+   * - 2
+     - A stale read after a configuration reset. Lane 0 clamps and a snapshot returns, then a configuration reset clears ``SATURATION``, a ``SNAPSHOT`` is written, and a core reset falls before the core captures. The core reset returns the acknowledge toggle to 0, the register side takes that as the acknowledge of the pending snapshot and loads the core's copies, so 0x028 reads 1, a value from before the configuration reset. ``VIEWS`` and ``FILL_ERRORS`` did the same in every earlier release.
+     - Medium
+     - The core's snapshot copies of all three registers are cleared while the core sees the configuration reset (specification, Resets and crossing). A capture cannot happen in those cycles, and the register side drops every acknowledge while it is in reset.
+     - bench ``test=saturation``, case of a snapshot pending when a core reset starts after a configuration reset, stepped across the request
+   * - 3
+     - The outcome of a snapshot that meets a core reset was not stated. A write during the core reset is dropped without a status bit, and a pending snapshot may return this capture or the earlier copy depending on the clock phase.
+     - Medium
+     - The interface lists both cases under Concurrent requests. The outcome of a pending snapshot is order free, with the three registers always from one capture.
+     - bench ``test=saturation`` (sweep of the core reset across a pending snapshot, and a write during the core reset)
+   * - 4
+     - The core copy of the flags had no reset, against the requirement that every flag flop has one. It reads unknown after power-up until the first snapshot, and it causes the stale read of finding 2.
+     - Medium
+     - The copy is cleared while the core sees the configuration reset (finding 2). No capture can be torn by it, because no capture is made in those cycles.
+     - bench ``test=saturation``; four-state simulation of the final netlist
+   * - 5
+     - The rule for ``SATURATION`` reads "bits 7:4 are 1" on all-layer revision 0, so a later metal revision of that base would read as having no ``SATURATION``.
+     - Low
+     - The interface states that all-layer revision 0 gets no further metal revision.
+     - bench ``check_id``
+   * - 6
+     - The revisions table said that metal revision 1's flag flops have no reset, while the text said that the flags behave alike at each reset. They are cleared through their data logic.
+     - Low
+     - The table says so.
+     - interface, Revisions
+   * - 7
+     - Metal revision 1 was named as release 1.6's, though release 1.5 first built it, and the renamed sections left references to "Metal revisions" and "Hazards of the metal change" in the integration notes, this review and the README.
+     - Low
+     - Releases 1.5 and 1.6 are named, and the references follow the new section names.
+     - the documents of release 1.7
+
+The review of the release 1.6 job covered this revision in its findings 3 to 5 (rows 3 to 5 of the review of the full load and the packed two-row mode), and the review of the release 1.6 build added findings R1 to R4. They are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 3
+     - A new layout sized from the netlist at 52% would round its width up one site and exceed the die area goal of 38,702 um2.
+     - The floorplan takes the outline of release 1.6 as given (234.576 x 157.68 um core, 238.896 x 162.0 um die) and fails above 53% utilization.
+     - floorplan check and sign-off's die area goal, run 34
+   * - 4
+     - The ECO path and the one-run release break once the flags are in the RTL.
+     - As finding 1 above.
+     - CI; ``make signoff`` of run 34
+   * - 5
+     - An ID of 32'h5242_0102 shows metal revision 0, which on release 1.5's base means no ``SATURATION``.
+     - Bits 15:8 hold the all-layer revision, metal revision numbers restart at each all-layer revision, and the interface and the integration notes say from both fields when ``SATURATION`` exists and list the three IDs.
+     - bench ``check_id`` and the reads of 0x028 on the new base, run 34
+   * - R1
+     - The delivered design of release 1.6, metal revision 1, is not full scan.
+     - All-layer revision 1 puts every flag flop on a chain, and it is the delivered design.
+     - ``scripts/scan_shift.sh`` with the scan capture of the flags, run 34
+   * - R2
+     - The full-load activity came from ``test=load_point``, which is not in the bench's run list, so sign-off's gate simulation, coverage and mutants never ran it.
+     - The sustained workload run takes the full-load geometry of record and is the full-load run of the power scripts and of sign-off's power.
+     - sign-off's bench, gate simulation and power on the new base, run 34
+   * - R3
+     - The IR drop on ``VDD`` at the full-load window is 1.85% of 2%.
+     - The new layout is held to 2% at that window, and the integration notes give the margin.
+     - sign-off's IR drop, run 34
+   * - R4
+     - Metal revision 1's flag flops have no reset.
+     - As R1, with the resets of the specification (Saturation flags).
+     - bench ``test=saturation`` reset cases
+
+The testbench stays unlocked for this revision, and each change to it is one of these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The saturation cases of metal revision 1: the model's clamp test in the reference package, the flag tracking at the saturation stage, the reads of 0x028 in every snapshot and in ``test=registers``, ``test=saturation`` and ``test=saturation_sweep`` with their runs, and the internal check of the clear in the capture cycle
+     - metal revision 1's bench cases
+   * - ``ID`` 32'h5242_0102, checked field by field
+     - the new ID
+   * - ``test=workload`` at ``PITCH`` 1124, ``ORIGIN`` 70,912, ``SLOPE`` 0, and ``test=idle`` on its own constants with the old values
+     - the workload geometry (R2)
+   * - In ``test=saturation``: a core reset alone in mid-traffic with both flags set, also with a clamping sample held at the saturation stage, a configuration reset alone in mid-traffic, each followed by a read of 0x028 in the first cycle after the reset and a snapshot, and a core reset stepped across a snapshot pending after a configuration reset
+     - new cases that the change needs (findings 2 and 4)
+
 Surviving mutants
 -----------------
 

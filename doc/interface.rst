@@ -75,8 +75,8 @@ Registers
 =======  ===============  ======  ==============================================================
 Offset   Name             Access  Fields
 =======  ===============  ======  ==============================================================
-0x000    ``ID``           RO      31:16 ``RB`` (16'h5242), 15:8 zero, 7:4 metal revision, 3:0
-                                  lanes (2), see Metal revisions
+0x000    ``ID``           RO      31:16 ``RB`` (16'h5242), 15:8 all-layer revision, 7:4 metal
+                                  revision, 3:0 lanes (2), see Revisions
 0x004    ``ORIGIN``       RW      19:0 signed Q10.10, shadow
 0x008    ``PITCH``        RW      11:0 unsigned Q2.10, shadow
 0x00C    ``SLOPE``        RW      11:0 signed, shadow
@@ -84,11 +84,11 @@ Offset   Name             Access  Fields
 0x014    ``STATUS``       R/W1C   see below
 0x018    ``KSCALE``       RO      12:0 ``KSCALE`` of the holding set, 16 ``PARTIAL``
 0x01C    ``SNAPSHOT``     WO      bit 0: request a snapshot, bit 1: clear the fill error flags,
-                                  and in revision 1 the saturation flags, with it
+                                  and the saturation flags where they exist, with it
 0x020    ``VIEWS``        RO      15:0 views completed, from the last snapshot
 0x024    ``FILL_ERRORS``  RO      bit 0 direct, bit 1 conjugate, from the last snapshot
-0x028    ``SATURATION``   RO      revision 1 only: bit 0 lane 0, bit 1 lane 1, from the last
-                                  snapshot
+0x028    ``SATURATION``   RO      bit 0 lane 0, bit 1 lane 1, from the last snapshot, where it
+                                  exists (see Revisions)
 =======  ===============  ======  ==============================================================
 
 ``STATUS`` fields:
@@ -105,18 +105,24 @@ Bit    Name                    Access  Meaning
 
 ``PARAMS_LOST`` is set after power-up too, since both resets are then applied, whichever ends first. A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
 
-Metal revisions
-~~~~~~~~~~~~~~~
+Revisions
+~~~~~~~~~
 
-A metal revision changes the wiring layers and no cell. Its number stands in ``ID`` bits 7:4.
+An all-layer revision may change every mask and stands in ``ID`` bits 15:8. A metal revision changes the wiring layers and no cell, and stands in bits 7:4. Metal revision numbers restart at 0 with each all-layer revision, so the two fields are read together.
 
-========  ================  ==============================================================================
-Revision  ``ID``            Change
-========  ================  ==============================================================================
-0         32'h5242_0002     base layout. 0x028 names no register and reads 0.
-1         32'h5242_0012     per-lane saturation flags, read in ``SATURATION`` and cleared by ``SNAPSHOT``
-                            bit 1
-========  ================  ==============================================================================
+==========  ===============  ==============================================================================
+All-layer,  ``ID``           Change
+metal
+==========  ===============  ==============================================================================
+0, 0        32'h5242_0002    base layout of releases 1.0 to 1.6. 0x028 names no register and reads 0.
+0, 1        32'h5242_0012    per-lane saturation flags made in metal on that base (releases 1.5 and 1.6),
+                             read in ``SATURATION`` and cleared by ``SNAPSHOT`` bit 1. The flag flops are
+                             spare flops, cleared by the resets through their data logic, and are not on
+                             the scan chains.
+1, 0        32'h5242_0102    the saturation flags in the RTL, with every flag flop on a scan chain
+==========  ===============  ==============================================================================
+
+``SATURATION`` exists when bits 15:8 are 1 or more, or when they are 0 and bits 7:4 are 1. All-layer revision 0 gets no further metal revision. Software reads ``ID`` once and reads 0x028 only where it exists. The flags of all-layer revision 1 behave as those of metal revision 1 in normal operation, at a clear and at each reset, as described below, except in the case of a snapshot that meets a core reset after a configuration reset (Concurrent requests). In test every flag flop is on a scan chain.
 
 Each lane has a sticky saturation flag in the core. It is set by every output sample of that lane that the saturation stage clamps, that is, whose rounded quotient lies above 32767 or below -32768. A sample that equals 32767 or -32768 without being clamped leaves it unchanged. A sample counts when the saturation stage takes it, one stage ahead of the output register, so a held beat sets the flag once, and a sample that a core reset drops before its beat leaves may already be in a snapshot. The flags cross to the register side with the same snapshot as ``VIEWS`` and ``FILL_ERRORS``, and follow the fill error flags' rule for a clear and for the resets (Concurrent requests, Resets). ``SATURATION`` bits 31:2 read 0.
 
@@ -143,6 +149,12 @@ snapshot request and a clamped sample in the same core cycle  the saturation is 
 configuration reset while a snapshot with the clear is in     the core may have cleared its fill error and saturation
 flight                                                        flags while the register side drops the snapshot, so
                                                               their values are lost
+snapshot written while the core is in reset (as seen on       ignored, ``SNAPSHOT_PENDING`` stays 0
+``cfg_clk``)
+snapshot pending when a core reset starts                     order free: ``VIEWS``, ``FILL_ERRORS`` and ``SATURATION``
+                                                              take this capture, or the core's copy of the last one
+                                                              (0 if none since a configuration reset), or keep their
+                                                              values, all three alike, and ``SNAPSHOT_PENDING`` falls
 fill beat to a full half                                      not possible: ready is low
 fill beat to the wrong half, duplicate or skipped address     discarded, error flag set (see Fill streams)
 output beat refused                                           held, pipeline holds from the next cycle
@@ -168,4 +180,6 @@ both                        as after power-up
 
 Minimum lengths: ``core_rst_n`` 24 ``core_clk`` and 4 ``cfg_clk`` cycles, ``cfg_rst_n`` 6 ``cfg_clk`` cycles, with both clocks running. The derivation is in the specification.
 
-The resets clear every register at a clock edge, through the reset synchronizer of its domain, which is why both clocks must run. In revision 1 this holds for the saturation flags too. A domain whose clock is stopped through a reset keeps its values until the clock runs again, and its synchronizer then holds it in reset for two more edges, which clear the core's flags before any transfer is accepted. The first snapshot after such a restart may still return the values of the last snapshot before the reset, for the fill error flags and the saturation flags alike.
+The resets clear every register at a clock edge, through the reset synchronizer of its domain, which is why both clocks must run. This holds for the saturation flags too. A domain whose clock is stopped through a reset keeps its values until the clock runs again, and its synchronizer then holds it in reset for two more edges, which clear the core's flags before any transfer is accepted. The first snapshot after such a restart may still return the values of the last snapshot before the reset, for the fill error flags and the saturation flags alike.
+
+A read of ``SATURATION`` is served like any other register read in the first cycle after either reset ends. After a configuration reset it returns 0, as ``VIEWS`` and ``FILL_ERRORS`` do, until the next snapshot returns. After a core reset alone it returns the last snapshot taken before the reset, and the first snapshot after the reset returns only the clamps of samples taken after the reset.

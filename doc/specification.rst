@@ -235,15 +235,15 @@ The standard-cell power targets are at most 15% of full load when idle and at mo
 =========  ========================================  ==================================================================  ==========================================
 Load       Run                                       Window                                                              Geometry
 =========  ========================================  ==================================================================  ==========================================
-Full       ``test=load_point``, seed 14, with the    from the taken beat of position 0 of chunk 12 of the first view     ``PITCH`` 1124, ``ORIGIN`` 70,912,
-           geometry as plusargs                      to that of chunk 20                                                 ``SLOPE`` 0
+Full       ``test=workload``                         from the taken beat of position 0 of chunk 12 of the first view     ``PITCH`` 1124, ``ORIGIN`` 70,912,
+                                                     to that of chunk 20                                                 ``SLOPE`` 0
 Partial    ``test=partial``                          from the taken beat of position 0 of chunk 4 of the third view      ``PITCH`` 448, ``ORIGIN`` 30,208, ``SLOPE`` 16
                                                      to that of chunk 12
 Idle       ``test=idle``                             from about 100 cycles after the last beat of the run's only         ``PITCH`` 820, ``ORIGIN`` 37,376, ``SLOPE`` 16
                                                      chunk, for 12,288 cycles
 =========  ========================================  ==================================================================  ==========================================
 
-The loaded windows run at one beat per cycle on random samples, with each bank filling its next half alongside the reads (512 words in every chunk of 1,536 cycles). ``test=load_point`` runs the full-load scenario of ``test=workload`` at the geometry given by ``+pitch``, ``+origin`` and ``+slope``. The geometries of record were chosen by measurement (*Power, clock gating and Vt measurement*, Full and partial load). Every tap on the detector clocks its operand and product registers whatever its weight, and a multiplier switches with the set bits of its weight, so the highest load needs many taps on the detector and large weights. At ``PITCH`` 820 the kernel's half-width is 1.001 rows and every outer weight is 0. At the full-load geometry the direct and conjugate windows are 70.25 rows apart, 80% of the taps lie on the detector and 60% carry a non-zero weight. With ``SLOPE`` 0 every position of a view has the same row fractions, here 0.25 in the direct view and 0 in the conjugate view, whose weights (20, 942, 438 and 0, and 175, 1,023, 175 and 0) have many set bits. At the partial-load geometry every inner tap lies on the detector.
+The loaded windows run at one beat per cycle on random samples, with each bank filling its next half alongside the reads (512 words in every chunk of 1,536 cycles). The sustained workload run of the sign-off bench, ``test=workload``, is the full-load run, and it measures throughput and latency over the same views. ``test=load_point`` runs its scenario at the geometry given by ``+pitch``, ``+origin`` and ``+slope``, for the measurement of other points. The geometries of record were chosen by measurement (*Power, clock gating and Vt measurement*, Full and partial load). Every tap on the detector clocks its operand and product registers whatever its weight, and a multiplier switches with the set bits of its weight, so the highest load needs many taps on the detector and large weights. At ``PITCH`` 820 the kernel's half-width is 1.001 rows and every outer weight is 0. At the full-load geometry the direct and conjugate windows are 70.25 rows apart, 80% of the taps lie on the detector and 60% carry a non-zero weight. With ``SLOPE`` 0 every position of a view has the same row fractions, here 0.25 in the direct view and 0 in the conjugate view, whose weights (20, 942, 438 and 0, and 175, 1,023, 175 and 0) have many set bits. At the partial-load geometry every inner tap lies on the detector.
 
 Idle is a configured rebinner without work: a committed parameter set, both clocks running, both fill streams quiet with their data held, every half of both banks free, no position in flight and ``out_ready`` high.
 
@@ -293,12 +293,12 @@ Both clocks must run during a reset. The lengths hold for a reset alone and for 
 Test
 ----
 
-Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched after global placement. The flops behind one clock gate follow one another in a serpentine of north-south columns, so that neighbours on a chain mostly share a leaf and see no skew, and the gates are taken nearest first from the scan ports. The ``cfg_clk`` flops come ahead of the ``core_clk`` flops, and a lockup latch clocked by the launching flop's clock lies wherever a chain changes clock domain. The shift budgets of the scan ports count from ``core_clk``, so a chain whose last flop is on ``cfg_clk`` has a lockup latch ahead of its ``scan_out``, which then changes at the falling edge of ``cfg_clk``. A chain may start on a ``cfg_clk`` flop without a latch, because ``cfg_clk`` reaches its flops earlier than the ``core_clk`` register that the budget counts from, which only widens the hold margin at that scan input. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers, and in revision 1 the six flops of the saturation flags, which are spare flops without a scan input (Saturation flags, Hazards of the metal change). No chain starts or ends on a synchronizer's first stage.
+Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched after global placement. The flops behind one clock gate follow one another in a serpentine of north-south columns, so that neighbours on a chain mostly share a leaf and see no skew, and the gates are taken nearest first from the scan ports. The ``cfg_clk`` flops come ahead of the ``core_clk`` flops, and a lockup latch clocked by the launching flop's clock lies wherever a chain changes clock domain. The shift budgets of the scan ports count from ``core_clk``, so a chain whose last flop is on ``cfg_clk`` has a lockup latch ahead of its ``scan_out``, which then changes at the falling edge of ``cfg_clk``. A chain may start on a ``cfg_clk`` flop without a latch, because ``cfg_clk`` reaches its flops earlier than the ``core_clk`` register that the budget counts from, which only widens the hold margin at that scan input. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers, and the spare flops (Spare cells). Every flop of the saturation flags is on a chain. No chain starts or ends on a synchronizer's first stage.
 
 Floorplan
 ---------
 
-The outline is sized from the scan netlist so that cells, taps and macros fill 52% of the core, in a rectangle 1.5 times as wide as it is high with the long side east to west. The core height is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), so the macros that sit flush with its top edge keep their pins on track, and the width is a whole number of sites. A 2.16 um margin lies between core and die. The figures at RTL freeze are these.
+The outline is sized from the scan netlist so that cells, taps and macros fill 52% of the core, in a rectangle 1.5 times as wide as it is high with the long side east to west. The core height is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), so the macros that sit flush with its top edge keep their pins on track, and the width is a whole number of sites. A 2.16 um margin lies between core and die. The figures at RTL freeze are these. From all-layer revision 1 on, the core and die keep these sizes, because the chip has placed the outline, and the floorplan takes them as given. Its utilization may then rise above 52%, to at most 53%.
 
 =============================  ==================  =========================================
 Quantity                       Value               Source
@@ -422,49 +422,48 @@ A spare flop has its clock and data inputs on its group's tie, so it never toggl
 
 The own scripts count spares as follows. A spare cell is in use when any of its pins is on a net other than its group's tie net, and left otherwise. The power scripts take the tie cells with the cells left, and the other scripts count them apart. The gated-share script counts every spare flop in use as a register, gated or ungated by the source of its clock, and leaves the other spare flops out, since their clock is tied. The Vt mix counts every spare as an LVT standard cell, in use or not. The spare cell script gives the cells in use and left for each group and in all, also in the map, and only a group with a cell left counts in the reach of a register. The power scripts keep every spare in each load and give the share of the cells in use next to that of the others, which is leakage alone. The scan script reports the spare flops in use and left, and finds them off the chains, since they have no scan input and none of them drives one.
 
-Metal revision
-~~~~~~~~~~~~~~
+Revisions
+~~~~~~~~~
 
-Bits 7:4 of the ``ID`` register hold the metal revision, which reads 0 on the base layout and 1 in revision 1. Each bit is a ``TIELOx1`` that drives the read multiplexer, with a ``TIEHIx1`` placed beside it whose output is left open. Synthesis instantiates the pair for each bit from its own view of ``metal_revision`` and keeps it, and the layout marks both cells and their nets as not to be touched, so tie repair neither merges nor moves them. A later revision sets a bit by moving the bit's net from the low tie to the high tie beside it, which changes the wires on the lowest metal layers and no cell.
+Bits 15:8 of the ``ID`` register hold the all-layer revision, a constant of ``config_regs``, which is 1 from release 1.7 on. Bits 7:4 hold the metal revision, which restarts at 0 with each all-layer revision. Each of its bits is a ``TIELOx1`` that drives the read multiplexer, with a ``TIEHIx1`` placed beside it whose output is left open. Synthesis instantiates the pair for each bit from its own view of ``metal_revision`` and keeps it, and the layout marks both cells and their nets as not to be touched, so tie repair neither merges nor moves them. A later metal revision sets a bit by moving the bit's net from the low tie to the high tie beside it, which changes the wires on the lowest metal layers and no cell.
 
-Saturation flags (metal revision 1)
------------------------------------
+Saturation flags
+----------------
 
-Revision 1 adds the per-lane saturation flags and the ``SATURATION`` register of the interface, made in metal alone on the base layout of release 1.5. Its RTL, model and testbench are those of the base with ``eco/saturation.patch`` applied, and ``make`` builds them in a copy. The layout change is ``eco/saturation.tcl``, a script on the base's final database. It takes spare cells and the revision's tie pair only, so no cell is added, moved or resized, and the nets whose pins change are routed again with the routed repair's scratch window.
+Each lane has a sticky saturation flag, read in ``SATURATION`` at 0x028 (interface, Revisions). Metal revision 1 (releases 1.5 and 1.6) made the flags from spare cells on the base layout. All-layer revision 1 takes the same function into the RTL, so that the flags are cleared with their domains and every flag flop is on a scan chain.
 
 Logic
 ~~~~~
 
-Stage 17 of lane l takes a sample when ``valid_16`` is high and the pipeline is not stalled, which is the enable of the lane's stage 17 clock gate. The flag logic reads that enable and two bits of the rounded quotient.
+Stage 17 of lane l takes a sample when ``valid_16`` is high and the pipeline is not stalled, which is the enable of the lane's stage 17 clock gate. The flag logic reads that enable and the clamp test of the saturation stage.
 
 =====================================  ======================================================================
 Signal                                 Function
 =====================================  ======================================================================
-``saturated[l]``                       stage 17 enable AND (``quotient_16[17]`` XOR ``quotient_16[15]``)
+``saturated[l]``                       stage 17 enable AND (``quotient_16`` above 32767 or below -32768)
 ``saturation[l]`` (core, sticky)       0 in core reset, ``saturated`` at a snapshot capture with the clear,
                                        else ``saturation OR saturated``
-``snapshot_saturation[l]`` (core)      ``saturation OR saturated`` at a snapshot capture, no reset
+``snapshot_saturation[l]`` (core)      0 while the core sees the configuration reset, ``saturation OR
+                                       saturated`` at a snapshot capture
 ``saturation[l]`` (register side)      0 in configuration reset, ``snapshot_saturation`` at the register
                                        side's snapshot capture
 ``SATURATION`` read                    word 10 selects ``saturation`` into ``reg_rdata[1:0]``
 =====================================  ======================================================================
 
-These are the fill error flags' forms, so the clear and both resets act on the saturation flags exactly as on the fill error flags. ``SATURATION`` has the two bits of the planned two lanes, and a build with a third lane would not report it. The clamp test of the saturation stage compares the whole 18-bit quotient with the 16-bit range. The flag reads two bits only, because the gates of a spare group hold one XOR. The rounded quotient of any reachable position is a weighted mean of 16-bit samples scaled by the weight-sum reciprocal, whose relative error is far below 1, so it lies within -65,536 to 65,535 and bits 17 and 16 are equal. Over that range the quotient is outside the 16-bit range exactly when bit 17 differs from bit 15. The patched RTL states the flag in this form, so that equivalence compares like with like. A quotient of 18'h10000 would be clamped without setting the flag, and no position reaches it.
+These are the fill error flags' forms, so the clear and both resets act on the saturation flags exactly as on the fill error flags. ``SATURATION`` has the two bits of the planned two lanes, and a build with a third lane would not report it. Metal revision 1 read two bits of the quotient, ``quotient_16[17]`` XOR ``quotient_16[15]``, because a spare group holds one XOR. No reachable position gives a quotient where the two forms differ, so the flags of both revisions agree on every input that the block can see.
 
-Hazards of the metal change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Resets and crossing
+~~~~~~~~~~~~~~~~~~~
 
-Spare flops have no reset and no scan. Every flop of the design that a reset clears is cleared synchronously, from its domain's reset synchronizer, so a spare flop with the reset in its data logic behaves as the flop it mirrors. The clocks must run during a reset (Minimum reset lengths), and if one is stopped through a reset, the synchronizer keeps the domain in reset for two edges after it restarts, which clear the flags before any transfer is accepted.
+The sticky flags are cleared by the core reset and the register-side flags by the configuration reset, both synchronously from the domain's ``reset_sync``, as every other flop of the domain. The sticky flags take an ungated ``core_clk`` leaf, because behind a lane's stage gate a reset or a clear taken while the lane is idle would be lost.
 
-Each new flop is clocked as the flop that it mirrors. The sticky flags take the ungated ``core_clk`` leaf of the core's fill error flags, because behind a lane's stage gate a reset or a clear taken while the lane is idle would be lost. The core copy takes the leaf of the core's snapshot gate and the register-side copy the leaf of the register side's snapshot gate, exactly as ``snapshot_errors`` and ``FILL_ERRORS`` do.
+The core copy (``snapshot_saturation``) is loaded at each snapshot capture behind the core's snapshot gate, with the copies of ``VIEWS`` and ``FILL_ERRORS``. The three copies keep their values through a core reset, so a capture that crosses just before the reset is never torn by it. They are cleared while the core sees the configuration reset, since the register side takes them only at an acknowledge and drops every acknowledge while it is in reset, and no capture is made in those cycles. Before all-layer revision 1 the copies had no reset, so a snapshot that was pending when a core reset followed a configuration reset could return a value from before the configuration reset. Sign-off's crossing check takes the copies as qualified data. The clear is the register side's ``snapshot_clear``, which the core reads only in the capture cycle.
 
-The new flops are off the scan chains, so revision 1 is not full scan. The stuck-at faults of the flag logic (six flops and the gates of their data and of the read select) are not observed by scan, and the flops start a scan test in an unknown state. Shift mode still times them, since every leaf that they join runs in shift mode.
+In the first cycle after a configuration reset ends, a read of 0x028 returns 0. In the first cycle after a core reset ends, it returns the last snapshot taken before the reset, and the sticky flags are 0, so the next snapshot holds only clamps taken after the reset.
 
-The core copy crosses to the register side with the snapshot handshake, and the register side takes it only at the synchronized acknowledge, so sign-off's crossing check takes it as qualified data, as it takes ``snapshot_errors``. The clear is the register side's ``snapshot_clear``, which the core reads only in the capture cycle.
-
-The change reaches the base's layout as follows. Each lane's flag test is built in the spare group nearest to its stage 17 clock gate, and the flags in the groups nearest to the core's fill error flags. A lane whose gate lies more than 40 um from them drives the flag test through a spare buffer. The register side's flops, the read select of word 10 and the merge into ``reg_rdata[1:0]`` take the groups nearest to the register side's fill error flags. A NOR2 or NAND2 may be taken from an AOI21 or OAI21 with its two A inputs on one net. The revision's bit 0 moves from its ``TIELOx1`` to the ``TIEHIx1`` beside it, so ``ID`` reads 32'h5242_0012.
+All six flag flops are ordinary flops of the netlist, swapped for scan flops and stitched with the others (Test). A scan test controls and observes them as every other flop.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f0b116d``. After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message. The outline above is the one at freeze. A count of the output tag in place of the carried tag was tried after freeze as a power change (run 14) and taken back.
+The RTL is frozen at commit ``f0b116d``. After it an RTL change needs a reason from a report, the review table or a failing test, written in its commit message. The outline above is the one at freeze. A count of the output tag in place of the carried tag was tried after freeze as a power change (run 14) and taken back. All-layer revision 1 (release 1.7) changes the RTL by the saturation flags, the configuration reset of the core's snapshot copies and the all-layer revision field of ``ID``, and keeps the outline of release 1.6. Metal revision 1 is no longer built from this tree. Its patch and layout script stay with release 1.6, which builds it from its own tag, and the metal path of this tree is the ECO rehearsal on the new base (Spare cells).

@@ -121,18 +121,56 @@ def lane_sums(samples, weights, use):
     return acc, s
 
 
-def normalize(acc, s):
+def quotient(acc, s):
+    """Rounded quotient before saturation."""
     if s == 0:
         return 0
     r, e = reciprocal(s)
-    return sat16(rnd(acc * r, 16 + e))
+    return rnd(acc * r, 16 + e)
 
 
-def lane(sample_direct, sample_conjugate, weight_direct, weight_conjugate, use_direct, use_conjugate):
+def normalize(acc, s):
+    return sat16(quotient(acc, s))
+
+
+def clamped(q):
+    return q != sat16(q)
+
+
+def clamp_bits(q):
+    """The lane's clamp test on bits 17 and 15 of the 18-bit quotient register."""
+    q &= (1 << 18) - 1
+    return bool(((q >> 17) ^ (q >> 15)) & 1)
+
+
+def lane_quotient(sample_direct, sample_conjugate, weight_direct, weight_conjugate, use_direct, use_conjugate):
     acc, s = lane_sums(list(sample_direct) + list(sample_conjugate),
                        list(weight_direct) + list(weight_conjugate),
                        list(use_direct) + list(use_conjugate))
-    return normalize(acc, s)
+    return quotient(acc, s)
+
+
+def lane(sample_direct, sample_conjugate, weight_direct, weight_conjugate, use_direct, use_conjugate):
+    return sat16(lane_quotient(sample_direct, sample_conjugate, weight_direct, weight_conjugate,
+                               use_direct, use_conjugate))
+
+
+def full_scale_extremes():
+    """Lowest and highest rounded quotient over every weight sum of eight 10-bit weights.
+
+    For one weight sum the quotient rises with the accumulator, so full-scale samples give its ends.
+    """
+    low = high = 0
+    for s in range(1, 8 * 1023 + 1):
+        low = min(low, quotient(-32768 * s, s))
+        high = max(high, quotient(32767 * s, s))
+    return low, high
+
+
+def clamping_weight_sums():
+    """Weight sums whose quotient clamps with every sample at full scale, the same for either sign."""
+    return [s for s in range(1, 8 * 1023 + 1)
+            if clamped(quotient(32767 * s, s)) or clamped(quotient(-32768 * s, s))]
 
 
 # geometry
@@ -208,20 +246,30 @@ def fill_chunks(direct, conjugate):
 
 # positions and views
 
-def position(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes=2):
-    """Lane results of one position, slot j = c mod 32 in both banks."""
+def position_quotients(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes=2):
+    """Lane quotients of one position before saturation, slot j = c mod 32 in both banks."""
     kscale_value, partial = kscale(pitch)
     j = c % CHUNK_CHANNELS
     g = geometry(c, r0, origin, pitch, slope)
     weight_direct = tap_weights(g["f_d"], kscale_value)
     weight_conjugate = tap_weights(g["f_c"], kscale_value)
-    results = []
+    quotients = []
     for l in range(lanes):
         sample_direct = [sample_at(direct_words, j, row) for row in tap_rows(g["n_d"], l)]
         sample_conjugate = [sample_at(conjugate_words, j, row) for row in tap_rows(g["n_c"], l)]
-        results.append(lane(sample_direct, sample_conjugate, weight_direct, weight_conjugate,
-                            tap_use(g["n_d"], l, partial), tap_use(g["n_c"], l, partial)))
-    return results
+        quotients.append(lane_quotient(sample_direct, sample_conjugate, weight_direct, weight_conjugate,
+                                       tap_use(g["n_d"], l, partial), tap_use(g["n_c"], l, partial)))
+    return quotients
+
+
+def position(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes=2):
+    """Lane results of one position, slot j = c mod 32 in both banks."""
+    return [sat16(q) for q in position_quotients(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes)]
+
+
+def position_saturation(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes=2):
+    """Saturation flag of each lane of one position."""
+    return [clamped(q) for q in position_quotients(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes)]
 
 
 def beat(results, c, r0):
@@ -231,22 +279,40 @@ def beat(results, c, r0):
     return data, ((c & 0x3FF) << 7) | (r0 & 0x7F)
 
 
+def view_positions(chunks, lanes):
+    """Positions (direct words, conjugate words, c, r0) of a view in issue order."""
+    if not 1 <= lanes <= 3:
+        raise ValueError("lanes must be 1 to 3")
+    for q, (direct_words, conjugate_words) in enumerate(chunks):
+        for j in range(CHUNK_CHANNELS):
+            c = CHUNK_CHANNELS * q + j
+            for k in range(OUTPUT_ROWS // lanes):
+                yield direct_words, conjugate_words, c, lanes * k
+
+
 def view(chunks, origin, pitch, slope, lanes=2):
     """Ordered beats (data, tag) of one view from its 30 chunks of (direct words, conjugate words).
 
     origin and slope are signed integers, pitch unsigned, all in register units.
     """
-    if not 1 <= lanes <= 3:
-        raise ValueError("lanes must be 1 to 3")
     beats = []
-    for q, (direct_words, conjugate_words) in enumerate(chunks):
-        for j in range(CHUNK_CHANNELS):
-            c = CHUNK_CHANNELS * q + j
-            for k in range(OUTPUT_ROWS // lanes):
-                r0 = lanes * k
-                results = position(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes)
-                beats.append(beat(results, c, r0))
+    for direct_words, conjugate_words, c, r0 in view_positions(chunks, lanes):
+        results = position(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes)
+        beats.append(beat(results, c, r0))
     return beats
+
+
+def view_saturation(chunks, origin, pitch, slope, lanes=2):
+    """Sticky saturation flags of one view (lane l in bit l) and the (c, r0, lane flags) of each
+    position that sets one."""
+    flags = 0
+    positions = []
+    for direct_words, conjugate_words, c, r0 in view_positions(chunks, lanes):
+        lane_flags = position_saturation(direct_words, conjugate_words, c, r0, origin, pitch, slope, lanes)
+        if any(lane_flags):
+            flags |= bits_of(lane_flags)
+            positions.append((c, r0, lane_flags))
+    return flags, positions
 
 
 # unit test vectors

@@ -99,6 +99,98 @@ def test_saturation_and_empty():
     assert model.sat16(40000) == 32767 and model.sat16(-40000) == -32768
 
 
+def test_clamp_bits():
+    # every reachable quotient lies within the ends of some weight sum at full scale
+    low, high = model.full_scale_extremes()
+    assert -65536 <= low and high <= 65535, (low, high)
+    assert (low, high) == (-32769, 32768), (low, high)
+    for q in range(-65536, 65536):
+        assert model.clamp_bits(q) == model.clamped(q), q
+    # outside that range the two tests part, as for a quotient register of 18'h10000
+    assert model.clamped(65536) and not model.clamp_bits(65536)
+    rng = random.Random(15)
+    for _ in range(20000):
+        q = model.lane_quotient(*model.random_lane(rng))
+        assert model.clamp_bits(q) == model.clamped(q), q
+    print(f"quotient extremes over every weight sum at full scale: {low} and {high}")
+
+
+def test_clamp_edges():
+    for q, flagged in ((32767, False), (-32768, False), (32768, True), (-32769, True), (0, False)):
+        assert model.clamped(q) == flagged, q
+        assert model.clamp_bits(q) == flagged, q
+    every = [True] * 4
+    # full scale with a weight sum of 1576 reaches the range ends exactly, unclamped
+    for level, expected in ((32767, 32767), (-32768, -32768)):
+        q = model.lane_quotient([level] * 4, [0] * 4, [357, 1013, 206, 0], [0] * 4, every, [False] * 4)
+        assert q == expected, (level, q)
+    sums = model.clamping_weight_sums()
+    assert 1933 in sums and 1576 not in sums and 2496 not in sums
+    for level, expected in ((32767, 32768), (-32768, -32769)):
+        q = model.lane_quotient([level] * 4, [level] * 4, [357, 1013, 563, 0], [0] * 4, every, every)
+        assert q == expected and model.lane([level] * 4, [level] * 4, [357, 1013, 563, 0], [0] * 4,
+                                            every, every) == model.sat16(expected)
+    print(f"{len(sums)} of 8184 weight sums clamp at full scale: {sums}")
+
+
+def band_chunks(level, direct_rows, conjugate_rows):
+    # one chunk, every channel at level on the given rows and 0 elsewhere
+    direct = [[level if row in direct_rows else 0 for row in range(model.ROWS)]
+              for _ in range(model.CHUNK_CHANNELS)]
+    conjugate = [[level if row in conjugate_rows else 0 for row in range(model.ROWS)]
+                 for _ in range(model.CHUNK_CHANNELS)]
+    words = []
+    for source in (direct, conjugate):
+        bank = [0] * model.WORDS_PER_HALF
+        for j in range(model.CHUNK_CHANNELS):
+            for o in range(model.ROWS // 8):
+                bank[model.word_address(j, o)] = model.pack_octet(source[j][8 * o:8 * o + 8])
+        words.append(bank)
+    return [tuple(words)]
+
+
+def row_text(rows):
+    return f"{rows[0]} to {rows[-1]}" if rows else "none"
+
+
+# pitch 1.5 with slope 0, so that every channel has the same positions
+SATURATING_PITCH = 1536
+SATURATING_ORIGIN = 125
+SATURATING_SLOPE = 0
+SATURATING_BANDS = (
+    ("both lanes", range(128), range(128), 0b11),
+    ("lane 0 only", range(93, 96), (), 0b01),
+    ("lane 1 only", range(0, 3), (), 0b10),
+)
+
+
+def test_saturation_reachable():
+    kscale_value, partial = model.kscale(SATURATING_PITCH)
+    assert not partial
+    settings = (SATURATING_ORIGIN, SATURATING_PITCH, SATURATING_SLOPE)
+    for r0 in range(0, model.OUTPUT_ROWS, 2):
+        assert model.geometry(0, r0, *settings) == model.geometry(model.CHANNELS - 1, r0, *settings)
+    for level in (32767, -32768):
+        chunks = band_chunks(level, range(128), range(128))
+        words = chunks[0]
+        assert model.position_saturation(*words, 0, 0, *settings) == [False, True]
+        assert model.position_saturation(*words, 0, 94, *settings) == [True, False]
+        assert model.position_saturation(*words, 0, 2, *settings) == [True, True]
+        results = model.position(*words, 0, 2, *settings)
+        assert results == [model.sat16(level)] * 2, results
+        for name, direct_rows, conjugate_rows, expected in SATURATING_BANDS:
+            flags, positions = model.view_saturation(band_chunks(level, direct_rows, conjugate_rows), *settings)
+            assert flags == expected, (name, level, flags)
+            rows = sorted({r0 for c, r0, _ in positions})
+            kinds = sorted({model.bits_of(lane_flags) for c, r0, lane_flags in positions})
+            assert len(positions) == len(rows) * model.CHUNK_CHANNELS
+            if level == 32767:
+                print(f"{name}: PITCH {SATURATING_PITCH} ORIGIN {SATURATING_ORIGIN} SLOPE {SATURATING_SLOPE} "
+                      f"(KSCALE {kscale_value}), full-scale samples on direct rows {row_text(direct_rows)} "
+                      f"and conjugate rows {row_text(conjugate_rows)}, 0 elsewhere: SATURATION {flags:02b}, "
+                      f"set at r0 {rows} of every channel, lane flags {kinds}")
+
+
 def test_masked_tap():
     rng = random.Random(5)
     for _ in range(3000):

@@ -26,7 +26,8 @@ module config_regs #(
   input  logic        commit_ack_toggle,
   input  logic        snapshot_ack_toggle,
   input  logic [15:0] snapshot_views,
-  input  logic [1:0]  snapshot_errors
+  input  logic [1:0]  snapshot_errors,
+  input  logic [1:0]  snapshot_saturation
 );
 
   localparam logic [9:0] WORD_ID = 10'd0;
@@ -39,6 +40,9 @@ module config_regs #(
   localparam logic [9:0] WORD_SNAPSHOT = 10'd7;
   localparam logic [9:0] WORD_VIEWS = 10'd8;
   localparam logic [9:0] WORD_FILL_ERRORS = 10'd9;
+  localparam logic [9:0] WORD_SATURATION = 10'd10;
+
+  localparam logic [7:0] ALL_LAYER_REVISION = 8'd1;
 
   localparam logic [15:0] SCALE_FACTOR = 16'd52429;
 
@@ -108,6 +112,7 @@ module config_regs #(
   logic        snapshot_capture;
   logic [15:0] views;
   logic [1:0]  fill_errors;
+  logic [1:0]  saturation;
 
   logic        origin_clk;
   logic        pitch_clk;
@@ -180,7 +185,7 @@ module config_regs #(
     .revision(metal_rev)
   );
 
-  assign id_value = {16'h5242, 8'h00, metal_rev, 4'(LANES)};
+  assign id_value = {16'h5242, ALL_LAYER_REVISION, metal_rev, 4'(LANES)};
 
   // read data
   always_comb begin
@@ -194,6 +199,7 @@ module config_regs #(
       WORD_KSCALE:      read_data[16:0] = {hold_partial, 3'b000, hold_kscale};
       WORD_VIEWS:       read_data[15:0] = views;
       WORD_FILL_ERRORS: read_data[1:0] = fill_errors;
+      WORD_SATURATION:  read_data[1:0] = saturation;
       default:          read_data = '0;
     endcase
   end
@@ -521,9 +527,11 @@ module config_regs #(
     if (rst) begin
       views       <= '0;
       fill_errors <= '0;
+      saturation  <= '0;
     end else begin
       views       <= snapshot_views;
       fill_errors <= snapshot_errors;
+      saturation  <= snapshot_saturation;
     end
   end
 

@@ -17,12 +17,14 @@ module config_sync (
   output logic             snapshot_ack_toggle,
   output logic [15:0]      snapshot_views,
   output logic [1:0]       snapshot_errors,
+  output logic [1:0]       snapshot_saturation,
 
   input  logic             view_start,
   input  logic             view_tag,
   output logic             start_allowed,
   input  logic             view_done,
   input  logic [1:0]       fill_error,
+  input  logic [1:0]       saturated,
 
   output logic [1:0][19:0] origin,
   output logic [1:0][11:0] pitch,
@@ -58,6 +60,8 @@ module config_sync (
   logic [15:0] views_next;
   logic [1:0]  fill_errors;
   logic [1:0]  fill_errors_next;
+  logic [1:0]  saturation;
+  logic [1:0]  saturation_next;
 
   logic        views_clk;
   logic        snapshot_clk;
@@ -147,6 +151,8 @@ module config_sync (
 
   assign fill_errors_next = fill_errors | fill_error;
 
+  assign saturation_next = saturation | saturated;
+
   clock_gate u_views_gate (
     .clk        (core_clk),
     .enable     (view_done || rst),
@@ -173,6 +179,17 @@ module config_sync (
     end
   end
 
+  // a clamp in the snapshot cycle is reported and also kept
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      saturation <= '0;
+    end else if (snapshot_capture && snapshot_clear) begin
+      saturation <= saturated;
+    end else begin
+      saturation <= saturation_next;
+    end
+  end
+
   // snapshot handshake
   assign snapshot_capture = snapshot_request != snapshot_seen && !cfg_in_reset && !rst;
 
@@ -191,17 +208,25 @@ module config_sync (
   end
 
   // The snapshot registers keep their values through a core reset, so a capture that crosses just
-  // before the reset is never torn by it.
+  // before the reset is never torn by it. They clear with the register side instead, which takes them
+  // only at an acknowledge and drops every acknowledge while it is in reset.
   clock_gate u_snapshot_gate (
     .clk        (core_clk),
-    .enable     (snapshot_capture),
+    .enable     (snapshot_capture || cfg_in_reset),
     .test_enable(scan_en),
     .gated_clk  (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_views  <= views_next;
-    snapshot_errors <= fill_errors_next;
+    if (cfg_in_reset) begin
+      snapshot_views      <= '0;
+      snapshot_errors     <= '0;
+      snapshot_saturation <= '0;
+    end else begin
+      snapshot_views      <= views_next;
+      snapshot_errors     <= fill_errors_next;
+      snapshot_saturation <= saturation_next;
+    end
   end
 
 endmodule

@@ -11,6 +11,7 @@ module lane (
   input  logic [3:0]       use_direct,
   input  logic [3:0]       use_conjugate,
   output logic [15:0]      result,
+  output logic             saturated,
   output logic             valid_out
 );
 
@@ -437,5 +438,8 @@ module lane (
       result <= quotient_16[15:0];
     end
   end
+
+  // clamp flag
+  assign saturated = valid_16 && !stall && (quotient_16 > 18'sd32767 || quotient_16 < -18'sd32768);
 
 endmodule

@@ -78,6 +78,7 @@ module rebinner #(
   logic                       snapshot_ack_toggle;
   logic [15:0]                snapshot_views;
   logic [1:0]                 snapshot_errors;
+  logic [1:0]                 snapshot_saturation;
   logic [1:0][19:0]           view_origin;
   logic [1:0][11:0]           view_pitch;
   logic [1:0][11:0]           view_slope;
@@ -127,6 +128,7 @@ module rebinner #(
   logic [3:0][9:0]            weight_direct;
   logic [3:0][9:0]            weight_conjugate;
   logic [LANES-1:0][15:0]     result;
+  logic [LANES-1:0]           saturated;
 
   // core reset
   reset_sync u_core_reset (
@@ -210,7 +212,8 @@ module rebinner #(
     .commit_ack_toggle  (commit_ack_toggle),
     .snapshot_ack_toggle(snapshot_ack_toggle),
     .snapshot_views     (snapshot_views),
-    .snapshot_errors    (snapshot_errors)
+    .snapshot_errors    (snapshot_errors),
+    .snapshot_saturation(snapshot_saturation)
   );
 
   config_sync u_config_sync (
@@ -230,11 +233,13 @@ module rebinner #(
     .snapshot_ack_toggle(snapshot_ack_toggle),
     .snapshot_views     (snapshot_views),
     .snapshot_errors    (snapshot_errors),
+    .snapshot_saturation(snapshot_saturation),
     .view_start         (view_start),
     .view_tag           (start_tag),
     .start_allowed      (start_allowed),
     .view_done          (view_done),
     .fill_error         (fill_error),
+    .saturated          (2'(saturated)),
     .origin             (view_origin),
     .pitch              (view_pitch),
     .slope              (view_slope),
@@ -532,6 +537,7 @@ module rebinner #(
       .use_direct      (use_direct[7][l]),
       .use_conjugate   (use_conjugate[7][l]),
       .result          (result[l]),
+      .saturated       (saturated[l]),
       .valid_out       ()
     );
   end

@@ -7,8 +7,8 @@ module fourstate_tb;
   localparam int  RESET_CFG      = 10;
   localparam int  RUN_CORE       = 800;
   localparam int  HALF_WORDS     = 512;
-  localparam logic [31:0] ID     = 32'h5242_0002;
-  localparam int  LAST_REVISION  = 1;
+  localparam logic [31:0] ID     = 32'h5242_0102;
+  localparam int  LAST_REVISION  = 0;
 
   logic         core_clk = 1'b0;
   logic         cfg_clk  = 1'b0;
@@ -242,7 +242,7 @@ module fourstate_tb;
       $display("FOURSTATE FAIL: register reads did not complete with ID %h and a known metal revision", ID);
       problems++;
     end
-    // SATURATION reads 0 in revision 0, and its flags are clear after reset in revision 1.
+    // the saturation flags are clear after reset
     if (registers_done && $isunknown(saturation_read)) begin
       $display("FOURSTATE FAIL: SATURATION read %b after reset, with unknown bits", saturation_read);
       problems++;
