@@ -38,75 +38,70 @@ set macro_width [um [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [um [[[lindex $macros 0] getMaster] getHeight]]
 puts [format "cells %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
-# The core is a multiple of 2.16 um high, which is eight rows and 45 M4
-# tracks, so the macros that are flush with its top edge keep their pins on
-# track. Taps are not known before the rows exist, so the first pass counts
-# them and the second sizes the core with them.
-set site_width 0.054
+# The core keeps the outline that the chip has placed, 234.576 x 157.68 um,
+# which is 73 steps of 2.16 um (eight rows and 45 M4 tracks, so the macros
+# flush with its top edge keep their pins on track) by 4,344 sites.
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+foreach {name value step} [list height $core_height 2.16 width $core_width 0.054] {
+  if {abs($value - [snap $value $step]) > 1e-6} {
+    error "core $name $value um is not a whole number of $step um steps"
+  }
+}
+
+initialize_floorplan -site $::env(SITE) -die_area $die -core_area $core
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# macro row
+# Pairs from west to east are direct even, direct odd, conjugate even and
+# conjugate odd. Half 0 is mirrored so that both macros of a pair face
+# their pins into the shared channel, and neighbouring pairs abut back to
+# back, so the whole width left over goes to the four channels.
+set macro_dx [[[lindex $macros 0] getMaster] getWidth]
+set core_box [$block getCoreArea]
+set channel [expr {([$core_box dx] - 8 * $macro_dx) / 4}]
+set macro_y [expr {[$core_box yMax] - [[[lindex $macros 0] getMaster] getHeight]}]
+set placed {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {(direct|conj)} $name -> bank] || ![regexp {(even|odd)} $name -> parity] || ![regexp {half([01])} $name -> half]} {
+    error "macro $name names no bank, parity and half"
+  }
+  set pair [expr {($bank eq "direct" ? 0 : 2) + ($parity eq "even" ? 0 : 1)}]
+  if {[dict exists $placed $pair$half]} {
+    error "macros [dict get $placed $pair$half] and $name share one place"
+  }
+  dict set placed $pair$half $name
+  set x [expr {[$core_box xMin] + $pair * (2 * $macro_dx + $channel)}]
+  if {$half == 0} {
+    $inst setOrient MY
+  } else {
+    set x [expr {$x + $macro_dx + $channel}]
+    $inst setOrient R0
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $macro_y
+  $inst setPlacementStatus FIRM
+}
+
+# rows cut around the macros, then taps
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
+
 set tap_area 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area [expr {($cell_area + $tap_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-  set core_height [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] 2.16]
-  set core_width [snap [expr {$core_area / $core_height}] $site_width]
-  set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-  set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
-
-  if {$pass > 0} {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
-        odb::dbInst_destroy $inst
-      }
-    }
-  }
-  initialize_floorplan -site $::env(SITE) -die_area $die -core_area $core
-  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-
-  # macro row
-  # Pairs from west to east are direct even, direct odd, conjugate even and
-  # conjugate odd. Half 0 is mirrored so that both macros of a pair face
-  # their pins into the shared channel, and neighbouring pairs abut back to
-  # back, so the whole width left over goes to the four channels.
-  set macro_dx [[[lindex $macros 0] getMaster] getWidth]
-  set core_box [$block getCoreArea]
-  set channel [expr {([$core_box dx] - 8 * $macro_dx) / 4}]
-  set macro_y [expr {[$core_box yMax] - [[[lindex $macros 0] getMaster] getHeight]}]
-  set placed {}
-  foreach inst $macros {
-    set name [$inst getName]
-    if {![regexp {(direct|conj)} $name -> bank] || ![regexp {(even|odd)} $name -> parity] || ![regexp {half([01])} $name -> half]} {
-      error "macro $name names no bank, parity and half"
-    }
-    set pair [expr {($bank eq "direct" ? 0 : 2) + ($parity eq "even" ? 0 : 1)}]
-    if {[dict exists $placed $pair$half]} {
-      error "macros [dict get $placed $pair$half] and $name share one place"
-    }
-    dict set placed $pair$half $name
-    set x [expr {[$core_box xMin] + $pair * (2 * $macro_dx + $channel)}]
-    if {$half == 0} {
-      $inst setOrient MY
-    } else {
-      set x [expr {$x + $macro_dx + $channel}]
-      $inst setOrient R0
-    }
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x $macro_y
-    $inst setPlacementStatus FIRM
-  }
-
-  # rows cut around the macros, then taps
-  cut_rows -halo_width_x $halo -halo_width_y $halo
-  tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
-
-  set tap_area 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
-      set tap_area [expr {$tap_area + [master_area $inst]}]
-    }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+    set tap_area [expr {$tap_area + [master_area $inst]}]
   }
 }
 set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "core %.2f x %.2f um, taps %.1f um2, utilization %.1f%%, channels %.2f um" \
   $core_width $core_height $tap_area [expr {100 * $utilization}] [um $channel]]
+if {$utilization > $::env(FLOORPLAN_UTILIZATION_LIMIT)} {
+  error [format "utilization %.2f%% exceeds %.0f%% on the fixed outline" [expr {100 * $utilization}] [expr {100 * $::env(FLOORPLAN_UTILIZATION_LIMIT)}]]
+}
 
 # M7 reservation
 # Every third M7 track stays free for the top level's feeds across the

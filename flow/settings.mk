@@ -42,8 +42,10 @@ LOCKUP_CELL := DLLx1_ASAP7_75t_$(PRIMARY_VT)
 SYNC_FIRST_STAGE := *first_stage*
 
 # floorplan
-CORE_UTILIZATION := 0.52
-CORE_ASPECT := 1.5
+# the outline of release 1.6, which the chip has placed
+CORE_WIDTH_UM := 234.576
+CORE_HEIGHT_UM := 157.68
+FLOORPLAN_UTILIZATION_LIMIT := 0.53
 CORE_MARGIN_UM := 2.16
 SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
