@@ -7,7 +7,7 @@ PYTHON ?= /usr/bin/python3
 ci:
 	$(MAKE) -j3 ci-parts
 
-ci-parts: model model-test function bench-internal eco-bench ci-flow checks early-placed check-scripts-fail
+ci-parts: model model-test function bench-internal ci-flow checks early-placed check-scripts-fail
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -51,8 +51,8 @@ check-scripts-fail: $(BUILD)/4_pdn.odb | fourstate
 
 # sign-off
 # The command's own run, then the project's scripts on the final layout,
-# every one of them even when an earlier one fails, and the same for metal
-# revision 1.
+# every one of them even when an earlier one fails, and the same for the ECO
+# rehearsal and its faulty copies.
 .PHONY: signoff signoff-scripts final-floorplan final-m7 final-gated final-vt final-spares final-power final-clock-tree
 FINAL_DB := $(BUILD)/final.odb
 FINAL_SPEF := $(BUILD)/final.spef

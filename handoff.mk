@@ -1,11 +1,9 @@
 # hand-off views
-# Every view is copied out of the final layout into one folder, with a list
-# of the files and of the run and commit that made them. The views are those
-# of metal revision 1, and the base's are written with
-# HANDOFF_BUILD=$(BUILD).
-HANDOFF_BUILD ?= build/$(DESIGN)-eco
-HANDOFF_REVISION := $(if $(filter build/$(DESIGN)-eco,$(HANDOFF_BUILD)),1,0)
+# Every view is copied out of the base's final layout into one folder, with a
+# list of the files and of the run and commit that made them.
+HANDOFF_BUILD ?= $(BUILD)
 HANDOFF := $(HANDOFF_BUILD)/handoff
+HANDOFF_ALL_LAYER := $(shell sed -n "s/.*ALL_LAYER_REVISION = 8'd\([0-9]*\);/\1/p" rtl/config_regs.sv)
 HANDOFF_RUN ?= $(notdir $(HANDOFF_BUILD))
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
@@ -34,7 +32,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 	@{ \
 	  echo "design: $(DESIGN)"; \
 	  echo "run: $(HANDOFF_RUN), layout from $(HANDOFF_BUILD)"; \
-	  echo "metal revision: $(HANDOFF_REVISION) (ID reads 32'h5242_00$(HANDOFF_REVISION)2)$(if $(filter 1,$(HANDOFF_REVISION)), made by eco/saturation.tcl on the base layout of $(BUILD) with eco/saturation.patch)"; \
+	  echo "revision: all-layer $(HANDOFF_ALL_LAYER), metal 0 (ID reads 32'h5242_$$(printf '%02x' $(HANDOFF_ALL_LAYER))02)"; \
 	  echo "commit: $$(git rev-parse HEAD) ($$(git describe --always --dirty))"; \
 	  changed=$$(git status --porcelain --untracked-files=no | wc -l); \
 	  if [ "$$changed" -eq 0 ]; then echo "tree: clean"; else echo "tree: dirty, $$changed tracked files differ from the commit"; fi; \
@@ -68,7 +66,7 @@ $(addprefix $(HANDOFF)/,$(filter-out $(DESIGN)_scan_chains.txt,$(HANDOFF_COPIES)
 	cp $< $@
 
 # The chain list is written by scan stitching, which has no target of its
-# own. A metal revision leaves the chains as they are.
+# own.
 $(HANDOFF)/$(DESIGN)_scan_chains.txt: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/scan_chains.txt $@

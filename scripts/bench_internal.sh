@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: [DESIGN_JSON=FILE] scripts/bench_internal.sh [RTL_FOLDER]"
+usage="usage: scripts/bench_internal.sh [RTL_FOLDER]"
 fail() {
   echo "bench_internal: $*" >&2
   exit 2
@@ -13,23 +13,18 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench-internal}
 mkdir -p "$build"
 
-# The design's files from the given folder, the bench with the internal
-# checks bound into it. A patched copy's design file names its own files and
-# its checks lie beside its bench.
-design=${DESIGN_JSON:-design.json}
-[ -s "$design" ] || fail "$design is missing or empty"
-files=$(jq -er '.files[]' "$design" | sed "s|^rtl/|$rtl/|") || fail "$design lists no design files"
-bench_files=$(jq -er '.bench.files[]' "$design") || fail "$design lists no bench files"
-checks=$(dirname "$(jq -er '.bench.files[-1]' "$design")")/rebinner_internal_checks.sv
-for file in $files $bench_files $checks tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv; do
+# the design's files from the given folder, the bench with the internal checks bound into it
+files=$(jq -er '.files[]' design.json | sed "s|^rtl/|$rtl/|") || fail "design.json lists no design files"
+bench_files=$(jq -er '.bench.files[]' design.json) || fail "design.json lists no bench files"
+for file in $files $bench_files tb/rebinner_internal_checks.sv tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
-period_ns=$(jq -er '.clocks[0].period_ns' "$design") || fail "$design gives no clock period"
+period_ns=$(jq -er '.clocks[0].period_ns' design.json) || fail "design.json gives no clock period"
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
-  --timescale "$(jq -r '.bench.timescale // "1ns/1ps"' "$design")" --top-module "$(jq -r '.bench.top' "$design")" \
+  --timescale "$(jq -r '.bench.timescale // "1ns/1ps"' design.json)" --top-module "$(jq -r '.bench.top' design.json)" \
   -Mdir "$build/model" -o bench \
-  tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv $files $bench_files $checks \
+  tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv $files $bench_files tb/rebinner_internal_checks.sv \
   > "$build/build.log" 2>&1 || fail "the bench build failed, see $build/build.log"
 
 # every run of design.json, three at a time
@@ -44,7 +39,7 @@ while read -r plusargs; do
   if [ $((index % 3)) -eq 0 ]; then
     wait -n || true
   fi
-done < <(jq -r '.bench.plusargs[]' "$design")
+done < <(jq -r '.bench.plusargs[]' design.json)
 for name in "${!process[@]}"; do
   wait "${process[$name]}" || true
   if grep -q '^BENCH PASS$' "$build/run.$name.log" && ! grep -q -E 'BENCH FAIL|%Error' "$build/run.$name.log"; then
