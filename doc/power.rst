@@ -34,15 +34,15 @@ Each window is found by content. The testbench raises ``activity_window`` at a c
 =======  ===============================================  ========================================================  ===============================
 Load     Run                                              Window                                                    Geometry
 =======  ===============================================  ========================================================  ===============================
-Full     ``+test=load_point +seed=14 +pitch=1124          taken beat of position 0 of chunk 12 of the first view    ``PITCH`` 1124, ``ORIGIN``
-         +origin=70912 +slope=0``                         to that of chunk 20                                       70,912, ``SLOPE`` 0
+Full     ``+test=workload +seed=1``                       taken beat of position 0 of chunk 12 of the first view    ``PITCH`` 1124, ``ORIGIN``
+                                                          to that of chunk 20                                       70,912, ``SLOPE`` 0
 Partial  ``+test=partial +seed=2``                        taken beat of position 0 of chunk 4 of the third view     ``PITCH`` 448, ``ORIGIN``
                                                           to that of chunk 12                                       30,208, ``SLOPE`` 16
 Idle     ``+test=idle +seed=10``                          about 100 cycles after the last beat of the run's only    ``PITCH`` 820, ``ORIGIN``
                                                           chunk, for 12,288 cycles                                  37,376, ``SLOPE`` 16
 =======  ===============================================  ========================================================  ===============================
 
-Full load and partial load are the highest standard-cell power measured with each kernel (Full and partial load below). Both loaded windows carry random samples at one beat per cycle, with each bank filling its next half alongside the reads. The full-load run is not one of the sign-off bench's runs, which the sign-off command limits to twelve. Sign-off runs it as its power workload over the same window (``[power]`` in ``signoff/rebinner.common.toml``), so its power and static IR drop are taken at full load as well. The script fails when a window never opens or never closes, when the windows differ in length, unless a loaded window carries a beat in at least 99% of its cycles and an idle window no beat and no fill word, and unless the SAIF file annotates at least 95% of the netlist's pins. A gated clock pin takes its toggles from the run and an ungated one those of its clock. The environment variable ``POWER_RUNS`` may name a file of other runs, in the same columns with the full load first, and ``make power-points`` measures those of ``tests/cases/power_points.txt`` in ``$(BUILD)/power-points``.
+Full load and partial load are the highest standard-cell power measured with each kernel (Full and partial load below). Both loaded windows carry random samples at one beat per cycle, with each bank filling its next half alongside the reads. The full-load run is the sign-off bench's sustained workload run, so sign-off's gate simulation, coverage and mutants run it, and sign-off takes it as its power workload over the same window (``[power]`` in ``signoff/rebinner.common.toml``), so its power and static IR drop are taken at full load as well. Up to release 1.6 the full-load run was ``test=load_point`` with seed 14 at the same geometry, outside the bench's run list. The script fails when a window never opens or never closes, when the windows differ in length, unless a loaded window carries a beat in at least 99% of its cycles and an idle window no beat and no fill word, and unless the SAIF file annotates at least 95% of the netlist's pins. A gated clock pin takes its toggles from the run and an ungated one those of its clock. The environment variable ``POWER_RUNS`` may name a file of other runs, in the same columns with the full load first, and ``make power-points`` measures those of ``tests/cases/power_points.txt`` in ``$(BUILD)/power-points``.
 
 Up to run 4 the windows were fixed times in other runs (the first view of ``test=registers`` for full load, 12.43 of 16 taps in use, and the wait for the first commit in ``test=core_reset`` for idle). On run 4's final netlist and SPEF the content windows give full 23.715 mW, partial 19.752 mW (0.833) and idle 1.487 mW (0.063), where the fixed windows gave 24.19, 17.67 (0.730) and 2.20 mW (0.091). The partial window now keeps every inner tap busy on random data, and the full window is held to the 90% of taps that the detector allows.
 

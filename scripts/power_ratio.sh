@@ -40,7 +40,7 @@ cp "$netlist_source" "$netlist_path"
 # idle: after the idle run's only chunk, both halves free and the fill streams quiet
 # load, run as signoff names it, kind of window, highest share of full load
 runs="
-full test=load_point,seed=14,pitch=1124,origin=70912,slope=0 loaded -
+full test=workload,seed=1 loaded -
 partial test=partial,seed=2 loaded 0.65
 idle test=idle,seed=10 idle 0.15
 "

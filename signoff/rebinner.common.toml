@@ -59,12 +59,12 @@ reason = "the holding set is stable while the commit request is pending, and the
 
 [[crossing]]
 scheme = "qualified"
-from = ["snapshot_views", "snapshot_errors", "snapshot_clear"]
+from = ["snapshot_views", "snapshot_errors", "snapshot_saturation", "snapshot_clear"]
 reason = "snapshot data and its clear are held stable from before the toggle that the other side synchronizes until its acknowledge"
 
 # Power and IR drop at full load, the highest measured with the four-row
-# kernel (specification, Power), over the bench's content window.
+# kernel (specification, Power), over the sustained workload's content window.
 [power]
-workload = "+test=load_point +seed=14 +pitch=1124 +origin=70912 +slope=0"
+workload = "+test=workload +seed=1"
 from_ns = "activity_from_ns"
 to_ns = "activity_to_ns"
