@@ -69,7 +69,9 @@
       "+test=reset_min +seed=7",
       "+test=reset_min +seed=9",
       "+test=three_views +seed=11",
-      "+test=idle +seed=10"
+      "+test=idle +seed=10",
+      "+test=saturation +seed=12",
+      "+test=saturation_sweep +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

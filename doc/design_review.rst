@@ -472,7 +472,7 @@ All-layer revision 1 takes the saturation flags of metal revision 1 into the RTL
      - The outcome of a snapshot that meets a core reset was not stated. A write during the core reset is dropped without a status bit, and a pending snapshot may return this capture or the earlier copy depending on the clock phase.
      - Medium
      - The interface lists both cases under Concurrent requests. The outcome of a pending snapshot is order free, with the three registers always from one capture.
-     - bench ``test=saturation`` (sweep of the core reset across a pending snapshot, and a write during the core reset)
+     - bench ``test=core_reset`` (sweep of the core reset across a pending snapshot, and a write during the core reset)
    * - 4
      - The core copy of the flags had no reset, against the requirement that every flag flop has one. It reads unknown after power-up until the first snapshot, and it causes the stale read of finding 2.
      - Medium
@@ -549,6 +549,8 @@ The testbench stays unlocked for this revision, and each change to it is one of 
      - the workload geometry (R2)
    * - In ``test=saturation``: a core reset alone in mid-traffic with both flags set, also with a clamping sample held at the saturation stage, a configuration reset alone in mid-traffic, each followed by a read of 0x028 in the first cycle after the reset and a snapshot, and a core reset stepped across a snapshot pending after a configuration reset
      - new cases that the change needs (findings 2 and 4)
+   * - In ``test=core_reset``: ``SNAPSHOT`` written during a core reset, with and without the clear, and a sweep of the core reset in steps of a core cycle across a pending snapshot with distinct ``VIEWS``, ``FILL_ERRORS`` and ``SATURATION``, each step held to the outcomes of the interface; the reset tasks take an optional fixed delay, and the run's time-out rose from 120 to 200 us; the internal checks match each step's outcome at the ports with a capture inside the core
+     - new cases that the change needs (finding 3)
 
 Surviving mutants
 -----------------

@@ -161,33 +161,38 @@ package rebinner_ref_pkg;
     return 1'b1;
   endfunction
 
-  function automatic logic signed [15:0] normalize(longint sum, int weight_sum);
+  // rounded quotient ahead of the 16-bit clamp
+  function automatic longint rounded_quotient(longint sum, int weight_sum);
     longint mantissa;
     longint product;
-    longint rounded;
     int shift;
     if (weight_sum == 0) begin
-      return 16'sd0;
+      return 0;
     end
     mantissa = reciprocal_mantissa(weight_sum);
     shift = 16 + leading_one(weight_sum);
     product = sum * mantissa;
     if (product >= 0) begin
-      rounded = (product + (longint'(1) << (shift - 1))) >>> shift;
-    end else begin
-      rounded = -((-product + (longint'(1) << (shift - 1))) >>> shift);
+      return (product + (longint'(1) << (shift - 1))) >>> shift;
     end
-    if (rounded > 32767) begin
-      rounded = 32767;
-    end
-    if (rounded < -32768) begin
-      rounded = -32768;
-    end
-    return 16'(rounded);
+    return -((-product + (longint'(1) << (shift - 1))) >>> shift);
   endfunction
 
-  function automatic logic signed [15:0] lane_result(view_params_t params, coordinates_t view, windows_t window,
-                                                     int lane);
+  function automatic bit clamped(longint quotient);
+    return quotient > 32767 || quotient < -32768;
+  endfunction
+
+  function automatic logic signed [15:0] saturate(longint quotient);
+    if (quotient > 32767) begin
+      return 16'sd32767;
+    end
+    if (quotient < -32768) begin
+      return -16'sd32768;
+    end
+    return 16'(quotient);
+  endfunction
+
+  function automatic longint lane_quotient(view_params_t params, coordinates_t view, windows_t window, int lane);
     longint sum;
     int weight_sum;
     int weight;
@@ -202,7 +207,12 @@ package rebinner_ref_pkg;
         end
       end
     end
-    return normalize(sum, weight_sum);
+    return rounded_quotient(sum, weight_sum);
+  endfunction
+
+  function automatic logic signed [15:0] lane_result(view_params_t params, coordinates_t view, windows_t window,
+                                                     int lane);
+    return saturate(lane_quotient(params, view, window, lane));
   endfunction
 
   function automatic logic [16:0] beat_tag(int channel, int first_row);

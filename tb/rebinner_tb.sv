@@ -15,8 +15,10 @@ module rebinner_tb;
   localparam logic [11:0] ADDRESS_SNAPSHOT = 12'h01C;
   localparam logic [11:0] ADDRESS_VIEWS = 12'h020;
   localparam logic [11:0] ADDRESS_FILL_ERRORS = 12'h024;
+  localparam logic [11:0] ADDRESS_SATURATION = 12'h028;
+  localparam logic [7:0] ALL_LAYER_REVISION = 8'd1;
   localparam logic [3:0] METAL_REVISION = 4'd0;
-  localparam logic [31:0] ID_VALUE = {16'h5242, 8'h00, METAL_REVISION, 4'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h5242, ALL_LAYER_REVISION, METAL_REVISION, 4'(LANES)};
 
   localparam int STATUS_COMMIT_PENDING = 0;
   localparam int STATUS_COMMIT_REFUSED = 1;
@@ -28,16 +30,20 @@ module rebinner_tb;
   localparam int FIRST_ISSUE_AFTER_FULL = 2;
   localparam int READY_AFTER_RELEASE = 1;
   localparam int CAPTURE_STAGE = 6;
+  localparam int SATURATION_STAGE = 17;
   localparam int HANDSHAKE_LOW_CYCLES = 2;
   localparam int REGISTER_ACK_CYCLES = 2;
   localparam int CORE_RESET_CORE_CYCLES = 24;
   localparam int CORE_RESET_CFG_CYCLES = 4;
   localparam int CFG_RESET_CYCLES = 6;
 
-  // geometries of the loaded power windows, the full load with every multiplier enabled
-  localparam int FULL_LOAD_ORIGIN = 37376;
-  localparam int FULL_LOAD_PITCH = 820;
-  localparam int FULL_LOAD_SLOPE = 16;
+  // geometries of the power windows, the full load of record with every multiplier enabled
+  localparam int FULL_LOAD_ORIGIN = 70912;
+  localparam int FULL_LOAD_PITCH = 1124;
+  localparam int FULL_LOAD_SLOPE = 0;
+  localparam int IDLE_ORIGIN = 37376;
+  localparam int IDLE_PITCH = 820;
+  localparam int IDLE_SLOPE = 16;
   localparam int PARTIAL_LOAD_ORIGIN = 30208;
   localparam int PARTIAL_LOAD_PITCH = 448;
   localparam int PARTIAL_LOAD_SLOPE = 16;
@@ -251,6 +257,7 @@ module rebinner_tb;
     int chunk;
     logic [16:0] tag;
     logic [31:0] data [2];
+    logic [1:0][LANES-1:0] clamped;
     logic [LANES-1:0] rows_exist;
     logic [1:0][1:0][1:0] parities;
   } beat_t;
@@ -314,6 +321,17 @@ module rebinner_tb;
   // fill error events for the snapshot model
   real error_ns [2][$];
   bit error_flag_cleared_uncertain = 0;
+
+  // clamped samples for the snapshot model, at the edge where each enters the saturation stage
+  typedef struct {
+    real at_ns;
+    bit uncertain;
+  } saturation_t;
+
+  saturation_t saturations [LANES][$];
+  bit saturation_unknown [LANES] = '{default: 0};
+  longint saturation_edge = -1;
+  longint saturation_number = -1;
 
   // views completed since power-up and since the last core reset
   int views_before_reset = 0;
@@ -444,16 +462,37 @@ module rebinner_tb;
     end
   endfunction
 
+  // a clamp under an undecided parameter set is uncertain
+  function automatic void note_saturation(stage_t entry, longint edge_number);
+    beat_t beat;
+    int chosen;
+    bit sure;
+    bit possible;
+    beat = expected[expected_index(entry.number)];
+    chosen = views[beat.view].chosen;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sure = chosen >= 0 ? beat.clamped[chosen][lane] : beat.clamped[0][lane] && beat.clamped[1][lane];
+      possible = chosen >= 0 ? sure : beat.clamped[0][lane] || beat.clamped[1][lane];
+      if (possible) begin
+        saturations[lane].push_back('{at_ns: edge_ns[edge_number % 4096], uncertain: !sure});
+      end
+    end
+    saturation_edge = edge_number;
+    saturation_number = longint'(entry.number);
+  endfunction
+
   function automatic beat_t make_beat(int chunk, int index);
     beat_t beat;
     coordinates_t view_coordinates;
     windows_t window;
+    longint quotient;
     int q;
     int j;
     int k;
     int row;
     beat.number = chunk * POSITIONS_PER_CHUNK + index;
     beat.parities = '0;
+    beat.clamped = '0;
     beat.view = chunk / CHUNKS_PER_VIEW;
     beat.chunk = chunk;
     q = chunk % CHUNKS_PER_VIEW;
@@ -464,7 +503,9 @@ module rebinner_tb;
       view_coordinates = coordinates(views[beat.view].candidate[c], CHUNK_CHANNELS * q + j, LANES * k);
       window = sample_windows(view_coordinates, chunk, j);
       for (int lane = 0; lane < LANES; lane++) begin
-        beat.data[c][16*lane +: 16] = lane_result(views[beat.view].candidate[c], view_coordinates, window, lane);
+        quotient = lane_quotient(views[beat.view].candidate[c], view_coordinates, window, lane);
+        beat.data[c][16*lane +: 16] = saturate(quotient);
+        beat.clamped[c][lane] = clamped(quotient);
         if (c == 0) begin
           beat.rows_exist[lane] = 1'b0;
         end
@@ -563,6 +604,9 @@ module rebinner_tb;
       entry.last = 1'b0;
       entry.chunk = 16'(issue_chunk);
       entry.number = 32'(beat.number);
+      if (s >= SATURATION_STAGE) begin
+        note_saturation(entry, edge_number - (s - SATURATION_STAGE + 1));
+      end
       if (s == PIPELINE_DEPTH) begin
         model_out_valid = 1'b1;
       end else begin
@@ -600,6 +644,10 @@ module rebinner_tb;
       model_ready[b] = 1'b0;
       chunks_filled[b] = 0;
       error_ns[b].delete();
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      saturations[lane].delete();
+      saturation_unknown[lane] = 1'b0;
     end
     issue_chunk = 0;
     issue_index = 0;
@@ -916,6 +964,7 @@ module rebinner_tb;
 
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 0;
+  longint ready_pulse_edge = -1;
   longint refuse_beats [$];
 
   function automatic void drive_ready();
@@ -926,6 +975,9 @@ module rebinner_tb;
       READY_AFTER_VALID: ready = out_valid === 1'b1 && core_random(100) < ready_percent;
       default: ready = 1'b0;
     endcase
+    if (core_edge == ready_pulse_edge) begin
+      ready = 1'b1;
+    end
     while (refuse_beats.size() > 0 && expected.size() > 0 && refuse_beats[0] < expected[0].number) begin
       void'(refuse_beats.pop_front());
     end
@@ -1054,6 +1106,9 @@ module rebinner_tb;
         take_beat(core_edge);
       end
       if (!model_stall) begin
+        if (stage[SATURATION_STAGE-1].valid) begin
+          note_saturation(stage[SATURATION_STAGE-1], core_edge);
+        end
         leaving = stage[PIPELINE_DEPTH-1];
         if (model_out_valid && !consumed) begin
           if (leaving.valid) begin
@@ -1249,6 +1304,7 @@ module rebinner_tb;
   bit snapshot_in_flight = 0;
   logic [15:0] snapshot_views = '0;
   logic [1:0] snapshot_errors = '0;
+  logic [LANES-1:0] snapshot_saturation = '0;
   bit commit_written_accept = 0;
   int commit_pending_at_write = 0;
   int commits_accepted = 0;
@@ -1268,6 +1324,7 @@ module rebinner_tb;
     snapshot_in_flight = 1'b0;
     snapshot_views = '0;
     snapshot_errors = '0;
+    snapshot_saturation = '0;
     cfg_edges_core_low_watched = 0;
     if (commit_pending && commit_cancel_ns > cfg_reset_assert_ns) begin
       commit_cancel_ns = cfg_reset_assert_ns;
@@ -1451,10 +1508,14 @@ module rebinner_tb;
     end
   endtask
 
-  // the metal revision field first, so that a metal change shows under its own name
+  // the revision fields first, so that a revision change shows under its own name
   task automatic check_id(string where);
     logic [31:0] value;
     read_register(ADDRESS_ID, value);
+    if (value[15:8] !== ALL_LAYER_REVISION) begin
+      fail($sformatf("ID all-layer revision (bits 15:8) %s reads %0h, expected %0h", where, value[15:8],
+                     ALL_LAYER_REVISION));
+    end
     if (value[7:4] !== METAL_REVISION) begin
       fail($sformatf("ID metal revision (bits 7:4) %s reads %0h, expected %0h", where, value[7:4], METAL_REVISION));
     end
@@ -1499,9 +1560,53 @@ module rebinner_tb;
   task automatic check_snapshot_held(string where);
     read_expect(ADDRESS_VIEWS, {16'h0, snapshot_views}, '1, {"VIEWS without a new snapshot ", where});
     read_expect(ADDRESS_FILL_ERRORS, {30'h0, snapshot_errors}, '1, {"FILL_ERRORS without a new snapshot ", where});
+    read_expect(ADDRESS_SATURATION, 32'(snapshot_saturation), '1, {"SATURATION without a new snapshot ", where});
   endtask
 
-  task automatic snapshot(bit clear_errors, string where);
+  // A saturation before the request is surely in the snapshot, one within the crossing window may be.
+  // After a clear a saturation of the window that the snapshot did not show must be kept, and one that
+  // it showed may be kept, since it may have come in the capture cycle.
+  function automatic void check_saturation(logic [31:0] value, real request_ns, bit clear, string where);
+    bit sure;
+    bit possible;
+    bit in_window;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sure = 1'b0;
+      possible = saturation_unknown[lane];
+      in_window = 1'b0;
+      foreach (saturations[lane][i]) begin
+        if (saturations[lane][i].at_ns < request_ns) begin
+          sure |= !saturations[lane][i].uncertain;
+          possible |= saturations[lane][i].uncertain;
+        end else if (saturations[lane][i].at_ns < request_ns + SNAPSHOT_WINDOW_NS) begin
+          possible = 1'b1;
+          in_window = 1'b1;
+        end
+      end
+      if (!(value[lane] === sure || (possible && value[lane] === 1'b1))) begin
+        fail($sformatf("SATURATION %s reads %0h, lane %0d flag expected %0d", where, value, lane, sure));
+      end
+      if (clear) begin
+        while (saturations[lane].size() > 0 && saturations[lane][0].at_ns < request_ns) begin
+          void'(saturations[lane].pop_front());
+        end
+        saturation_unknown[lane] = 1'b0;
+        if (value[lane] && in_window) begin
+          while (saturations[lane].size() > 0 && saturations[lane][0].at_ns < request_ns + SNAPSHOT_WINDOW_NS) begin
+            void'(saturations[lane].pop_front());
+          end
+          saturation_unknown[lane] = 1'b1;
+        end
+      end
+    end
+    if (value[31:LANES] !== '0) begin
+      fail($sformatf("SATURATION %s reads %08h", where, value));
+    end
+  endfunction
+
+  real snapshot_request_ns = 0.0;
+
+  task automatic snapshot(bit clear_flags, string where);
     logic [31:0] value;
     int low;
     int high;
@@ -1509,8 +1614,9 @@ module rebinner_tb;
     bit error_maybe [2];
     real request_ns;
     int polls;
-    write_register(ADDRESS_SNAPSHOT, {30'h0, clear_errors, 1'b1});
+    write_register(ADDRESS_SNAPSHOT, {30'h0, clear_flags, 1'b1});
     request_ns = $realtime;
+    snapshot_request_ns = request_ns;
     snapshot_in_flight = 1'b1;
     polls = 0;
     do begin
@@ -1554,7 +1660,10 @@ module rebinner_tb;
     if (value[31:2] !== '0) begin
       fail($sformatf("FILL_ERRORS %s reads %08h", where, value));
     end
-    if (clear_errors) begin
+    read_register(ADDRESS_SATURATION, value);
+    check_saturation(value, request_ns, clear_flags, where);
+    snapshot_saturation = value[LANES-1:0];
+    if (clear_flags) begin
       for (int b = 0; b < 2; b++) begin
         while (error_ns[b].size() > 0 && error_ns[b][0] < request_ns) begin
           void'(error_ns[b].pop_front());
@@ -1587,8 +1696,12 @@ module rebinner_tb;
     end
   endtask
 
-  task automatic assert_core_reset();
-    wait_clear_of_edges(core_period_ns * scenario_random(1000) / 1000.0);
+  // a delay below zero draws one within a core_clk period
+  task automatic assert_core_reset(real delay = -1.0);
+    if (delay < 0.0) begin
+      delay = core_period_ns * scenario_random(1000) / 1000.0;
+    end
+    wait_clear_of_edges(delay);
     core_rst_n = 1'b0;
     core_reset_assert_ns = $realtime;
     core_low_edges = 0;
@@ -1602,8 +1715,8 @@ module rebinner_tb;
     core_reset_release_ns = $realtime;
   endtask
 
-  task automatic core_reset_pulse(int extra_core_cycles);
-    assert_core_reset();
+  task automatic core_reset_pulse(int extra_core_cycles, real delay = -1.0);
+    assert_core_reset(delay);
     while (core_low_edges < CORE_RESET_CORE_CYCLES + extra_core_cycles || cfg_edges_core_low < CORE_RESET_CFG_CYCLES) begin
       @(posedge core_clk);
     end
@@ -2056,7 +2169,7 @@ module rebinner_tb;
   task automatic test_idle();
     watchdog_ns = 20000.0;
     power_up();
-    commit_geometry(fixed_geometry(FULL_LOAD_ORIGIN, FULL_LOAD_PITCH, FULL_LOAD_SLOPE));
+    commit_geometry(fixed_geometry(IDLE_ORIGIN, IDLE_PITCH, IDLE_SLOPE));
     wait_commit_settled();
     set_fill_chunks(1);
     drain(0);
@@ -2199,6 +2312,7 @@ module rebinner_tb;
     check_status("after power-up");
     check_id("after power-up");
     check_shadow("after power-up");
+    read_expect(ADDRESS_SATURATION, 32'h0, '1, "SATURATION after power-up");
 
     // shadow fields, byte offsets and unused addresses
     for (int i = 0; i < 6; i++) begin
@@ -2209,7 +2323,7 @@ module rebinner_tb;
       check_shadow("after writes");
     end
     for (int i = 0; i < 10; i++) begin
-      address = 12'h028 + 12'(4 * scenario_random(1014)) + 12'(i % 4);
+      address = 12'h02C + 12'(4 * scenario_random(1013)) + 12'(i % 4);
       write_register(address, next_random(scenario_random_state));
       read_expect(address, 32'h0, '1, $sformatf("unused address %03h", address));
     end
@@ -2217,8 +2331,10 @@ module rebinner_tb;
     write_register(ADDRESS_KSCALE, 32'hFFFF_FFFF);
     write_register(ADDRESS_VIEWS, 32'hFFFF_FFFF);
     write_register(ADDRESS_FILL_ERRORS, 32'hFFFF_FFFF);
+    write_register(ADDRESS_SATURATION, 32'hFFFF_FFFF);
     write_register(ADDRESS_SNAPSHOT, 32'hFFFF_FFFC);
     check_id("after a write");
+    read_expect(ADDRESS_SATURATION | 12'h3, 32'h0, '1, "SATURATION after a write");
     check_shadow("after writes elsewhere");
     check_status("after writes elsewhere");
 
@@ -2370,7 +2486,7 @@ module rebinner_tb;
                         4094, 4095};
     geometry_t geometry;
     int sensitive_pitches;
-    watchdog_ns = 120000.0;
+    watchdog_ns = 200000.0;
     power_up();
     pattern_percent = 30;
 
@@ -2463,6 +2579,11 @@ module rebinner_tb;
     set_fill_chunks(1);
     drain(200);
     check_status("at the end");
+
+    // snapshots that meet a core reset
+    snapshot_sweep_core_reset();
+    snapshot_in_core_reset();
+    check_status("after the snapshots that met a core reset");
   endtask
 
   task automatic cfg_reset_with_access(int extra_cycles, bit in_tail, string where);
@@ -2611,6 +2732,531 @@ module rebinner_tb;
     commit(pending_seen() == 0);
   endtask
 
+  // pitch 1.5 with full-scale samples
+  localparam int SATURATION_PITCH = 1536;
+  localparam int SATURATION_ORIGIN = 13110;
+  localparam int SATURATION_SLOPE = -52;
+  localparam int SWEEP_ORIGIN = 903;
+
+  // snapshot() has checked the flags against the reference, so another case is a bench error
+  task automatic snapshot_expect(bit clear_flags, logic [LANES-1:0] lanes, string where);
+    snapshot(clear_flags, where);
+    if (snapshot_saturation !== lanes) begin
+      fail($sformatf("scenario error: SATURATION %s reads %b, the case needs %b", where, snapshot_saturation, lanes));
+    end
+  endtask
+
+  task automatic fill_and_drain(int chunks);
+    set_fill_chunks(chunks);
+    drain(20);
+  endtask
+
+  // With every sample at 32767 the chunks 0 to 4 of the first view clamp lane 0, both lanes, neither,
+  // lane 1 and both lanes.
+  task automatic test_saturation();
+    geometry_t geometry;
+    stage_t waiting;
+    int clamps;
+    watchdog_ns = 80000.0;
+    power_up();
+    read_expect(ADDRESS_SATURATION, 32'h0, '1, "SATURATION after power-up");
+    geometry = fixed_geometry(SATURATION_ORIGIN, SATURATION_PITCH, SATURATION_SLOPE);
+    view_pattern[0] = PATTERN_MAXIMUM;
+    commit_geometry(geometry);
+    wait_commit_settled();
+
+    // one chunk per case, a clear and the snapshot after it
+    fill_and_drain(1);
+    snapshot_expect(1'b0, 2'b01, "after a chunk that clamps lane 0");
+    snapshot_expect(1'b1, 2'b01, "clearing, without a new saturation");
+    snapshot_expect(1'b0, 2'b00, "after the clear");
+    fill_and_drain(2);
+    snapshot_expect(1'b1, 2'b11, "after a chunk that clamps both lanes, clearing");
+    fill_and_drain(3);
+    snapshot_expect(1'b0, 2'b00, "after a chunk that clamps neither lane");
+    fill_and_drain(4);
+    snapshot_expect(1'b0, 2'b10, "after a chunk that clamps lane 1");
+
+    // cfg reset alone
+    fork
+      cfg_reset_pulse(0);
+      begin
+        @(negedge cfg_rst_n);
+        read_expect(ADDRESS_SATURATION, 32'h0, '1, "SATURATION in the first cycle after a cfg reset");
+      end
+    join
+    check_snapshot_held("after a cfg reset");
+    snapshot_expect(1'b0, 2'b10, "after a cfg reset, with the core flags kept");
+
+    // clear while the lanes are idle
+    snapshot_expect(1'b1, 2'b10, "clearing while the lanes are idle");
+    snapshot_expect(1'b0, 2'b00, "after a clear while the lanes were idle");
+
+    // core reset while the lanes are idle, SATURATION holds the older snapshot until the next one
+    fill_and_drain(5);
+    snapshot_expect(1'b0, 2'b11, "after a second chunk that clamps both lanes");
+    fork
+      core_reset_pulse(0);
+      begin
+        @(posedge core_rst_n);
+        read_expect(ADDRESS_SATURATION, 32'h3, '1, "SATURATION in the first cycle after a core reset");
+      end
+    join
+    wait_ns(CORE_RESET_SEEN_NS);
+    check_snapshot_held("after a core reset");
+    snapshot_expect(1'b0, 2'b00, "after a core reset while the lanes were idle");
+    commit_geometry(geometry);
+    wait_commit_settled();
+    fill_and_drain(1);
+    snapshot_expect(1'b0, 2'b01, "after a core reset and a chunk that clamps lane 0");
+
+    // both resets
+    fork
+      core_reset_pulse(0);
+      cfg_reset_pulse(0);
+      begin
+        @(negedge cfg_rst_n);
+        read_expect(ADDRESS_SATURATION, 32'h0, '1, "SATURATION in the first cycle after both resets");
+      end
+    join
+    wait_ns(CORE_RESET_SEEN_NS);
+    check_snapshot_held("after both resets");
+    snapshot_expect(1'b0, 2'b00, "after both resets");
+    commit_geometry(geometry);
+    wait_commit_settled();
+    fill_and_drain(1);
+    snapshot_expect(1'b1, 2'b01, "after both resets and a chunk that clamps lane 0");
+
+    // core reset alone in mid-traffic, both core flags set and lane 0 in SATURATION
+    set_fill_chunks(4);
+    while (!finished && (saturations[0].size() == 0 || saturations[1].size() == 0)) begin
+      @(posedge core_clk);
+    end
+    wait_core(scenario_random(POSITIONS_PER_CHUNK / 4));
+    if (expected.size() == 0) begin
+      fail("scenario error: no positions in flight at the core reset in mid-traffic");
+    end
+    fork
+      core_reset_pulse(0);
+      begin
+        @(posedge core_rst_n);
+        read_expect(ADDRESS_SATURATION, 32'h1, '1, "SATURATION in the first cycle after a core reset in mid-traffic");
+      end
+    join
+    wait_ns(CORE_RESET_SEEN_NS);
+    check_snapshot_held("after a core reset in mid-traffic");
+    snapshot_expect(1'b0, 2'b00, "after a core reset in mid-traffic");
+    commit_geometry(geometry);
+    wait_commit_settled();
+    fill_and_drain(1);
+    snapshot_expect(1'b0, 2'b01, "after a core reset in mid-traffic and a chunk that clamps lane 0");
+
+    // The same with the receiver holding the pipeline and a position that clamps waiting for the
+    // saturation stage. Its stale quotient must not set a flag once the reset ends.
+    clamps = saturations[0].size() + saturations[1].size();
+    set_fill_chunks(4);
+    while (!finished && saturations[0].size() + saturations[1].size() == clamps) begin
+      @(posedge core_clk);
+    end
+    ready_mode = READY_LOW;
+    while (!model_stall && !finished) begin
+      @(posedge core_clk);
+    end
+    for (int steps = 0; !finished; steps++) begin
+      waiting = stage[SATURATION_STAGE-1];
+      if (waiting.valid && expected[expected_index(waiting.number)].clamped[0] != '0) begin
+        break;
+      end
+      if (steps == POSITIONS_PER_CHUNK) begin
+        fail("scenario error: no clamp reached the saturation stage of the held pipeline");
+      end
+      ready_pulse_edge = core_edge + 1;
+      wait_core(4);
+    end
+    fork
+      core_reset_pulse(0);
+      begin
+        @(posedge core_rst_n);
+        read_expect(ADDRESS_SATURATION, 32'h1, '1, "SATURATION in the first cycle after a core reset of a held pipeline");
+      end
+    join
+    ready_mode = READY_ALWAYS;
+    wait_ns(CORE_RESET_SEEN_NS);
+    snapshot_expect(1'b0, 2'b00, "after a core reset with a clamp waiting for the saturation stage");
+    commit_geometry(geometry);
+    wait_commit_settled();
+    fill_and_drain(1);
+    snapshot_expect(1'b0, 2'b01, "after a core reset of a held pipeline and a chunk that clamps lane 0");
+
+    // cfg reset alone in mid-traffic, in the chunk that clamps neither lane
+    set_fill_chunks(4);
+    wait_positions(2 * POSITIONS_PER_CHUNK + POSITIONS_PER_CHUNK / 4);
+    fork
+      cfg_reset_pulse(0);
+      begin
+        @(negedge cfg_rst_n);
+        read_expect(ADDRESS_SATURATION, 32'h0, '1, "SATURATION in the first cycle after a cfg reset in mid-traffic");
+      end
+    join
+    check_snapshot_held("after a cfg reset in mid-traffic");
+    snapshot_expect(1'b0, 2'b11, "after a cfg reset in mid-traffic, with the core flags kept");
+    if (positions_issued >= 3 * POSITIONS_PER_CHUNK) begin
+      fail("scenario error: the chunk that clamps lane 1 started before the snapshot after the cfg reset");
+    end
+    drain(20);
+    snapshot_expect(1'b1, 2'b11, "after the chunk that clamps lane 1, clearing");
+    snapshot_expect(1'b0, 2'b00, "after the clear");
+
+    // A snapshot pending when a core reset starts may return the core's copy of the last capture, which a
+    // cfg reset has cleared. The capture before the cfg reset leaves the core's acknowledge toggle high, so
+    // the core reset flips it, and the reset is swept across the crossing of the request.
+    core_reset_pulse(0);
+    wait_ns(CORE_RESET_SEEN_NS);
+    for (int step = 0; step < 14; step++) begin
+      commit_geometry(geometry);
+      wait_commit_settled();
+      fill_and_drain(1);
+      snapshot_expect(1'b1, 2'b01, $sformatf("before the cfg reset of pending snapshot step %0d", step));
+      cfg_reset_pulse(0);
+      fork
+        write_register(ADDRESS_SNAPSHOT, 32'h0000_0001);
+        begin
+          @(posedge reg_req);
+          wait_ns(1.25 * step);
+          core_reset_pulse(0);
+        end
+      join
+      wait_ns(CORE_RESET_SEEN_NS);
+      read_expect(ADDRESS_STATUS, 32'h0, 32'(1 << STATUS_SNAPSHOT_PENDING),
+                  $sformatf("SNAPSHOT_PENDING after a core reset in pending snapshot step %0d", step));
+      check_snapshot_held($sformatf("after a core reset in pending snapshot step %0d", step));
+    end
+  endtask
+
+  // RTL runs compare the sweep with the capture cycle seen inside the design
+  int sweep_step = -1;
+  bit sweep_done = 0;
+  int sweep_both_step [LANES] = '{default: -1};
+
+  // single steps of the held pipeline until a position that clamps both lanes waits for the saturation stage
+  task automatic advance_to_clamp();
+    stage_t waiting;
+    forever begin
+      waiting = stage[SATURATION_STAGE-1];
+      if (waiting.valid && expected[expected_index(waiting.number)].clamped[0] == '1) begin
+        break;
+      end
+      ready_pulse_edge = core_edge + 1;
+      wait_core(4);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (saturations[lane].size() > 0 || saturation_unknown[lane]) begin
+        fail("scenario error: a position clamped between sweep steps");
+      end
+    end
+  endtask
+
+  // The capture cycle of a snapshot request depends on the phase of cfg_clk to core_clk, which repeats
+  // exactly every 217 cfg_clk cycles at the nominal periods. Every step starts at the same phase and lets
+  // one position pass the saturation stage, one core cycle later than in the step before.
+  task automatic test_saturation_sweep();
+    localparam int STEPS = 52;
+    localparam int FIRST_PULSE = 18;
+    real repeat_ns;
+    real start_ns;
+    real cycles;
+    real phase;
+    real pass_ns [STEPS];
+    longint expected_number;
+    logic [LANES-1:0] this_snapshot [STEPS];
+    logic [LANES-1:0] next_snapshot [STEPS];
+    int kind;
+    int previous;
+    int both_steps;
+    string outcomes;
+    watchdog_ns = 80000.0;
+
+    repeat_ns = 0.0;
+    for (int n = 1; n <= 1000 && repeat_ns == 0.0; n++) begin
+      cycles = n * cfg_period_ns / core_period_ns;
+      if (cycles - $floor(cycles + 0.5) < 1.0e-6 && cycles - $floor(cycles + 0.5) > -1.0e-6) begin
+        repeat_ns = n * cfg_period_ns;
+      end
+    end
+    if (repeat_ns == 0.0) begin
+      fail("scenario error: the clock phases do not repeat within 1000 cfg_clk cycles");
+    end
+
+    power_up();
+    view_pattern[0] = PATTERN_MINIMUM;
+    commit_geometry(fixed_geometry(SWEEP_ORIGIN, SATURATION_PITCH, 0));
+    wait_commit_settled();
+
+    // the first beat is refused and the pipeline holds
+    ready_mode = READY_LOW;
+    set_fill_chunks(1);
+    while (!model_stall && !finished) begin
+      @(posedge core_clk);
+    end
+    snapshot(1'b1, "before the sweep");
+
+    // a cfg_clk edge at least 0.15 ns from any core_clk edge
+    do begin
+      @(posedge cfg_clk);
+      phase = $realtime / core_period_ns - $floor($realtime / core_period_ns) - 0.5;
+    end while (phase * core_period_ns < 0.15 && phase * core_period_ns > -0.15);
+    start_ns = $realtime;
+
+    for (int k = 0; k < STEPS; k++) begin
+      advance_to_clamp();
+      wait_ns(start_ns + repeat_ns * ($floor(($realtime - start_ns) / repeat_ns) + 1.0) - $realtime);
+      sweep_step = k;
+      expected_number = longint'(stage[SATURATION_STAGE-1].number);
+      ready_pulse_edge = core_edge + 1 + FIRST_PULSE + k;
+      snapshot(1'b1, $sformatf("in sweep step %0d", k));
+      if (saturation_number != expected_number || saturation_edge != ready_pulse_edge + 2) begin
+        fail($sformatf("scenario error: sweep step %0d passed position %0d at cycle %0d, expected %0d at %0d", k,
+                       saturation_number, saturation_edge, expected_number, ready_pulse_edge + 2));
+      end
+      pass_ns[k] = edge_ns[saturation_edge % 4096] - snapshot_request_ns;
+      this_snapshot[k] = snapshot_saturation;
+      snapshot(1'b1, $sformatf("after sweep step %0d", k));
+      next_snapshot[k] = snapshot_saturation;
+      sweep_step = -1;
+    end
+    if (pass_ns[0] >= 0.0 || pass_ns[STEPS-1] < SNAPSHOT_WINDOW_NS) begin
+      fail($sformatf("scenario error: the sweep passes from %0.3f to %0.3f ns after the request, short of the window",
+                     pass_ns[0], pass_ns[STEPS-1]));
+    end
+
+    // this snapshot only (0), both (1), the next only (2), in that order with exactly one step in both
+    for (int lane = 0; lane < LANES; lane++) begin
+      previous = 0;
+      both_steps = 0;
+      outcomes = "";
+      for (int k = 0; k < STEPS; k++) begin
+        kind = this_snapshot[k][lane] ? (next_snapshot[k][lane] ? 1 : 0) : 2;
+        outcomes = {outcomes, kind == 0 ? "T" : (kind == 1 ? "B" : "N")};
+        if (kind < previous) begin
+          fail($sformatf("lane %0d: sweep step %0d (%0.3f ns after the request) is in an earlier snapshot than step %0d",
+                         lane, k, pass_ns[k], k - 1));
+        end
+        if (kind == 1) begin
+          both_steps++;
+          sweep_both_step[lane] = k;
+        end
+        previous = kind;
+      end
+      $display("saturation sweep, lane %0d, from %0.3f ns after the request in steps of one cycle (T this snapshot, B both, N next): %s",
+               lane, pass_ns[0], outcomes);
+      if (both_steps != 1) begin
+        fail($sformatf("lane %0d: %0d sweep steps show the saturation in the clearing snapshot and after it, expected one",
+                       lane, both_steps));
+      end
+    end
+    sweep_done = 1'b1;
+
+    ready_mode = READY_ALWAYS;
+    drain(20);
+    snapshot(1'b0, "after the sweep");
+  endtask
+
+  // VIEWS, FILL_ERRORS and SATURATION as one snapshot
+  typedef struct packed {
+    logic [15:0] views;
+    logic [1:0] errors;
+    logic [LANES-1:0] saturation;
+  } snapshot_set_t;
+
+  function automatic string set_text(snapshot_set_t set);
+    return $sformatf("VIEWS %0d, FILL_ERRORS %b, SATURATION %b", set.views, set.errors, set.saturation);
+  endfunction
+
+  task automatic read_snapshot_set(string where, output snapshot_set_t set);
+    logic [31:0] value [3];
+    read_register(ADDRESS_VIEWS, value[0]);
+    read_register(ADDRESS_FILL_ERRORS, value[1]);
+    read_register(ADDRESS_SATURATION, value[2]);
+    if (value[0][31:16] !== '0 || value[1][31:2] !== '0 || value[2][31:LANES] !== '0) begin
+      fail($sformatf("VIEWS, FILL_ERRORS and SATURATION %s read %08h, %08h and %08h", where, value[0], value[1],
+                     value[2]));
+    end
+    set = '{views: value[0][15:0], errors: value[1][1:0], saturation: value[2][LANES-1:0]};
+  endtask
+
+  // RTL runs compare each step with the capture seen inside the design
+  localparam int RESET_SWEEP_STEPS = 24;
+  localparam int OUTCOME_KEPT = 0;
+  localparam int OUTCOME_THIS = 1;
+  localparam int OUTCOME_COPY = 2;
+  int reset_sweep_step = -1;
+  bit reset_sweep_done = 0;
+  int reset_sweep_outcome [RESET_SWEEP_STEPS];
+
+  // The write takes effect at the third cfg_clk edge after reg_req rises and the request toggles at the
+  // fourth. Step k asserts the core reset k + 0.5 core_clk cycles after the first core_clk edge that
+  // follows it. The core's flags of each step differ from the registers in FILL_ERRORS and SATURATION,
+  // and from the first snapshot in VIEWS as well, so that a torn or cleared set shows.
+  task automatic snapshot_sweep_core_reset();
+    geometry_t geometry;
+    snapshot_set_t kept;
+    snapshot_set_t this_capture;
+    snapshot_set_t found;
+    snapshot_set_t copies [$];
+    int outcome;
+    int counts [3];
+    string outcomes;
+    geometry = fixed_geometry(SATURATION_ORIGIN, SATURATION_PITCH, SATURATION_SLOPE);
+    view_pattern[0] = PATTERN_MAXIMUM;
+    counts = '{0, 0, 0};
+
+    // one whole view with clamps in both lanes and an error in each bank
+    core_reset_pulse(0);
+    wait_ns(CORE_RESET_SEEN_NS);
+    commit_geometry(geometry);
+    wait_commit_settled();
+    inject(0, 3, 40, INJECT_WRONG_HALF, 0);
+    inject(1, 7, 90, INJECT_DUPLICATE, 0);
+    fill_and_drain(CHUNKS_PER_VIEW);
+    snapshot(1'b0, "after a view with clamps and fill errors");
+    kept = '{views: snapshot_views, errors: snapshot_errors, saturation: snapshot_saturation};
+    if (kept.views == 0 || kept.errors != 2'b11 || kept.saturation != 2'b11) begin
+      fail($sformatf("scenario error: the snapshot before the sweep reads %s", set_text(kept)));
+    end
+    copies.push_back(kept);
+    core_reset_pulse(0);
+    wait_ns(CORE_RESET_SEEN_NS);
+
+    for (int step = 0; step < RESET_SWEEP_STEPS; step++) begin
+      this_capture.views = '0;
+      this_capture.errors = kept.errors == 2'b01 ? 2'b10 : 2'b01;
+      this_capture.saturation = kept.saturation == '0 ? 2'b01 : 2'b00;
+
+      // a wrong-half word per flag, then the first chunk where lane 0 must clamp
+      for (int b = 0; b < 2; b++) begin
+        fill_limit[b] = 0;
+        if (this_capture.errors[b]) begin
+          inject(b, 0, 0, INJECT_WRONG_HALF, 0);
+          fill_limit[b] = 1;
+        end
+      end
+      if (this_capture.saturation != '0) begin
+        commit_geometry(geometry);
+        wait_commit_settled();
+        set_fill_chunks(1);
+      end
+      drain(20);
+      found.views = '0;
+      for (int b = 0; b < 2; b++) begin
+        found.errors[b] = error_ns[b].size() > 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        found.saturation[lane] = saturations[lane].size() > 0 || saturation_unknown[lane];
+      end
+      if (found != this_capture) begin
+        fail($sformatf("scenario error: sweep step %0d set %s, the step needs %s", step, set_text(found),
+                       set_text(this_capture)));
+      end
+
+      reset_sweep_step = step;
+      fork
+        write_register(ADDRESS_SNAPSHOT, {30'h0, step % 2 == 1, 1'b1});
+        begin
+          @(posedge reg_req);
+          wait_cfg(4);
+          @(posedge core_clk);
+          core_reset_pulse(0, core_period_ns * (step + 0.5));
+        end
+      join
+      reset_sweep_step = -1;
+      wait_ns(CORE_RESET_SEEN_NS);
+      read_expect(ADDRESS_STATUS, 32'h0, 32'(1 << STATUS_SNAPSHOT_PENDING),
+                  $sformatf("SNAPSHOT_PENDING after a core reset in snapshot sweep step %0d", step));
+      read_snapshot_set($sformatf("after a core reset in snapshot sweep step %0d", step), found);
+
+      // all three registers from one source
+      outcome = -1;
+      if (found == this_capture) begin
+        outcome = OUTCOME_THIS;
+      end else if (found == kept) begin
+        outcome = OUTCOME_KEPT;
+      end else begin
+        foreach (copies[i]) begin
+          if (found == copies[i]) begin
+            outcome = OUTCOME_COPY;
+          end
+        end
+      end
+      if (outcome < 0) begin
+        fail($sformatf("snapshot sweep step %0d reads %s, expected this capture (%s), the kept values (%s) or an earlier capture",
+                       step, set_text(found), set_text(this_capture), set_text(kept)));
+      end
+      reset_sweep_outcome[step] = outcome;
+      counts[outcome]++;
+      outcomes = {outcomes, outcome == OUTCOME_THIS ? "T" : (outcome == OUTCOME_KEPT ? "K" : "C")};
+
+      // the core holds this capture if the registers show it, otherwise it may
+      if (outcome == OUTCOME_THIS) begin
+        copies.delete();
+      end
+      copies.push_back(this_capture);
+      kept = found;
+      snapshot_views = found.views;
+      snapshot_errors = found.errors;
+      snapshot_saturation = found.saturation;
+    end
+    $display("snapshot pending at a core reset, reset from 0.5 to %0.1f core cycles after the request can first reach the core (T this capture, K kept, C an earlier capture of the core): %s, %0d T, %0d K, %0d C",
+             RESET_SWEEP_STEPS - 0.5, outcomes, counts[OUTCOME_THIS], counts[OUTCOME_KEPT], counts[OUTCOME_COPY]);
+    if (counts[OUTCOME_THIS] == 0 || counts[OUTCOME_KEPT] + counts[OUTCOME_COPY] == 0) begin
+      fail("scenario error: the snapshot sweep did not cross the capture of the request");
+    end
+    reset_sweep_done = 1'b1;
+  endtask
+
+  // A SNAPSHOT write during a core reset is acknowledged and dropped, so the registers keep their values
+  // and nothing clears the core's flags after the reset. The STATUS read follows each write without a gap.
+  task automatic snapshot_in_core_reset();
+    logic [31:0] status;
+    int first;
+    geometry_t geometry;
+    geometry = fixed_geometry(SATURATION_ORIGIN, SATURATION_PITCH, SATURATION_SLOPE);
+    assert_core_reset();
+    wait_ns(CORE_RESET_SEEN_NS + 5.0);
+    check_status("during a core reset, before a snapshot write");
+    for (int clear = 0; clear < 2; clear++) begin
+      first = register_queued;
+      register_jobs.push_back('{write: 1'b1, address: ADDRESS_SNAPSHOT, data: {30'h0, clear[0], 1'b1}, drop_after: 0});
+      register_jobs.push_back('{write: 1'b0, address: ADDRESS_STATUS, data: 32'h0, drop_after: 0});
+      register_queued += 2;
+      while (register_done < first + 2 && !finished) begin
+        @(posedge cfg_clk);
+      end
+      status = register_results[first + 1];
+      register_results.delete(first);
+      register_results.delete(first + 1);
+      if (status[STATUS_CORE_IN_RESET] !== 1'b1 || status[STATUS_SNAPSHOT_PENDING] !== 1'b0) begin
+        fail($sformatf("STATUS in the cycle after SNAPSHOT %0d was written during a core reset reads %02h, expected CORE_IN_RESET 1 and SNAPSHOT_PENDING 0",
+                       clear ? 3 : 1, status));
+      end
+      check_status($sformatf("after SNAPSHOT %0d was written during a core reset", clear ? 3 : 1));
+    end
+    while (core_low_edges < CORE_RESET_CORE_CYCLES) begin
+      @(posedge core_clk);
+    end
+    release_core_reset();
+    note_core_reset();
+    wait_ns(CORE_RESET_SEEN_NS);
+    check_status("after snapshot writes during a core reset");
+    check_snapshot_held("after snapshot writes during a core reset");
+
+    // a clamp after the reset stays until a clear
+    commit_geometry(geometry);
+    wait_commit_settled();
+    fill_and_drain(1);
+    snapshot_expect(1'b0, 2'b01, "after snapshot writes during a core reset and a chunk that clamps lane 0");
+    snapshot_expect(1'b0, 2'b01, "again after snapshot writes during a core reset");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2623,6 +3269,8 @@ module rebinner_tb;
       "cfg_reset": test_cfg_reset();
       "reset_min": test_reset_min();
       "three_views": test_three_views();
+      "saturation": test_saturation();
+      "saturation_sweep": test_saturation_sweep();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
