@@ -102,12 +102,16 @@ scan-shift:
 fourstate-netlist:
 	scripts/fourstate.sh $(netlist_input) +metal_revision=0
 
-# a flop taken off chain 11, and an unknown register request at gate level
+# a flop taken off chain 11, a saturation flag with its data tied low, and an
+# unknown register request at gate level
 netlist-checks-fail: $(BUILD)/5_2_scan_stitch.odb
 	@mkdir -p build/checks
 	SOURCE=$< TARGET=build/checks/scan_flop_bypassed.odb $(OR_CHECK) tests/cases/scan_flop_bypassed.tcl > build/checks/scan_damage.log
 	! scripts/scan_shift.sh build/checks/scan_flop_bypassed.odb > build/checks/scan_flop_bypassed.log 2>&1
 	grep -q -E 'SCAN FAIL: chains (hold|of .* not balanced)' build/checks/scan_flop_bypassed.log
+	SOURCE=$< TARGET=build/checks/saturation_flag_tied.odb $(OR_CHECK) tests/cases/saturation_flag_tied.tcl >> build/checks/scan_damage.log
+	! scripts/scan_shift.sh build/checks/saturation_flag_tied.odb > build/checks/saturation_flag_tied.log 2>&1
+	grep -q 'SCAN FAIL: capture .* u_config_sync.saturation\[1\] 0, not 1' build/checks/saturation_flag_tied.log
 	! scripts/fourstate.sh $< +unknown_request > build/checks/unknown_request_netlist.log 2>&1
 	grep -q 'control output unknown' build/checks/unknown_request_netlist.log
 	@echo "netlist checks failed on every damaged input, as they must"

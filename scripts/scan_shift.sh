@@ -11,10 +11,10 @@ fail() {
 design_path=$(realpath "$design")
 cd "$(dirname "$0")/.."
 
-work=build/scan-sim/$(basename "$design" | tr . _)
+work=${SCAN_BUILD:-build/scan-sim}/$(basename "$design" | tr . _)
 mkdir -p "$work"
 models="tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv"
-for file in $models tests/scan/scan_shift_tb.sv scripts/write_netlist.tcl; do
+for file in $models tests/scan/scan_shift_tb.sv tests/scan/chain_map.py scripts/write_netlist.tcl; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 start=$(date +%s)
@@ -76,7 +76,28 @@ read -r spare_used spare_left spare_on_chain < <(awk '
   }' "$netlist")
 [ -n "$spare_on_chain" ] || fail "cannot read the spare flops of $design"
 [ "$spare_on_chain" -eq 0 ] || fail "$spare_on_chain spare flip-flops in use drive a scan input"
-echo "scan_shift: $((spare_used + spare_left)) spare flip-flops, $spare_used in use and $spare_left left, which have no scan input and drive none, so they are off the chains"
+spares=$((spare_used + spare_left))
+if [ "$spares" -eq 0 ]; then
+  echo "scan_shift: no spare flip-flops"
+elif [ "$spare_used" -eq 0 ]; then
+  echo "scan_shift: $spares spare flip-flops, none in use, which have no scan input, so they are off the chains"
+else
+  echo "scan_shift: $spares spare flip-flops, $spare_used in use and $spare_left left, which have no scan input and drive none, so they are off the chains"
+fi
+
+# Each flop's chain and position, traced from its scan input. The captures
+# need the map, and the shift runs without it, so that a broken chain is
+# still measured.
+status=0
+chain_map=$work/chain_map.txt
+rm -f "$chain_map"
+map_argument=
+if ${PYTHON:-python3} tests/scan/chain_map.py "$netlist" "$chain_map" > "$work/chain_map.log" 2>&1; then
+  map_argument=+chain_map=$chain_map
+else
+  status=1
+fi
+cat "$work/chain_map.log"
 
 # cell models and compile
 scripts/cell_models.sh "$netlist" "$work/models" || fail "no cell models for $design"
@@ -89,14 +110,17 @@ fi
 
 # The tester drives both clocks in phase. The runs with cfg_clk 2 ns late and
 # 2 ns early show that each lockup latch holds its bit for the later clock.
+# They only shift, since every capture holds the data that crosses between the
+# clocks and so gives the same result at any phase.
 declare -A process
 trap 'kill $(jobs -p) 2>/dev/null || true' EXIT
 for delay in 0 2 -2; do
-  timeout 1800 vvp -n "$work/scan_shift.vvp" +scan_flops="$scan_flops" +cfg_delay_ns="$delay" \
+  mode=
+  [ "$delay" = 0 ] || mode=+shift_only
+  timeout 3600 vvp -n "$work/scan_shift.vvp" +scan_flops="$scan_flops" +cfg_delay_ns="$delay" $map_argument $mode \
     > "$work/shift_$delay.log" 2>&1 &
   process[$delay]=$!
 done
-status=0
 for delay in 0 2 -2; do
   log=$work/shift_$delay.log
   result=0
@@ -106,10 +130,12 @@ for delay in 0 2 -2; do
   if [ "$result" -ne 0 ]; then
     echo "scan_shift: vvp exited with $result" >&2
     status=1
-  elif grep -q 'SCAN FAIL' "$log" || ! grep -q '^SCAN PASS' "$log"; then
+  elif grep -q 'SCAN FAIL' "$log" || ! grep -q '^SCAN PASS: .* chains' "$log"; then
+    status=1
+  elif [ "$delay" = 0 ] && ! grep -q '^SCAN PASS: .* captures' "$log"; then
     status=1
   fi
 done
 echo "scan_shift: $(( $(date +%s) - start )) s"
 [ "$status" -eq 0 ] || fail "scan shift failed on $design"
-echo "scan_shift: every chain shifts on $design"
+echo "scan_shift: every chain shifts and every flag captures on $design"
