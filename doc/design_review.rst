@@ -573,6 +573,8 @@ The mutant check of ``signoff`` was run with its default draw and with seeds 2 a
      - ``KSCALE`` reads the same at all 4,096 values of ``PITCH``.
    * - A window row counted in the other octet, or a read enable or sampled read enable held at 1 (``window_plan``, ``view_bank``)
      - Each adds macro reads, or capture loads of rows that no unmasked tap selects. A row that a tap needs is still read and captured in the position's own cycle, and a read half never meets a fill write, so every output is unchanged. ``scripts/bench_internal.sh`` binds a checker into the bench on RTL, which compares every macro's ``ce_in`` with the rows that the position's unmasked taps need, and fails on the octet mutant and on a dropped read.
+   * - Bit 3 of ``quotient_16`` inverted in the lower clamp test of lane 0's saturation flag (``lane``, ``saturated``)
+     - An equivalent mutant. -32768 is a multiple of 16, so inverting bit 3 moves the quotient by 8 within its aligned block of 16 and never across -32768, and the test ``quotient_16 < -32768`` gives the same result for every value. It survives all-layer revision 1's bench (run 33).
    * - Output of the snapshot request synchronizer inverted (``config_sync``)
      - The core copies the synchronized request into ``snapshot_seen`` while either reset is asserted, so after any reset both toggles agree again and captures happen at the same edges. Only a run with no reset at all could show it.
    * - Reset value of ``snapshot_toggle`` inverted (``config_regs``)

@@ -89,21 +89,21 @@ Geometries are given as ``PITCH``, ``ORIGIN`` and ``SLOPE``. Full load is theref
 Results
 ~~~~~~~
 
-The figures of record come from run 32 (release 1.6), the final netlists and the SPEF of its two routed layouts, the base and metal revision 1, through the power scripts that ``make signoff`` runs. The layouts are run 30's byte for byte, and run 31 gave the same figures on run 30's base. The base carries the clock tree of runs 26 and 27, tree sizes chosen by their computed delay and leaves of up to 24 registers (specification, Clock tree), and 651 spare cells. On the base every spare is left, with its inputs tied, and they take 0.0006 mW at full load. Revision 1 uses 44 of them for its saturation flags.
+The figures of record come from run 33 (release 1.7, all-layer revision 1), the final netlist and the SPEF of its routed base, through the power scripts that ``make signoff`` runs. The layout is new, on release 1.6's outline, with the clock tree flow of runs 26 and 27, tree sizes chosen by their computed delay and leaves of up to 24 registers (specification, Clock tree), and 672 spare cells, all left with their inputs tied, which take 0.0006 mW at full load. Full load comes from the sustained workload run of the bench at the geometry of record.
 
-=======  ===========================================  ============  ===============  ===============  ================  ================  ==============
-Load     Bench run and window                         Cycles        Base (mW)        Revision 1 (mW)  Of full load      Base, run 30      Target
-                                                                                                                        (``PITCH`` 820)
-=======  ===========================================  ============  ===============  ===============  ================  ================  ==============
-Full     ``load_point``, seed 14, ``PITCH`` 1124,     12,288        21.567           21.574           1.000, 1.000      20.128
+=======  ===========================================  ============  ===============  ================  ================  ==============
+Load     Bench run and window                         Cycles        Run 33 (mW)      Of full load      Release 1.6       Target
+                                                                                                       (run 32, mW)
+=======  ===========================================  ============  ===============  ================  ================  ==============
+Full     ``workload``, seed 1, ``PITCH`` 1124,        12,288        21.635           1.000             21.567
          ``ORIGIN`` 70,912, ``SLOPE`` 0
-Partial  ``partial``, seed 2                          12,288        16.908           16.915           0.784, 0.784      16.908 (0.840)    at most 0.65
-Idle     ``idle``, seed 10                            12,288        1.325            1.330            0.061, 0.062      1.325 (0.066)     at most 0.15
-=======  ===========================================  ============  ===============  ===============  ================  ================  ==============
+Partial  ``partial``, seed 2                          12,288        16.990           0.785             16.908 (0.784)    at most 0.65
+Idle     ``idle``, seed 10                            12,288        1.342            0.062             1.325 (0.061)     at most 0.15
+=======  ===========================================  ============  ===============  ================  ================  ==============
 
-The idle target is met and the partial-load target is missed on both. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. Revision 1's power runs use its own bench, which the patch brings. Its 44 used spares take 0.0034 mW at every load, the flags' own share. The eight SRAMs take an estimated 25.876 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.
+The idle target is met and the partial-load target is missed. The loaded windows carry a beat in each of their 12,288 cycles and 8,192 (full) and 8,168 (partial) fill words, and the idle window carries neither. On release 1.6's layout the workload's window gives 21.563 mW against 21.567 mW for ``load_point`` with seed 14 at the same geometry, the full load of record of run 31, since only the random samples of the two seeds differ. The new layout takes 0.3% more at full load and 0.5% more at partial load than release 1.6's, and the ratio moves from 0.784 to 0.785. The eight SRAMs take an estimated 25.876 mW at full load (25.879 mW partial, 25.824 mW idle), against the 32 mW that the IR-drop analysis assumes.
 
-The clock tree's own buffers, the breakdown unit ``clock tree``, take 3.312 mW at full load on the base (runs 31 and 32), and took 3.382 mW in run 30's window at ``PITCH`` 820, against 3.671 mW in run 24 (release 1.4), 3.723 mW in run 17 and 5.208 mW in run 13. The target for the tree's buffers is at most 3.6 mW at full load, which the base meets. In run 17 the 450 leaves took 2.513 mW of the 3.723 mW, 1.699 mW of it the switching of the registers' clock pins and the leaf wire that they drive. Leaves of up to 24 registers, 326 in all, took the tree below the target (run 27), and run 28 and run 30 built them from an empty build folder with the same figure.
+The clock tree's own buffers, the breakdown unit ``clock tree``, take 3.324 mW at full load (run 33), against 3.312 mW on release 1.6's layout (run 32), 3.671 mW in run 24 (release 1.4), 3.723 mW in run 17 and 5.208 mW in run 13. The target for the tree's buffers is at most 3.6 mW at full load, which the new layout meets. In run 17 the 450 leaves took 2.513 mW of the 3.723 mW, 1.699 mW of it the switching of the registers' clock pins and the leaf wire that they drive. Leaves of up to 24 registers took the tree below the target (run 27), and runs 28, 30 and 33 built them from an empty build folder.
 
 Attempts at the partial-load target
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

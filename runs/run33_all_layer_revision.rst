@@ -11,7 +11,7 @@ Synthesis gave 61,351 cells (61,385 in release 1.6), and the floorplan filled th
     cells 7873.2 um2, 8 macros 11235.8 um2
     core 234.58 x 157.68 um, taps 125.0 um2, utilization 52.0%, channels 25.20 um
 
-The layout was read at each stage before the next went on. At placement the worst setup slack on ideal clocks was +17.3 ps, against +10.2 ps at the same stage of release 1.6, and the placement picture showed the logic band and channels filled as before. At the tree stage the slack was +1.8 ps with 307 hold buffers, against -19.7 ps and 322, and the SRAM clock lead was 70.6 ps before the routed repair. Global routing had no overflow on any layer and gave +20.4 ps with 732 more hold buffers (844 in release 1.6). Detailed routing ended with 0 violations after 1,016 s.
+The layout was read at each stage before the next went on. At placement the worst setup slack on ideal clocks was +17.3 ps, against +10.2 ps at the same stage of release 1.6, and the placement picture showed the logic band and channels filled as before. At the tree stage the slack was +1.8 ps with 307 hold buffers, against -19.7 ps and 322, and the SRAM clock lead was 70.6 ps at that stage (83.5 ps after the routed repair). Global routing had no overflow on any layer and gave +20.4 ps with 732 more hold buffers (844 in release 1.6). Detailed routing ended with 0 violations after 1,016 s.
 
 =============================================  ====================  ====================
 Figure                                         Release 1.6 (run 32)  Run 33
@@ -29,7 +29,7 @@ Macro clock lead at SS and FF                  97.0, 52.4 ps         83.5, 43.6 
 
 The register skew before the routed repair rose from 37.5 to 40.9 ps, within the 43.4 ps target, and the SRAM clock lead at FF came out at 43.6 ps against at least 43.5 ps. Both are the nearest of this layout's margins to their bounds.
 
-The signal pins are placed by the flow after global placement, as in every release. They stay on their edges and in the same ranges of them, but 348 of the 448 moved along their edge, by 4.7 um on average and at most 17.4 um, so the chip takes the new LEF. The supply pins did not move.
+The signal pins are placed by the flow after global placement, as in every release. They stay on their edges and in the same ranges of them, but 348 of the 448 moved along their edge, by 6.1 um on average and at most 17.4 um, so the chip takes the new LEF. The supply pins did not move.
 
 Checks on this layout
 ---------------------
