@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-The layout of record is release 1.7, all-layer revision 1 (``ID`` 32'h5242_0102), built by one ``make signoff`` in a clean clone of the release commit with an empty build folder (run 34). That build rebuilds the layout of run 33, from which the figures below are taken. All-layer revision 1 is a new layout from synthesis to GDS on the outline of release 1.6. Its RTL holds the per-lane saturation flags that metal revision 1 made from spare cells, and every flag flop now has a reset and is on a scan chain (*Rebinner specification*, Saturation flags, and *Rebinner interface*, Revisions). The flow is that of release 1.6, with the same floorplan, macro row, power grid, M7 reservation, planned clock tree with its macro clock lead, spare groups and routed repair. The pins are placed by the same script after global placement, so most of them have moved along their edges (Revisions). Sign-off gives SIGNOFF PASS on the base and on the ECO rehearsal, and every own script passes except the power ratio. The block is not signed off, because the partial-load power (78.5% of the full load against at most 65%) misses the project's own target, which is listed under Open items. Every figure is from run 33 unless its table or sentence names another run.
+The layout of record is release 1.7, all-layer revision 1 (``ID`` 32'h5242_0102), built by one ``make signoff`` in a clean clone of ``a7710cd`` with an empty build folder (run 34). That build gave the layout of run 33 with the same databases, and the figures below are taken from run 33. All-layer revision 1 is a new layout from synthesis to GDS on the outline of release 1.6. Its RTL holds the per-lane saturation flags that metal revision 1 made from spare cells, and every flag flop now has a reset and is on a scan chain (*Rebinner specification*, Saturation flags, and *Rebinner interface*, Revisions). The flow is that of release 1.6, with the same floorplan, macro row, power grid, M7 reservation, planned clock tree with its macro clock lead, spare groups and routed repair. The pins are placed by the same script after global placement, so most of them have moved along their edges (Revisions). Sign-off gives SIGNOFF PASS on the base and on the ECO rehearsal, and every own script passes except the power ratio. The block is not signed off, because the partial-load power (78.5% of the full load against at most 65%) misses the project's own target, which is listed under Open items. Every figure is from run 33 unless its table or sentence names another run.
 
 Hand-off views
 --------------
@@ -44,7 +44,7 @@ Functional, FF  ``u_conjugate_fill.beat_data[76]$_DFF_P_``         ``u_config_re
 ``make handoff`` also runs the constraints check (``make handoff-sdc-check``). For each mode and corner, a fresh OpenSTA session reads the hand-off netlist, SPEF and SDC alone, with the Liberty of the three flavors and the SRAM's (the kit's own in the functional mode, the shift Liberty described below in the shift mode), and compares the setup and hold slack of every signal port with the slacks that the block's own constraints give on the final layout. It fails on a difference above 0.1 ps, on a port missing from either report, on any file that the SDC reads from outside the folder and on a Liberty file that it cannot read. In the shift mode it also fails when a ``scan_in`` or ``scan_out`` port has no timed setup or hold path. ``make handoff-sdc-check-fail`` shows it failing on three damaged copies of the functional SDC at SS: one reads a file that the folder does not hold, one reads the block's own ``common.tcl``, and one holds the FF file in place of the SS file. It also shows the shift check at SS failing with the kit's own sequential Liberty, which leaves all 32 scan ports without a timed path, and with the shift Liberty missing.
 
 ==========  ======  =====  =======  ==================
-Run 32      Corner  Ports  Slacks   Largest difference
+Run 34      Corner  Ports  Slacks   Largest difference
 ==========  ======  =====  =======  ==================
 Functional  SS      448    896      0.0001 ps
 Functional  FF      448    896      0.0001 ps
@@ -406,7 +406,7 @@ SRAM views                  ``fakeram_256x128`` has a typical-only timing view a
 Partial-load power          78.5% of full load (16.990 of 21.635 mW) against at most 65%, listed
                             after four attempts and not attempted again in this release.
 Moved pins                  348 of the 448 signal pins moved along their edges against release
-                            1.6, at most 17.4 um (4.7 um on average over the 448). The chip must
+                            1.6, by 6.1 um on average and at most 17.4 um. The chip must
                             take the new LEF and route to the new pin positions.
 Static IR drop              1.79% on ``VDD`` leaves the chip 0.21% (1.4 mV) between its supply and
                             the block's M9 pins (Static IR drop), with the SRAM power an estimate.
@@ -415,8 +415,6 @@ Routed repair               mends timing, register skew and the SRAM clock lead 
                             any new cells in a scratch window (``flow/reroute.tcl``). Run 33's base
                             needed one swap and no new cell, so that routing was used on this
                             layout only by the ECO rehearsal.
-Hand-off constraints check  figures of release 1.6's hand-off (run 32). Run 33's layout is checked
-                            by the hand-off of the release build.
 Shift-mode SDC              must be read with the shift Liberty, which the chip's flow derives
                             with the hand-off's ``shift_liberty.tcl`` (Constraints). Compared with
                             sign-off on the release 1.5 base, not on run 33. Input slacks not

@@ -120,8 +120,8 @@ Bounded clock leaves as ``BUFx4`` (run 8), with     run 4 to run 8,  23.72 to 22
 Output tag counted beside stage 17 in place of the  run 13 to        22.233 to 21.620       18.564 to 18.044       0.835 to 0.835
 tag carried through every stage (RTL ``4915469``,   run 14, routed
 taken back)
-Full load measured where it is highest (measurement run 30 to        20.128 to 21.567       16.908                 0.840 to 0.784
-at ``PITCH`` 1124, no design change)                run 31, routed
+Full load measured where it is highest, at          run 30 to        20.128 to 21.567       16.908                 0.840 to 0.784
+``PITCH`` 1124 (measurement, no design change)      run 31, routed
 Four rows a position at half rate with the two-row  estimate on      21.567 to 21.67        16.908 to 15.18        0.784 to 0.70
 kernel (estimate, not built)                        run 31
 ==================================================  ===============  =====================  =====================  ==============
@@ -205,9 +205,9 @@ Less of what every load pays                                the ratio needs 8.25
 Packed mode and less of what every load pays                with packing, 3.1 mW off both loads; the cuts weighed before        about
                                                             (leakage by RVT, hold buffers off the scan paths) take under 0.2    0.70
                                                             mW
-Weights from a table at the two-row kernel, which does not  a table of 1,024 fractions by two taps of 10 bits is far above the   at best
-depend on pitch below 0.8                                   area left; even with the whole weight unit gone at partial load    0.732
-                                                            (1.115 mW)
+Weights from a table at the two-row kernel, which does not  a table of 1,024 fractions by two taps of 10 bits is far above      at best
+depend on pitch below 0.8                                   the area left; even with the whole weight unit gone at partial      0.732
+                                                            load (1.115 mW)
 ==========================================================  ==================================================================  ==========
 
 No candidate or combination reaches 0.65 by estimate, so none was built. The packed mode is listed as the fourth attempt at the target and the first at the architecture. What stops it is that the work for each output sample (taps 4.18 mW and back end 4.83 mW at partial load) is more than half of partial load, and no architecture at one beat a cycle can shrink it with the kernel.

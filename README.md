@@ -14,10 +14,10 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The b
 
 | | |
 |---|---|
-| Commit | `RELEASE_COMMIT`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 34), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran on the same build at `RECORD_COMMIT`, which changes only documents and the run record; the commit that adds these verdicts is tagged `v1.7` |
+| Commit | `a7710cd`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 34), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran on the same build at `1215fc7`, which changes only documents and the layout picture; the commit that adds these verdicts is tagged `v1.7` |
 | Configurations | `signoff/rebinner.toml` (the base, all-layer revision 1, which is delivered) and `signoff/rebinner-eco.toml` (the ECO rehearsal on the base, with the base's layers, pins and outline frozen); `--record` and `--release` cover both |
-| Verdict | VERDICT_CELL |
-| Record | `runs/signoff.csv` was written by `signoff run --record` of both configurations on run 33's build, whose layout inputs are those of `RELEASE_COMMIT`; run 34 rebuilt that layout LAYOUT_CELL |
+| Verdict | Base: `make signoff`'s run SIGNOFF PASS (29 passed, the record among them), `--release` at `1215fc7` SIGNOFF PASS (29 passed), `--record` on run 34's build SIGNOFF PASS (28 passed, `runs/signoff.csv` unchanged). Rehearsal: `make signoff`'s run SIGNOFF PASS (30 passed, frozen and the record among them), `--release` at `1215fc7` SIGNOFF PASS (30 passed), `--record` on run 34's build SIGNOFF PASS (29 passed, `runs/signoff.csv` unchanged); mask check PASS. The own scripts passed on both layouts but the partial-load ratio, and every damaged-input case failed as it must |
+| Record | `runs/signoff.csv` was written by `signoff run --record` of both configurations on run 33's build, whose layout inputs are those of `a7710cd`; run 34 rebuilt that layout (every database and the netlist have the same MD5 sums, and the SPEF and GDS differ only in their date stamps), so its record check passed, and `--record` of both configurations on run 34's build left the file unchanged |
 | Full load | the sustained workload run of the sign-off bench, `test=workload`, at the geometry of record (`PITCH` 1124, `ORIGIN` 70,912, `SLOPE` 0), so sign-off's gate simulation, coverage, mutants, power and IR drop run it; on release 1.6's layout it gives 21.563 mW against `test=load_point`'s 21.567 mW at that geometry, the difference being the random samples of its seed |
 | Hand-off | the views of the base (`make handoff`), with `shift_liberty.tcl`, and `contents.txt` with the revision and its `ID` |
 | Open | partial-load power (78.5%); 348 of 448 signal pins moved along their edges with the new placement, so the chip takes the new LEF |
@@ -26,7 +26,7 @@ Release 1.6 (run 32, commit `7931314`, tagged `v1.6`) and release 1.5 (run 30, c
 
 ## Targets and results
 
-Figures are from run 33, whose layout run 34 rebuilt from an empty build folder LAYOUT_NOTE, on the base unless the row names the rehearsal.
+Figures are from run 33, whose layout run 34 rebuilt from an empty build folder with the same databases, on the base unless the row names the rehearsal.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -62,7 +62,7 @@ Figures are from run 33, whose layout run 34 rebuilt from an empty build folder 
 | Spare cells | about 1% of placed cells, every register within about 25 um of a group | 672 cells in 32 groups (1.08% of placed cells), all unused, farthest register 19.4 um from a group centre | `scripts/spare_cells.tcl`, run 33 |
 | Scan, 16 chains | every flop of the function on a chain, lengths within one flop, every chain shifts | pass: 16 chains of 351 to 352 flops, 5,631 in all, two lockup latches; off the chains only the four reset synchronizer flops and the 64 spare flops; six captures load, capture and shift out every saturation flag flop | `scripts/scan_shift.sh`, run 33 |
 | Four-state reset | no unknown control output, `SATURATION` known | pass on RTL and on the final netlist, `ID` 32'h5242_0102 and `SATURATION` 0 after reset | `scripts/fourstate.sh`, run 33 |
-| Hand-off SDC read alone | same port slacks as the flow's SDC | HANDOFF_CELL | `make handoff-sdc-check`, run 34 |
+| Hand-off SDC read alone | same port slacks as the flow's SDC | functional: 448 ports, 896 slacks in each corner, largest difference 0.0001 ps; shift: 439 ports with a setup and 437 with a hold path at each corner, all equal | `make handoff-sdc-check`, run 34 |
 
 ## Closed and open
 
@@ -82,7 +82,7 @@ The test command is
 
 which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks, takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes the ECO rehearsal on it and writes the base's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation with the scan capture of the saturation flags, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for the rehearsal: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the rehearsal's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. RUNTIME_SENTENCE The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes the ECO rehearsal on it and writes the base's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation with the scan capture of the saturation flags, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for the rehearsal: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the rehearsal's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. Run 34 took 2 h 46 min on 8 threads: 41 minutes to the base's timing views, 15 of them in detailed routing, 3.6 minutes for the rehearsal's layout, and the rest in the two sign-off runs, the own scripts (the scan simulation with the flag captures about 12 minutes a call) and the faulty copies. Its largest process took 11.3 GB, and a sign-off run peaks near 9 GB, so two sign-off runs can share 47 GB beside it. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
 
 `make handoff` writes the hand-off views of the base into `build/rebinner/handoff` (`HANDOFF_BUILD` names another build folder): GDS, the LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (written one corner a session and without input drivers), netlist, SPEF, the SDC of each mode, the scan chain list, `shift_liberty.tcl` and `contents.txt` with the run, the revision and its `ID`, the commit and each file's MD5 sum. The SDC of each mode and corner (`func_slow.sdc` and the like) holds the port budgets as numbers, and `func.sdc` and `shift.sdc` pick the corner by the variable `rebinner_corner`. `make handoff-sdc-check` times the final layout once with the flow's SDC and once with only the hand-off files, and compares every port slack.
 
