@@ -15,7 +15,7 @@ export DESIGN BUILD THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_MASTER MACRO_L
 export SLOW_LIBS FAST_LIBS SYNTH_LIBS RTL_FILES
 export CLOCK_PERIOD_PS ABC_DELAY_PS DRIVER_CELL PORT_LOAD_FF DONT_USE TIE_HIGH TIE_LOW ADDER_MAP
 export SCAN_CHAINS LOCKUP_CELL SYNC_FIRST_STAGE
-export CORE_WIDTH_UM CORE_HEIGHT_UM FLOORPLAN_UTILIZATION_LIMIT CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
+export CORE_WIDTH_UM CORE_HEIGHT_UM FLOORPLAN_UTILIZATION_LIMIT PIN_PLAN CORE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM MACRO_HALO_UM M7_RESERVED_PERIOD
 export PLACE_DENSITY SPARE_PITCH_UM SPARE_REACH_UM SPARE_TIE SPARE_TIE_PIN SPARE_GROUP CTS_BUFFER CLOCK_LEAF_BUFFER CLOCK_TRUNK_LEVELS CLOCK_LEAF_SINKS CLOCK_LEAF_DIAMETER_UM CLOCK_GATE_LEAVES CLOCK_GATE_DIAMETER_UM CLOCK_SLEW_PS CLOCK_BALANCE_PS PORT_DATA_INPUTS PORT_SKEW_TARGET_PS PORT_TAP_REACH_UM PORT_TAP_SLEW_PS CLOCK_LEAF_DELAY_PS CTS_HOLD_MARGIN_PS HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS HOLD_CELLS CLOCK_LAYERS MACRO_CLOCK_LEAD_PS SETUP_MARGIN_PS MAX_UTILIZATION
 export ROUTE_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS
 export SWAP_VT_FLAVORS SWAP_LEFS ECO_SWAP_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS ECO_SKEW_TARGET_PS ECO_MACRO_LEAD_PS MACRO_LEAD_LIMIT_PS
@@ -78,9 +78,9 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB) $(ADDER_MAP) flow/synth.tcl flow/metal_revision.sv,$(RTL_FILES) $(VT_FLAVORS) $(ABC_DELAY_PS) $(DONT_USE) $(DRIVER_CELL) $(PORT_LOAD_FF) $(TIE_HIGH) $(TIE_LOW)))
 $(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan_swap.tcl flow/load.tcl))
-$(eval $(call stamp,floorplan,$(BUILD)/2_scan.odb flow/floorplan.tcl flow/load.tcl,$(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(FLOORPLAN_UTILIZATION_LIMIT) $(CORE_MARGIN_UM) $(SITE) $(TAP_CELL) $(TAP_DISTANCE_UM) $(MACRO_HALO_UM) $(M7_RESERVED_PERIOD)))
+$(eval $(call stamp,floorplan,$(BUILD)/2_scan.odb flow/floorplan.tcl flow/load.tcl $(PIN_PLAN),$(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(FLOORPLAN_UTILIZATION_LIMIT) $(CORE_MARGIN_UM) $(SITE) $(TAP_CELL) $(TAP_DISTANCE_UM) $(MACRO_HALO_UM) $(M7_RESERVED_PERIOD)))
 $(eval $(call stamp,pdn,$(BUILD)/3_floorplan.odb flow/pdn.tcl flow/load.tcl,$(M7_RESERVED_PERIOD)))
-$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(PLACE_DENSITY) $(DONT_USE)))
+$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/load.tcl $(PIN_PLAN) constraints/func.sdc constraints/common.tcl,$(PLACE_DENSITY) $(DONT_USE)))
 $(eval $(call stamp,scan_stitch,$(BUILD)/5_1_global_place.odb flow/scan_stitch.tcl flow/load.tcl,$(SCAN_CHAINS) $(LOCKUP_CELL) $(SYNC_FIRST_STAGE)))
 $(eval $(call stamp,resize,$(BUILD)/5_2_scan_stitch.odb flow/resize.tcl flow/spare_cells.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl,$(DONT_USE) $(TIE_HIGH) $(TIE_LOW) $(MACRO_HALO_UM) $(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(SPARE_TIE) $(SPARE_TIE_PIN) $(SPARE_GROUP)))
 $(eval $(call stamp,detail_place,$(BUILD)/5_3_resize.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc constraints/common.tcl))

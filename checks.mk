@@ -47,6 +47,15 @@ check-scripts-fail: $(BUILD)/4_pdn.odb | fourstate
 	grep -q 'reserved tracks are not free' build/checks/strap.log
 	! scripts/fourstate.sh design.json +unknown_request > build/checks/unknown_request.log 2>&1
 	grep -q 'control output unknown' build/checks/unknown_request.log
+	SOURCE=$(BUILD)/4_pdn.odb PLAN=$(PIN_PLAN) TARGET=build/checks/pin_moved.txt $(OR_CHECK) tests/cases/pin_moved_one_track.tcl >> build/checks/damage.log
+	! PIN_PLAN=build/checks/pin_moved.txt DATABASE=$(BUILD)/4_pdn.odb STAGE=floorplan $(OR_CHECK) scripts/check_floorplan.tcl > build/checks/pin_moved.log
+	grep -q '^plan: FAIL, out_data\[0\] is M4' build/checks/pin_moved.log
+	@# the floorplan stage on a plan with one port left out and one entry for no port
+	mkdir -p build/checks/pin_plan_stage
+	ln -sfn $(abspath $(BUILD)/2_scan.odb) build/checks/pin_plan_stage/2_scan.odb
+	sed '0,/^out_valid /s/^out_valid .*/no_such_port         east  M4    238.812    21.360   238.896    21.384/' $(PIN_PLAN) > build/checks/pin_plan_wrong.txt
+	! BUILD=build/checks/pin_plan_stage PIN_PLAN=build/checks/pin_plan_wrong.txt $(OPENROAD) flow/floorplan.tcl > build/checks/pin_plan_wrong.log 2>&1
+	grep -q 'port out_valid has no entry; entry no_such_port names no port' build/checks/pin_plan_wrong.log
 	@echo "own checks failed on every damaged input, as they must"
 
 # sign-off

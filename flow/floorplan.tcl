@@ -123,6 +123,6 @@ foreach x $m7_tracks {
 }
 puts "M7 tracks reserved: $reserved of [llength $m7_tracks]"
 
-place_ports
+place_pins_from_plan $::env(PIN_PLAN)
 
 save_design 3_floorplan.odb

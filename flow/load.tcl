@@ -28,36 +28,103 @@ proc read_constraints {sdc} {
   }
 }
 
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_name $port]
+# The pins stay where release 1.7 placed them, because the chip has routed
+# to that abstract. The plan gives each signal pin's edge, layer and shape.
+# A pin already in place is left alone, so that the stage after the
+# floorplan keeps the database as it was.
+proc read_pin_plan {path} {
+  set plan [dict create]
+  set file [open $path]
+  set number 0
+  foreach line [split [read $file] "\n"] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(west|east|south|north)\s+(M\d)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$} $line -> name edge layer x0 y0 x1 y1]} {
+      close $file
+      error "$path line $number cannot be read: $line"
+    }
+    if {[dict exists $plan $name]} {
+      close $file
+      error "$path line $number names $name a second time"
+    }
+    dict set plan $name [list $edge $layer $x0 $y0 $x1 $y1]
   }
-  return $names
+  close $file
+  return $plan
 }
 
-# Fill streams enter on the west and the output stream leaves on the east,
-# both in the logic band under the macro row. Registers, scan, clocks and
-# resets are on the south edge, the clocks at its middle.
-proc place_ports {} {
+proc place_pins_from_plan {path} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set band_top [$core yMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
-      set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set plan [read_pin_plan $path]
+  set problems {}
+  set ports 0
+  set moved 0
+
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr ports
+    if {![dict exists $plan $name]} {
+      lappend problems "port $name has no entry"
+      continue
+    }
+    lassign [dict get $plan $name] edge layer_name x0 y0 x1 y1
+    dict unset plan $name
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      lappend problems "$name is on $layer_name, which the kit does not have"
+      continue
+    }
+    set box {}
+    foreach value [list $x0 $y0 $x1 $y1] {
+      lappend box [expr {round($value * $dbu)}]
+    }
+
+    # place the pin unless it is in place
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        lappend shapes [list [$bpin getPlacementStatus] [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    if {$shapes ne [list [list PLACED $layer_name {*}$box]]} {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$box
+      $bpin setPlacementStatus PLACED
+      incr moved
+    }
+
+    # read back
+    set bpins [$bterm getBPins]
+    set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[llength $bpins] != 1 || [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ne [list $layer_name {*}$box]} {
+      lappend problems "$name is not where its entry puts it"
+    }
+    set on_edge [dict get [dict create \
+      west [expr {[lindex $box 0] == [$die xMin]}] east [expr {[lindex $box 2] == [$die xMax]}] \
+      south [expr {[lindex $box 1] == [$die yMin]}] north [expr {[lindex $box 3] == [$die yMax]}]] $edge]
+    if {!$on_edge} {
+      lappend problems "$name is not on the $edge edge"
     }
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set bottom [expr {[$core yMin] / double($dbu)}]
-  set top [expr {$band_top / double($dbu) - $::env(MACRO_HALO_UM)}]
-  set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-  set_io_pin_constraint -pin_names [port_names {dfill_* cfill_*}] -region left:$bottom-$top
-  set_io_pin_constraint -pin_names [port_names out_*] -region right:$bottom-$top
-  set_io_pin_constraint -pin_names [port_names {core_clk cfg_clk}] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
-  set_io_pin_constraint -pin_names [port_names {reg_* core_rst_n cfg_rst_n}] -region bottom:[expr {$middle - 50}]-[expr {$middle + 50}]
-  set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:*
-  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+  foreach name [dict keys $plan] {
+    lappend problems "entry $name names no port"
+  }
+  if {[llength $problems]} {
+    error "pin plan $path: [join [lrange $problems 0 19] {; }]"
+  }
+  puts "pin plan $path: $ports signal ports, $moved placed"
 }
 
 # Clock tree and later stages time setup at the slow corner and hold at both.

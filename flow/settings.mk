@@ -46,6 +46,8 @@ SYNC_FIRST_STAGE := *first_stage*
 CORE_WIDTH_UM := 234.576
 CORE_HEIGHT_UM := 157.68
 FLOORPLAN_UTILIZATION_LIMIT := 0.53
+# the pins of release 1.7, which the chip has routed to
+PIN_PLAN := flow/pin_plan.txt
 CORE_MARGIN_UM := 2.16
 SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT)

@@ -286,6 +286,73 @@ foreach bterm [$block getBTerms] {
 result pins [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "west [dict get $sides west], east [dict get $sides east], south [dict get $sides south]"}]
 
+# pin plan
+# Every signal pin has exactly the edge, layer and shape of its plan entry,
+# and every entry names a port.
+if {[info exists ::env(PIN_PLAN)]} {
+  set plan_path $::env(PIN_PLAN)
+} elseif {[dict exists $settings PIN_PLAN]} {
+  set plan_path [file join $root [dict get $settings PIN_PLAN]]
+} else {
+  error "flow/settings.mk does not set PIN_PLAN"
+}
+set plan [dict create]
+set file [open $plan_path]
+set number 0
+foreach line [split [read $file] "\n"] {
+  incr number
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(west|east|south|north)\s+(M\d)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$} $line -> name edge layer x0 y0 x1 y1]} {
+    error "$plan_path line $number cannot be read: $line"
+  }
+  set corners {}
+  foreach value [list $x0 $y0 $x1 $y1] {
+    lappend corners [expr {round($value * $dbu)}]
+  }
+  dict set plan $name [list $edge $layer {*}$corners]
+}
+close $file
+set problems {}
+set matched 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $plan $name]} {
+    lappend problems "$name has no entry"
+    continue
+  }
+  lassign [dict get $plan $name] edge layer x0 y0 x1 y1
+  dict unset plan $name
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      lappend shapes [list [[$pin_box getTechLayer] getName] {*}[box $pin_box]]
+    }
+  }
+  lassign $die dx0 dy0 dx1 dy1
+  set on_edge [dict get [dict create west [expr {$x0 == $dx0}] east [expr {$x1 == $dx1}] \
+    south [expr {$y0 == $dy0}] north [expr {$y1 == $dy1}]] $edge]
+  if {$shapes ne [list [list $layer $x0 $y0 $x1 $y1]]} {
+    set found [lindex $shapes 0]
+    lappend problems [format "%s is %s at %.3f %.3f %.3f %.3f, its entry %s at %.3f %.3f %.3f %.3f" $name \
+      [lindex $found 0] {*}[lmap value [lrange $found 1 4] {um $value}] $layer \
+      [um $x0] [um $y0] [um $x1] [um $y1]]
+  } elseif {!$on_edge} {
+    lappend problems "$name is not on the $edge edge of its entry"
+  } else {
+    incr matched
+  }
+}
+foreach name [dict keys $plan] {
+  lappend problems "entry $name names no port"
+}
+result plan [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$matched signal pins at their entries in [file tail $plan_path]"}]
+
 # routing layers
 # The flow's layer commands are read from its scripts, with settings.mk for
 # any variable that they name.
