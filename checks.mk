@@ -12,9 +12,15 @@ ci-parts: model model-test function bench-internal ci-flow checks early-placed c
 model-test:
 	$(PYTHON) model/test_model.py
 
-# checks inside the design that the sign-off bench may not make, on RTL
+# checks inside the design that the sign-off bench may not make, on RTL, and a bench built without
+# the expected ID revision fields, which must fail
 bench-internal:
 	scripts/bench_internal.sh
+	@mkdir -p build/checks
+	jq 'del(.bench.defines) | .bench.plusargs = [.bench.plusargs[] | select(startswith("+test=idle "))]' design.json \
+	  > build/checks/no_revision.json
+	! BENCH_BUILD=build/checks/no-revision scripts/bench_internal.sh rtl build/checks/no_revision.json > build/checks/no_revision.log
+	grep -q 'BENCH FAIL idle: no expected ID revision fields' build/checks/no-revision/run.test=idle,seed=10.log
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)-function
@@ -29,7 +35,7 @@ check-m7: $(BUILD)/5_2_scan_stitch.odb
 	DATABASE=$(BUILD)/5_2_scan_stitch.odb $(OR_CHECK) scripts/m7_tracks.tcl
 
 fourstate:
-	scripts/fourstate.sh design.json +metal_revision=0
+	scripts/fourstate.sh design.json
 
 early-placed: $(BUILD)/5_2_scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN)-early
@@ -100,7 +106,7 @@ scan-shift:
 	scripts/scan_shift.sh $(netlist_input)
 
 fourstate-netlist:
-	scripts/fourstate.sh $(netlist_input) +metal_revision=0
+	scripts/fourstate.sh $(netlist_input)
 
 # a flop taken off chain 11, a saturation flag with its data tied low, and an
 # unknown register request at gate level

@@ -55,9 +55,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/position_vectors.hex"
+      "tests/cases/position_vectors.hex",
+      "tests/cases/saturation_vectors.hex"
     ],
     "timescale": "1ns/1ps",
+    "defines": {
+      "EXPECTED_ALL_LAYER_REVISION": 1,
+      "EXPECTED_METAL_REVISION": 0
+    },
     "seconds": 16,
     "plusargs": [
       "+test=workload +seed=1",

@@ -152,13 +152,14 @@ flight                                                        flags while the re
 snapshot written while the core is in reset (as seen on       ignored, ``SNAPSHOT_PENDING`` stays 0
 ``cfg_clk``)
 snapshot pending when a core reset starts                     order free: ``VIEWS``, ``FILL_ERRORS`` and ``SATURATION``
-                                                              take this capture, or the core's copy of the last one
-                                                              (0 if none since a configuration reset), or keep their
-                                                              values, all three alike, and ``SNAPSHOT_PENDING`` falls
+                                                              take this capture or keep their values, all three
+                                                              alike, and ``SNAPSHOT_PENDING`` falls
 fill beat to a full half                                      not possible: ready is low
 fill beat to the wrong half, duplicate or skipped address     discarded, error flag set (see Fill streams)
 output beat refused                                           held, pipeline holds from the next cycle
 ============================================================  ========================================================
+
+A core reset returns the core's acknowledge toggle to 0. If the toggle was high, the register side can take that change as the acknowledge of a pending snapshot and load the core's copy of the last capture. That copy always equals the registers, so the registers keep their values. The toggle is high only after a capture whose acknowledge the register side has taken, because a core reset in between would have returned the toggle, and a configuration reset clears the copy and the registers alike. This holds with both clocks running through every reset (Resets).
 
 Resets
 ------

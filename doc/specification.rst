@@ -295,6 +295,8 @@ Test
 
 Scan is full on 16 chains of equal length within one flop, built after synthesis by swapping every flop for an ASAP7 ``SDFH`` scan flop and stitched after global placement. The flops behind one clock gate follow one another in a serpentine of north-south columns, so that neighbours on a chain mostly share a leaf and see no skew, and the gates are taken nearest first from the scan ports. The ``cfg_clk`` flops come ahead of the ``core_clk`` flops, and a lockup latch clocked by the launching flop's clock lies wherever a chain changes clock domain. The shift budgets of the scan ports count from ``core_clk``, so a chain whose last flop is on ``cfg_clk`` has a lockup latch ahead of its ``scan_out``, which then changes at the falling edge of ``cfg_clk``. A chain may start on a ``cfg_clk`` flop without a latch, because ``cfg_clk`` reaches its flops earlier than the ``core_clk`` register that the budget counts from, which only widens the hold margin at that scan input. ``scan_mode`` bypasses the reset synchronizers, so the flops that they reset are controlled from ``core_rst_n`` and ``cfg_rst_n`` directly. The flops not on a chain are the four ``reset_sync`` flops, which have an asynchronous reset that no ASAP7 scan flop offers, and the spare flops (Spare cells). Every flop of the saturation flags is on a chain. No chain starts or ends on a synchronizer's first stage.
 
+The testbench and the four-state simulation take the expected ``ID`` revision fields from the build, as the bench defines ``EXPECTED_ALL_LAYER_REVISION`` and ``EXPECTED_METAL_REVISION`` of the design description (``design.json``), which also gives the netlist runs their values. A metal revision therefore changes the description and no bench. A bench built without the two defines fails every run at its start.
+
 Floorplan
 ---------
 

@@ -65,6 +65,12 @@ PYTHON
     ;;
 esac
 
+# expected ID fields, the sign-off bench's defines; a netlist takes them from design.json
+description=design.json
+[ "${design##*.}" = json ] && description=$design
+jq -er '.bench.defines | if type == "object" then to_entries[] | "+define+\(.key)=\(.value)" else .[] | "+define+\(.)" end' \
+  "$description" >> "$work/sources.f" || fail "$description gives the bench no defines"
+
 for file in $models tests/fourstate/*.sv $(grep -v '^+' "$work/sources.f"); do
   [ -f "$file" ] || fail "missing $file"
 done

@@ -16,8 +16,21 @@ module rebinner_tb;
   localparam logic [11:0] ADDRESS_VIEWS = 12'h020;
   localparam logic [11:0] ADDRESS_FILL_ERRORS = 12'h024;
   localparam logic [11:0] ADDRESS_SATURATION = 12'h028;
-  localparam logic [7:0] ALL_LAYER_REVISION = 8'd1;
-  localparam logic [3:0] METAL_REVISION = 4'd0;
+
+  // The build gives the expected revision fields, so that every run of a metal change is held to its
+  // own ID. A build without them fails at the start of every run.
+`ifdef EXPECTED_ALL_LAYER_REVISION
+  localparam int EXPECTED_ALL_LAYER = `EXPECTED_ALL_LAYER_REVISION;
+`else
+  localparam int EXPECTED_ALL_LAYER = -1;
+`endif
+`ifdef EXPECTED_METAL_REVISION
+  localparam int EXPECTED_METAL = `EXPECTED_METAL_REVISION;
+`else
+  localparam int EXPECTED_METAL = -1;
+`endif
+  localparam logic [7:0] ALL_LAYER_REVISION = 8'(EXPECTED_ALL_LAYER);
+  localparam logic [3:0] METAL_REVISION = 4'(EXPECTED_METAL);
   localparam logic [31:0] ID_VALUE = {16'h5242, ALL_LAYER_REVISION, METAL_REVISION, 4'(LANES)};
 
   localparam int STATUS_COMMIT_PENDING = 0;
@@ -68,7 +81,8 @@ module rebinner_tb;
     PATTERN_MAXIMUM,
     PATTERN_MINIMUM,
     PATTERN_EXTREMES,
-    PATTERN_SMALL
+    PATTERN_SMALL,
+    PATTERN_VECTORS
   } pattern_t;
 
   typedef enum int {
@@ -196,6 +210,31 @@ module rebinner_tb;
   int pattern_percent = 0;
   pattern_t view_pattern [int];
 
+  // saturation vectors of the python model, one position in each chunk
+  typedef struct packed {
+    logic [19:0] origin;
+    logic [11:0] pitch;
+    logic [11:0] slope;
+    logic [7:0] chunk;
+    logic [11:0] channel;
+    logic [7:0] first_row;
+    logic [11:0] n_direct;
+    logic [11:0] n_conjugate;
+    logic [79:0] window_direct;
+    logic [79:0] window_conjugate;
+    logic [31:0] data;
+    logic [3:0] flags;
+  } saturation_vector_t;
+
+  int vector_index = -1;
+  saturation_vector_t vector_now;
+  bit vector_seen = 0;
+  logic signed [15:0] vector_samples [int];
+
+  function automatic int vector_key(int bank, int chunk, int channel, int row);
+    return ((chunk * 2 + bank) * CHUNK_CHANNELS + channel) * DETECTOR_ROWS + row;
+  endfunction
+
   function automatic pattern_t pattern_of(int chunk);
     logic [31:0] h;
     if (view_pattern.exists(chunk / CHUNKS_PER_VIEW)) begin
@@ -217,6 +256,12 @@ module rebinner_tb;
       PATTERN_MINIMUM: return -16'sd32768;
       PATTERN_EXTREMES: return h[1] ? (h[0] ? 16'sd32767 : -16'sd32768) : (h[0] ? 16'sd32766 : -16'sd32767);
       PATTERN_SMALL: return 16'(signed'(h[4:0]) - 5'sd0);
+      PATTERN_VECTORS: begin
+        if (vector_samples.exists(vector_key(bank, chunk, channel, row))) begin
+          return vector_samples[vector_key(bank, chunk, channel, row)];
+        end
+        return 16'sd0;
+      end
       default: return h[15:0];
     endcase
   endfunction
@@ -818,6 +863,13 @@ module rebinner_tb;
     if (out_tag !== beat.tag) begin
       fail($sformatf("beat %0d of view %0d: tag %05h, expected %05h (channel %0d, row %0d)", beat.number, view,
                      out_tag, beat.tag, beat.tag[16:7], beat.tag[6:0]));
+    end
+    if (vector_index >= 0 && out_tag === beat_tag(int'(vector_now.channel), int'(vector_now.first_row))) begin
+      vector_seen = 1'b1;
+      if (out_data !== vector_now.data) begin
+        fail($sformatf("saturation vector %0d, tag %05h: data %08h, the model gives %08h", vector_index, out_tag,
+                       out_data, vector_now.data));
+      end
     end
     if (views[view].first_beat_edge < 0) begin
       views[view].first_beat_edge = edge_number - 1;
@@ -1661,6 +1713,9 @@ module rebinner_tb;
       fail($sformatf("FILL_ERRORS %s reads %08h", where, value));
     end
     read_register(ADDRESS_SATURATION, value);
+    if (vector_index >= 0 && value !== 32'(vector_now.flags)) begin
+      fail($sformatf("SATURATION %s reads %0h, the model gives %0h", where, value, vector_now.flags));
+    end
     check_saturation(value, request_ns, clear_flags, where);
     snapshot_saturation = value[LANES-1:0];
     if (clear_flags) begin
@@ -2751,15 +2806,71 @@ module rebinner_tb;
     drain(20);
   endtask
 
+  // Each vector is the only filled position of its chunk, at the last quotient inside or the first
+  // outside the 16-bit range, and a clearing snapshot follows every chunk.
+  localparam string SATURATION_VECTOR_FILE = "tests/cases/saturation_vectors.hex";
+  localparam int SATURATION_VECTORS = 8;
+
+  task automatic check_saturation_vectors();
+    logic [$bits(saturation_vector_t)-1:0] lines [SATURATION_VECTORS];
+    saturation_vector_t vector;
+    int file;
+    int channel;
+    file = $fopen(SATURATION_VECTOR_FILE, "r");
+    if (file == 0) begin
+      fail({"cannot read ", SATURATION_VECTOR_FILE});
+    end
+    $fclose(file);
+    for (int i = 0; i < SATURATION_VECTORS; i++) begin
+      lines[i] = 'x;
+    end
+    $readmemh(SATURATION_VECTOR_FILE, lines);
+    for (int i = 0; i < SATURATION_VECTORS; i++) begin
+      vector = lines[i];
+      if ($isunknown(vector) || int'(vector.chunk) != i || int'(vector.channel) / CHUNK_CHANNELS != i) begin
+        fail($sformatf("%s: vector %0d is missing or not in chunk %0d", SATURATION_VECTOR_FILE, i, i));
+      end
+      channel = int'(vector.channel) % CHUNK_CHANNELS;
+      for (int w = 0; w < WINDOW_ROWS; w++) begin
+        vector_samples[vector_key(0, i, channel, int'(signed'(vector.n_direct)) - 1 + w)] =
+            vector.window_direct[16*w +: 16];
+        vector_samples[vector_key(1, i, channel, int'(signed'(vector.n_conjugate)) - 1 + w)] =
+            vector.window_conjugate[16*w +: 16];
+      end
+    end
+
+    vector = lines[0];
+    view_pattern[0] = PATTERN_VECTORS;
+    commit_geometry(fixed_geometry(int'(signed'(vector.origin)), int'(vector.pitch), int'(signed'(vector.slope))));
+    wait_commit_settled();
+    for (int i = 0; i < SATURATION_VECTORS && !finished; i++) begin
+      vector_now = lines[i];
+      vector_index = i;
+      vector_seen = 1'b0;
+      fill_and_drain(i + 1);
+      if (!vector_seen) begin
+        fail($sformatf("scenario error: no beat of saturation vector %0d", i));
+      end
+      snapshot(1'b1, $sformatf("after saturation vector %0d", i));
+      vector_index = -1;
+    end
+    $display("saturation vectors: %0d positions at the clamp bounds of both lanes and signs match the model", SATURATION_VECTORS);
+
+    // chunks from 0 again for the cases after
+    core_reset_pulse(0);
+    wait_ns(CORE_RESET_SEEN_NS);
+  endtask
+
   // With every sample at 32767 the chunks 0 to 4 of the first view clamp lane 0, both lanes, neither,
   // lane 1 and both lanes.
   task automatic test_saturation();
     geometry_t geometry;
     stage_t waiting;
     int clamps;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 100000.0;
     power_up();
     read_expect(ADDRESS_SATURATION, 32'h0, '1, "SATURATION after power-up");
+    check_saturation_vectors();
     geometry = fixed_geometry(SATURATION_ORIGIN, SATURATION_PITCH, SATURATION_SLOPE);
     view_pattern[0] = PATTERN_MAXIMUM;
     commit_geometry(geometry);
@@ -3088,27 +3199,36 @@ module rebinner_tb;
   localparam int RESET_SWEEP_STEPS = 24;
   localparam int OUTCOME_KEPT = 0;
   localparam int OUTCOME_THIS = 1;
-  localparam int OUTCOME_COPY = 2;
   int reset_sweep_step = -1;
   bit reset_sweep_done = 0;
   int reset_sweep_outcome [RESET_SWEEP_STEPS];
 
+  // a wrong-half word in a bank, and the first chunk, in which lane 0 must clamp
+  task automatic sweep_flags(logic [1:0] errors, bit saturation);
+    for (int b = 0; b < 2; b++) begin
+      if (errors[b]) begin
+        inject(b, 0, 0, INJECT_WRONG_HALF, 0);
+        fill_limit[b] = 1;
+      end
+    end
+    if (saturation) begin
+      commit_geometry(fixed_geometry(SATURATION_ORIGIN, SATURATION_PITCH, SATURATION_SLOPE));
+      wait_commit_settled();
+      set_fill_chunks(1);
+    end
+    drain(20);
+  endtask
+
   // The write takes effect at the third cfg_clk edge after reg_req rises and the request toggles at the
   // fourth. Step k asserts the core reset k + 0.5 core_clk cycles after the first core_clk edge that
   // follows it. The core's flags of each step differ from the registers in FILL_ERRORS and SATURATION,
-  // and from the first snapshot in VIEWS as well, so that a torn or cleared set shows.
+  // and from the first snapshot in VIEWS as well, so that a torn or cleared set shows. The core's
+  // acknowledge toggle is low at each reset, so a reset before the capture leaves no acknowledge.
   task automatic snapshot_sweep_core_reset();
     geometry_t geometry;
     snapshot_set_t kept;
-    snapshot_set_t this_capture;
-    snapshot_set_t found;
-    snapshot_set_t copies [$];
-    int outcome;
-    int counts [3];
-    string outcomes;
     geometry = fixed_geometry(SATURATION_ORIGIN, SATURATION_PITCH, SATURATION_SLOPE);
     view_pattern[0] = PATTERN_MAXIMUM;
-    counts = '{0, 0, 0};
 
     // one whole view with clamps in both lanes and an error in each bank
     core_reset_pulse(0);
@@ -3123,29 +3243,49 @@ module rebinner_tb;
     if (kept.views == 0 || kept.errors != 2'b11 || kept.saturation != 2'b11) begin
       fail($sformatf("scenario error: the snapshot before the sweep reads %s", set_text(kept)));
     end
-    copies.push_back(kept);
     core_reset_pulse(0);
     wait_ns(CORE_RESET_SEEN_NS);
+    reset_sweep(1'b0, RESET_SWEEP_STEPS);
+    reset_sweep_done = 1'b1;
 
-    for (int step = 0; step < RESET_SWEEP_STEPS; step++) begin
-      this_capture.views = '0;
-      this_capture.errors = kept.errors == 2'b01 ? 2'b10 : 2'b01;
-      this_capture.saturation = kept.saturation == '0 ? 2'b01 : 2'b00;
+    // Again across the first steps, each after a snapshot of one error flag, which leaves the
+    // toggle high. A reset before the capture returns it, and the register side may load the
+    // core's copy of that snapshot.
+    reset_sweep(1'b1, TOGGLE_SWEEP_STEPS);
+  endtask
 
-      // a wrong-half word per flag, then the first chunk where lane 0 must clamp
-      for (int b = 0; b < 2; b++) begin
-        fill_limit[b] = 0;
-        if (this_capture.errors[b]) begin
-          inject(b, 0, 0, INJECT_WRONG_HALF, 0);
-          fill_limit[b] = 1;
+  localparam int TOGGLE_SWEEP_STEPS = 6;
+
+  task automatic reset_sweep(bit toggle_high, int steps);
+    snapshot_set_t kept;
+    snapshot_set_t this_capture;
+    snapshot_set_t found;
+    int outcome;
+    int counts [2];
+    string outcomes;
+    int first_bank;
+    string sweep;
+    sweep = toggle_high ? "snapshot sweep with the toggle high" : "snapshot sweep";
+    kept = '{views: snapshot_views, errors: snapshot_errors, saturation: snapshot_saturation};
+    counts = '{0, 0};
+    for (int step = 0; step < steps; step++) begin
+      fill_limit = '{0, 0};
+      if (toggle_high) begin
+        first_bank = step % 2;
+        sweep_flags(2'(1 << first_bank), 1'b0);
+        snapshot(1'b0, $sformatf("before %s step %0d", sweep, step));
+        kept = '{views: snapshot_views, errors: snapshot_errors, saturation: snapshot_saturation};
+        if (kept.views != 16'h0 || kept.errors != 2'(1 << first_bank) || kept.saturation != 2'b00) begin
+          fail($sformatf("scenario error: the snapshot before %s step %0d reads %s", sweep, step, set_text(kept)));
         end
+        this_capture = '{views: 16'h0, errors: 2'b11, saturation: 2'b01};
+        sweep_flags(2'(1 << (1 - first_bank)), 1'b1);
+      end else begin
+        this_capture.views = '0;
+        this_capture.errors = kept.errors == 2'b01 ? 2'b10 : 2'b01;
+        this_capture.saturation = kept.saturation == '0 ? 2'b01 : 2'b00;
+        sweep_flags(this_capture.errors, this_capture.saturation != '0);
       end
-      if (this_capture.saturation != '0) begin
-        commit_geometry(geometry);
-        wait_commit_settled();
-        set_fill_chunks(1);
-      end
-      drain(20);
       found.views = '0;
       for (int b = 0; b < 2; b++) begin
         found.errors[b] = error_ns[b].size() > 0;
@@ -3154,11 +3294,11 @@ module rebinner_tb;
         found.saturation[lane] = saturations[lane].size() > 0 || saturation_unknown[lane];
       end
       if (found != this_capture) begin
-        fail($sformatf("scenario error: sweep step %0d set %s, the step needs %s", step, set_text(found),
+        fail($sformatf("scenario error: %s step %0d set %s, the step needs %s", sweep, step, set_text(found),
                        set_text(this_capture)));
       end
 
-      reset_sweep_step = step;
+      reset_sweep_step = toggle_high ? -1 : step;
       fork
         write_register(ADDRESS_SNAPSHOT, {30'h0, step % 2 == 1, 1'b1});
         begin
@@ -3171,46 +3311,34 @@ module rebinner_tb;
       reset_sweep_step = -1;
       wait_ns(CORE_RESET_SEEN_NS);
       read_expect(ADDRESS_STATUS, 32'h0, 32'(1 << STATUS_SNAPSHOT_PENDING),
-                  $sformatf("SNAPSHOT_PENDING after a core reset in snapshot sweep step %0d", step));
-      read_snapshot_set($sformatf("after a core reset in snapshot sweep step %0d", step), found);
+                  $sformatf("SNAPSHOT_PENDING after a core reset in %s step %0d", sweep, step));
+      read_snapshot_set($sformatf("after a core reset in %s step %0d", sweep, step), found);
 
       // all three registers from one source
-      outcome = -1;
       if (found == this_capture) begin
         outcome = OUTCOME_THIS;
       end else if (found == kept) begin
         outcome = OUTCOME_KEPT;
       end else begin
-        foreach (copies[i]) begin
-          if (found == copies[i]) begin
-            outcome = OUTCOME_COPY;
-          end
-        end
+        fail($sformatf("%s step %0d reads %s, expected this capture (%s) or the kept values (%s)", sweep, step,
+                       set_text(found), set_text(this_capture), set_text(kept)));
+        outcome = OUTCOME_KEPT;
       end
-      if (outcome < 0) begin
-        fail($sformatf("snapshot sweep step %0d reads %s, expected this capture (%s), the kept values (%s) or an earlier capture",
-                       step, set_text(found), set_text(this_capture), set_text(kept)));
+      if (!toggle_high) begin
+        reset_sweep_outcome[step] = outcome;
       end
-      reset_sweep_outcome[step] = outcome;
       counts[outcome]++;
-      outcomes = {outcomes, outcome == OUTCOME_THIS ? "T" : (outcome == OUTCOME_KEPT ? "K" : "C")};
-
-      // the core holds this capture if the registers show it, otherwise it may
-      if (outcome == OUTCOME_THIS) begin
-        copies.delete();
-      end
-      copies.push_back(this_capture);
+      outcomes = {outcomes, outcome == OUTCOME_THIS ? "T" : "K"};
       kept = found;
       snapshot_views = found.views;
       snapshot_errors = found.errors;
       snapshot_saturation = found.saturation;
     end
-    $display("snapshot pending at a core reset, reset from 0.5 to %0.1f core cycles after the request can first reach the core (T this capture, K kept, C an earlier capture of the core): %s, %0d T, %0d K, %0d C",
-             RESET_SWEEP_STEPS - 0.5, outcomes, counts[OUTCOME_THIS], counts[OUTCOME_KEPT], counts[OUTCOME_COPY]);
-    if (counts[OUTCOME_THIS] == 0 || counts[OUTCOME_KEPT] + counts[OUTCOME_COPY] == 0) begin
-      fail("scenario error: the snapshot sweep did not cross the capture of the request");
+    $display("%s, reset from 0.5 to %0.1f core cycles after the request can first reach the core (T this capture, K kept): %s, %0d T, %0d K",
+             sweep, steps - 0.5, outcomes, counts[OUTCOME_THIS], counts[OUTCOME_KEPT]);
+    if (counts[OUTCOME_THIS] == 0 || counts[OUTCOME_KEPT] == 0) begin
+      fail($sformatf("scenario error: the %s did not cross the capture of the request", sweep));
     end
-    reset_sweep_done = 1'b1;
   endtask
 
   // A SNAPSHOT write during a core reset is acknowledged and dropped, so the registers keep their values
@@ -3359,7 +3487,12 @@ module rebinner_tb;
     core_reset_assert_ns = $realtime;
     cfg_reset_assert_ns = $realtime;
     #0.9;
-    run_test();
+    if (EXPECTED_ALL_LAYER < 0 || EXPECTED_ALL_LAYER > 255 || EXPECTED_METAL < 0 || EXPECTED_METAL > 15) begin
+      fail($sformatf("no expected ID revision fields from the build (EXPECTED_ALL_LAYER_REVISION %0d, EXPECTED_METAL_REVISION %0d)",
+                     EXPECTED_ALL_LAYER, EXPECTED_METAL));
+    end else begin
+      run_test();
+    end
     $display("summary: %0d beats checked in %0d views, %0d stall cycles (%0d at an octet change, %0d at a half release, %0d at a view start), %0d discarded fill beats, %0d commits taken and %0d refused, %0d core and %0d cfg resets",
              beats_checked, views_started, stalls, stalls_octet_change, stalls_half_release, stalls_view_boundary,
              bad_beats_sent[0] + bad_beats_sent[1], commits_accepted, commits_refused, core_resets, cfg_resets);

@@ -7,8 +7,17 @@ module fourstate_tb;
   localparam int  RESET_CFG      = 10;
   localparam int  RUN_CORE       = 800;
   localparam int  HALF_WORDS     = 512;
-  localparam logic [31:0] ID     = 32'h5242_0102;
-  localparam int  LAST_REVISION  = 0;
+`ifdef EXPECTED_ALL_LAYER_REVISION
+  localparam int  ALL_LAYER      = `EXPECTED_ALL_LAYER_REVISION;
+`else
+  localparam int  ALL_LAYER      = -1;
+`endif
+`ifdef EXPECTED_METAL_REVISION
+  localparam int  METAL          = `EXPECTED_METAL_REVISION;
+`else
+  localparam int  METAL          = -1;
+`endif
+  localparam logic [31:0] ID     = {16'h5242, 8'(ALL_LAYER), 4'(METAL), 4'd2};
 
   logic         core_clk = 1'b0;
   logic         cfg_clk  = 1'b0;
@@ -216,17 +225,8 @@ module fourstate_tb;
     end
   endtask
 
-  // The metal revision in ID bits 7:4 may be any up to the last, or the one
-  // given by +metal_revision.
   function automatic logic id_matches(input logic [31:0] value);
-    int wanted;
-    if ($isunknown(value) || {value[31:8], value[3:0]} !== {ID[31:8], ID[3:0]}) begin
-      return 1'b0;
-    end
-    if ($value$plusargs("metal_revision=%d", wanted)) begin
-      return int'(value[7:4]) == wanted;
-    end
-    return int'(value[7:4]) <= LAST_REVISION;
+    return !$isunknown(value) && value === ID;
   endfunction
 
   task automatic finish();
@@ -238,8 +238,11 @@ module fourstate_tb;
       $display("FOURSTATE FAIL: control output unknown in %0d samples after reset", unknown_count);
       problems++;
     end
-    if (!registers_done || !id_matches(id_read)) begin
-      $display("FOURSTATE FAIL: register reads did not complete with ID %h and a known metal revision", ID);
+    if (ALL_LAYER < 0 || METAL < 0) begin
+      $display("FOURSTATE FAIL: no expected ID revision fields from the build (EXPECTED_ALL_LAYER_REVISION, EXPECTED_METAL_REVISION)");
+      problems++;
+    end else if (!registers_done || !id_matches(id_read)) begin
+      $display("FOURSTATE FAIL: register reads did not complete with ID %h", ID);
       problems++;
     end
     // the saturation flags are clear after reset
