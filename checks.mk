@@ -1,13 +1,13 @@
 OR_CHECK := openroad -no_init -no_splash -exit -threads $(THREADS)
 PYTHON ?= /usr/bin/python3
 
-.PHONY: ci ci-parts function bench-internal model-test checks check-floorplan check-m7 fourstate check-scripts-fail early-placed
+.PHONY: ci ci-parts function bench-internal bench-faults model-test checks check-floorplan check-m7 fourstate check-scripts-fail early-placed
 
 # landing checks; the function checks and the flow run side by side
 ci:
 	$(MAKE) -j3 ci-parts
 
-ci-parts: model model-test function bench-internal ci-flow checks early-placed check-scripts-fail
+ci-parts: model model-test function bench-internal bench-faults ci-flow checks early-placed check-scripts-fail
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -15,6 +15,10 @@ model-test:
 # checks inside the design that the sign-off bench may not make, on RTL
 bench-internal:
 	scripts/bench_internal.sh
+
+# faulty copies of the RTL that the sign-off bench must catch, each by its listed runs
+bench-faults:
+	scripts/bench_faults.sh tests/cases/stale_weights_catches.txt
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)-function

@@ -2107,7 +2107,7 @@ module rebinner_tb;
     geometry_t low;
     geometry_t later [2];
     longint latency;
-    watchdog_ns = 130000.0;
+    watchdog_ns = 180000.0;
     power_up();
 
     // a partial view first: pitch 0.297, every fraction 0.5, some rows off the detector
@@ -2163,6 +2163,18 @@ module rebinner_tb;
     if (stalls_view_boundary == 0) begin
       fail("no stall met a view boundary");
     end
+
+    // that view to its end, then a view on a newly committed two-row set
+    set_fill_chunks(CHUNKS_PER_VIEW + 1);
+    wait_positions(POSITIONS_PER_VIEW / 2);
+    commit_geometry(fixed_geometry((20 << 10) + 700, 600, 100));
+    drain(200);
+    if (!views.exists(1) || views[1].chosen < 0 || !views[0].candidate[views[0].chosen].partial
+        || !views[1].candidate[views[1].chosen].partial
+        || views[1].candidate[views[1].chosen] == views[0].candidate[views[0].chosen]) begin
+      fail("scenario error: no two-row view on new parameters after a two-row view");
+    end
+    check_status("after two two-row views");
   endtask
 
   // configured, one chunk done, both halves free, fill streams quiet and the receiver ready
@@ -2645,6 +2657,21 @@ module rebinner_tb;
     cfg_reset_with_access(0, 1'b0, "just before a view start");
     drain(200);
     check_status("at the end");
+
+    // a cfg reset with the pipeline idle between two chunks
+    // Row 0 of channel 32 lies on the detector and the fraction steps by 0.05 row from channel to
+    // channel, so weights left over from channel 31 would show in its first beat.
+    core_reset_pulse(0);
+    wait_ns(CORE_RESET_SEEN_NS);
+    pattern_percent = 0;
+    commit_geometry(fixed_geometry((44 << 10) + 300, 1500, 300));
+    wait_commit_settled();
+    set_fill_chunks(1);
+    drain(200);
+    cfg_reset_with_access(0, 1'b0, "with the pipeline idle");
+    set_fill_chunks(2);
+    drain(200);
+    check_status("after the chunk that followed the idle cfg reset");
   endtask
 
   task automatic test_reset_min();
