@@ -552,6 +552,87 @@ The testbench stays unlocked for this revision, and each change to it is one of 
    * - In ``test=core_reset``: ``SNAPSHOT`` written during a core reset, with and without the clear, and a sweep of the core reset in steps of a core cycle across a pending snapshot with distinct ``VIEWS``, ``FILL_ERRORS`` and ``SATURATION``, each step held to the outcomes of the interface; the reset tasks take an optional fixed delay, and the run's time-out rose from 120 to 200 us; the internal checks match each step's outcome at the ports with a capture inside the core
      - new cases that the change needs (finding 3)
 
+Review of release 1.7
+---------------------
+
+Release 1.7's build was read as a whole: the RTL and testbench changes, the run records of runs 33 and 34, the README, the pending row and the layout picture. No flow was run for the review. The release 1.8 job that followed changes no RTL and no mask, so its plan was not reviewed again. Findings R5 to R8 were closed before the testbench was locked for the power recovery of all-layer revision 2, and R9 waits for the next new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5
+     - The pin placer runs after global placement on every build, so any new layout moves the pins. Release 1.7 moved 348 of the 448 signal pins, by up to 17.4 um, and the chip had to route to the new abstract. A block that the chip has placed and routed to keeps its pins.
+     - Serious
+     - The pin plan (``flow/pin_plan.txt``) holds release 1.7's pins, written once from run 34's final layout by ``scripts/pin_plan.tcl``. The floorplan and global placement place the pins from it, and the pin placer and its region constraints have left the flow (specification, Floorplan).
+     - floorplan check in CI on the floorplan and the stitched placement, seen failing on a plan with ``out_data[0]`` moved by one M4 track, and the floorplan stage seen failing on a plan without ``out_valid`` and with an entry for no port (``make check-scripts-fail``); runs 35 and 36, which rebuilt release 1.7's layout with the same masks and abstract
+   * - R6
+     - The expected all-layer and metal revisions were constants of the testbench. The power job must lock the bench before it starts, and its new all-layer revision would then fail the locked bench's ``ID`` check.
+     - Serious
+     - The bench takes the expected fields from the bench defines ``EXPECTED_ALL_LAYER_REVISION`` and ``EXPECTED_METAL_REVISION`` of ``design.json``, and the four-state simulation takes them from the same place. A bench built without them fails every run at its start (specification, Test).
+     - every bench run's ``ID`` check; ``make bench-internal`` builds the bench without the defines and sees its idle run fail; a copy with metal revision 1 fails ``test=workload`` on the ``ID`` metal field
+   * - R7
+     - The power job will hold the weights, weight sums and reciprocals along a channel. A held weight that is stale gives wrong samples only at a channel's first position, at the first position of a view after new parameters, after a stall at a channel boundary, or after a reset, and a locked bench that misses one of these cannot be mended later.
+     - Serious
+     - Eight faulty copies of the present RTL, patches under ``tests/cases/``, each turn off the weight unit's load at one of these points, so that the position takes the previous position's weights, weight sum and reciprocal. Each fails the sign-off bench (table below). ``partial`` gained a second view with new two-row parameters, and ``cfg_reset`` a configuration reset between two chunks on fixed parameters.
+     - ``make bench-faults`` in CI, which builds the sign-off bench alone on each copy and fails unless the run listed in ``tests/cases/stale_weights_catches.txt`` fails
+   * - R8
+     - The three listed weaknesses of release 1.7's bench: the core reset sweep told this capture from the kept values by ``VIEWS`` only in its first steps, the outcome "the core's copy of an earlier capture" never occurred, and the flags were matched to the model through its formula alone.
+     - Minor
+     - ``FILL_ERRORS`` and ``SATURATION`` tell the two outcomes apart at every step, and a step now fails on any other value. ``VIEWS`` still does so only in steps 0 to 5, because a differing ``VIEWS`` would need a whole view in each step (about 2 s of simulation a step). The core's copy always equals the registers, so that outcome is the kept values, and the interface now lists two outcomes with the reason (Concurrent requests), which replaces the outcome of finding 3 of the review of all-layer revision 1. A second sweep starts each step with the acknowledge toggle high, so the register side does load the core's copy. ``tests/cases/saturation_vectors.py`` writes eight model vectors at 32,767 and 32,768 and at -32,768 and -32,769 in each lane, which ``test=saturation`` checks sample by sample and flag by flag.
+     - ``test=core_reset`` (both sweeps; a copy whose snapshot copy also loads on a fill error fails the second); ``test=saturation`` (copies with the flag set at 32,767 or -32,769 and with the clamp moved by one fail on a named vector)
+   * - R9
+     - Release 1.7's nearest margins are thin: the macro clock lead at FF is 43.6 ps against at least 43.5 ps, and setup slack is +9.4 ps.
+     - Minor
+     - No layout change in release 1.8, which has release 1.7's masks. The next new layout states its margins and restores the margin of the macro clock lead.
+     - ``scripts/clock_tree.sh`` and sign-off on the next new layout
+
+The faulty copies of finding R7 are caught by these runs. A copy counts as caught when a run ends without ``BENCH PASS``.
+
+====================================  ==========================================================  ============================================
+Copy (``tests/cases/``)               Weights kept at                                             Runs that fail
+====================================  ==========================================================  ============================================
+``stale_weights_channel_first``       the first position of a channel that is not the first of    every run but ``saturation`` and
+                                      a view and not stalled (``SLOPE`` and ``PITCH`` not 0)      ``saturation_sweep``; listed ``three_views``
+``stale_weights_channel_stall``       the first position of a channel that waited in a stall of   ``backpressure``, both ``reset_min`` runs;
+                                      the output ready at the weight unit's load                  listed ``backpressure``
+``stale_weights_view_four_row``       the first position of a view on new parameters, four-row    ``workload``
+                                      kernel before and after
+``stale_weights_view_two_row``        the same, two-row kernel before and after                   ``partial`` (its new second view)
+``stale_weights_view_four_to_two``    the same, four-row kernel to two-row                        ``partial``, ``backpressure``, ``registers``
+``stale_weights_view_two_to_four``    the same, two-row kernel to four-row                        ``partial``, ``three_views``
+``stale_weights_core_reset``          the first position after a core reset in mid-traffic        ``core_reset``, ``partial``, ``cfg_reset``,
+                                                                                                  both ``reset_min`` runs, ``saturation``
+``stale_weights_cfg_reset``           the first position after a configuration reset alone        ``cfg_reset`` (its new case), ``reset_min``
+                                                                                                  seed 9
+====================================  ==========================================================  ============================================
+
+Every point is reached with settings that the interface allows. Stale weights show only in output rows 0 and 1 of a channel, and only where those rows fall on the detector, so the new cases put row 0 on the detector. The stall copy is caught through the random stalls of ``backpressure`` and ``reset_min``, and a held design that missed a load at a later stage (the lanes' weight registers, the weight sum or the reciprocal) would be caught only when a random stall fell there. The four-row copy is caught by the workload run alone and the two-row copy by ``partial`` alone.
+
+The testbench is locked from release 1.8 on: ``tb/``, ``tests/cases/position_vectors.hex`` and ``tests/cases/saturation_vectors.hex`` stay as they are at release 1.8's build commit, and the revision fields reach the bench from ``design.json``. The changes of this release to the bench are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Reason
+   * - The expected ``ID`` revision fields from the bench defines, with a failure at the start of every run when they are missing; the four-state bench takes the same defines in place of its ``+metal_revision`` argument and last revision constant
+     - R6
+   * - In ``partial``: the view after the core reset runs to its end, and a second view on newly committed two-row parameters follows, with row 0 on the detector; the run's time-out rose from 130 to 180 us
+     - R7
+   * - In ``cfg_reset``: a core reset, a commit of fixed parameters (``SLOPE`` 300, ``PITCH`` 1500), one chunk, a configuration reset with the pipeline idle, and the next chunk
+     - R7
+   * - In ``core_reset``: each sweep step is held to this capture or the kept values alone, and a second sweep of six steps starts each step after a completed snapshot, with the acknowledge toggle high
+     - R8
+   * - In ``saturation``: the eight model vectors at the clamp bounds first, each in a chunk of its own, with a clearing snapshot after each; the run's time-out rose from 80 to 100 us
+     - R8
+
 Surviving mutants
 -----------------
 

@@ -3,7 +3,7 @@ Rebinner integration
 
 The rebinner is delivered as one hard block, ``rebinner``, hardened flat on ASAP7 with eight ``fakeram_256x128`` macros. It takes two fill streams from the west, sends the output stream to the backprojectors on the east, and has its register port, clocks, resets and scan on the south edge. Its function, ports and registers are given in the *Rebinner specification* and the *Rebinner interface*.
 
-The layout of record is release 1.7, all-layer revision 1 (``ID`` 32'h5242_0102), built by one ``make signoff`` in a clean clone of ``a7710cd`` with an empty build folder (run 34). That build gave the layout of run 33 with the same databases, and the figures below are taken from run 33. All-layer revision 1 is a new layout from synthesis to GDS on the outline of release 1.6. Its RTL holds the per-lane saturation flags that metal revision 1 made from spare cells, and every flag flop now has a reset and is on a scan chain (*Rebinner specification*, Saturation flags, and *Rebinner interface*, Revisions). The flow is that of release 1.6, with the same floorplan, macro row, power grid, M7 reservation, planned clock tree with its macro clock lead, spare groups and routed repair. The pins are placed by the same script after global placement, so most of them have moved along their edges (Revisions). Sign-off gives SIGNOFF PASS on the base and on the ECO rehearsal, and every own script passes except the power ratio. The block is not signed off, because the partial-load power (78.5% of the full load against at most 65%) misses the project's own target, which is listed under Open items. Every figure is from run 33 unless its table or sentence names another run.
+The layout of record is release 1.8, all-layer revision 1 (``ID`` 32'h5242_0102). It is release 1.7's layout, rebuilt by a flow that places the pins from a committed plan instead of the pin placer (Pins), and its masks, netlist, parasitics and abstract are those of release 1.7 (runs 35 and 36). Release 1.7 was built by one ``make signoff`` in a clean clone of ``a7710cd`` with an empty build folder (run 34), which gave the layout of run 33 with the same databases, and the figures below are taken from run 33. All-layer revision 1 is a new layout from synthesis to GDS on the outline of release 1.6. Its RTL holds the per-lane saturation flags that metal revision 1 made from spare cells, and every flag flop now has a reset and is on a scan chain (*Rebinner specification*, Saturation flags, and *Rebinner interface*, Revisions). The flow is that of release 1.6, with the same floorplan, macro row, power grid, M7 reservation, planned clock tree with its macro clock lead, spare groups and routed repair. Release 1.7's pins were placed by the same script after global placement, so most of them moved along their edges against release 1.6 (Revisions), and from release 1.8 on they stay where release 1.7 put them. Sign-off gives SIGNOFF PASS on the base and on the ECO rehearsal, and every own script passes except the power ratio. The block is not signed off, because the partial-load power (78.5% of the full load against at most 65%) misses the project's own target, which is listed under Open items. Every figure is from run 33 unless its table or sentence names another run.
 
 Hand-off views
 --------------
@@ -70,7 +70,7 @@ With the kit's Liberty every ``scan_in`` and every ``scan_out`` but ``scan_out[0
 Abstract
 --------
 
-The block's origin is the lower left corner of its die, and the abstract (class ``BLOCK``) has no offset. The abstract of run 33 has the outline, macro row, reserved M7 tracks and supply pins of release 1.6 and of run 17, and 348 of its 448 signal pins have moved along their edges (Pins). The macro row lies along the north edge and the logic band below it. The core is inset by 2.16 um on every side. Only the placement R0 has been checked against the abstract.
+The block's origin is the lower left corner of its die, and the abstract (class ``BLOCK``) has no offset. The abstract of run 33 has the outline, macro row, reserved M7 tracks and supply pins of release 1.6 and of run 17, and 348 of its 448 signal pins moved along their edges against release 1.6 (Pins). Release 1.8's abstract is the same file, byte for byte. The macro row lies along the north edge and the logic band below it. The core is inset by 2.16 um on every side. Only the placement R0 has been checked against the abstract.
 
 ==================  ==============================  =======================================
 Quantity            Run 33                          Note
@@ -86,7 +86,7 @@ Macro halo          2.16 um                         no standard cell inside it
 Pins
 ~~~~
 
-Signal pins are 0.024 x 0.084 um rectangles on M4 at the west and east edges and on M5 at the south edge, at least two tracks (0.096 um) apart. The pins are placed after a first pass of global placement, next to the logic that they serve, so their positions follow the placement. Their spans, measured from the block origin along the edge to the lower left corner of the first and the last pin, are these.
+Signal pins are 0.024 x 0.084 um rectangles on M4 at the west and east edges and on M5 at the south edge, at least two tracks (0.096 um) apart. The pins are fixed from release 1.7 on, and later revisions keep them. Release 1.7 placed them after a first pass of global placement, next to the logic that they serve. The pin plan ``flow/pin_plan.txt`` lists every signal pin with its edge, layer and shape, one a line and grouped by interface, as written from run 34's final layout by ``scripts/pin_plan.tcl``. The flow places the pins from the plan, and the floorplan check holds every placed pin to its entry. Their spans, measured from the block origin along the edge to the lower left corner of the first and the last pin, are these.
 
 =====================  ===============================================  ======  =====  ==================
 Interface              Ports                                            Edge    Layer  Span (run 33)
@@ -387,10 +387,10 @@ Revision               ``ID``           Layout
 all-layer 0, metal 0   32'h5242_0002    base of releases 1.0 to 1.6, no ``SATURATION``
 all-layer 0, metal 1   32'h5242_0012    releases 1.5 and 1.6: the flags made from 44 spare cells on that
                                         base, their six flops off the scan chains
-all-layer 1, metal 0   32'h5242_0102    release 1.7: the flags in the RTL, every flop on a chain
+all-layer 1, metal 0   32'h5242_0102    releases 1.7 and 1.8: the flags in the RTL, every flop on a chain
 =====================  ===============  ==============================================================
 
-All-layer revision 1 is a new layout on the outline of release 1.6, so the chip places it where it placed the earlier ones. Its pins are placed by the same script after global placement, on the same edges and in the same ranges of them, and its supply pins are where they were. 348 of the 448 signal pins moved along their edge with the new placement, by 6.1 um on average and at most 17.4 um (run 33), so the chip takes the new LEF. Its spare groups are all unused. Metal revision numbers restart at 0 with each all-layer revision, and all-layer revision 0 gets no further metal revision. The metal path of the new base is shown by the ECO rehearsal (Spare cells and metal changes above), which changes no function and is not delivered.
+All-layer revision 1 is a new layout on the outline of release 1.6, so the chip places it where it placed the earlier ones. Release 1.7 placed its pins by the same script after global placement, on the same edges and in the same ranges of them, and its supply pins are where they were. 348 of the 448 signal pins moved along their edge with the new placement, by 6.1 um on average and at most 17.4 um (run 33), so the chip took the new LEF. Release 1.8 is release 1.7's layout with the same masks and abstract, and it keeps the revision and ``ID``. From it on, the pins come from the pin plan (Pins), so a later all-layer revision keeps them where release 1.7 put them. Its spare groups are all unused. Metal revision numbers restart at 0 with each all-layer revision, and all-layer revision 0 gets no further metal revision. The metal path of the new base is shown by the ECO rehearsal (Spare cells and metal changes above), which changes no function and is not delivered.
 
 Open items
 ----------
@@ -405,9 +405,6 @@ SRAM views                  ``fakeram_256x128`` has a typical-only timing view a
                             in the GDS (empty cells) are estimates or unchecked.
 Partial-load power          78.5% of full load (16.990 of 21.635 mW) against at most 65%, listed
                             after four attempts and not attempted again in this release.
-Moved pins                  348 of the 448 signal pins moved along their edges against release
-                            1.6, by 6.1 um on average and at most 17.4 um. The chip must
-                            take the new LEF and route to the new pin positions.
 Static IR drop              1.79% on ``VDD`` leaves the chip 0.21% (1.4 mV) between its supply and
                             the block's M9 pins (Static IR drop), with the SRAM power an estimate.
 Routed repair               mends timing, register skew and the SRAM clock lead by
