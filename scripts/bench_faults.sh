@@ -41,8 +41,11 @@ period_ns=$(jq -er '.clocks[0].period_ns' design.json) || fail "design.json give
 timescale=$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
 top=$(jq -er '.bench.top' design.json) || fail "design.json gives no bench top"
 mapfile -t runs < <(jq -er '.bench.plusargs[]' design.json) || fail "design.json lists no runs"
+defines=$(jq -r '.bench.defines // [] | if type == "object" then to_entries[] | "+define+\(.key)=\(.value)" else .[] | "+define+\(.)" end' design.json)
 
-# faulty copies of the RTL
+# faulty copies of the RTL, and the RTL itself, which must pass every run of the same build
+mkdir -p "$build/clean"
+cp -r rtl "$build/clean/rtl"
 for name in "${!expected[@]}"; do
   copy=$build/$name
   mkdir -p "$copy"
@@ -58,7 +61,7 @@ build_copy() {
   local copy=$1
   local largest
   verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-    --output-split-cfuncs 1000 --timescale "$timescale" --top-module "$top" -Mdir "$copy/model" --prefix Vbench -o bench \
+    --output-split-cfuncs 1000 --timescale "$timescale" --top-module "$top" -Mdir "$copy/model" --prefix Vbench -o bench $defines \
     tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
     $(echo "$files" | sed "s|^rtl/|$copy/rtl/|") $bench_files > "$copy/build.log" 2>&1 || return 1
   largest=$(ls -S "$copy"/model/*.cpp | grep -v Slow | head -n 1)
@@ -67,19 +70,19 @@ build_copy() {
   rm -f "$copy/model/Vbench__pch.h.fast.gch"
   make -C "$copy/model" -f Vbench.mk -o "$largest" OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0 >> "$copy/build.log" 2>&1
 }
-for name in "${!expected[@]}"; do
+for name in clean "${!expected[@]}"; do
   build_copy "$build/$name" &
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n || true
   done
 done
 wait
-for name in "${!expected[@]}"; do
+for name in clean "${!expected[@]}"; do
   [ -x "$build/$name/model/bench" ] || fail "the bench build of $name failed, see $build/$name/build.log"
 done
 
 # every run of every copy, one a core
-for name in "${!expected[@]}"; do
+for name in clean "${!expected[@]}"; do
   for plusargs in "${runs[@]}"; do
     run=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
     timeout 120 "$build/$name/model/bench" $plusargs +period_ns="$period_ns" > "$build/$name/run.$run.log" 2>&1 &
@@ -92,6 +95,16 @@ wait
 
 # a run catches a copy when it fails or ends without a pass
 status=0
+for plusargs in "${runs[@]}"; do
+  run=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log=$build/clean/run.$run.log
+  if ! grep -q '^BENCH PASS$' "$log" || grep -q -E 'BENCH FAIL|%Error' "$log"; then
+    echo "bench_faults: the RTL itself FAILED $run under this build: $(grep -m 1 -E 'BENCH FAIL|%Error' "$log" || tail -n 1 "$log")"
+    status=1
+  fi
+done
+[ $status -eq 0 ] || fail "no catch can be trusted while the RTL itself fails"
+echo "bench_faults: the RTL itself passed every run"
 for name in $(echo "${!expected[@]}" | tr ' ' '\n' | sort); do
   caught=()
   for plusargs in "${runs[@]}"; do
