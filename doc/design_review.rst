@@ -580,7 +580,7 @@ Release 1.7's build was read as a whole: the RTL and testbench changes, the run 
      - The power job will hold the weights, weight sums and reciprocals along a channel. A held weight that is stale gives wrong samples only at a channel's first position, at the first position of a view after new parameters, after a stall at a channel boundary, or after a reset, and a locked bench that misses one of these cannot be mended later.
      - Serious
      - Eight faulty copies of the present RTL, patches under ``tests/cases/``, each turn off the weight unit's load at one of these points, so that the position takes the previous position's weights, weight sum and reciprocal. Each fails the sign-off bench (table below). ``partial`` gained a second view with new two-row parameters, and ``cfg_reset`` a configuration reset between two chunks on fixed parameters.
-     - ``make bench-faults`` in CI, which builds the sign-off bench alone on each copy and fails unless the run listed in ``tests/cases/stale_weights_catches.txt`` fails
+     - ``make bench-faults`` in CI, which builds the sign-off bench alone on each copy and on the RTL itself, and fails unless the RTL passes every run and each copy fails the run listed in ``tests/cases/stale_weights_catches.txt``
    * - R8
      - The three listed weaknesses of release 1.7's bench: the core reset sweep told this capture from the kept values by ``VIEWS`` only in its first steps, the outcome "the core's copy of an earlier capture" never occurred, and the flags were matched to the model through its formula alone.
      - Minor

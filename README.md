@@ -6,27 +6,29 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The routed layout of release 1.7 (all-layer revision 1, run 33), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below. `make routed-picture` gives the file from a built layout.
 
-**The block is not signed off**, because one project target is missed, although the sign-off command passes on the base and on the ECO rehearsal. Release 1.7 is all-layer revision 1: the per-lane saturation flags of metal revision 1 are in the RTL, with a reset and a scan chain for every flag flop, and `ID` reads 32'h5242_0102 (interface, Revisions). It is a new layout from synthesis to GDS on release 1.6's outline, and it is full scan. The partial-load power, 78.5% of the full load against at most 65%, stays in `signoff/pending` with its figure and cause, after four attempts that were not repeated in this release.
+**The block is not signed off**, because one project target is missed, although the sign-off command passes on the base and on the ECO rehearsal. Release 1.8 is release 1.7's layout, rebuilt by a flow that places the pins from a committed pin plan, with a testbench made ready to be locked for the coming power recovery. It has release 1.7's masks, netlist, abstract and `ID`. Release 1.7 is all-layer revision 1: the per-lane saturation flags of metal revision 1 are in the RTL, with a reset and a scan chain for every flag flop, and `ID` reads 32'h5242_0102 (interface, Revisions). It is a new layout from synthesis to GDS on release 1.6's outline, and it is full scan. The partial-load power, 78.5% of the full load against at most 65%, stays in `signoff/pending` with its figure and cause, after four attempts that were not repeated in this release.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The base changed it by the metal revision field of the `ID` register (`1e87078`), and all-layer revision 1 by the saturation flags, the configuration reset of the core's snapshot copies and the all-layer revision field (`e73ac86`). Metal revision 1 of releases 1.5 and 1.6 made the same flags in metal on the earlier base. It is built from tag `v1.6`, and this tree's metal path is the ECO rehearsal on the new base.
 
-## Release 1.7
+## Release 1.8
 
 | | |
 |---|---|
-| Commit | `a7710cd`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 34), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran on the same build at `1215fc7`, which changes only documents and the layout picture; the commit that adds these verdicts is tagged `v1.7` |
+| Commit | `354552c`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 36), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran on the same build at the commit that adds run 35's record and these documents, which changes only documents |
+| Layout | release 1.7's. Synthesis and the scan netlist have run 34's MD5 sums. The floorplan and power grid databases differ from run 34's in their pins alone, because run 34 held the pin placer's first draft there. Every database from global placement to the final layout has run 34's DEF, and differs in its MD5 sum only by the numbering of the pin records and the pin placer's constraint regions that run 34 stored with each port. The final DEF, the netlist and the abstract have run 34's MD5 sums, the SPEFs differ only in their date, and no GDS mask differs (`scripts/compare_builds.sh`, run 35) |
+| Pins | the 448 signal pins of release 1.7, placed from the pin plan `flow/pin_plan.txt`, which `scripts/pin_plan.tcl` wrote once from run 34's final layout; none moved against release 1.7 |
+| Testbench | ready to be locked: the expected `ID` revision fields come from `design.json`, eight faulty copies with stale weights fail it (`make bench-faults`), and release 1.7's three listed weaknesses are closed or narrowed (design review, Review of release 1.7) |
 | Configurations | `signoff/rebinner.toml` (the base, all-layer revision 1, which is delivered) and `signoff/rebinner-eco.toml` (the ECO rehearsal on the base, with the base's layers, pins and outline frozen); `--record` and `--release` cover both |
-| Verdict | Base: `make signoff`'s run SIGNOFF PASS (29 passed, the record among them), `--release` at `1215fc7` SIGNOFF PASS (29 passed), `--record` on run 34's build SIGNOFF PASS (28 passed, `runs/signoff.csv` unchanged). Rehearsal: `make signoff`'s run SIGNOFF PASS (30 passed, frozen and the record among them), `--release` at `1215fc7` SIGNOFF PASS (30 passed), `--record` on run 34's build SIGNOFF PASS (29 passed, `runs/signoff.csv` unchanged); mask check PASS. The own scripts passed on both layouts but the partial-load ratio, and every damaged-input case failed as it must |
-| Record | `runs/signoff.csv` was written by `signoff run --record` of both configurations on run 33's build, whose layout inputs are those of `a7710cd`; run 34 rebuilt that layout (every database and the netlist have the same MD5 sums, and the SPEF and GDS differ only in their date stamps), so its record check passed, and `--record` of both configurations on run 34's build left the file unchanged |
-| Full load | the sustained workload run of the sign-off bench, `test=workload`, at the geometry of record (`PITCH` 1124, `ORIGIN` 70,912, `SLOPE` 0), so sign-off's gate simulation, coverage, mutants, power and IR drop run it; on release 1.6's layout it gives 21.563 mW against `test=load_point`'s 21.567 mW at that geometry, the difference being the random samples of its seed |
-| Hand-off | the views of the base (`make handoff`), with `shift_liberty.tcl`, and `contents.txt` with the revision and its `ID` |
-| Open | partial-load power (78.5%); 348 of 448 signal pins moved along their edges with the new placement, so the chip takes the new LEF |
+| Verdict | `--record` on run 35's build at `7c7b957`: base SIGNOFF PASS (28 passed), rehearsal SIGNOFF PASS (29 passed, frozen among them), `runs/signoff.csv` unchanged; the verdicts of run 36 and of `--release` are added with run 36's record |
+| Record | `runs/signoff.csv` is release 1.7's, and `--record` of both configurations on run 35's build left it unchanged |
+| Hand-off | the views of the base (`make handoff`), which are release 1.7's, with `shift_liberty.tcl`, and `contents.txt` with the new commit, the revision and its `ID` (32'h5242_0102) |
+| Open | partial-load power (78.5%) |
 
-Release 1.6 (run 32, commit `7931314`, tagged `v1.6`) and release 1.5 (run 30, commit `8f056a9`, tagged `v1.5`) delivered metal revision 1 on release 1.5's base, whose six flag flops were off the scan chains. Release 1.4 (run 24, commit `51c8987`, tagged `v1.4`), release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`), release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record. Release 1.7 replaces them.
+Release 1.7 (run 34, commit `a7710cd`, tagged `v1.7`) built all-layer revision 1 on release 1.6's outline and moved 348 of the 448 signal pins. Release 1.6 (run 32, commit `7931314`, tagged `v1.6`) and release 1.5 (run 30, commit `8f056a9`, tagged `v1.5`) delivered metal revision 1 on release 1.5's base, whose six flag flops were off the scan chains. Release 1.4 (run 24, commit `51c8987`, tagged `v1.4`), release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`), release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record. Release 1.8 replaces them.
 
 ## Targets and results
 
-Figures are from run 33, whose layout run 34 rebuilt from an empty build folder with the same databases, on the base unless the row names the rehearsal.
+Figures are from run 33, whose layout runs 34 and 36 rebuilt from an empty build folder, on the base unless the row names the rehearsal. Release 1.8's runs name themselves.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -42,9 +44,13 @@ Figures are from run 33, whose layout run 34 rebuilt from an empty build folder 
 | Masks of the rehearsal | no change below M1 | M1 to M5 and V1 to V4 differ, none below M1 | `scripts/mask_diff.py`, run 33 |
 | Throughput | 46,080 cycles a view | 46,080 at the four-row kernel, 46,080 at the two-row kernel and across each change of kernel (stall cycles taken off) | bench `test=workload` and `test=partial`, run 33 |
 | Latency | at most 22 cycles | 18 with either kernel | bench `test=workload` and `test=partial`, run 33 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.7% branches | sign-off, run 33 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | sign-off, run 33 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.7% branches, as in release 1.7 | sign-off, release 1.8's bench (run 35) |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20, as in release 1.7 | sign-off, release 1.8's bench (run 35) |
+| Bench simulation time | under 40 s, the command's guidance | 33.7 s on a quiet machine (release 1.7 30.8 s) | sign-off's `rtl_simulation_s`, run 35 |
+| Stale weights | every faulty copy fails the sign-off bench | 8 of 8, each by its listed run | `make bench-faults`, run 35 |
+| Revision fields | from the build's configuration, a bench without them fails | `design.json` bench defines; a bench built without them fails every run | `make bench-internal`, run 35 |
 | Cells | about 50,000 placed | 62,049 placed, 61,339 synthesized | sign-off, run 33 |
+| Signal pins | release 1.7's, held by the pin plan | 448 from the plan, none moved against release 1.7, abstract byte for byte release 1.7's | `scripts/check_floorplan.tcl` and `scripts/compare_builds.sh`, run 35 |
 | Outline | release 1.6's, die at most 38,702 um2 | core 234.58 x 157.68 um (1.488:1), die 238.90 x 162.00 um (38,701 um2), taken as given | sign-off and floorplan check, run 33 |
 | Utilization | at most 53% at the floorplan | 52.0% at the floorplan, 52.5% routed with repair buffers | floorplan stage and `scripts/check_floorplan.tcl`, run 33 |
 | M7 use | at most two-thirds of tracks | 3.0% of tracks with shapes (111 of 3,733), one track in three reserved | `scripts/m7_tracks.tcl`, run 33 |
@@ -70,9 +76,11 @@ Run 13's survey (`runs/run13_clock_survey.rst`) found that most of its register 
 
 Metal revision 1 (releases 1.5 and 1.6, runs 29 and 30) made per-lane saturation flags in metal alone from spare cells, and its six flops had neither reset nor scan. All-layer revision 1 takes the flags into the RTL. The changed interface and specification were reviewed before the RTL was written by a reviewer with no part in them, whose seven findings are in `doc/design_review.rst` with their tests. One of them was a fault of every earlier release: a snapshot that was pending when a core reset followed a configuration reset could return values from before the configuration reset, and the core's snapshot copies are now cleared with the configuration reset. The bench takes metal revision 1's cases and adds each reset alone in mid-traffic with the flags set, the read of 0x028 in the first cycle after each reset, and sweeps of the core reset across a pending snapshot. The scan simulation traces every chain from the netlist and captures the flags. The floorplan takes release 1.6's outline as given and fills it to 52.0%. The full load of record is now the sustained workload run, which sign-off's gate simulation, coverage and mutants run.
 
+Release 1.8 closes findings R5 to R8 of the review of release 1.7 (design review). The pins stay where release 1.7 put them: the pin plan lists each with its edge, layer and shape, the floorplan and global placement place them from it, and the floorplan check in CI holds every pin to it and fails on a plan with one pin moved by one track. The flow's rebuild of release 1.7's RTL gives release 1.7's layout (run 35, `runs/run35_pin_plan.rst`). The testbench takes the expected revision fields from `design.json`, so the power recovery of all-layer revision 2 can lock it. Eight faulty copies that reuse the previous position's weights at a channel's first position, at a view start on new parameters with either kernel and across each change of kernel, at a channel boundary met by a stall, and after each reset, each fail the sign-off bench. The outcome "the core's copy of an earlier capture" was shown to equal the kept values and left the interface, and the saturation flags are checked against model vectors at the clamp bounds.
+
 The hand-off's shift-mode check reads every port through the clock gates with a copy of the kit's sequential Liberty whose conditional open-gate arc is made unconditional (integration notes, Constraints), and the hand-off carries the script that derives it.
 
-One target stays missed. The partial-load ratio is 78.5% against at most 65%, after four attempts, the last a packed two-row mode that was estimated at 70% and not built, since the work for each tap and each output sample, more than half of partial load, does not shrink with the kernel at one beat a cycle (power notes, Study of a packed two-row mode). It was not attempted again. The signal pins are placed by the flow after global placement, so 348 of 448 moved along their edges against release 1.6, by 6.1 um on average and at most 17.4 um (run 33). Sign-off's figure for the bench's simulation time (`rtl_simulation_s`) rose from 18.7 s to 30.8 s with the new reset cases, under the 40 s guidance. The scan simulation takes about 12 minutes a run with the captures, against 2.5 before. The wire-path walk that appears twice in `flow/reroute.tcl` is left as it is.
+One target stays missed. The partial-load ratio is 78.5% against at most 65%, after four attempts, the last a packed two-row mode that was estimated at 70% and not built, since the work for each tap and each output sample, more than half of partial load, does not shrink with the kernel at one beat a cycle (power notes, Study of a packed two-row mode). It was not attempted again. Sign-off's figure for the bench's simulation time (`rtl_simulation_s`) is 33.7 s on a quiet machine (release 1.7 30.8 s), under the 40 s guidance, and it rises to about 45 s on a loaded one. The core reset sweep tells this capture from the kept values at every step by `FILL_ERRORS` and `SATURATION`, but by `VIEWS` only in its first six steps, because a differing `VIEWS` would need a whole view in each step. The stale-weight copy at a stall is caught through the random stalls of two runs, a copy at a view start with the four-row kernel by the workload run alone, and one with the two-row kernel by the partial run alone. The pin plan's reader in the flow and the one in the floorplan check are kept apart, so that the check does not rest on the flow's code. The floorplan and power grid databases cannot match release 1.7's, which held the pin placer's first draft of the pins. The scan simulation takes about 12 minutes a run with the captures, against 2.5 before. The wire-path walk that appears twice in `flow/reroute.tcl` is left as it is.
 
 ## Use
 
@@ -80,9 +88,11 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks, takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
+which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks and a bench built without the revision fields, which must fail, builds the sign-off bench on each faulty copy with stale weights (`make bench-faults`), takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets, the pin plan and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
 `make signoff` rebuilds the base from synthesis to GDS and its timing views, makes the ECO rehearsal on it and writes the base's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation with the scan capture of the saturation flags, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for the rehearsal: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the rehearsal's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. Run 34 took 2 h 46 min on 8 threads: 41 minutes to the base's timing views, 15 of them in detailed routing, 3.6 minutes for the rehearsal's layout, and the rest in the two sign-off runs, the own scripts (the scan simulation with the flag captures about 12 minutes a call) and the faulty copies. Its largest process took 11.3 GB, and a sign-off run peaks near 9 GB, so two sign-off runs can share 47 GB beside it. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+
+`scripts/compare_builds.sh BEFORE AFTER` compares the databases of two build folders stage by stage: a file with another MD5 sum is compared by its DEF, without its date, or mask by mask, and a difference confined to the pins is named as such.
 
 `make handoff` writes the hand-off views of the base into `build/rebinner/handoff` (`HANDOFF_BUILD` names another build folder): GDS, the LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (written one corner a session and without input drivers), netlist, SPEF, the SDC of each mode, the scan chain list, `shift_liberty.tcl` and `contents.txt` with the run, the revision and its `ID`, the commit and each file's MD5 sum. The SDC of each mode and corner (`func_slow.sdc` and the like) holds the port budgets as numbers, and `func.sdc` and `shift.sdc` pick the corner by the variable `rebinner_corner`. `make handoff-sdc-check` times the final layout once with the flow's SDC and once with only the hand-off files, and compares every port slack.
 
@@ -101,9 +111,9 @@ The project needs the installed `signoff` command, which is its sign-off, and Yo
 | `model/` | bit-exact reference model and the table generator |
 | `tb/` | top-level testbench and its reference package; `tb/models/` holds simulation models of the macro and the clock gate |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings; `reroute.tcl` routes changed nets of a routed layout in a scratch window, `spare_cells.tcl` places the spare groups, `metal_revision.sv` is the synthesis view of the metal revision field, `shift_liberty.tcl` derives the shift-mode view of the clock gates |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings; `pin_plan.txt` is the pin plan, written by `scripts/pin_plan.tcl`; `reroute.tcl` routes changed nets of a routed layout in a scratch window, `spare_cells.tcl` places the spare groups, `metal_revision.sv` is the synthesis view of the metal revision field, `shift_liberty.tcl` derives the shift-mode view of the clock gates |
 | `eco/` | the ECO rehearsal on the base's final layout (`eco.mk`) |
-| `scripts/` | own checks: floorplan, M7 tracks, clock gating, Vt mix, spare cells, power ratios and breakdown, clock tree, scan shift and capture, four-state reset, RTL-only bench checks, GDS mask comparison, layout pictures |
+| `scripts/` | own checks: floorplan with the pin plan, M7 tracks, clock gating, Vt mix, spare cells, power ratios and breakdown, clock tree, scan shift and capture, four-state reset, RTL-only bench checks, the faulty copies' runner, GDS mask comparison, the comparison of two builds, the pin plan's writer, layout pictures |
 | `signoff/` | sign-off configuration of the base and of the ECO rehearsal, their common part, the locked limits and the pending list |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
-| `tests/` | test inputs written by the project (`cases/`) and harnesses |
+| `tests/` | test inputs written by the project (`cases/`, with the faulty copies and the model's vectors and their generators) and harnesses |
