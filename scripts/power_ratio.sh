@@ -57,6 +57,7 @@ fi
 bench_files=$(jq -er '.bench.files[]' "$design") || fail "$design lists no bench files"
 packages=$(jq -er '.files[]' "$design" | xargs grep -l -E '^\s*package\b' || true)
 timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design")
+defines=$(jq -r '.bench.defines // [] | if type == "object" then to_entries[] | "+define+\(.key)=\(.value)" else .[] | "+define+\(.)" end' "$design")
 period_ns=$(jq -er '.clocks[0].period_ns' "$design") || fail "$design gives no clock period"
 
 # cell models from the typical Liberty, which leaves out the clock gates
@@ -78,7 +79,7 @@ echo "power_ratio: building the gate-level bench on $netlist"
 verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 3 \
   --x-assign fast --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
   --timescale "$timescale" --top-module "$(jq -r '.bench.top' "$design")" \
-  -Mdir "$build/model" -o activity \
+  -Mdir "$build/model" -o activity $defines \
   tests/power/activity.vlt "$build/cells.v" "$build/clock_gates.sv" \
   tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
   "$netlist_path" $packages $bench_files tests/power/activity.cpp \
