@@ -315,7 +315,7 @@ Die                            238.90 x 162.00 um  core and a 2.16 um margin on 
 
 The eight macros form one row along the north edge, in four pairs from west to east: direct even, direct odd, conjugate even and conjugate odd. Half 0 of each pair is mirrored, so that both macros of a pair face their pins (all on one edge, on M4) into a shared channel of about 25 um, and neighbouring pairs abut back to back. The logic band below the row runs west to east with the data. Fill ports are on the west edge and the output stream on the east edge, both within the band's height. Clocks, resets, the register port and scan are on the south edge, the clocks at its middle.
 
-The pins are fixed from release 1.8 on, at the places that release 1.7 gave them, because the chip has routed to that abstract. Release 1.7 placed them after a first pass of global placement, next to the logic that they serve. The pin plan (``flow/pin_plan.txt``) gives every signal pin's edge, layer and shape, and was written once from release 1.7's final layout by ``scripts/pin_plan.tcl``. The floorplan places the pins from the plan, and global placement places them again where the pin placer used to run, which leaves pins that are in place as they are. Both stages stop when a port has no entry, an entry names no port, or a pin is not where its entry puts it. Later revisions keep the plan, and a new port would need a new entry on a free track of its edge.
+The pins are fixed from release 1.8 on, at the places that release 1.7 gave them, because the chip has routed to that abstract. Release 1.7 placed them after a first pass of global placement, next to the logic that they serve. The pin plan (``flow/pin_plan.txt``) gives every signal pin's edge, layer and shape, and was written once from release 1.7's final layout by ``scripts/pin_plan.tcl``. The floorplan places the pins from the plan, and global placement places them again where the pin placer used to run, which leaves pins that are in place as they are. Both stages stop when a port has no entry, an entry names no port, or a pin is not where its entry puts it. No stage uses the pin placer or its region constraints. Later revisions keep the plan, and a new port would need a new entry on a free track of its edge.
 
 Every third M7 track is kept free for the top level's feeds across the block. The reserved tracks are obstructed before the power grid and the router run. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 supply pairs on the two tracks between reserved ones, and M8 and M9 straps at 16.2 um, with the block's supply pins on M9. The macros' M4 supply rails are reached by M5 straps over them.
 

@@ -14,15 +14,15 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The b
 
 | | |
 |---|---|
-| Commit | `354552c`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 36), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran on the same build at the commit that adds run 35's record and these documents, which changes only documents |
+| Commit | `7c7b957`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 37), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran at `d96479e`, which changes only documents, on the build of run 36, whose databases run 37 rebuilt byte for byte. Run 36, the first `make signoff` of the same commit, lost its base sign-off to the kernel's out-of-memory killer and is not a release (`runs/run36_release_1_8.rst`) |
 | Layout | release 1.7's. Synthesis and the scan netlist have run 34's MD5 sums. The floorplan and power grid databases differ from run 34's in their pins alone, because run 34 held the pin placer's first draft there. Every database from global placement to the final layout has run 34's DEF, and differs in its MD5 sum only by the numbering of the pin records and the pin placer's constraint regions that run 34 stored with each port. The final DEF, the netlist and the abstract have run 34's MD5 sums, the SPEFs differ only in their date, and no GDS mask differs (`scripts/compare_builds.sh`, run 35) |
 | Pins | the 448 signal pins of release 1.7, placed from the pin plan `flow/pin_plan.txt`, which `scripts/pin_plan.tcl` wrote once from run 34's final layout; none moved against release 1.7 |
 | Testbench | ready to be locked: the expected `ID` revision fields come from `design.json`, eight faulty copies with stale weights fail it (`make bench-faults`), and release 1.7's three listed weaknesses are closed or narrowed (design review, Review of release 1.7) |
 | Configurations | `signoff/rebinner.toml` (the base, all-layer revision 1, which is delivered) and `signoff/rebinner-eco.toml` (the ECO rehearsal on the base, with the base's layers, pins and outline frozen); `--record` and `--release` cover both |
-| Verdict | `--record` on run 35's build at `7c7b957`: base SIGNOFF PASS (28 passed), rehearsal SIGNOFF PASS (29 passed, frozen among them), `runs/signoff.csv` unchanged; the verdicts of run 36 and of `--release` are added with run 36's record |
-| Record | `runs/signoff.csv` is release 1.7's, and `--record` of both configurations on run 35's build left it unchanged |
+| Verdict | `--record` at `7c7b957` on run 35's build: base SIGNOFF PASS (28 passed), rehearsal SIGNOFF PASS (29 passed, frozen among them), `runs/signoff.csv` unchanged. `--release` at `d96479e` on run 36's build: base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). `make signoff` (run 37): base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). The own scripts passed on the base but the power figures, which did not run, because `scripts/power_ratio.sh` built the power bench without the new revision fields (mended in `90d420d` and run again on run 37's build, where they gave release 1.7's figures, `runs/run36_release_1_8.rst`). Every damaged-input case failed as it must |
+| Record | `runs/signoff.csv` is release 1.7's. `--record` of both configurations on run 35's build left it unchanged, and the record check of every later run passed |
 | Hand-off | the views of the base (`make handoff`), which are release 1.7's, with `shift_liberty.tcl`, and `contents.txt` with the new commit, the revision and its `ID` (32'h5242_0102) |
-| Open | partial-load power (78.5%) |
+| Open | partial-load power (78.5%); the power figures of run 37 come from a run of the mended power script on its build, not from `make signoff` itself |
 
 Release 1.7 (run 34, commit `a7710cd`, tagged `v1.7`) built all-layer revision 1 on release 1.6's outline and moved 348 of the 448 signal pins. Release 1.6 (run 32, commit `7931314`, tagged `v1.6`) and release 1.5 (run 30, commit `8f056a9`, tagged `v1.5`) delivered metal revision 1 on release 1.5's base, whose six flag flops were off the scan chains. Release 1.4 (run 24, commit `51c8987`, tagged `v1.4`), release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`), release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record. Release 1.8 replaces them.
 
@@ -90,7 +90,7 @@ The test command is
 
 which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks and a bench built without the revision fields, which must fail, builds the sign-off bench on each faulty copy with stale weights (`make bench-faults`), takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets, the pin plan and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes the ECO rehearsal on it and writes the base's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation with the scan capture of the saturation flags, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for the rehearsal: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the rehearsal's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. Run 34 took 2 h 46 min on 8 threads: 41 minutes to the base's timing views, 15 of them in detailed routing, 3.6 minutes for the rehearsal's layout, and the rest in the two sign-off runs, the own scripts (the scan simulation with the flag captures about 12 minutes a call) and the faulty copies. Its largest process took 11.3 GB, and a sign-off run peaks near 9 GB, so two sign-off runs can share 47 GB beside it. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes the ECO rehearsal on it and writes the base's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation with the scan capture of the saturation flags, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for the rehearsal: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the rehearsal's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. Run 34 took 2 h 46 min on 8 threads alone on the machine: 41 minutes to the base's timing views, 15 of them in detailed routing, 3.6 minutes for the rehearsal's layout, and the rest in the two sign-off runs, the own scripts (the scan simulation with the flag captures about 12 minutes a call) and the faulty copies. Run 37 took longer, because its first hour shared the machine with two `--release` runs. Its largest process took 11.3 GB. A sign-off run's largest process takes 7.6 GB, but its tools work side by side, and in run 36 two `--release` runs beside `make signoff`'s own sign-off run took 46 of the 47 GB, so the kernel ended one of them. At most one other sign-off run goes beside `make signoff`'s own. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
 
 `scripts/compare_builds.sh BEFORE AFTER` compares the databases of two build folders stage by stage: a file with another MD5 sum is compared by its DEF, without its date, or mask by mask, and a difference confined to the pins is named as such.
 
