@@ -42,12 +42,12 @@ The floorplan check held all 448 signal pins to the plan on the floorplan, the s
     plan: 448 signal pins at their entries in pin_plan.txt
     floorplan check passed
 
-The rehearsal's sign-off gave SIGNOFF PASS with 30 checks passed, frozen and the record among them, and the mask check found nothing below M1::
+Run 37 took 3 h 10 min, and its largest process 11.5 GB. The rehearsal's sign-off gave SIGNOFF PASS with 30 checks passed, frozen and the record among them, and the mask check found nothing below M1::
 
     mask_diff: PASS, no layer below M1 differs
     SIGNOFF PASS rebinner-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The own scripts passed on the base, the floorplan check with the pin plan, the M7 tracks, the gated share (97.6%), the Vt mix (no SLVT), the spare cells, the clock tree (macro lead 83.5 ps at SS and 43.6 ps at FF), the scan shift with the six captures of the flags, the four-state simulation of the final netlist and the hand-off SDC check among them, and every damaged-input case failed as it must. The power figures did not run::
+The own scripts passed on the base, the floorplan check with the pin plan, the M7 tracks, the gated share (97.6%), the Vt mix (no SLVT), the spare cells, the clock tree (macro lead 83.5 ps at SS and 43.6 ps at FF), the scan shift with the six captures of the flags, the four-state simulation of the final netlist and the hand-off SDC check among them, and every damaged-input case failed as it must. The same scripts passed on the rehearsal, and the frozen and mask checks failed on its two faulty copies as they must. The power figures did not run on either layout::
 
     [1000] %Error: rebinner_tb.sv:173: Assertion failed in TOP.rebinner_tb.fail: no expected ID revision fields from the build
     make[1]: *** [power.mk:10: power-figures] Error 1
@@ -58,7 +58,7 @@ The own scripts passed on the base, the floorplan check with the pin plan, the M
     partial  test=partial,seed=2      86111.192-96777.176      12288   12288    8168       16.990     0.785
     idle     test=idle,seed=10        2195.556-12861.540       12288       0       0        1.342     0.062
 
-The partial-load ratio misses its target as before (0.785 against at most 0.65), and the idle ratio meets it. The new case at the end of the partial run comes after its window, so the window and the activity in it are those of release 1.7.
+The partial-load ratio misses its target as before (0.785 against at most 0.65), and the idle ratio meets it. The mended script gives the same three figures on the rehearsal's layout. The new case at the end of the partial run comes after its window, so the window and the activity in it are those of release 1.7.
 
 Memory
 ------

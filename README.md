@@ -19,7 +19,7 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The b
 | Pins | the 448 signal pins of release 1.7, placed from the pin plan `flow/pin_plan.txt`, which `scripts/pin_plan.tcl` wrote once from run 34's final layout; none moved against release 1.7 |
 | Testbench | ready to be locked: the expected `ID` revision fields come from `design.json`, eight faulty copies with stale weights fail it (`make bench-faults`), and release 1.7's three listed weaknesses are closed or narrowed (design review, Review of release 1.7) |
 | Configurations | `signoff/rebinner.toml` (the base, all-layer revision 1, which is delivered) and `signoff/rebinner-eco.toml` (the ECO rehearsal on the base, with the base's layers, pins and outline frozen); `--record` and `--release` cover both |
-| Verdict | `--record` at `7c7b957` on run 35's build: base SIGNOFF PASS (28 passed), rehearsal SIGNOFF PASS (29 passed, frozen among them), `runs/signoff.csv` unchanged. `--release` at `d96479e` on run 36's build: base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). `make signoff` (run 37): base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). The own scripts passed on the base but the power figures, which did not run, because `scripts/power_ratio.sh` built the power bench without the new revision fields (mended in `90d420d` and run again on run 37's build, where they gave release 1.7's figures, `runs/run36_release_1_8.rst`). Every damaged-input case failed as it must |
+| Verdict | `--record` at `7c7b957` on run 35's build: base SIGNOFF PASS (28 passed), rehearsal SIGNOFF PASS (29 passed, frozen among them), `runs/signoff.csv` unchanged. `--release` at `d96479e` on run 36's build: base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). `make signoff` (run 37): base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). The own scripts passed on both layouts but the power figures, which did not run on either, because `scripts/power_ratio.sh` built the power bench without the new revision fields (mended in `90d420d` and run again on run 37's build, where they gave release 1.7's figures on both layouts, `runs/run36_release_1_8.rst`). Every damaged-input case failed as it must |
 | Record | `runs/signoff.csv` is release 1.7's. `--record` of both configurations on run 35's build left it unchanged, and the record check of every later run passed |
 | Hand-off | the views of the base (`make handoff`), which are release 1.7's, with `shift_liberty.tcl`, and `contents.txt` with the new commit, the revision and its `ID` (32'h5242_0102) |
 | Open | partial-load power (78.5%); the power figures of run 37 come from a run of the mended power script on its build, not from `make signoff` itself |
@@ -90,7 +90,7 @@ The test command is
 
 which `.ci/run` calls. It checks the generated coefficient tables against the model and runs the model's own tests, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the RTL-only bench checks and a bench built without the revision fields, which must fail, builds the sign-off bench on each faulty copy with stale weights (`make bench-faults`), takes the flow through global placement and scan stitching, holds the placed database to the floorplan and scan targets, the pin plan and the M7 reservation, runs the four-state reset simulation and `signoff run --early` on the placed database, and shows each own check failing once on a damaged input.
 
-`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes the ECO rehearsal on it and writes the base's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation with the scan capture of the saturation flags, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for the rehearsal: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the rehearsal's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. Run 34 took 2 h 46 min on 8 threads alone on the machine: 41 minutes to the base's timing views, 15 of them in detailed routing, 3.6 minutes for the rehearsal's layout, and the rest in the two sign-off runs, the own scripts (the scan simulation with the flag captures about 12 minutes a call) and the faulty copies. Run 37 took longer, because its first hour shared the machine with two `--release` runs. Its largest process took 11.3 GB. A sign-off run's largest process takes 7.6 GB, but its tools work side by side, and in run 36 two `--release` runs beside `make signoff`'s own sign-off run took 46 of the 47 GB, so the kernel ended one of them. At most one other sign-off run goes beside `make signoff`'s own. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds the base from synthesis to GDS and its timing views, makes the ECO rehearsal on it and writes the base's hand-off views, runs the whole `signoff run signoff/rebinner.toml` and then the project's own scripts on the base's final layout (floorplan and scan targets, M7 tracks, clock-gated share, Vt mix, the power figures with idle and partial-load ratios, clock skew, insertion and macro lead, the scan shift simulation with the scan capture of the saturation flags, the four-state simulation of the final netlist, the abstract check, and the damaged-input runs of each), and then the same for the rehearsal: the mask comparison, `signoff run signoff/rebinner-eco.toml`, the own scripts on the rehearsal's layout, and the frozen and mask checks on a copy with a moved cell and one with a new cell. Run 34 took 2 h 46 min on 8 threads alone on the machine: 41 minutes to the base's timing views, 15 of them in detailed routing, 3.6 minutes for the rehearsal's layout, and the rest in the two sign-off runs, the own scripts (the scan simulation with the flag captures about 12 minutes a call) and the faulty copies. Run 37 took 3 h 10 min, because its first hour shared the machine with two `--release` runs. Its largest process took 11.5 GB (run 34 11.3 GB). A sign-off run's largest process takes 7.6 GB, but its tools work side by side, and in run 36 two `--release` runs beside `make signoff`'s own sign-off run took 46 of the 47 GB, so the kernel ended one of them. At most one other sign-off run goes beside `make signoff`'s own. The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco` (the routed repair, which fill precedes), `final`, `gds` and `views`, and `make stage-NAME BUILD=...` runs one stage alone on the databases already in a build folder. Outputs go to `build/`, which may be a link to a cache folder.
 
 `scripts/compare_builds.sh BEFORE AFTER` compares the databases of two build folders stage by stage: a file with another MD5 sum is compared by its DEF, without its date, or mask by mask, and a difference confined to the pins is named as such.
 
