@@ -26,13 +26,13 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 [[allow]]
 what = "constant_output"
-names = ["reg_rdata", "out_tag[0]"]
-reason = "register words narrower than 32 bits read 0 in their upper bits, and a beat always starts on an even output row"
+names = ["reg_rdata[31]", "reg_rdata[29]", "reg_rdata[27]", "reg_rdata[26]", "reg_rdata[24]", "reg_rdata[23]", "reg_rdata[21]", "reg_rdata[20]", "out_tag[0]"]
+reason = "bits 31:20 of a read word come only from ID, whose upper half is 16'h5242, and every other register is at most 20 bits wide, so the bits where that constant is 0 always read 0; a beat always starts on an even output row"
 
 [[allow]]
 what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata"]
-reason = "registers are word addressed, and the bits of a write above a register's width are ignored"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]"]
+reason = "registers are word addressed, and no writable register is wider than 20 bits, so bits 31:20 of a write are ignored"
 
 # crossings
 [[crossing]]
