@@ -364,9 +364,9 @@ The saturation flags of metal revision 1 (interface, Metal revisions; specificat
      - None in the design. The interface lists the case under Concurrent requests.
      - interface, Concurrent requests
    * - 8
-     - With ``core_clk`` stopped through both resets and an odd number of earlier snapshots, the first snapshot after the restart returns the stale core copy, so ``SATURATION`` reads a flag that no sample set. ``VIEWS`` and ``FILL_ERRORS`` do the same.
+     - A reset taken with a clock stopped: each reset acts only at an edge of its own clock, so the stopped domain changes its acknowledge toggle after the other side has left its view of the reset. A commit can be lost and the commit handshake stuck until a core reset with both clocks running, a view can start on cleared parameters, and ``KSCALE`` and the first snapshot can keep old values (with an odd number of earlier snapshots, ``SATURATION``, ``VIEWS`` and ``FILL_ERRORS`` read the stale core copy).
      - Low
-     - None in the design: both clocks must run during a reset. The interface no longer promises more than that and states the case.
+     - None in the design: both clocks must run for each reset's minimum length. The interface states that rule and what a reset with a stopped clock may cost.
      - interface, Resets
    * - 9
      - Revision 1 is not full scan: its six flops are spare flops without a scan input, and the Test section named only the reset synchronizer flops as off the chains.

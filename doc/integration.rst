@@ -222,7 +222,7 @@ The pin capacitances and insertion delays are those of the Liberty views. The in
 
 The SRAM clock pins are fed by their own branch of ``core_clk``, taken from the output of the clock root. It leads the mean register arrival by 83.5 ps at SS and 43.6 ps at FF, within the bounds of the *Rebinner specification* (Clock tree), at most 110 ps at SS and at least 43.5 ps at FF. The lead at FF is the margin of this layout that lies nearest its bound. Because the lead falls from SS to FF about as the cell delays do, the routed repair takes the branch's buffers to the SLVT flavor, a level at a time from its root, while the lead at SS is below 95 ps and neither the setup nor the hold slack of the block falls below its guard. On the filled layout the root buffer alone would have raised the lead at SS from 83.5 to 90.7 ps, but the swap was taken back at a slack guard, so the branch keeps the LVT flavor and the lead is that of the tree as built. The block was closed with a clock uncertainty of 26 ps for setup and 8 ps for hold on both clocks, in both modes, with derates of 0.95 and 1.05 on cells and wires and of 0.90 and 1.10 on the SRAMs.
 
-Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run while either reset is low. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
+Both resets are active low, asserted asynchronously and released in the block through a reset synchronizer, and both clocks must run for each reset's minimum length. The minimum lengths and the effect of a reset of one domain alone are given in the *Rebinner specification* (Clocks, resets and crossings, Minimum reset lengths and Resets of one domain) and the *Rebinner interface* (Resets).
 
 ==============  ========================================  =======================================================
 Reset           Minimum length                            Asserted alone
@@ -237,7 +237,7 @@ Reset           Minimum length                            Asserted alone
                                                           with its parameters and flags
 ==============  ========================================  =======================================================
 
-No port accepts or completes a transfer while the logic behind it is in reset, nor for two cycles of its clock after the reset ends. A read of ``SATURATION`` in the first cycle after a configuration reset returns 0, and after a core reset alone the last snapshot taken before it.
+A reset taken while either clock is stopped may lose a commit, leave the commit handshake stuck until a core reset with both clocks running, start a view on cleared parameters, or leave ``KSCALE`` and the first snapshot with old values. No port accepts or completes a transfer while the logic behind it is in reset. With cycle L the cycle of a domain's clock in which its reset input rises, the logic is in reset through cycle L + 1; after a core reset the fill readies rise in cycle L + 3, and after a configuration reset a register request that is high in cycle L + 1 or earlier is acknowledged in cycle L + 4 (interface, Resets). A read of ``SATURATION`` in the first cycle after a configuration reset returns 0, and after a core reset alone the last snapshot taken before it.
 
 Port timing
 -----------

@@ -67,7 +67,7 @@ One beat carries one position, in issue order (channel-major within a chunk, see
 Register port
 -------------
 
-A transfer completes in the ``cfg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until that cycle. If ``reg_req`` is first high in cycle n, ``reg_ack`` is high in cycle n + 2 only, whatever the core does, and ``reg_rdata`` is valid with it. The transfer completes at the end of cycle n + 2, and a write takes effect at that edge. The host may keep ``reg_req`` high for a new transfer, which then completes two cycles later. A request dropped before its acknowledge is abandoned: no write takes effect, and an acknowledge can still appear in cycle n + 2, which completes nothing because ``reg_req`` is low. An address that names no register reads 0 and ignores writes. ``COMMIT`` and ``SNAPSHOT`` read 0.
+A transfer completes in the ``cfg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until that cycle. If ``reg_req`` is first high in cycle n, ``reg_ack`` is high in cycle n + 2 only, whatever the core does, and ``reg_rdata`` is valid with it. The transfer completes at the end of cycle n + 2, and a write takes effect at that edge. The host may keep ``reg_req`` high for a new transfer: its ``reg_write``, ``reg_addr`` and ``reg_wdata`` are valid from cycle n + 3, and its ``reg_ack`` comes in cycle n + 4. A request dropped before its acknowledge is abandoned and no write takes effect. An acknowledge then appears in cycle n + 2 only if ``reg_req`` was still high in cycle n + 1, and it completes nothing because ``reg_req`` is low. A new request may start in cycle n + 2 after a request held for one cycle, and in cycle n + 3 after one held for two. An address that names no register reads 0 and ignores writes. ``COMMIT`` and ``SNAPSHOT`` read 0.
 
 Registers
 ~~~~~~~~~
@@ -76,7 +76,7 @@ Registers
 Offset   Name             Access  Fields
 =======  ===============  ======  ==============================================================
 0x000    ``ID``           RO      31:16 ``RB`` (16'h5242), 15:8 all-layer revision, 7:4 metal
-                                  revision, 3:0 lanes (2), see Revisions
+                                  revision, 3:0 lanes (``LANES``, 2), see Revisions
 0x004    ``ORIGIN``       RW      19:0 signed Q10.10, shadow
 0x008    ``PITCH``        RW      11:0 unsigned Q2.10, shadow
 0x00C    ``SLOPE``        RW      11:0 signed, shadow
@@ -85,7 +85,8 @@ Offset   Name             Access  Fields
 0x018    ``KSCALE``       RO      12:0 ``KSCALE`` of the holding set, 16 ``PARTIAL``
 0x01C    ``SNAPSHOT``     WO      bit 0: request a snapshot, bit 1: clear the fill error flags,
                                   and the saturation flags where they exist, with it
-0x020    ``VIEWS``        RO      15:0 views completed, from the last snapshot
+0x020    ``VIEWS``        RO      15:0 views completed, from the last snapshot; a view counts
+                                  from the edge at which the half of its last chunk is released
 0x024    ``FILL_ERRORS``  RO      bit 0 direct, bit 1 conjugate, from the last snapshot
 0x028    ``SATURATION``   RO      bit 0 lane 0, bit 1 lane 1, from the last snapshot, where it
                                   exists (see Revisions)
@@ -98,7 +99,11 @@ Bit    Name                    Access  Meaning
 =====  ======================  ======  ======================================================================
 0      ``COMMIT_PENDING``      RO      a commit is computing ``KSCALE`` or waiting for a view start
 1      ``COMMIT_REFUSED``      W1C     a commit was written while one was pending or during a core reset
-2      ``PARAMS_LOST``         W1C     the core was reset and has no parameters until the next commit
+2      ``PARAMS_LOST``         W1C     the core was reset and has no parameters until the next commit;
+                                       cleared by a configuration reset alone, even while the core waits
+                                       for a commit, set if the core reset is seen during that
+                                       configuration reset, and held set, whatever is written, while the
+                                       register side sees the core reset
 3      ``SNAPSHOT_PENDING``    RO      a snapshot request has not returned
 4      ``CORE_IN_RESET``       RO      the core reset is asserted, as seen on ``cfg_clk``
 =====  ======================  ======  ======================================================================
@@ -164,7 +169,7 @@ A core reset returns the core's acknowledge toggle to 0. If the toggle was high,
 Resets
 ------
 
-Each reset is asserted asynchronously and released on its own clock through a synchronizer. No port accepts or completes a transfer in any cycle in which the logic behind it is in reset: ``dfill_ready``, ``cfill_ready`` and ``out_valid`` are low while ``core_rst_n`` is low and for two ``core_clk`` cycles after it rises, and ``reg_ack`` is low while ``cfg_rst_n`` is low and for two ``cfg_clk`` cycles after it rises. The first access after a reset ends is served normally. A register request that is already high in the last cycle of a configuration reset counts as first high in the cycle after it, so its ``reg_ack`` comes three cycles after that last reset cycle.
+Each reset is asserted asynchronously and released on its own clock through a synchronizer. No port accepts or completes a transfer in any cycle in which the logic behind it is in reset. Count the cycles of a domain's clock from cycle L, in which its reset input rises (one cycle later when the rise meets the synchronizer's sampling edge): the logic is in reset through cycle L + 1. ``dfill_ready``, ``cfill_ready`` and ``out_valid`` are low through cycle L + 2, and the fill readies rise in cycle L + 3. ``reg_ack`` is low through cycle L + 1, and a register request that is high in cycle L + 1 or earlier counts as first high in cycle L + 2, so its ``reg_ack`` comes in cycle L + 4. The first access after a reset ends is served normally.
 
 ==========================  ==================================================================================
 Event                       Outcome
@@ -181,6 +186,6 @@ both                        as after power-up
 
 Minimum lengths: ``core_rst_n`` 24 ``core_clk`` and 4 ``cfg_clk`` cycles, ``cfg_rst_n`` 6 ``cfg_clk`` cycles, with both clocks running. The derivation is in the specification.
 
-The resets clear every register at a clock edge, through the reset synchronizer of its domain, which is why both clocks must run. This holds for the saturation flags too. A domain whose clock is stopped through a reset keeps its values until the clock runs again, and its synchronizer then holds it in reset for two more edges, which clear the core's flags before any transfer is accepted. The first snapshot after such a restart may still return the values of the last snapshot before the reset, for the fill error flags and the saturation flags alike.
+The resets clear every register, the saturation flags included, at an edge of its own clock, through the reset synchronizer of its domain. Both clocks must run for each reset's minimum length. A reset taken while either clock is stopped may lose a commit, leave the commit handshake stuck until a core reset with both clocks running, start a view on cleared parameters, or leave ``KSCALE`` and the first snapshot with old values.
 
 A read of ``SATURATION`` is served like any other register read in the first cycle after either reset ends. After a configuration reset it returns 0, as ``VIEWS`` and ``FILL_ERRORS`` do, until the next snapshot returns. After a core reset alone it returns the last snapshot taken before the reset, and the first snapshot after the reset returns only the clamps of samples taken after the reset.

@@ -262,7 +262,7 @@ Each domain has an active-low reset (``core_rst_n``, ``cfg_rst_n``), asserted as
 Commit handshake
 ~~~~~~~~~~~~~~~~
 
-The host writes the shadow registers on ``cfg_clk`` and then writes ``COMMIT``. The commit copies the shadow set into a holding set, computes ``KSCALE`` and ``PARTIAL`` with the register side's ``reciprocal`` over a few ``cfg_clk`` cycles, and only then toggles the request. The request toggle crosses through a ``sync_cell``. At the start of the next view the core copies the holding set, which is stable while the request is pending, and toggles the acknowledge, which crosses back. Every register access is acknowledged in a fixed number of ``cfg_clk`` cycles, whatever the core is doing. A commit written while one is pending is refused and sets the sticky ``COMMIT_REFUSED`` status bit.
+The host writes the shadow registers on ``cfg_clk`` and then writes ``COMMIT``. The commit copies the shadow set into a holding set, computes ``KSCALE`` and ``PARTIAL`` with the register side's ``reciprocal``, writing them at the fifth ``cfg_clk`` edge after the edge at which the ``COMMIT`` write takes effect, and toggles the request at the sixth. The request toggle crosses through a ``sync_cell``. At the start of the next view the core copies the holding set, which is stable while the request is pending, and toggles the acknowledge, which crosses back. Every register access is acknowledged in a fixed number of ``cfg_clk`` cycles, whatever the core is doing. A commit written while one is pending is refused and sets the sticky ``COMMIT_REFUSED`` status bit.
 
 Status counters (views completed) and the fill error flags cross in the same way as requested snapshots.
 
