@@ -6,29 +6,30 @@ The rebinner is the helical z-filter of a CT reconstruction accelerator. It take
 
 The routed layout of release 1.7 (all-layer revision 1, run 33), metal M2 to M7: the macro row along the north edge under the power grid, and the logic band below. `make routed-picture` gives the file from a built layout.
 
-**The block is not signed off**, because one project target is missed, although the sign-off command passes on the base and on the ECO rehearsal. Release 1.8 is release 1.7's layout, rebuilt by a flow that places the pins from a committed pin plan, with a testbench made ready to be locked for the coming power recovery. It has release 1.7's masks, netlist, abstract and `ID`. Release 1.7 is all-layer revision 1: the per-lane saturation flags of metal revision 1 are in the RTL, with a reset and a scan chain for every flag flop, and `ID` reads 32'h5242_0102 (interface, Revisions). It is a new layout from synthesis to GDS on release 1.6's outline, and it is full scan. The partial-load power, 78.5% of the full load against at most 65%, stays in `signoff/pending` with its figure and cause, after four attempts that were not repeated in this release.
+**The block is not signed off**, because one project target is missed, although the sign-off command passes on the base and on the ECO rehearsal. Release 1.9 is release 1.8's layout signed off with waivers that name the exact constant and unread bits of the register port instead of whole buses, and with the interface's reset and register port rules completed. Release 1.8 rebuilt release 1.7's layout by a flow that places the pins from a committed pin plan, with a testbench made ready to be locked for the coming power recovery. Both have release 1.7's masks, netlist, abstract and `ID`. Release 1.7 is all-layer revision 1: the per-lane saturation flags of metal revision 1 are in the RTL, with a reset and a scan chain for every flag flop, and `ID` reads 32'h5242_0102 (interface, Revisions). It is a new layout from synthesis to GDS on release 1.6's outline, and it is full scan. The partial-load power, 78.5% of the full load against at most 65%, stays in `signoff/pending` with its figure and cause, after four attempts that were not repeated in this release.
 
 The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The base changed it by the metal revision field of the `ID` register (`1e87078`), and all-layer revision 1 by the saturation flags, the configuration reset of the core's snapshot copies and the all-layer revision field (`e73ac86`). Metal revision 1 of releases 1.5 and 1.6 made the same flags in metal on the earlier base. It is built from tag `v1.6`, and this tree's metal path is the ECO rehearsal on the new base.
 
-## Release 1.8
+## Release 1.9
 
 | | |
 |---|---|
-| Commit | `7c7b957`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 37), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran at `d96479e`, which changes only documents, on the build of run 36, whose databases run 37 rebuilt byte for byte. Run 36, the first `make signoff` of the same commit, lost its base sign-off to the kernel's out-of-memory killer and is not a release (`runs/run36_release_1_8.rst`) |
-| Layout | release 1.7's. Synthesis and the scan netlist have run 34's MD5 sums. The floorplan and power grid databases differ from run 34's in their pins alone, because run 34 held the pin placer's first draft there. Every database from global placement to the final layout has run 34's DEF, and differs in its MD5 sum only by the numbering of the pin records and the pin placer's constraint regions that run 34 stored with each port. The final DEF, the netlist and the abstract have run 34's MD5 sums, the SPEFs differ only in their date, and no GDS mask differs (`scripts/compare_builds.sh`, run 35) |
-| Pins | the 448 signal pins of release 1.7, placed from the pin plan `flow/pin_plan.txt`, which `scripts/pin_plan.tcl` wrote once from run 34's final layout; none moved against release 1.7 |
-| Testbench | ready to be locked: the expected `ID` revision fields come from `design.json`, eight faulty copies with stale weights fail it (`make bench-faults`), and release 1.7's three listed weaknesses are closed or narrowed (design review, Review of release 1.7) |
-| Configurations | `signoff/rebinner.toml` (the base, all-layer revision 1, which is delivered) and `signoff/rebinner-eco.toml` (the ECO rehearsal on the base, with the base's layers, pins and outline frozen); `--record` and `--release` cover both |
-| Verdict | `--record` at `7c7b957` on run 35's build: base SIGNOFF PASS (28 passed), rehearsal SIGNOFF PASS (29 passed, frozen among them), `runs/signoff.csv` unchanged. `--release` at `d96479e` on run 36's build: base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). `make signoff` (run 37): base SIGNOFF PASS (29 passed, the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). The own scripts passed on both layouts but the power figures, which did not run on either, because `scripts/power_ratio.sh` built the power bench without the new revision fields (mended in `90d420d` and run again on run 37's build, where they gave release 1.7's figures on both layouts, `runs/run36_release_1_8.rst`). Every damaged-input case failed as it must |
-| Record | `runs/signoff.csv` is release 1.7's. `--record` of both configurations on run 35's build left it unchanged, and the record check of every later run passed |
+| Commit | `346399c`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 38), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran at `1e8261e`, which adds only documents, on run 38's build (`runs/run38_release_1_9.rst`) |
+| Layout | release 1.8's, which is release 1.7's: synthesis, the final DEF, the final netlist, the slow timing view and the abstract have the MD5 sums of runs 35 to 37 |
+| Sign-off configuration | the structure check's waivers name bits, not buses: the constant outputs `reg_rdata[31]`, `[29]`, `[27]`, `[26]`, `[24]`, `[23]`, `[21]`, `[20]` (where `ID`'s upper half is 0) and `out_tag[0]`, and the unread inputs `reg_wdata[31]` to `reg_wdata[20]`, `reg_addr[0]` and `reg_addr[1]`. Every other bit of both buses is judged, and every listed bit is found (nine constant outputs and fourteen unread inputs, no listed name without a finding, run 38) |
+| Pins | the 448 signal pins of release 1.7, placed from the pin plan `flow/pin_plan.txt`, which `scripts/pin_plan.tcl` wrote once from run 34's final layout |
+| Testbench | locked since release 1.8: the expected `ID` revision fields come from `design.json`, and eight faulty copies with stale weights fail it (`make bench-faults`) |
+| Configurations | `signoff/rebinner.toml` (the base, all-layer revision 1, which is delivered) and `signoff/rebinner-eco.toml` (the ECO rehearsal on the base, with the base's layers, pins and outline frozen); `--release` covers both |
+| Verdict | `make signoff` (run 38): base SIGNOFF PASS (29 passed, structure and the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). `--release` at `1e8261e` on run 38's build: base SIGNOFF PASS (29 passed), rehearsal SIGNOFF PASS (30 passed). The own scripts passed on both layouts but the partial-load ratio, and every damaged-input case failed as it must |
+| Record | `runs/signoff.csv` is release 1.7's, and the record check of every run 38 sign-off passed |
 | Hand-off | the views of the base (`make handoff`), which are release 1.7's, with `shift_liberty.tcl`, and `contents.txt` with the new commit, the revision and its `ID` (32'h5242_0102) |
-| Open | partial-load power (78.5%); the power figures of run 37 come from a run of the mended power script on its build, not from `make signoff` itself |
+| Open | partial-load power (78.5%) |
 
-Release 1.7 (run 34, commit `a7710cd`, tagged `v1.7`) built all-layer revision 1 on release 1.6's outline and moved 348 of the 448 signal pins. Release 1.6 (run 32, commit `7931314`, tagged `v1.6`) and release 1.5 (run 30, commit `8f056a9`, tagged `v1.5`) delivered metal revision 1 on release 1.5's base, whose six flag flops were off the scan chains. Release 1.4 (run 24, commit `51c8987`, tagged `v1.4`), release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`), release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record. Release 1.8 replaces them.
+Release 1.8 (runs 36 and 37, commit `7c7b957`, tagged `v1.8`) rebuilt release 1.7's layout with the pins from the pin plan and made the testbench ready to be locked. Release 1.7 (run 34, commit `a7710cd`, tagged `v1.7`) built all-layer revision 1 on release 1.6's outline and moved 348 of the 448 signal pins. Release 1.6 (run 32, commit `7931314`, tagged `v1.6`) and release 1.5 (run 30, commit `8f056a9`, tagged `v1.5`) delivered metal revision 1 on release 1.5's base, whose six flag flops were off the scan chains. Release 1.4 (run 24, commit `51c8987`, tagged `v1.4`), release 1.3 (run 17, commit `234b2c7`, tagged `v1.3`), release 1.2 (run 13, commit `d1e2d8a`, tagged `v1.2`) and release 1.1 (run 11, commit `2423a66`, tagged `v1.1`) gave SIGNOFF PASS, and release 1.0 (run 8, commit `41b7ee0`, tagged `v1.0`) gave SIGNOFF FAIL on slack, clocks and record. Release 1.9 replaces them.
 
 ## Targets and results
 
-Figures are from run 33, whose layout runs 34 and 36 rebuilt from an empty build folder, on the base unless the row names the rehearsal. Release 1.8's runs name themselves.
+Figures are from run 33, whose layout runs 34, 36, 37 and 38 rebuilt from an empty build folder, on the base unless the row names the rehearsal. The runs of releases 1.8 and 1.9 name themselves.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -46,7 +47,7 @@ Figures are from run 33, whose layout runs 34 and 36 rebuilt from an empty build
 | Latency | at most 22 cycles | 18 with either kernel | bench `test=workload` and `test=partial`, run 33 |
 | Coverage | 90% lines and branches | 99.7% lines, 98.7% branches, as in release 1.7 | sign-off, release 1.8's bench (run 35) |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20, as in release 1.7 | sign-off, release 1.8's bench (run 35) |
-| Bench simulation time | under 40 s, the command's guidance | 33.7 s on a quiet machine (release 1.7 30.8 s) | sign-off's `rtl_simulation_s`, run 35 |
+| Bench simulation time | under 40 s, the command's guidance | 33.7 s on a quiet machine (release 1.7 30.8 s), 34.5 s in run 38's base sign-off | sign-off's `rtl_simulation_s`, runs 35 and 38 |
 | Stale weights | every faulty copy fails the sign-off bench | 8 of 8, each by its listed run | `make bench-faults`, run 35 |
 | Revision fields | from the build's configuration, a bench without them fails | `design.json` bench defines; a bench built without them fails every run | `make bench-internal`, run 35 |
 | Cells | about 50,000 placed | 62,049 placed, 61,339 synthesized | sign-off, run 33 |
@@ -77,6 +78,8 @@ Run 13's survey (`runs/run13_clock_survey.rst`) found that most of its register 
 Metal revision 1 (releases 1.5 and 1.6, runs 29 and 30) made per-lane saturation flags in metal alone from spare cells, and its six flops had neither reset nor scan. All-layer revision 1 takes the flags into the RTL. The changed interface and specification were reviewed before the RTL was written by a reviewer with no part in them, whose seven findings are in `doc/design_review.rst` with their tests. One of them was a fault of every earlier release: a snapshot that was pending when a core reset followed a configuration reset could return values from before the configuration reset, and the core's snapshot copies are now cleared with the configuration reset. The bench takes metal revision 1's cases and adds each reset alone in mid-traffic with the flags set, the read of 0x028 in the first cycle after each reset, and sweeps of the core reset across a pending snapshot. The scan simulation traces every chain from the netlist and captures the flags. The floorplan takes release 1.6's outline as given and fills it to 52.0%. The full load of record is now the sustained workload run, which sign-off's gate simulation, coverage and mutants run.
 
 Release 1.8 closes findings R5 to R8 of the review of release 1.7 (design review). The pins stay where release 1.7 put them: the pin plan lists each with its edge, layer and shape, the floorplan and global placement place them from it, and the floorplan check in CI holds every pin to it and fails on a plan with one pin moved by one track. The flow's rebuild of release 1.7's RTL gives release 1.7's layout (run 35, `runs/run35_pin_plan.rst`). The testbench takes the expected revision fields from `design.json`, so the power recovery of all-layer revision 2 can lock it. Eight faulty copies that reuse the previous position's weights at a channel's first position, at a view start on new parameters with either kernel and across each change of kernel, at a channel boundary met by a stall, and after each reset, each fail the sign-off bench. The outcome "the core's copy of an earlier capture" was shown to equal the kept values and left the interface, and the saturation flags are checked against model vectors at the clamp bounds.
+
+Release 1.9 narrows the structure check's waivers to the bits that their reasons cover, so a register port bit left stuck or unconnected by a later change fails sign-off (run 38, `runs/run38_release_1_9.rst`). Its documents complete the interface's rules for leaving a reset, counted in cycles, for a register request kept high or abandoned, for `ID`'s lanes field, `VIEWS` and `PARAMS_LOST`, and the specification gives the commit's timing in edges. They state that both clocks must run for each reset's minimum length, and what a reset taken with a stopped clock may cost: a lost commit, a commit handshake stuck until a core reset with both clocks running, a view on cleared parameters, or an old `KSCALE` and first snapshot (interface, Resets).
 
 The hand-off's shift-mode check reads every port through the clock gates with a copy of the kit's sequential Liberty whose conditional open-gate arc is made unconditional (integration notes, Constraints), and the hand-off carries the script that derives it.
 
