@@ -60,6 +60,8 @@ Release runs
 
 The base took 15.0 minutes and the rehearsal 16.6, with a largest process of 7.8 GB each. Both found the same nine listed constant outputs and fourteen listed unread inputs, and the record check passed on both. ``rtl_simulation_s`` was 30.3 s in the base's run and 37.5 s in the rehearsal's.
 
+Both ran again, side by side, from a third clean clone at ``b97cb27``, which adds this record, the README and the run table rows, on the same build. Both gave SIGNOFF PASS again (29 and 30 passed), in 27.2 and 27.8 minutes, with a largest process of 7.7 and 7.9 GB, ``rtl_simulation_s`` 32.9 s in each, and the machine's used memory at most 29 GB in a sample every 30 seconds from their eighth minute.
+
 CI
 --
 
@@ -76,4 +78,6 @@ Run                                                 Verdict
 ``make signoff``, run 38, rehearsal                 SIGNOFF PASS, 30 passed, frozen, structure and the record among them
 ``--release`` at ``1e8261e``, run 38, base          SIGNOFF PASS, 29 passed, the record among them
 ``--release`` at ``1e8261e``, run 38, rehearsal     SIGNOFF PASS, 30 passed, frozen and the record among them
+``--release`` at ``b97cb27``, run 38, base          SIGNOFF PASS, 29 passed, the record among them
+``--release`` at ``b97cb27``, run 38, rehearsal     SIGNOFF PASS, 30 passed, frozen and the record among them
 ==================================================  ============================================================

@@ -14,13 +14,13 @@ The RTL is frozen at commit `f0b116d` (see the specification, RTL freeze). The b
 
 | | |
 |---|---|
-| Commit | `346399c`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 38), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran at `1e8261e`, which adds only documents, on run 38's build (`runs/run38_release_1_9.rst`) |
+| Commit | `346399c`, built by `make signoff THREADS=8` in a clean clone with an empty build folder (run 38), one uninterrupted run of that commit: the base, then the ECO rehearsal on it, each signed off with its own configuration and followed by the own scripts. `signoff run --release` of each configuration ran on run 38's build at `1e8261e`, which adds only documents, and again at `b97cb27`, which adds run 38's record (`runs/run38_release_1_9.rst`) |
 | Layout | release 1.8's, which is release 1.7's: synthesis, the final DEF, the final netlist, the slow timing view and the abstract have the MD5 sums of runs 35 to 37 |
 | Sign-off configuration | the structure check's waivers name bits, not buses: the constant outputs `reg_rdata[31]`, `[29]`, `[27]`, `[26]`, `[24]`, `[23]`, `[21]`, `[20]` (where `ID`'s upper half is 0) and `out_tag[0]`, and the unread inputs `reg_wdata[31]` to `reg_wdata[20]`, `reg_addr[0]` and `reg_addr[1]`. Every other bit of both buses is judged, and every listed bit is found (nine constant outputs and fourteen unread inputs, no listed name without a finding, run 38) |
 | Pins | the 448 signal pins of release 1.7, placed from the pin plan `flow/pin_plan.txt`, which `scripts/pin_plan.tcl` wrote once from run 34's final layout |
 | Testbench | locked since release 1.8: the expected `ID` revision fields come from `design.json`, and eight faulty copies with stale weights fail it (`make bench-faults`) |
 | Configurations | `signoff/rebinner.toml` (the base, all-layer revision 1, which is delivered) and `signoff/rebinner-eco.toml` (the ECO rehearsal on the base, with the base's layers, pins and outline frozen); `--release` covers both |
-| Verdict | `make signoff` (run 38): base SIGNOFF PASS (29 passed, structure and the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). `--release` at `1e8261e` on run 38's build: base SIGNOFF PASS (29 passed), rehearsal SIGNOFF PASS (30 passed). The own scripts passed on both layouts but the partial-load ratio, and every damaged-input case failed as it must |
+| Verdict | `make signoff` (run 38): base SIGNOFF PASS (29 passed, structure and the record among them), rehearsal SIGNOFF PASS (30 passed, frozen and the record among them). `--release` on run 38's build, at `1e8261e` and at `b97cb27`: base SIGNOFF PASS (29 passed) and rehearsal SIGNOFF PASS (30 passed) each time. The own scripts passed on both layouts but the partial-load ratio, and every damaged-input case failed as it must |
 | Record | `runs/signoff.csv` is release 1.7's, and the record check of every run 38 sign-off passed |
 | Hand-off | the views of the base (`make handoff`), which are release 1.7's, with `shift_liberty.tcl`, and `contents.txt` with the new commit, the revision and its `ID` (32'h5242_0102) |
 | Open | partial-load power (78.5%) |
